@@ -1,0 +1,142 @@
+==========================
+scan_engine design review
+==========================
+
+1. Findings
+===========
+
+The plan of the scan engine was reviewed twice before design work, each time
+by reviewers who were given only the requirements and the plan. Each finding
+is a failing case worked through the plan step by step. The plan was changed
+for every finding, and no requirement was eased. Findings O1 to O5 concern
+ordinary operation, L1 to L5 limits, errors and mode changes, and B1 and B2
+budgets. R1 to R6 come from the second review.
+
+The table gives each finding with its severity, the fix and the test or run
+that covers it. Testbench runs are named by their ``+test`` argument, and runs
+marked planned do not exist yet.
+
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| ID  | Failing case                             | Severity | Fix                                  | Covered by             |
++=====+==========================================+==========+======================================+========================+
+| O1  | Sequential INT32 exclusive scan with     | High     | Each lane produces the transmit      | +test=operations,      |
+|     | four ranks. Rank 1 must send X0 + X1 to  |          | value and the host value, and the    | +test=doubling         |
+|     | rank 2 but return X0 to its host, so a   |          | crossbar sends each to its output    | (planned)              |
+|     | single value per beat gets one output    |          | (specification, 2.7).                |                        |
+|     | wrong on every middle rank.              |          |                                      |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| O2  | Host stores, parks, replays and resends  | High     | The goal counts every slot, header   | +test=workload         |
+|     | take issue slots as combines do. A goal  |          | slots included, and each schedule's  | (planned)              |
+|     | that counted only combined beats failed  |          | network rate is derived from the     |                        |
+|     | on any workload that carries the rank's  |          | budget (specification, 5).           |                        |
+|     | own data.                                |          |                                      |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| O3  | With back-to-back 4-beat frames the      | High     | Each output header takes the slot    | +test=backpressure     |
+|     | second transmit header met the first     |          | that its input header leaves and     | (planned)              |
+|     | frame's third beat, 1-beat frames        |          | holds a credit (specification, 6.2). |                        |
+|     | interleaved, and headers held no credit. |          |                                      |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| O4  | A dependent FP32 beat issued one cycle   | Medium   | The header slot puts dependent slots | +test=hazards          |
+|     | after its producer read a stale sum, and |          | at least 2 apart, and a              | (planned)              |
+|     | a producer in EX2 or EX3 held it longer  |          | floating-point consumer waits only   |                        |
+|     | than needed.                             |          | at distance 2 (specification, 6.3).  |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| O5  | A replayed final step of an exclusive    | Medium   | Such a replay takes two frames, and  | +test=hazards          |
+|     | INT32 sum needs three stored operands    |          | a write-back that meets a read waits | (planned)              |
+|     | against two read ports, and one empty    |          | in the bank's write buffer, which    |                        |
+|     | slot makes a write-back meet a read in   |          | reads check (specification, 6.4).    |                        |
+|     | its bank.                                |          |                                      |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| L1  | A truncated frame, or one flagged on its | High     | The frame poisons the collective,    | +test=errors (planned) |
+|     | last beat, has already combined and sent |          | outputs under way end with the error |                        |
+|     | its first beats, which FP sum, min and   |          | mark, and the communicator stops     |                        |
+|     | max cannot undo.                         |          | with an error event (interface,      |                        |
+|     |                                          |          | 3.6).                                |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| L2  | Back-to-back sequential scans with three | High     | Sequence number in the header, a     | +test=ordering, make   |
+|     | ranks. Rank 0 sends the second scan's    |          | second parity of entries, drop       | model (planned)        |
+|     | step-0 frame with the same header        |          | outside the window, and the software |                        |
+|     | fields, which rank 1 drops and hangs on, |          | rule on collective n+2               |                        |
+|     | or combines into the first scan.         |          | (specification, 2.9).                |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| L3  | After a core reset in mid-frame the      | High     | Active vector in flops cleared by    | +test=resets (planned) |
+|     | context still shows the communicator     |          | the reset, step state cleared by     |                        |
+|     | configured and the accumulators half     |          | activation, clock-gate enables that  |                        |
+|     | updated, and gate simulation starts from |          | include the reset (specification,    |                        |
+|     | random memory.                           |          | 2.3 and 8.3).                        |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| L4  | With the core reset copied into the      | High     | The slave uses fabric_rst_n          | +test=resets,          |
+|     | fabric side, the slave sat at reset      |          | directly, a core reset turns every   | +test=registers        |
+|     | values and answered writes with OKAY,    |          | transfer into ERROR, and the         | (planned)              |
+|     | and after a fabric reset an extra        |          | crossing's reset value means not     |                        |
+|     | synchronizer missed the first transfers. |          | done (specification, 8.2 and 8.3).   |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| L5  | The bridge's read-modify-write and the   | Medium   | One writer, the read-modify-write    | +test=registers,       |
+|     | packet path's step write-back overwrite  |          | slot, with write-back forwarding to  | +test=ordering, make   |
+|     | each other, and back-to-back 1-beat      |          | following headers (specification,    | model (planned)        |
+|     | frames read stale step state.            |          | 6.4).                                |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| B1  | At 230 x 153 um the logic band above the | High     | 46% is taken over the core outside   | trial placement        |
+|     | macro row starts at 62% and ends at 72   |          | macros, halos and channels, and the  | (planned)              |
+|     | to 83% after scan, the tree and repair,  |          | lane band's placed density is        |                        |
+|     | with about 800 wires crossing it.        |          | checked (specification, 9.1).        |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| B2  | Eleven macros with six pin channels need | Medium   | Rank maps stacked in one column,     | floorplan check        |
+|     | more width than the first outline, and a |          | channels sized from the outline with | (planned)              |
+|     | 4-lane build narrows it further.         |          | a 4 um floor, stream pins on M4 and  |                        |
+|     |                                          |          | M6 (specification, 9.2 and 9.3).     |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| R1  | Communicator 0 holds nodes 0 to 7 and    | High     | A map base in each context entry,    | +test=doubling, two    |
+|     | communicator 1 holds nodes 4 to 7 as its |          | partner q at map_base + q modulo 512 | communicators whose    |
+|     | ranks 0 to 3. A map addressed by rank    |          | (specification, 2.2).                | equal ranks are        |
+|     | alone sends rank 1 of communicator 1 to  |          |                                      | different nodes        |
+|     | node 1, which drops the frame, and node  |          |                                      | (planned)              |
+|     | 5 waits.                                 |          |                                      |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| R2  | A network frame arrives while a host     | High     | The grant is held from a frame's     | +test=ordering, a      |
+|     | frame is half issued. Per-beat priority  |          | header to its last beat for every    | network frame in each  |
+|     | puts it between the host frame's beats   |          | source, and the weights of the later | beat of a host frame   |
+|     | in the transmit FIFO, which corrupts     |          | round-robin count frames             | (planned)              |
+|     | both packets, and can combine a beat     |          | (specification, 6.2 and 13).         |                        |
+|     | before the contribution is stored.       |          |                                      |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| R3  | The AHB slave samples fabric_rst_n       | Medium   | The SDC times fabric_rst_n against   | trial placement,       |
+|     | directly, but the port had no timing     |          | fabric_clk with 1.0 ns input delay   | +test=resets (planned) |
+|     | budget. A release can reach near flops   |          | for setup and hold. The              |                        |
+|     | before an edge and far flops after it,   |          | specification's limits list no entry |                        |
+|     | so the first access is lost or hangs     |          | for this port and cannot be changed  |                        |
+|     | while zero-delay simulation stays clean. |          | here, so the constraint stands in    |                        |
+|     |                                          |          | the SDC (specification, 8.3).        |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| R4  | ECO B relies on wait-tracking state that | Medium   | WAIT_STATUS reads the longest        | +test=registers, where |
+|     | nothing in the base reads, so synthesis  |          | waiting communicator and its age in  | the next oldest takes  |
+|     | removes it, and rebuilding start ticks   |          | the base (specification, 13).        | over, and trial        |
+|     | for 64 communicators takes 384 flops,    |          |                                      | placement, where the   |
+|     | above the ECO's 300 instances.           |          |                                      | flops must be in the   |
+|     |                                          |          |                                      | netlist (planned)      |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| R5  | With tx_tready low a context access      | High     | The core side finishes a cut access  | +test=resets, fabric   |
+|     | waits in the header pipeline. A fabric   |          | without answering it and only then   | reset with the header  |
+|     | reset clears the crossing but not the    |          | serves a new request (specification, | pipeline stalled       |
+|     | access, and its late completion answers  |          | 8.2).                                | (planned)              |
+|     | the next transfer, to another entry.     |          |                                      |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| R6  | A core reset cuts a transmit frame after | Medium   | Settled in the interface             | +test=resets, core     |
+|     | four of ten payload beats. A transmit    |          | specification: the frame is cut, and | reset in mid-frame     |
+|     | pipeline that was not reset takes the    |          | the transmit and DMA neighbors       | (planned)              |
+|     | next header as payload beat 5 of the old |          | discard a partial frame when         |                        |
+|     | frame.                                   |          | core_rst_n is asserted (interface,   |                        |
+|     |                                          |          | 6).                                  |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+
+2. Checked and found sound
+==========================
+
+The first review also worked these through and found no fault: recursive
+doubling results for 5 and 8 ranks, one combine per received beat, integer
+forwarding at distances 1 to 4, the integer forward loop (about 750 ps at SS),
+the SRAM read stage (about 440 ps), the port budgets with at least 350 ps to
+spare, the latency, about 51,000 to 60,000 synthesized cells against the
+ceiling of 100,000, insertion delay near 300 ps, and static IR drop of 1.5 to
+1.7% with mesh straps about 1.6 um wide every 10 um. These figures are
+estimates, and those that involve the SRAMs rest on their typical-only model.

@@ -1,0 +1,479 @@
+=========================
+scan_engine interface
+=========================
+
+1. Design
+=========
+
+The scan engine is one collective-offload prefix-scan engine of a 2x200G
+cluster NIC, and the NIC places one per port. It takes collective frames from
+the receive pipeline (``rx_``) and the rank's own vector from host DMA
+(``host_in_``), and it sends results to the transmit pipeline (``tx_``) and to
+host DMA (``host_out_``). The four streams are 256-bit AXI4-Stream interfaces
+in the core clock domain. Software configures the engine through a 32-bit
+AHB-Lite slave in the fabric clock domain, which also drives one interrupt.
+
+This document gives what is seen at the ports and registers. The function
+behind them (schedules, result rules, number formats, drop and poison rules)
+is in the specification, and section references of the form "specification,
+section N" point there.
+
+2. Ports
+========
+
+The ports of ``scan_engine`` are listed in the table below. The parameter
+``LANES`` is 8.
+
+==================  =====  =====  ============  ==============================================
+Port                Dir    Width  Clock         Description
+==================  =====  =====  ============  ==============================================
+core_clk            in     1                    Core clock, 900 MHz (1.111 ns)
+core_rst_n          in     1      async         Core reset, active low, asserted and released
+                                                asynchronously, synchronized inside
+fabric_clk          in     1                    Fabric clock, 400 MHz (2.5 ns), asynchronous
+                                                to core_clk
+fabric_rst_n        in     1      fabric_clk    Fabric reset, active low, asserted at any time,
+                                                released on a rising edge of fabric_clk
+rx_tvalid           in     1      core_clk      Receive beat valid
+rx_tready           out    1      core_clk      Receive beat ready
+rx_tdata            in     256    core_clk      Receive data
+rx_tkeep            in     32     core_clk      Byte enables, all ones on every beat
+rx_tlast            in     1      core_clk      Last beat of a frame
+rx_tuser            in     1      core_clk      Error flag, sampled on the last beat only
+host_in_tvalid      in     1      core_clk      Host-contribution beat valid
+host_in_tready      out    1      core_clk      Host-contribution beat ready
+host_in_tdata       in     256    core_clk      Host-contribution data
+host_in_tkeep       in     32     core_clk      Byte enables, all ones on every beat
+host_in_tlast       in     1      core_clk      Last beat of a frame
+host_in_tuser       in     1      core_clk      Error flag, sampled on the last beat only
+tx_tvalid           out    1      core_clk      Transmit beat valid
+tx_tready           in     1      core_clk      Transmit beat ready
+tx_tdata            out    256    core_clk      Transmit data
+tx_tkeep            out    32     core_clk      Always all ones
+tx_tlast            out    1      core_clk      Last beat of a frame
+tx_tuser            out    64     core_clk      Destination header on the header beat, error mark
+                                                in bit 0 of the last beat, zero otherwise
+host_out_tvalid     out    1      core_clk      Host-result beat valid
+host_out_tready     in     1      core_clk      Host-result beat ready
+host_out_tdata      out    256    core_clk      Host-result data
+host_out_tkeep      out    32     core_clk      Always all ones
+host_out_tlast      out    1      core_clk      Last beat of a frame
+host_out_tuser      out    1      core_clk      Error mark on the last beat, zero otherwise
+ahb_hsel            in     1      fabric_clk    Slave select
+ahb_haddr           in     16     fabric_clk    Byte address
+ahb_htrans          in     2      fabric_clk    Transfer type
+ahb_hwrite          in     1      fabric_clk    Write when high
+ahb_hsize           in     3      fabric_clk    Transfer size, only word (0b010) is accepted
+ahb_hburst          in     3      fabric_clk    Not used, a burst is taken as single transfers
+ahb_hprot           in     4      fabric_clk    Not used
+ahb_hwdata          in     32     fabric_clk    Write data
+ahb_hready          in     1      fabric_clk    Previous transfer complete
+ahb_hreadyout       out    1      fabric_clk    Transfer complete
+ahb_hrdata          out    32     fabric_clk    Read data
+ahb_hresp           out    1      fabric_clk    Response, 0 OKAY, 1 ERROR
+irq                 out    1      fabric_clk    Interrupt, high while any bit of IRQ_STATUS
+                                                is set with its IRQ_ENABLE bit
+scan_en             in     1      both          Scan shift enable and clock-gate test enable,
+                                                low in functional mode
+scan_in             in     8      both          Scan chain inputs, chains 0 to 6 on core_clk,
+                                                chain 7 on fabric_clk
+scan_out            out    8      both          Scan chain outputs
+==================  =====  =====  ============  ==============================================
+
+A beat moves on a stream in a cycle where its tvalid and tready are both high.
+The engine holds an output beat and its tvalid until the beat is taken, except
+when a core reset cuts it (section 6). The input streams must carry whole
+beats (tkeep all ones). Output frames do not interleave on one stream.
+
+3. Frame formats
+================
+
+3.1 Beats
+---------
+
+Each frame on the four streams is one header beat followed by ``LEN`` payload
+beats, where ``LEN`` is the communicator's frame length (1, 2, 4, 8 or 16
+beats, set by ``beats_log2`` in its context entry). Payload word ``i`` (bits
+``32i+31:32i``) is handled by lane ``i``. A BF16 word holds two values, one in
+bits 15:0 and one in bits 31:16. The payload beats of a frame are beats ``0``
+to ``LEN-1`` of its segment's vector.
+
+3.2 Header beat
+---------------
+
+The header beat has the layout below, in 32-bit words with word 0 in bits
+31:0. Bits not listed are reserved and zero.
+
+====  =====  ================  =====================================================
+Word  Bits   Field             Meaning
+====  =====  ================  =====================================================
+0     3:0    kind              1 network scan frame, 2 host contribution, 3 host result
+0     9:4    communicator      0 to 63
+0     17:10  sequence          Collective sequence number, modulo 256
+0     26:18  source rank       Rank of the sender, 0 to 511
+0     30:27  step              Schedule step, 0 to 15
+1     1:0    segment           0 to 3
+1     6:2    length            Payload beats, 1 to 16
+1     8:7    dtype             0 INT32, 1 FP32, 2 BF16 pair
+1     10:9   op                0 sum, 1 min, 2 max
+1     11     exclusive         1 for an exclusive scan
+1     12     error             Output frames only, set in a poisoned frame
+2     8:0    destination rank  Rank of the receiver, 0 to 511
+====  =====  ================  =====================================================
+
+The use of each field on each stream is given in the next table. "Context"
+means the value in the communicator's context entry (specification, section
+2.2), "this rank" is the entry's ``rank``, "the count" is the segment count of
+the entry, and "a receive step" is a step at which this rank receives in its
+schedule.
+
+====================  ==================  ==================  ================  ============
+Field                 rx (checked)        host_in (checked)   tx (sent)         host_out
+====================  ==================  ==================  ================  ============
+kind                  1                   2                   1                 3
+communicator          active              active              communicator      communicator
+sequence              current or next     current or next     current           current
+source rank           below the size P    not checked         this rank         this rank
+step                  a receive step      0                   send step         0
+segment               below the count     below the count     segment           segment
+length                LEN                 LEN                 LEN               LEN
+dtype, op, exclusive  context             context             context           context
+error                 0                   0                   poisoned          poisoned
+destination rank      this rank           0                   partner rank      0
+====================  ==================  ==================  ================  ============
+
+The error bit of an output header is set when the frame is already known to be
+poisoned when its header is issued. A frame poisoned later carries only the
+mark on its last beat, so a receiver must check the last beat. Words 3 to 7 of
+an output header are zero.
+
+3.3 Sideband
+------------
+
+``rx_tuser[0]`` and ``host_in_tuser[0]`` flag an input frame as bad and are
+sampled on its last beat only. On ``tx``, the header beat carries in
+``tx_tuser`` the 64-bit destination header held in the rank map at index
+``(map_base + destination rank) mod 512``. On payload beats ``tx_tuser`` is
+zero except bit 0 of the last beat, which is the error mark.
+``host_out_tuser[0]`` is the error mark on the last beat and zero elsewhere.
+
+3.4 Output frames
+-----------------
+
+A transmit frame is sent for each send of the schedule, and one host-result
+frame is sent per segment and collective, carrying the rank's result. When
+both come from one issue of the array, they are issued together and leave on
+the two streams independently. The payload of a transmit frame is the value
+that the schedule sends (specification, section 2.4), and that of a
+host-result frame is the inclusive or exclusive result (specification, section
+2.7). Frames leave each stream in the order the array issued them.
+
+3.5 Dropped frames
+------------------
+
+An input frame that fails a check at its header is dropped whole. All its
+beats up to ``tlast`` are taken and discarded, nothing in the engine changes,
+``DROP_COUNT`` counts it, ``DROP_CAUSE`` records it and ``IRQ_STATUS.DROP`` is
+set. The checks are made in the order of the table, and the first that fails
+gives the cause.
+
+=====  ===============  ================================================================
+Cause  Name             Condition
+=====  ===============  ================================================================
+8      disabled         ``CONTROL.ENABLE`` is 0
+1      malformed        Wrong kind for the stream, a reserved or zero field not zero,
+                        ``tlast`` on the header beat, or tkeep not all ones on the
+                        header beat
+2      inactive         The communicator's ``ACTIVE`` bit is 0
+5      mismatch         Length, dtype, op or exclusive differ from the context (so an
+                        unused code always fails here), the destination rank is not
+                        this rank (rx), or the step is not a receive step of this
+                        rank in its schedule (rx)
+6      rank             Source rank not below the communicator size P (rx)
+7      segment          Segment not below the segment count
+3      sequence         Sequence neither the current collective nor the next one
+4      stale            Step below the segment's current step, a step already parked,
+                        a segment that has its final value, or a host frame for a
+                        segment whose contribution is already stored
+=====  ===============  ================================================================
+
+3.6 Poisoned frames
+-------------------
+
+A frame that passed its header checks can still fail later. It is then
+poisoned at the first of these beats:
+
+* the beat with ``tlast`` when it comes before payload beat ``LEN``
+  (truncated frame),
+* payload beat ``LEN`` when it does not carry ``tlast`` (over-long frame),
+* a payload beat whose tkeep is not all ones,
+* the last beat when its ``tuser[0]`` is set.
+
+Output frames started by the poisoned frame end at the corresponding output
+beat, with ``tlast`` and the error mark, so a truncated input gives shortened
+outputs. Later beats of the input frame are discarded. Beats already combined
+are not undone. The communicator's ``ACTIVE`` bit is cleared, its pending
+internal work is discarded, ``EVENT`` records the failure with ``ERROR`` set
+and the frame's sequence number, ``IRQ_STATUS.ERROR`` is set and
+``POISON_COUNT`` counts the frame. Software restarts the collective by
+stopping and activating the communicator again on every rank (integration
+notes, section 2.2).
+
+4. Registers
+============
+
+4.1 Access
+----------
+
+Registers are 32-bit words at byte offsets within the 64 KB window of
+``ahb_haddr``. Only word transfers (``ahb_hsize`` 0b010) at word-aligned
+offsets are accepted. A transfer to an offset not in the map, a transfer of
+another size or alignment, and any transfer while the core domain is in reset
+get a two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait OKAY.
+
+Each accepted transfer crosses into the core domain and back, so
+``ahb_hreadyout`` is low for several fabric cycles. The number of wait states
+is not fixed. A write has taken effect in the core domain when its OKAY
+response is given. Writes to read-only registers and reserved bits are
+ignored, reserved bits read as zero, and write-only registers read as zero.
+
+The access types are RO (read only), RW (read and write), W1C (write 1 to
+clear), WO (write only) and RC (read only, a read clears ``VALID``).
+
+4.2 Register map
+----------------
+
+The table lists the registers with their reset values after a core reset.
+
+======  ==============  ======  ==========  ==============================================
+Offset  Name            Access  Reset       Content
+======  ==============  ======  ==========  ==============================================
+0x000   ID              RO      0x5C4E0108  Identification and lane count
+0x004   CONTROL         RW      0x00000000  Engine enable
+0x008   IRQ_STATUS      W1C     0x00000000  Interrupt status
+0x00C   IRQ_ENABLE      RW      0x00000000  Interrupt enables
+0x010   ACTIVE_LO       RW      0x00000000  Active vector, communicators 31 to 0
+0x014   ACTIVE_HI       RW      0x00000000  Active vector, communicators 63 to 32
+0x018   EVENT           RC      0x00000000  Last completed or failed collective
+0x01C   DROP_COUNT      RO      0x00000000  Dropped frames, saturating
+0x020   DROP_CAUSE      RO      0x00000000  Cause of the last drop
+0x024   POISON_COUNT    RO      0x00000000  Poisoned frames, saturating
+0x028   TIMESTAMP       RO      0x00000000  Tick count
+0x02C   TICK_DIVIDER    RW      0x00000000  Core cycles per tick, minus 1
+0x030   WAIT_STATUS     RO      0x00000000  Longest waiting communicator
+0x034   LATE_LIMIT      RO      0x00000000  Reserved, reads zero
+0x038   XBAR_MATRIX     RW      0x00000003  Crossbar connection matrix
+0x040   CTX_DATA0       RW      0x00000000  Context static bits 31:0 to write
+0x044   CTX_DATA1       RW      0x00000000  Context static bits 63:32 to write
+0x048   CTX_DATA2       RW      0x00000000  Context static bits 95:64 to write
+0x04C   CTX_CMD         WO      0x00000000  Context read or write command
+0x060   CTX_READ0..7    RO      0x00000000  Context entry bits 31:0 to 255:224 of the last
+                                            read, at 0x060, 0x064 and on to 0x07C
+0x080   MAP_INDEX       RW      0x00000000  Rank-map index
+0x084   MAP_DATA_LO     RW      0x00000000  Destination header bits 31:0
+0x088   MAP_DATA_HI     RW      0x00000000  Destination header bits 63:32
+0x08C   MAP_CMD         WO      0x00000000  Rank-map read or write command
+======  ==============  ======  ==========  ==============================================
+
+Offsets 0x03C, 0x050 to 0x05C and 0x090 and above are not in the map.
+
+4.3 Register fields
+-------------------
+
+The fields of the registers that hold more than one value are given below.
+Bits not listed are reserved.
+
+==============  =====  ==================  ====================================================
+Register        Bits   Field               Meaning
+==============  =====  ==================  ====================================================
+ID              31:16  MAGIC               0x5C4E
+ID              15:8   REVISION            0x01
+ID              3:0    LANES               Lane count, 8
+CONTROL         0      ENABLE              Frames on rx and host_in are taken for processing only
+                                           while set, and dropped with cause 8 while clear
+IRQ_STATUS      0      DROP                A frame was dropped
+IRQ_STATUS      1      ERROR               A collective failed (poisoned)
+IRQ_STATUS      2      DONE                A collective completed
+IRQ_STATUS      3      reserved            Late-rank flag of a later revision, reads zero
+IRQ_ENABLE      2:0    ENABLE              One enable per IRQ_STATUS bit 2:0
+EVENT           31     VALID               An event is held, cleared by the read that returns it
+EVENT           30     ERROR               The collective failed
+EVENT           21:16  COMMUNICATOR        Communicator of the event
+EVENT           7:0    SEQUENCE            Sequence number of the completed or failed collective
+DROP_CAUSE      31     VALID               A drop has been recorded since reset
+DROP_CAUSE      27:24  CAUSE               Cause code of the last drop (section 3.5)
+DROP_CAUSE      21:16  COMMUNICATOR        Communicator field of the last dropped header
+TICK_DIVIDER    15:0   DIVIDER             A tick every DIVIDER + 1 core cycles
+WAIT_STATUS     31     VALID               A communicator is waiting
+WAIT_STATUS     21:16  COMMUNICATOR        The communicator that has waited longest
+WAIT_STATUS     7:0    AGE                 Its wait in ticks, saturating at 255
+XBAR_MATRIX     0      TX_INCLUSIVE        Inclusive value to tx (direct crosspoint)
+XBAR_MATRIX     1      HOST_OUT_HOST       Host value to host_out (direct crosspoint)
+XBAR_MATRIX     2      HOST_OUT_INCLUSIVE  Inclusive value to host_out (mirror crosspoint)
+XBAR_MATRIX     3      TX_HOST             Host value to tx (mirror crosspoint)
+CTX_CMD         5:0    COMMUNICATOR        Entry to access
+CTX_CMD         8      WRITE               1 writes CTX_DATA0..2 to the static part, 0 reads the
+                                           whole entry into CTX_READ0..7
+MAP_INDEX       8:0    INDEX               Rank-map entry, 0 to 511
+MAP_CMD         0      WRITE               1 writes MAP_DATA to entry MAP_INDEX, 0 reads the entry
+                                           into MAP_DATA_LO and MAP_DATA_HI
+==============  =====  ==================  ====================================================
+
+``DROP_COUNT`` and ``POISON_COUNT`` hold at 0xFFFFFFFF. ``TIMESTAMP`` counts
+ticks and wraps at 2^32. With the reset divider of 0 it counts core cycles. A
+new divider applies from the next tick, which comes at once if the prescaler
+has already passed the new value.
+
+Writing ``ACTIVE_LO`` or ``ACTIVE_HI`` sets all 32 bits of that half. A bit
+written 1 where it was 0 activates the communicator, a bit written 0 stops it,
+and a bit written with its present value is unchanged. Activation starts the
+communicator at sequence 0 with clean step state (specification, section 2.3).
+Reads return the active vector, in which a poisoned collective also clears its
+bit.
+
+A communicator is waiting, for ``WAIT_STATUS``, from the moment the first
+frame of its current collective is accepted (or its parked or stored frames
+become current) until that collective completes. Its age counts ticks from the
+later of that moment and the last host store, combine or replay issued for it.
+When several have the same age, the lowest communicator number is shown. The
+age read through the bus can be one tick behind.
+
+The crossbar has a direct and a mirror crosspoint for each output. The reset
+value 0x3 sends the inclusive value to tx and the host value to host_out. When
+both crosspoints of an output are closed, the direct one wins. An output with
+both crosspoints open sends nothing, so frames for it are lost. The matrix is
+sampled with each output frame's header, so a write does not split a frame.
+
+4.4 Context and rank-map access
+-------------------------------
+
+A context write is made by writing the static words to ``CTX_DATA0`` to
+``CTX_DATA2`` and then ``CTX_CMD`` with ``WRITE`` set. The write changes bits
+95:0 of the entry and keeps the dynamic part. A context read is made by
+writing ``CTX_CMD`` with ``WRITE`` clear, after which ``CTX_READ0`` to
+``CTX_READ7`` hold the whole entry. For an active communicator the dynamic
+part reads as the next frame will use it, which is zero after activation until
+the first frame. The dynamic part of an inactive communicator has no meaning.
+
+A rank-map write is made by writing ``MAP_INDEX``, ``MAP_DATA_LO`` and
+``MAP_DATA_HI`` and then ``MAP_CMD`` with ``WRITE`` set. A read writes
+``MAP_CMD`` with ``WRITE`` clear and overwrites ``MAP_DATA_LO`` and
+``MAP_DATA_HI`` with the entry.
+
+The transfer that writes ``CTX_CMD`` or ``MAP_CMD`` completes only when the
+access is done. Both pass through the header pipeline between frames (the
+rank-map access also through the array), so they wait while back-pressure on
+an output holds the pipeline. Only one command is outstanding at a time,
+because the bus is held until it completes.
+
+5. Requests that meet
+=====================
+
+Requests can meet on one address or resource in the cases below. The table
+gives the outcome, or states that the order is free.
+
++--------------------------+--------------------------------------------------------------------+
+| Case                     | Outcome                                                            |
++==========================+====================================================================+
+| AHB context write and    | The context entry has one writer, the read-modify-write slot of    |
+| packet path on the same  | the header pipeline. A context command enters that pipeline as a   |
+| context entry            | one-beat frame at a frame boundary, with the highest priority, so  |
+|                          | the order is the arbitration order. A frame whose header passes    |
+|                          | the slot before the command uses the old static words, and a frame |
+|                          | after it uses the new ones. No frame sees a mix. A frame accepted  |
+|                          | after the OKAY of the CTX_CMD write uses the new words. The        |
+|                          | dynamic part is kept.                                              |
++--------------------------+--------------------------------------------------------------------+
+| Two frames on one        | Frames never interleave. They are decided in grant order, and the  |
+| segment                  | second sees the step state that the first left. Which of two steps |
+|                          | arrives first is free. A frame for a later step is parked and      |
+|                          | replayed in step order, so the result is the same bit for bit. A   |
+|                          | second frame for the same step is dropped (cause 4).               |
++--------------------------+--------------------------------------------------------------------+
+| Host and network frames  | The order is free. A network frame that arrives before the host    |
+| on one accumulator       | frame is parked and replayed after the host store, and the result  |
+|                          | is the same bit for bit.                                           |
++--------------------------+--------------------------------------------------------------------+
+| AHB rank-map write and a | Both are issued through the array, one per slot, in issue order.   |
+| transmit header read     | An output header issued before the write's slot carries the old    |
+|                          | entry, and one issued after it carries the new entry, never a mix. |
+|                          | Output headers of frames accepted after the OKAY of the MAP_CMD    |
+|                          | write carry the new entry.                                         |
++--------------------------+--------------------------------------------------------------------+
+| ACTIVE write and a frame | The active bit is checked when a header is decided. A frame        |
+| in flight                | decided before the write is processed to its end, and its output   |
+|                          | frames are sent whole. Frames decided after a stop are dropped     |
+|                          | (cause 2), and queued internal work of the communicator is         |
+|                          | discarded. Frames decided after an activation see sequence 0 and   |
+|                          | clean step state.                                                  |
++--------------------------+--------------------------------------------------------------------+
+| CONTROL.ENABLE cleared   | A frame decided before the write completes normally. Later rx and  |
+| with frames in flight    | host_in frames are dropped (cause 8). Internal work (replays and   |
+|                          | resends) goes on.                                                  |
++--------------------------+--------------------------------------------------------------------+
+| IRQ_STATUS clear and a   | The event wins, and the bit stays set.                             |
+| new event in one cycle   |                                                                    |
++--------------------------+--------------------------------------------------------------------+
+| EVENT read and a new     | The read returns the old content, and the new event is held with   |
+| event in one cycle       | VALID set. Between reads, a later event overwrites an earlier one. |
++--------------------------+--------------------------------------------------------------------+
+| XBAR_MATRIX write during | The new matrix applies from the next output frame header.          |
+| traffic                  |                                                                    |
++--------------------------+--------------------------------------------------------------------+
+| Frame of collective n+2  | Dropped (cause 3). Software must not start collective n+2 on a     |
+|                          | communicator before collective n has completed on every rank.      |
++--------------------------+--------------------------------------------------------------------+
+| Core reset and an AHB    | The transfer gets ERROR. A write answered with ERROR may or may    |
+| transfer                 | not have been performed.                                           |
++--------------------------+--------------------------------------------------------------------+
+| Fabric reset and a       | The core side finishes the cut access without answering it, and    |
+| pending AHB access       | only then serves a new request, so every response belongs to its   |
+|                          | own transfer. The cut access is performed or not, and a read of    |
+|                          | EVENT that it made may have cleared VALID.                         |
++--------------------------+--------------------------------------------------------------------+
+
+6. Ports during reset
+=====================
+
+The table gives what each group of ports does while each reset is asserted.
+The internal core reset follows ``core_rst_n`` by two to three core cycles at
+assertion and at release. The fabric side sees the internal core reset two to
+three fabric cycles later.
+
++------------------+----------------------------------------------+----------------------------+
+| Ports            | core_rst_n asserted                          | fabric_rst_n asserted      |
++==================+==============================================+============================+
+| rx_tready,       | Low while the internal core reset is         | No effect                  |
+| host_in_tready   | asserted. Beats taken between the pin        |                            |
+|                  | assertion and the internal reset are lost.   |                            |
++------------------+----------------------------------------------+----------------------------+
+| tx_tvalid,       | Low while the internal core reset is         | No effect                  |
+| host_out_tvalid  | asserted. A frame under way is cut without   |                            |
+|                  | tlast, and its remaining beats are lost.     |                            |
++------------------+----------------------------------------------+----------------------------+
+| Other tx and     | tlast and tuser are 0, tdata is not defined, | No effect                  |
+| host_out outputs | and tkeep stays all ones.                    |                            |
++------------------+----------------------------------------------+----------------------------+
+| ahb_hreadyout,   | Every transfer, a waiting one included, gets | hreadyout high, hresp 0    |
+| ahb_hresp,       | a two-cycle ERROR while the fabric side sees | and hrdata 0. No transfer  |
+| ahb_hrdata       | the core reset.                              | is taken.                  |
++------------------+----------------------------------------------+----------------------------+
+| irq              | Falls once the cleared status is seen in the | Low                        |
+|                  | fabric domain.                               |                            |
++------------------+----------------------------------------------+----------------------------+
+
+A frame cut by a core reset leaves the transmit pipeline and host DMA with a
+partial frame, and the engine's next beat on that stream is the header of a
+new frame. Both neighbors must discard a partial frame when ``core_rst_n`` is
+asserted, either by sharing the reset or by detecting it.
+
+After a core reset, ``rx_tready`` and ``host_in_tready`` can rise in the first
+cycle after the internal reset is released. Because ``CONTROL.ENABLE`` is then
+0, a frame taken at that point is dropped with cause 8. AHB transfers that
+start within five fabric cycles after ``core_rst_n`` rises can still get
+ERROR, and a transfer answered OKAY is performed normally.
+
+After a fabric reset, the AHB slave takes a transfer in the first fabric cycle
+after release. If the core side is still finishing an access cut by the reset,
+the new transfer waits for it and then gets its own response. The interrupt
+output follows the interrupt state again within three fabric cycles.

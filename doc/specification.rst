@@ -1,0 +1,1044 @@
+=============================
+scan_engine specification
+=============================
+
+1. Design
+=========
+
+1.1 Function
+------------
+
+The scan engine is the collective-offload engine of a 2x200G cluster NIC, and
+the NIC places one per port. It computes inclusive and exclusive prefix scans
+(MPI_Scan and MPI_Exscan) over the ranks of a communicator. The partner ranks'
+data arrives on the receive stream, the rank's own vector on the
+host-contribution stream, and results leave on the transmit stream to the
+partners and on the host-result stream to host memory. A reduction array of 8
+lanes combines 32-bit words as INT32, FP32 or paired BF16 with sum, min or
+max, one 256-bit beat per cycle at 900 MHz (230.4 Gb/s). The engine keeps 64
+communicators of up to 512 ranks, each with up to 4 segments of up to 16
+beats.
+
+The block is one flat level, ``scan_engine``, in ASAP7 at 900 MHz, of about
+50,000 standard cells and 11 SRAM macros. The ports, frame formats and
+registers are given in the interface specification, and chip integration rules
+in the integration notes.
+
+The lane count is the parameter ``LANES``. It is 8 in this revision. The
+requirements accept 4 to 8 lanes after trial synthesis, with the cycles per
+beat rising in proportion. The figures below are for 8 lanes.
+
+1.2 Units
+---------
+
+The units are listed below in data-flow order. Each unit is one module or a
+small group of modules, one module per file.
+
+=================================  ==========================================================
+Unit                               Function
+=================================  ==========================================================
+``rx_port``, ``host_port``         Skid buffer at the pins
+``operand_arbiter``                Picks configuration, internal, network or host frames,
+                                   strict priority, grant held per frame
+``header_parser``                  Header checks, context read
+``context_store``                  Context macro, one entry per communicator
+``schedule_unit``                  Active vector, step state, partner choice, park, replay,
+                                   resend, sequence numbers, drops, wait tracking
+``psum_store``                     Four banks of two 256x128 macros, issue, hazards,
+                                   forwarding, write buffers
+``reduction_array``                ``LANES`` copies of ``reduction_lane``, combine and
+                                   exclusive stage
+``send_unit``                      Crossbar, header build, output FIFOs and credits
+``rank_map``                       Two 256x64 macros, 512 destination headers
+``ahb_bridge``                     AHB-Lite slave and the request crossing
+``register_file``                  Registers, interrupt, timestamp
+Wrappers                           ``sram_256x128``, ``sram_256x64``, ``sram_64x256``,
+                                   ``clock_gate``, ``synchronizer``, ``reset_synchronizer``
+=================================  ==========================================================
+
+1.3 Targets
+-----------
+
+The specification's limits are listed below. Timing targets hold at SS, 0.63
+V, 100 C, and hold is also met at FF.
+
+==============================  =============================================================
+Item                            Limit
+==============================  =============================================================
+Core clock (``core_clk``)       900 MHz (1.111 ns), setup uncertainty 33 ps, hold 8 ps
+Fabric clock (``fabric_clk``)   400 MHz (2.5 ns), asynchronous, setup uncertainty 75 ps,
+                                hold 8 ps
+Scan shift (mode ``shift``)     Both clocks at 100 MHz (10 ns)
+Latency                         14 core cycles from first beat in to first result beat out,
+                                without contention
+Throughput                      Array beats per cycle x 256 bit x 900 MHz x 8 / LANES at
+                                least 218,880 Mb/s (95% of one beat per cycle)
+Core clock tree                 Insertion delay at most 350 ps, skew at most 80 ps
+Threshold voltage               SLVT at most 25% of cells
+Utilization                     46% at the start of placement
+Static IR drop                  2% per rail at SS
+Cell count                      About 50,000 planned, 100,000 at most
+Routing                         Signals up to M7, M8 and M9 for power
+Outline                         Rectangle of 1.5:1, fixed at RTL freeze
+==============================  =============================================================
+
+The main figures of this design are summarized below against what the limits
+require of them. Each is derived in the section given.
+
+==================================  ==================  ==================  =========
+Figure                              Design              Required            Section
+==================================  ==================  ==================  =========
+Latency, first result beat          11 cycles           14 cycles           6.1
+Array rate                          230.4 Gb/s          218.9 Gb/s          5
+Output FIFO depth                   16 entries          9 entries           6.5
+Core outline                        237 x 158 um        46% utilization     9
+core_rst_n minimum length           8 core cycles                           8.4
+fabric_rst_n minimum length         3 fabric cycles                         8.4
+==================================  ==================  ==================  =========
+
+2. Operation
+============
+
+2.1 Communicators, collectives and segments
+-------------------------------------------
+
+A communicator is a group of ``P`` ranks numbered 0 to ``P-1``, and this
+engine serves one of them, rank ``r``. A collective is one scan over the
+communicator, identified by an 8-bit sequence number. The vector of a
+collective is split into 1, 2 or 4 segments of ``LEN`` beats each, and each
+segment runs its schedule on its own. A collective completes on this engine
+when all its segments are done.
+
+For rank ``r``, ``X`` is its own contribution (the host frame), ``A`` the
+operand received from a partner, ``B`` the stored operand (own entry or
+accumulator) and ``C = A ⊕ B`` the combine, where ``⊕`` is the sum, min or max
+of section 3. The received operand always covers lower ranks than the stored
+one, and this order fixes the floating-point result.
+
+2.2 Context entry
+-----------------
+
+Each communicator has one 256-bit entry in the context macro. Software writes
+the static part (bits 95:0) through ``CTX_DATA0`` to ``CTX_DATA2``, and only
+the engine writes the dynamic part. The static part is laid out as follows.
+
+=================  =======  =============================================================
+Field              Bits     Meaning
+=================  =======  =============================================================
+size               9:0      Ranks ``P``, 1 to 512
+rank               18:10    This engine's rank ``r``, below ``P``
+schedule           19       0 sequential, 1 recursive doubling
+dtype              21:20    0 INT32, 1 FP32, 2 BF16 pair
+op                 23:22    0 sum, 1 min, 2 max
+exclusive          24       1 for an exclusive scan
+seg_log2           26:25    Segments ``2^seg_log2``, 0 to 2
+beats_log2         29:27    Frame length ``LEN = 2^beats_log2``, 0 to 4
+psum_base          41:32    First partial-sum entry of the region, aligned to its size
+slots_log2         44:42    Entries per beat and parity ``2^slots_log2``, 2 to 5
+map_base           53:45    Rank-map index of rank 0, rank ``q`` at
+                            ``(map_base + q) mod 512``
+=================  =======  =============================================================
+
+The dynamic part is laid out as follows.
+
+=================  =======  =============================================================
+Field              Bits     Meaning
+=================  =======  =============================================================
+sequence           103:96   Current collective
+error              104      The current collective is poisoned
+segment records    255:112  Eight records of 18 bits, record ``i`` at bits
+                            ``112+18i+17 : 112+18i``, ``i = parity x 4 + segment``
+=================  =======  =============================================================
+
+Each segment record holds the step state of one segment in one parity.
+
+========  ======  =====================================================================
+Field     Bits    Meaning
+========  ======  =====================================================================
+own       0       The rank's contribution is stored
+step      4:1     Next step to receive, or, once the value is final, the next send step
+park      14:5    One bit per step 0 to 9, set while a frame for that step is parked
+sending   15      The value is final and resends remain
+done      16      The segment is done for this collective
+========  ======  =====================================================================
+
+Software must keep these rules, or the communicator's results are not defined.
+The schedule needs at most 10 steps (section 2.4), and each step needs a park
+entry, so ``2^(slots_log2-1)`` must be at least the step count ``S``. The
+region (section 4) must lie inside the 1024 entries, and the regions of active
+communicators must not overlap. Rank-map entries ``map_base`` to ``map_base +
+P - 1`` (modulo 512) must hold the partners' destination headers, and
+communicators can share the 512 entries by their bases.
+
+2.3 Activation and the fresh bit
+--------------------------------
+
+A communicator takes frames only while its bit in the 64-bit active vector is
+set. The vector is held in flops and cleared by a core reset, which therefore
+aborts all collectives. The macros are not cleared by a reset, and their
+content is not trusted after one.
+
+Setting a bit (0 to 1) also sets the communicator's fresh bit, held in flops.
+The first header or context access that reads the entry with fresh set takes
+the dynamic part as zero (sequence 0, no error, all records clear), writes it
+back and clears fresh. All ranks of a communicator therefore start at sequence
+0 after activation. Clearing a bit stops the communicator and discards its
+queued internal work, and a poisoned collective clears its bit (section 2.10).
+
+2.4 Schedules and partners
+--------------------------
+
+The context selects the sequential or the recursive-doubling schedule.
+Recursive doubling is used in one of two forms, chosen by the operation:
+
+* the W form, for inclusive scans and for the exclusive INT32 sum,
+* the shifted form, for exclusive FP32 and BF16 scans and exclusive INT32
+  min and max, whose results cannot be had by subtracting ``X``.
+
+At step ``k`` a rank receives from ``r - d(k)`` and sends to ``r + d(k)``,
+under the conditions in the table. Steps are numbered from 0. The step count
+``S`` is 1 for the sequential schedule, ``ceil(log2 P)`` for the W form and
+``1 + ceil(log2 (P - 1))`` for the shifted form, and 0 in all schedules when
+``P = 1``.
+
+=====================  =========  ===================  =========================
+Schedule               d(k)       Receives at k if     Sends at k if
+=====================  =========  ===================  =========================
+Sequential             1          r >= 1               r + 1 < P
+W form                 2^k        r >= d(k)            r + d(k) < P
+Shifted form, k = 0    1          r >= 1               r + 1 < P
+Shifted form, k >= 1   2^(k-1)    r - d(k) >= 1        r >= 1 and r + d(k) < P
+=====================  =========  ===================  =========================
+
+The receives of a rank form a prefix of the steps, so a rank's value is final
+after its last receive, or at its host store if it receives nothing. The
+largest step count is 10, for the shifted form at ``P = 512``.
+
+The values are as follows.
+
+* Sequential: rank 0 sends ``X``. Rank ``r > 0`` computes ``A ⊕ X`` from the
+  prefix ``A`` of rank ``r - 1`` and sends it to ``r + 1``.
+* W form: the value sent at step ``k`` is ``W(k)``, with ``W(0) = X`` and
+  ``W(k+1) = A(k) ⊕ W(k)`` when the rank receives ``A(k)`` at step ``k``
+  (``W(k+1) = W(k)`` otherwise). The final value is the inclusive prefix.
+* Shifted form: at step 0 the rank sends ``X`` and stores the received
+  ``X(r-1)`` as its accumulator. At step ``k >= 1`` it sends the accumulator
+  and combines ``A(k) ⊕ accumulator``. The accumulator only ever holds lower
+  ranks, and its final value is the exclusive prefix.
+
+2.5 Worked examples
+-------------------
+
+The examples give, for each rank, the receives and sends as "step from rank"
+and "step to rank", the resends (sends after the value is final, section 2.8),
+and the final value with the order of its combines. ``Xr`` is rank ``r``'s
+contribution. The first table is the sequential schedule at ``P = 4``.
+
++------+------------+----------+----------------------------+------------------------+
+| Rank | Receives   | Sends    | Inclusive result           | Exclusive result       |
++======+============+==========+============================+========================+
+| 0    | none       | 0 to 1   | X0                         | zero                   |
++------+------------+----------+----------------------------+------------------------+
+| 1    | 0 from 0   | 0 to 2   | X0 ⊕ X1                    | X0                     |
++------+------------+----------+----------------------------+------------------------+
+| 2    | 0 from 1   | 0 to 3   | (X0 ⊕ X1) ⊕ X2             | X0 ⊕ X1                |
++------+------------+----------+----------------------------+------------------------+
+| 3    | 0 from 2   | none     | ((X0 ⊕ X1) ⊕ X2) ⊕ X3      | (X0 ⊕ X1) ⊕ X2         |
++------+------------+----------+----------------------------+------------------------+
+
+The next table is the W form at ``P = 4`` (two steps, distances 1 and 2).
+
++------+------------------------------+--------------------------+----------------+--------------------------------+
+| Rank | Receives                     | Sends                    | Resends        | Inclusive result               |
++======+==============================+==========================+================+================================+
+| 0    | none                         | 0 to 1                   | 1 to 2         | X0                             |
++------+------------------------------+--------------------------+----------------+--------------------------------+
+| 1    | 0 from 0                     | 0 to 2, 1 to 3           | none           | X0 ⊕ X1                        |
++------+------------------------------+--------------------------+----------------+--------------------------------+
+| 2    | 0 from 1, 1 from 0           | 0 to 3                   | none           | X0 ⊕ (X1 ⊕ X2)                 |
++------+------------------------------+--------------------------+----------------+--------------------------------+
+| 3    | 0 from 2, 1 from 1           | none                     | none           | (X0 ⊕ X1) ⊕ (X2 ⊕ X3)          |
++------+------------------------------+--------------------------+----------------+--------------------------------+
+
+The next table is the W form at ``P = 5`` (three steps, distances 1, 2 and 4).
+Rank 0 receives nothing and reaches ranks 2 and 4 by resends.
+
++------+------------------------------+--------------------------+----------------+--------------------------------+
+| Rank | Receives                     | Sends                    | Resends        | Inclusive result               |
++======+==============================+==========================+================+================================+
+| 0    | none                         | 0 to 1                   | 1 to 2, 2 to 4 | X0                             |
++------+------------------------------+--------------------------+----------------+--------------------------------+
+| 1    | 0 from 0                     | 0 to 2, 1 to 3           | none           | X0 ⊕ X1                        |
++------+------------------------------+--------------------------+----------------+--------------------------------+
+| 2    | 0 from 1, 1 from 0           | 0 to 3, 1 to 4           | none           | X0 ⊕ (X1 ⊕ X2)                 |
++------+------------------------------+--------------------------+----------------+--------------------------------+
+| 3    | 0 from 2, 1 from 1           | 0 to 4                   | none           | (X0 ⊕ X1) ⊕ (X2 ⊕ X3)          |
++------+------------------------------+--------------------------+----------------+--------------------------------+
+| 4    | 0 from 3, 1 from 2, 2 from 0 | none                     | none           | X0 ⊕ ((X1 ⊕ X2) ⊕ (X3 ⊕ X4))   |
++------+------------------------------+--------------------------+----------------+--------------------------------+
+
+The last table is the shifted form at ``P = 5`` (three steps, distances 1, 1
+and 2), as used for an exclusive FP32 scan. Rank 1 sends twice to rank 2: its
+own ``X1`` at step 0 and its accumulator ``X0`` at step 1.
+
++------+------------------------------+--------------------------+----------------+--------------------------------+
+| Rank | Receives                     | Sends                    | Resends        | Exclusive result               |
++======+==============================+==========================+================+================================+
+| 0    | none                         | 0 to 1                   | none           | zero                           |
++------+------------------------------+--------------------------+----------------+--------------------------------+
+| 1    | 0 from 0                     | 0 to 2, 1 to 2           | 2 to 3         | X0                             |
++------+------------------------------+--------------------------+----------------+--------------------------------+
+| 2    | 0 from 1, 1 from 1           | 0 to 3, 1 to 3, 2 to 4   | none           | X0 ⊕ X1                        |
++------+------------------------------+--------------------------+----------------+--------------------------------+
+| 3    | 0 from 2, 1 from 2, 2 from 1 | 0 to 4, 1 to 4           | none           | X0 ⊕ (X1 ⊕ X2)                 |
++------+------------------------------+--------------------------+----------------+--------------------------------+
+| 4    | 0 from 3, 1 from 3, 2 from 2 | none                     | none           | (X0 ⊕ X1) ⊕ (X2 ⊕ X3)          |
++------+------------------------------+--------------------------+----------------+--------------------------------+
+
+2.6 Work kinds
+--------------
+
+Each frame that reaches the array is one kind of work, listed below. A frame
+takes one issue slot for its header and one per payload beat. "Own",
+"accumulator" and "park" name entries of the frame's segment and parity in the
+partial-sum store (section 4).
+
++------------------+--------------------------------+----------------------------------------------------+
+| Work             | Taken when                     | Operation and outputs                              |
++==================+================================+====================================================+
+| Host store       | Host frame of the current      | C = A written to own. Sends the step-0 value X to  |
+|                  | collective                     | r + 1 (sequential rank 0 and both doubling forms). |
+|                  |                                | Rank 0 also sends its host result here.            |
++------------------+--------------------------------+----------------------------------------------------+
+| Early host store | Host frame of the next         | C = A written to own in the other parity, without  |
+|                  | collective                     | outputs until the host replay.                     |
++------------------+--------------------------------+----------------------------------------------------+
+| Combine          | Network frame of the current   | C = A ⊕ B written to the accumulator, with B the   |
+|                  | collective and step, with own  | own entry (sequential, and W form at step 0) or    |
+|                  | stored                         | the accumulator. The shifted form's step 0 stores  |
+|                  |                                | C = A. Sends C to r + d(k+1) if that send exists,  |
+|                  |                                | and the host result when the value is final.       |
++------------------+--------------------------------+----------------------------------------------------+
+| Park             | Network frame for a later      | C = A written to the park entry of its step, and   |
+|                  | step, a frame for the current  | the park bit set.                                  |
+|                  | step that arrives before own   |                                                    |
+|                  | is stored, or a frame of the   |                                                    |
+|                  | next collective                |                                                    |
++------------------+--------------------------------+----------------------------------------------------+
+| Replay           | Internal, when the current     | As a combine, with A read from the park entry.     |
+|                  | step's park bit is set and own | Clears the park bit.                               |
+|                  | is stored                      |                                                    |
++------------------+--------------------------------+----------------------------------------------------+
+| Resend           | Internal, after the final      | Sends B (the accumulator, or own for a rank that   |
+|                  | value, one per remaining send  | received nothing) to the next partner.             |
++------------------+--------------------------------+----------------------------------------------------+
+| Host replay      | Internal, when a collective    | Sends own as a host store would.                   |
+|                  | becomes current with own       |                                                    |
+|                  | already stored                 |                                                    |
++------------------+--------------------------------+----------------------------------------------------+
+
+A replayed final step of an exclusive INT32 sum needs three stored operands
+(park, accumulator and own) against two read ports. It is issued as two
+internal frames: a replay without outputs, then a final resend that passes the
+accumulator to tx and ``accumulator - own`` to the host.
+
+2.7 Inclusive and exclusive results
+-----------------------------------
+
+Each lane produces two values per beat, the transmit value ``C`` and the host
+value, and the crossbar sends each to its output. The host value depends on
+the operation as the table shows.
+
+=======================  =============  ========================================================
+dtype and op             Inclusive      Exclusive
+=======================  =============  ========================================================
+INT32 sum                ``C``          ``C - X``, wrapping, with ``X`` the own entry
+INT32 min, max           ``C``          Sequential: ``A``, the prefix received from ``r - 1``.
+                                        Recursive doubling: ``C`` of the shifted form.
+FP32, BF16, any op       ``C``          As INT32 min and max
+=======================  =============  ========================================================
+
+The exclusive result of rank 0 is zero for all operations. Pass operations
+copy bits unchanged, so a result that is a single contribution (``X0``, for
+example) is returned as it arrived.
+
+2.8 Parking, replay and resend
+------------------------------
+
+A network frame is parked when it arrives before its step is current, before
+the rank's contribution is stored, or for the next collective. A parked frame
+is replayed as internal work when its step becomes current and the
+contribution is stored, so steps are always combined in step order and the
+result does not depend on arrival order. A second frame for a parked step, or
+a frame for a step already passed, is dropped.
+
+Once a segment's value is final, each send that remains in its schedule is
+issued as a resend, in step order, and the segment is done after the last of
+them.
+
+2.9 Sequence numbers, parities and completion
+---------------------------------------------
+
+The engine accepts frames of the current collective ``s`` and of the next one,
+``s + 1`` modulo 256. Each segment has two records and two sets of partial-sum
+entries, selected by the parity of the sequence number, so the next
+collective's frames are parked and its host frames stored without touching the
+current one. Frames of any other sequence number are dropped.
+
+When all segments of the current parity are done, the sequence number
+increments, the old parity's records are cleared, a completion event is posted
+(``EVENT`` and ``IRQ_STATUS.DONE``) and the new current parity is serviced by
+host replays and replays. The event is posted when the last frame of the
+collective has been issued, and its output beats can still be in the output
+FIFOs.
+
+Software must not start collective ``n+2`` on a communicator before collective
+``n`` has completed on every rank. A fast rank could otherwise send frames two
+collectives ahead of a slow one, which drops them.
+
+2.10 Drops and poisoning
+------------------------
+
+Drops and poisoning, as seen at the ports, are specified in the interface
+specification (sections 3.5 and 3.6). A dropped frame changes no state. A
+poisoned frame is not rolled back. Beats already combined stay in the
+accumulator and results already sent stay sent. The collective ends with an
+error, and the communicator is stopped, so nothing reads the partial state
+before software activates the communicator again.
+
+2.11 Protocol models
+--------------------
+
+The step, park, replay and sequence-number rules are checked by two Murphi
+models, which ``make model`` runs. The message model covers both schedules at
+3 and 4 ranks with two back-to-back collectives and early, duplicate and late
+frames, and treats any message that a state does not expect as an error. The
+pipeline model covers the header, context and schedule pipeline cycle by
+cycle, with context write-back forwarding and the read-modify-write slot. Both
+check that each result is the true prefix, that frames are taken in order,
+that each entry has one owner, and that nothing deadlocks. The message model
+represents a value by the range of ranks that it covers, so it checks the
+order of combines but not arithmetic, and it models one segment.
+
+3. Number formats
+=================
+
+Results are bit-exact, and the reference model follows the same rules as the
+lanes.
+
+3.1 INT32
+---------
+
+Words are two's complement. The sum wraps modulo 2^32, min and max compare
+signed values, and the exclusive subtract ``C - X`` wraps.
+
+3.2 FP32 and BF16
+-----------------
+
+A BF16 word holds two values, in bits 15:0 and 31:16, which are computed apart
+with the same rules as FP32. The rules are given in the table, where the
+precision is 24 significant bits for FP32 and 8 for BF16.
+
+==========================================  ==========================================================
+Case                                        Result
+==========================================  ==========================================================
+Input with exponent field 0                 Taken as zero of its sign (subnormals are flushed)
+Any NaN input to sum, min or max            Canonical quiet NaN, 0x7FC00000 (FP32) or 0x7FC0 (BF16)
+inf + (-inf)                                Canonical quiet NaN
+inf + finite, or inf + inf of one sign      That infinity
+Sum of finite values                        Exact sum rounded to nearest, ties to even, at the
+                                            precision with an unbounded exponent
+Rounded biased exponent above 254           Infinity of the sum's sign
+Nonzero, rounded biased exponent below 1    Zero with the sign of the exact sum
+Exact zero, operands of opposite sign       +0
+(-0) + (-0)                                 -0
+Min, max                                    After flushing, compare as real numbers with -0 below
+                                            +0, and return the flushed smaller (min) or larger
+                                            (max) operand
+==========================================  ==========================================================
+
+3.3 Pass and zero
+-----------------
+
+Pass operations (host store, park, resend, the shifted form's step 0) copy the
+32-bit words unchanged, without flushing or NaN canonicalization. A zero
+result is all bits 0.
+
+4. Partial-sum store
+====================
+
+4.1 Region and entries
+----------------------
+
+The store holds 1024 entries of 256 bits in four banks. Each communicator owns
+a region of it, described in its context. Each beat of each segment has two
+sets of entries, one per parity, and each set has an accumulator, an own entry
+and one park entry per step. The region holds ``2 x 2^seg_log2 x
+2^(slots_log2-2) x 2^beat_bits x 4`` entries, where ``beat_bits = max(2,
+beats_log2)``. An entry's 10-bit address is::
+
+    group_bits = slots_log2 - 2
+    entry = psum_base
+          | (((((parity << seg_log2) | segment) << group_bits | group)
+              << beat_bits | beat) << 2)
+          | offset
+
+The accumulator is group 0, offset 0, and the own entry is group 0, offset 1.
+The park entry of step ``k`` is group ``k >> 1``, offset ``2 + (k & 1)``.
+Offsets 0 and 1 of groups 1 and above are unused.
+
+4.2 Bank mapping
+----------------
+
+The physical place of an entry depends on the entry alone::
+
+    bank = (entry[1:0] + entry[3:2]) mod 4
+    row  = entry[9:2]
+
+Bank ``b`` is macro pair ``b``, a low half (bits 127:0) and a high half (bits
+255:128). Because the beat field always starts at bit 2, the entries read for
+one beat (offsets 0, 1 and 2 or 3) lie in different banks, and consecutive
+beats rotate through the banks.
+
+4.3 Example
+-----------
+
+A communicator with ``psum_base`` 0x100, two segments (``seg_log2`` 1),
+``slots_log2`` 3 (two groups, park entries for steps 0 to 3) and four-beat
+frames (``beats_log2`` 2) owns 2 x 2 x 2 x 4 x 4 = 128 entries, 0x100 to
+0x17F. The entries of beat 2 of segment 1 in parity 1 are listed below.
+
+============  =====  ======  =======  ====  ======
+Use           Group  Offset  Address  Bank  Row
+============  =====  ======  =======  ====  ======
+accumulator   0      0       0x168    2     0x5A
+own           0      1       0x169    3     0x5A
+park step 0   0      2       0x16A    0     0x5A
+park step 1   0      3       0x16B    1     0x5A
+park step 2   1      2       0x17A    0     0x5E
+park step 3   1      3       0x17B    1     0x5E
+============  =====  ======  =======  ====  ======
+
+A replay of step 2 reads park step 2 (bank 0) and the accumulator (bank 2),
+and an exclusive INT32 combine reads the accumulator and own (banks 2 and 3),
+so neither meets itself in a bank. At step 0 of the W form, ``B`` and ``X``
+are both the own entry, which is read once for both.
+
+4.4 Region sizes
+----------------
+
+The region size sets how many communicators fit. The table gives three cases.
+
+=============================================  ==========================  =======
+Communicator                                   Region                      Share
+=============================================  ==========================  =======
+Sequential, 1 segment of 16 beats              2 x 1 x 1 x 16 x 4 = 128    1/8
+Doubling, P = 64, 2 segments of 8 beats        2 x 2 x 4 x 8 x 4 = 512     1/2
+Shifted form, P = 512 (10 steps), 16 beats     2 x 1 x 8 x 16 x 4 = 1024   all
+=============================================  ==========================  =======
+
+5. Issue budget and network rates
+=================================
+
+The array issues one slot per cycle, and all kinds of work take slots. A frame
+of ``LEN`` beats takes one header slot and ``LEN`` payload slots, whether it
+is a host store, combine, park, replay, resend or host replay. At 8 lanes one
+slot is one 256-bit beat, so the array rate is 230.4 Gb/s (256 bit x 900 MHz).
+The throughput goal counts all slots, header slots included, because a header
+slot occupies the array in the same way. Drops and context accesses take no
+slot.
+
+The rate at which a schedule consumes network frames is lower than the array
+rate. If a rank issues ``F`` frames per segment and collective, of which ``R``
+are combines of received frames, it consumes network beats at this share of
+the array rate::
+
+    N = R x LEN / (F x (LEN + 1))
+
+Here ``F = 1 + R + E + Q``, where 1 is the host store, ``E`` the resends and
+``Q`` the frames that arrived early and are parked (each costs a park and a
+replay instead of one combine).
+
+* Sequential: a middle rank stores its contribution and combines one frame,
+  so ``R = 1`` and ``F = 2``, and ``N = LEN / (2 (LEN + 1))``. The network is
+  consumed at about half the array rate.
+* Recursive doubling: rank ``P - 1`` receives at each step and resends
+  nothing, so ``R = S``, ``F = S + 1`` and
+  ``N = S LEN / ((S + 1)(LEN + 1))``. Lower ranks receive less and resend
+  more, and rank 0 consumes nothing.
+
+The table evaluates these for 16-beat frames. Only the second row has an early
+frame.
+
+============================================  ====  ====  =========  ==========
+Case                                          R     F     N          Gb/s
+============================================  ====  ====  =========  ==========
+Sequential, middle rank                       1     2     0.471      108.4
+Sequential, predecessor frame early           1     3     0.314      72.3
+W form, P = 8, rank 7                         3     4     0.706      162.6
+W form, P = 512, rank 511                     9     10    0.847      195.2
+W form, P = 8, rank 0                         0     3     0          0
+============================================  ====  ====  =========  ==========
+
+With 1-beat frames the header slot is half of each frame, and the sequential
+rate falls to 0.25 of the array rate (57.6 Gb/s).
+
+6. Pipeline
+===========
+
+6.1 Stages and latency
+----------------------
+
+The core datapath is one pipeline of fixed latency. The table gives the cycle
+in which an input frame's header beat and first payload beat are in each
+stage, for a combine without contention. From AR on, the header column is the
+output frame's header beat, which takes the slot that the input header leaves.
+
+=====  ======  =============  ==================================================================
+Stage  Header  First payload  Work
+=====  ======  =============  ==================================================================
+RX     0       1              Port register and skid buffer
+PH     1       2              Beat register, header decode and checks, context read issued. A
+                              payload beat waits here for its header's decision.
+PC     2       3              Context data, schedule decision, context write-back, issue slot
+                              registered
+AR     3       4              Issue: hazard checks, forwarding selects, credit check, bank
+                              reads issued
+RD     4       5              Bank data, write-buffer bypass, 4:1 bank mux per read port,
+                              registered
+EX1    5       6              Combine. INT32 and pass results are final here.
+EX2    6       7              Combine
+EX3    7       8              Combine, floating-point result final, exclusive stage
+WB     8       9              Bank write-back or write buffer, result to the send unit,
+                              rank-map read for a transmit header
+XB     9       10             Crossbar, destination compare, FIFO write
+TX     10      11             Output port register
+=====  ======  =============  ==================================================================
+
+Cycle 0 is the cycle after the rising edge at which the input header beat is
+taken. The output header beat is on the output pins in cycle 10 and the first
+result beat in cycle 11, against the specification's limit of 14. The three
+spare cycles are kept for repeater stages toward the far edges. Latency is
+measured with an empty pipeline, both outputs ready and the rank's
+contribution already stored. Each operation writes back five cycles after its
+bank read, so write-backs do not meet each other.
+
+6.2 Arbitration and frames
+--------------------------
+
+The arbiter takes four sources in strict priority: configuration accesses,
+internal work, network frames and host frames. It decides at frame boundaries
+and holds its grant from a frame's header to its last beat, so frames never
+interleave in the pipeline or at the outputs. Network and host frames are held
+while the internal-work queue is full. The grant is computed one cycle ahead
+into a register.
+
+A frame that reaches the array issues its header slot first. The slot carries
+the output header when the frame sends anything and is empty otherwise. An
+internal frame gets its header slot from the schedule unit. The header slot
+holds a credit like any beat.
+
+6.3 Forwarding
+--------------
+
+Operand ``B`` is forwarded from a producer issued ``d`` cycles before the
+consumer, as the table shows. Because each frame starts with a header slot,
+two slots that touch one entry are at least 2 apart, and no forward from EX1
+is needed.
+
+======  ===========================================  ============================================
+d       INT32 and pass producer                      Floating-point combine producer
+======  ===========================================  ============================================
+2       EX2 register                                 Consumer waits one cycle in AR
+3       EX3 register                                 EX3 register
+4       WB register (the value written a cycle ago)  WB register
+>= 5    Bank, or write buffer bypassed at RD         Bank, or write buffer bypassed at RD
+======  ===========================================  ============================================
+
+The path that no stage can break is the integer forward path, from a
+producer's result register through the operand mux, one 32-bit add, compare or
+subtract, and the result mux into the consumer's EX1 register. The forward
+selects are decoded in AR and registered, so nothing else is in that path. It
+is estimated at about 750 ps at SS against 1,078 ps (the period less the setup
+uncertainty). A dependent floating-point chain arises only from back-to-back
+1-beat frames of one segment, which then run at one beat every three cycles.
+
+6.4 Hazards
+-----------
+
+The hazards of the pipeline and their handling are listed below.
+
++----------------------------+--------------------------------------------------------------------+
+| Hazard                     | Handling                                                           |
++============================+====================================================================+
+| Read after write on        | Forwarded as in section 6.3.                                       |
+| operand B                  |                                                                    |
++----------------------------+--------------------------------------------------------------------+
+| Floating-point producer at | The consumer waits in AR for one cycle, then takes the EX3         |
+| d = 2                      | register.                                                          |
++----------------------------+--------------------------------------------------------------------+
+| Read after write on port 0 | Port 0 (park entry as A, own entry as X) has no forward. Its read  |
+|                            | waits in AR while a write to its entry was issued 1 to 4 cycles    |
+|                            | before. From d = 5 the write buffer covers it.                     |
++----------------------------+--------------------------------------------------------------------+
+| Write-back meets a read in | The write waits in that bank's write buffer (2 entries), which     |
+| its bank                   | drains in a cycle without a read of the bank. Reads check the      |
+|                            | buffer, newest entry first. Issue stalls while a write buffer is   |
+|                            | full.                                                              |
++----------------------------+--------------------------------------------------------------------+
+| Three stored operands      | A replayed final step of an exclusive INT32 sum takes two frames   |
+|                            | (section 2.6).                                                     |
++----------------------------+--------------------------------------------------------------------+
+| Context read and write in  | The context macro has one port and the write has priority. The     |
+| one cycle                  | header waits in PH for a cycle.                                    |
++----------------------------+--------------------------------------------------------------------+
+| Context write-back and a   | The pending write-back is forwarded to a following header of the   |
+| following header           | same communicator, so back-to-back 1-beat frames see fresh state.  |
++----------------------------+--------------------------------------------------------------------+
+| Context command and packet | The command enters as a one-beat frame through the arbiter, and    |
+| path                       | the read-modify-write slot in PC is the single writer.             |
++----------------------------+--------------------------------------------------------------------+
+| Output full                | AR issues a beat only with a credit for each output it uses, so    |
+|                            | back-pressure does not stop the pipeline after AR.                 |
++----------------------------+--------------------------------------------------------------------+
+| Frames of two sources      | The grant is held per frame, so frames do not interleave.          |
++----------------------------+--------------------------------------------------------------------+
+
+6.5 Send unit, crossbar and output FIFOs
+----------------------------------------
+
+The send unit takes each result beat at WB with its destinations (tx, host_out
+or both) and passes it through a 2x2 crossbar. The crossbar follows the
+reconfigurable crossbar of *Proposta e Desenvolvimento de um Processador de
+Rede com Chave Crossbar*, section 4.2: each crosspoint compares the
+destination carried with the beat against its own output, and a loadable
+connection matrix (the one-bit form of section 4.2.1) closes or opens each
+crosspoint. Here the inputs are the transmit value and the host value of each
+beat, and the matrix (``XBAR_MATRIX``) normally connects them straight across.
+The header of a transmit frame is completed at XB with the destination header
+read from the rank map, and the host-result header is derived from it (kind 3,
+step 0, destination 0).
+
+Each output has a FIFO of 16 entries and a port register. A beat that finds
+its FIFO empty and the port register free goes straight to the register. The
+credit loop sets the minimum depth:
+
+* an entry is reserved at issue in AR, cycle ``t``,
+* the beat is written into the FIFO at the end of XB, cycle ``t + 6``,
+* it is popped into the port register at the earliest in cycle ``t + 7``,
+* the returned credit is registered and used by AR in cycle ``t + 8``.
+
+An entry therefore serves one beat every 8 cycles, and 8 entries keep one beat
+per cycle while ``tready`` stays high. Each further entry lets the array go on
+issuing through one cycle with ``tready`` low, and a stream that drops
+``tready`` for single cycles needs at least one, so the minimum is 9 entries.
+The 16 entries ride through a gap of 8 cycles without stalling issue.
+
+7. Memories
+===========
+
+The macros are the ASAP7 platform's fakeram abstracts, listed below.
+
+=======================  =====  =================  ============================================
+Macro                    Count  Size (um)          Use
+=======================  =====  =================  ============================================
+``fakeram_256x128``      8      16.72 x 84.0       Partial sums, banks 0 to 3, each a low half
+                                                   (bits 127:0) and a high half (bits 255:128)
+``fakeram7_64x256``      1      33.25 x 46.8       Context, one entry per communicator
+``fakeram_256x64``       2      16.72 x 42.0       Rank map, index bit 8 selects the macro
+=======================  =====  =================  ============================================
+
+Their Liberty is typical only (0.7 V, 25 C, clock to output 218 ps, setup and
+hold 50 ps), so it is used with a 10% derate at SS, and the figures that rest
+on it are estimates. The SRAM read stage (clock to output, the 4:1 bank mux
+and the RD register) is estimated at about 440 ps against 1,078 ps. The
+platform ships no model for ``fakeram7_64x256``, so the project has behavioral
+models of all three macros with the kit's pin names. All pins of a macro lie
+on one edge, on M4. Macro contents are not reset.
+
+8. Clocks, resets and crossings
+===============================
+
+8.1 Clocks
+----------
+
+The engine has two clocks, listed below with their modes.
+
+==============  =========  ==========  ==============  ==========================================
+Clock           ``func``   ``shift``   Uncertainty     Logic
+==============  =========  ==========  ==============  ==========================================
+``core_clk``    1.111 ns   10 ns       33 ps setup,    All units, registers and the interrupt
+                                       8 ps hold       status
+``fabric_clk``  2.5 ns     10 ns       75 ps setup,    AHB-Lite slave, its side of the crossing,
+                                       8 ps hold       the ``irq`` register
+==============  =========  ==========  ==============  ==========================================
+
+The clocks are asynchronous. Their only paths run through the crossings of
+section 8.2. Clock gates are the kit's integrated clock-gate cells behind the
+``clock_gate`` wrapper. They cover the 256-bit pipeline registers, the output
+FIFOs, the lanes and the register file. Each gate's enable includes the reset,
+so gated registers load their reset values.
+
+8.2 Crossings
+-------------
+
+The signals that cross between the clocks are listed below. Each crossing uses
+a two-flop ``synchronizer``, and the data that travels with a handshake is
+held stable while it crosses. The SDC bounds those data paths with a maximum
+delay of one core period.
+
++----------------------------+----------------+----------------------------------------------------+
+| Signal                     | Direction      | Rule                                               |
++============================+================+====================================================+
+| req, with the address,     | Fabric to core | Raised only while ack is low, and held with its    |
+| direction and write data   |                | data until ack is seen.                            |
++----------------------------+----------------+----------------------------------------------------+
+| ack, with the read data    | Core to fabric | Raised after the access, and held with its data    |
+| and error                  |                | until req is seen low.                             |
++----------------------------+----------------+----------------------------------------------------+
+| Core reset state           | Core to fabric | While it is seen, every transfer gets a two-cycle  |
+|                            |                | ERROR, and a pending one is answered ERROR.        |
++----------------------------+----------------+----------------------------------------------------+
+| Interrupt level            | Core to fabric | Registered again in the fabric domain as irq.      |
++----------------------------+----------------+----------------------------------------------------+
+
+An AHB transfer is carried by a four-phase handshake. The fabric side captures
+the transfer and raises ``req``. The core side sees ``req``, performs the
+access and raises ``ack`` with the response. The fabric side sees ``ack``,
+completes the AHB transfer and lowers ``req``, and the core side then lowers
+``ack``. The reset value of both signals means "not done", so a reset cannot
+fake a response. ``ahb_hreadyout`` is low while a transfer waits.
+
+Two rules keep responses with their transfers across resets. A fabric reset
+lowers ``req``, and if an access is pending on the core side it is orphaned.
+It is finished without ``ack``, and only then is a new ``req`` served. After a
+core reset, the core side ignores ``req`` until it has seen it low once,
+because a ``req`` still high from before the reset belongs to a transfer that
+the fabric side answers with ERROR.
+
+8.3 What each reset does
+------------------------
+
+``core_rst_n`` is asserted and released asynchronously at the pin. It passes
+through a two-flop ``reset_synchronizer`` in the core domain, and all core
+registers use the result as a synchronous reset, so all flops are plain scan
+flops. ``fabric_rst_n`` follows the AMBA rule. It is asserted at any time and
+released on a rising edge of ``fabric_clk``. The AHB slave uses it directly as
+a synchronous reset and is live in the first cycle after release. It is timed
+as a fabric-domain input with up to 1.0 ns of input delay from the
+``fabric_clk`` pin, like the AHB-Lite signals, so that all its flops leave
+reset on the same edge. Its path into the core side is an asynchronous
+crossing.
+
+A core reset alone aborts all collectives. The active vector, the step state
+held in flops, the pipeline, the internal-work queue, the output FIFOs, the
+registers and the interrupt status return to their reset values, and no
+completion event is posted. The macros keep their contents, which are not
+trusted afterward, so software must write a communicator's context and rank
+map entries again before activating it. The stream ports behave as the
+interface specification (section 6) gives. The fabric domain stays live and
+answers all transfers with ERROR while it sees the core reset.
+
+A fabric reset alone returns the AHB slave, its side of the crossing and the
+``irq`` register to their reset values. The core domain runs on, packet
+traffic is not disturbed, and an access that the reset cut is orphaned as
+described in section 8.2.
+
+Both resets together do both of the above. There is no required order of
+release.
+
+8.4 Minimum reset lengths
+-------------------------
+
+Each reset must last long enough for each clock, pipeline and handshake that
+it has to clear. Synchronous resets clear all registers in one edge of its own
+clock, so the length is set by the synchronizers that carry a reset to the
+other domain. A level is seen for certain through a two-flop synchronizer when
+it covers three rising edges of the receiving clock, because an edge next to
+either transition can resolve either way and the middle one cannot. That takes
+three receiving-clock cycles at any phase.
+
+``core_rst_n`` must reach the fabric side, which samples the synchronized core
+reset. Three fabric cycles are 7.5 ns, or 6.75 core cycles, so the
+synchronized reset must last 7 core cycles. The reset synchronizer delays
+assertion and release by two to three core cycles each, depending on the phase
+of the pin, so the synchronized reset can be one cycle shorter than the pin.
+The minimum length of ``core_rst_n`` is therefore 8 core cycles (8.9 ns). That
+also covers the three core cycles that the reset synchronizer itself needs to
+see the pin.
+
+``fabric_rst_n`` must reach the core side, which learns of it when ``req``
+falls. The core samples ``req`` through a two-flop synchronizer, so ``req``
+must stay low for three core cycles (3.33 ns), which is 1.33 fabric cycles,
+rounded up to 2. ``req`` is cleared at the first rising edge that samples the
+reset, which can come up to one fabric cycle after assertion, and it stays low
+until after release. The minimum length of ``fabric_rst_n`` is therefore 3
+fabric cycles (7.5 ns).
+
+The minimum lengths are summarized below.
+
+================  ================================  =================  ===================
+Reset             Must be seen by                   Needed there       Minimum at the pin
+================  ================================  =================  ===================
+``core_rst_n``    Fabric side, through 2 flops      3 fabric cycles    8 core cycles
+``fabric_rst_n``  Core side as ``req``, 2 flops     3 core cycles      3 fabric cycles
+================  ================================  =================  ===================
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The core is a landscape rectangle of 1.5:1. Utilization is the synthesized
+standard-cell area ``A`` over the core area outside the macros, their halos
+and the pin channels. The macros stand in one row along the south edge, 84 um
+tall, with a halo of ``g = 2 um``. The row spans the core width ``W``, so its
+six pin channels share what the macros leave, and the blocked area is the full
+width up to the top halo of the context macro (46.8 um tall), plus the full
+row height east of the pocket above the context macro, which stays free for
+the header logic::
+
+    c       = (W - 183.73) / 6
+    pocket  = 33.25 + c - g
+    blocked = W x (46.8 + g) + (W - pocket) x (84 - 46.8)
+    W x H   = blocked + A / 0.46,   with W = 1.5 H
+
+The equations are solved by iteration. The planned cell area is about 8,500
+um2 (about 50,000 cells), which gives ``W`` = 236.7 um, ``H`` = 157.8 um,
+channels of 8.8 um and a core of 37,340 um2, of which 18,860 um2 is blocked.
+These are estimates. The trial netlist gives the real cell area, which fixes
+the final figure, and the outline is then fixed at RTL freeze. The placed
+density of the lane band above the macros is checked against it.
+
+9.2 Macro row
+-------------
+
+The row holds, from west to east, the macros below. The context macro and the
+rank maps sit at the west end, near the parser, the schedule unit, the
+transmit header logic and the west pins. The partial-sum macros are grouped by
+data half, not by bank, so that the low halves lie under lanes 0 to 3 and the
+high halves under lanes 4 to 7, and each lane gathers its operands from two
+channels at most.
+
+=========  ==========================================  ============  =========================
+Position   Macros                                      Width (um)    Pins face
+=========  ==========================================  ============  =========================
+1          ``fakeram7_64x256``, context                33.25         East, own channel
+2          Two ``fakeram_256x64``, stacked to 84 um    16.72         East, own channel
+3          Bank 0 and bank 1, low halves               2 x 16.72     Channel inside the pair
+4          Bank 2 and bank 3, low halves               2 x 16.72     Channel inside the pair
+5          Bank 0 and bank 1, high halves              2 x 16.72     Channel inside the pair
+6          Bank 2 and bank 3, high halves              2 x 16.72     Channel inside the pair
+=========  ==========================================  ============  =========================
+
+A macro whose pins face east is placed R180 and one whose pins face west MX.
+Both put the read-data pins at the top of the channel, next to the lanes, and
+the clock pin at the bottom, where the clock tree must reach it. Neighboring
+pairs abut on their sides without pins. A channel must be at least 4 um wide
+(two halos), so the row needs at least 183.73 + 6 x 4 = 207.7 um. The
+utilization outline clears that width as long as the cell area is at least
+about 5,600 um2.
+
+9.3 Pins
+--------
+
+Pins are placed by interface and edge. The table gives the count per edge.
+
+=======  ====================================================  =====
+Edge     Ports                                                 Pins
+=======  ====================================================  =====
+West     ``rx_*``, ``tx_*``                                    647
+East     ``host_in_*``, ``host_out_*``                         584
+North    ``ahb_*``, ``irq``, clocks, resets, ``scan_*``        119
+=======  ====================================================  =====
+
+The stream pins use M4 and M6 on the part of each side edge above the macro
+row. The east edge has about 72 um there for 584 pins, 292 per layer, which is
+one pin every 0.25 um, about every fifth M4 track (0.048 um pitch) and every
+fourth M6 track (0.064 um pitch). The west edge has more room, since the row
+is lower at the context macro. The clocks enter at the middle of the north
+edge. The pin order file, which lists each pin by edge and position, is handed
+over with the block.
+
+9.4 Placement
+-------------
+
+The lanes and their operand and result registers fill the band north of the
+macro row, with each lane above its data half. The AHB bridge and the register
+file lie at the north-east. About 20 x 20 um of low-density space is kept
+beside the arbiter and beside the register file for the ECOs (section 13).
+Signals route up to M7, and M8 and M9 carry power.
+
+10. Power grid
+==============
+
+The grid is built from the layers below.
+
+==========  ====================================================================
+Layers      Use
+==========  ====================================================================
+M1, M2      Rails along the cell rows
+M5, M6      Straps, and an M5 macro grid that meets the macros' M4 supply pins
+M8, M9      Mesh, each rail's straps about 1.6 um wide every 10 um
+M7          Via stacks only where straps cross, so M7 stays free for signals
+==========  ====================================================================
+
+The chip is assumed to feed each rail onto the block's M9 straps at points 40
+um apart, and sign-off takes those points as ideal sources. The block is flat,
+so the whole 2% budget belongs to it, 12.6 mV per rail at 0.63 V, counted from
+the feed points. The chip's own drop up to the feed points is outside this
+budget.
+
+Static IR drop is checked at SS with the power of the sustained workload's
+activity plus the macro allowances: 4 mW for each 256x128 macro and 2.5 mW for
+each other macro, 39.5 mW in all (62.7 mA at 0.63 V). With the strap widths
+above, the drop is estimated at 1.5 to 1.7%.
+
+11. Clock tree
+==============
+
+The core tree is built for at most 350 ps of insertion delay and 80 ps of
+skew, measured at every register and macro clock pin by the project's own
+script. Its insertion delay is estimated near 300 ps. The macro clock pins
+hang on the register tree, at the bottom of the pin channels. Clock trunks use
+M5 and above, with double spacing. The receive, transmit and DMA neighbors
+build their trees to the same insertion delay, so the stream ports are timed
+from the mean clock arrival. The fabric does not balance its tree to this
+block, so the AHB-Lite ports and ``irq`` are timed from the clock pin. Hold at
+FF is expected to need several thousand buffers on the SRAM inputs.
+
+12. Design for test
+===================
+
+Scan is full mux-D scan with 8 chains: chains 0 to 6 in the core domain and
+chain 7 in the fabric domain. No chain crosses a domain, so no lockup latch is
+needed. ``scan_en`` drives the test enable of all clock gates, so gated
+registers shift, and it gets its own buffer tree. Both clocks shift at 100
+MHz. Scan flops are swapped in after the floorplan, and the chains are
+stitched by location after global placement and balanced in length. The macros
+are not in the chains. The RTL ties ``scan_out`` low until stitching. A scan
+shift simulation passes a pattern through each chain.
+
+13. ECO readiness
+=================
+
+Two functional ECOs follow the frozen base. Each may add or move at most 300
+instances, and its new flops join existing clock leaves and scan chains.
+
+ECO A changes the arbiter from strict network priority to a 3:1 weighted
+round-robin between network and host frames, counted in frames. The base
+arbiter computes its grant one cycle ahead into a register, so the change,
+about 60 gates and 2 flops, lands in the small grant cone and not in the
+256-bit select fan-out. That cone keeps at least 150 ps of setup slack, and
+the placement keeps low-density space beside the arbiter.
+
+ECO B adds a sticky late-rank flag, set when a communicator's current step
+waits longer than a 6-bit limit counted in timestamp ticks. The base already
+holds the wait-tracking state, a start tick per communicator and the longest
+waiting one, and ``WAIT_STATUS`` reads it, so synthesis keeps it in the base
+netlist. Without a reader it would be removed, and rebuilding 64 start ticks
+of 6 bits (384 flops) would exceed the ECO's 300 instances. The tick is a
+core-domain pulse. ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3 and the
+``LATE_LIMIT`` offset are reserved and read as zero, and low-density space is
+kept beside the register file.
