@@ -1,0 +1,826 @@
+// ============================================================================
+// schedule_decision.sv
+// Schedule decision for one frame start at PC
+// ============================================================================
+
+module schedule_decision
+  import scan_pkg::*;
+#(
+  parameter int ITEM_BITS = 18
+) (
+  input  logic [1:0]               source,
+  input  logic [COMM_BITS-1:0]     communicator,
+  input  logic                     parity,
+  input  logic [1:0]               segment,
+  input  logic [STEP_BITS-1:0]     step,
+  input  logic [SEQUENCE_BITS-1:0] header_sequence,
+  input  logic [RANK_BITS-1:0]     header_source,
+  input  logic [4:0]               header_length,
+  input  logic [1:0]               header_dtype,
+  input  logic [1:0]               header_op,
+  input  logic                     header_exclusive,
+  input  logic [RANK_BITS-1:0]     header_destination,
+  input  logic [3:0]               item_work,
+  input  logic                     item_sweep,
+  input  logic                     item_cancelled,
+  input  logic [1:0]               config_op,
+  input  logic [95:0]              config_words,
+  input  logic                     malformed,
+  input  logic [CONTEXT_BITS-1:0]  entry,
+  input  logic                     active,
+  input  logic                     engine_enable,
+
+  // Outcome
+  output logic                     drop,
+  output logic [3:0]               drop_cause,
+  output logic                     issue,
+  output logic                     context_write,
+  output logic [CONTEXT_BITS-1:0]  context_data,
+  output logic                     context_result,
+  output logic                     complete,
+  output logic [SEQUENCE_BITS-1:0] frame_sequence,
+  output logic                     wait_restart,
+  output logic                     wait_start,
+  output logic                     wait_stop,
+
+  // Follow-up work
+  output logic                     push,
+  output logic [ITEM_BITS-1:0]     push_item,
+
+  // Header slot
+  output logic [95:0]              header_words,
+  output logic                     to_tx,
+  output logic                     to_host,
+  output logic [RANK_BITS-1:0]     map_index,
+
+  // Payload slot template
+  output logic [3:0]               last_index,
+  output logic [1:0]               dtype,
+  output logic [1:0]               op,
+  output logic [1:0]               func,
+  output logic [1:0]               host_select,
+  output logic                     a_from_bank,
+  output logic                     read0,
+  output logic [ENTRY_BITS-1:0]    read0_entry,
+  output logic                     read1,
+  output logic [ENTRY_BITS-1:0]    read1_entry,
+  output logic                     write,
+  output logic [ENTRY_BITS-1:0]    write_entry
+);
+
+  localparam int RECORD_BITS  = 18;
+  localparam int RECORD_BASE  = 112;
+  localparam int RECORDS      = 8;
+
+  localparam logic [3:0] WORK_REPLAY       = 4'd1;
+  localparam logic [3:0] WORK_RESEND       = 4'd2;
+  localparam logic [3:0] WORK_HOST_REPLAY  = 4'd3;
+  localparam logic [3:0] WORK_RESEND_FINAL = 4'd4;
+  localparam logic [3:0] WORK_SERVICE      = 4'd5;
+
+  localparam logic [1:0] PARTNER_ZERO = 2'd0;
+  localparam logic [1:0] PARTNER_NEXT = 2'd1;
+  localparam logic [1:0] PARTNER_STEP = 2'd2;
+
+  typedef enum logic [3:0] {
+    ACTION_NONE,
+    ACTION_DROP,
+    ACTION_PARK,
+    ACTION_COMBINE,
+    ACTION_REPLAY,
+    ACTION_HOST_STORE,
+    ACTION_HOST_EARLY,
+    ACTION_HOST_REPLAY,
+    ACTION_RESEND,
+    ACTION_RESEND_FINAL,
+    ACTION_CONTEXT_READ,
+    ACTION_CONTEXT_WRITE
+  } action_t;
+
+  // Segment record: own 0, step 4:1, park 14:5, sending 15, done 16, early 17
+  typedef struct packed {
+    logic                  early;
+    logic                  done;
+    logic                  sending;
+    logic [PARK_STEPS-1:0] park;
+    logic [STEP_BITS-1:0]  step;
+    logic                  own;
+  } record_t;
+
+  // Index of the highest set bit, zero for zero
+  function automatic logic [3:0] top_bit(input logic [9:0] value);
+    logic [3:0] position;
+    position = 4'd0;
+    for (int i = 0; i < 10; i++) begin
+      if (value[i]) begin
+        position = 4'(i);
+      end
+    end
+    return position;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Context fields
+  // --------------------------------------------------------------------------
+
+  logic [9:0]               size;
+  logic [RANK_BITS-1:0]     rank;
+  logic                     doubling;
+  logic [1:0]               context_dtype;
+  logic [1:0]               context_op;
+  logic                     context_exclusive;
+  logic [1:0]               segment_log2;
+  logic [2:0]               beats_log2;
+  logic [ENTRY_BITS-1:0]    psum_base;
+  logic [2:0]               slots_log2;
+  logic [RANK_BITS-1:0]     map_base;
+  logic [SEQUENCE_BITS-1:0] current;
+  record_t                  records [RECORDS];
+
+  assign size              = entry[9:0];
+  assign rank              = entry[18:10];
+  assign doubling          = entry[19];
+  assign context_dtype     = entry[21:20];
+  assign context_op        = entry[23:22];
+  assign context_exclusive = entry[24];
+  assign segment_log2      = entry[26:25];
+  assign beats_log2        = entry[29:27];
+  assign psum_base         = entry[41:32];
+  assign slots_log2        = entry[44:42];
+  assign map_base          = entry[53:45];
+  assign current           = entry[103:96];
+
+  for (genvar i = 0; i < RECORDS; i++) begin : gen_record
+    assign records[i] = entry[RECORD_BASE + RECORD_BITS*i +: RECORD_BITS];
+  end
+
+  // --------------------------------------------------------------------------
+  // Sources
+  // --------------------------------------------------------------------------
+
+  logic is_config;
+  logic is_internal;
+  logic is_network;
+  logic is_host;
+
+  assign is_config   = (source == SOURCE_CONFIG);
+  assign is_internal = (source == SOURCE_INTERNAL);
+  assign is_network  = (source == SOURCE_NETWORK);
+  assign is_host     = (source == SOURCE_HOST);
+
+  // --------------------------------------------------------------------------
+  // Schedule of this rank
+  // --------------------------------------------------------------------------
+
+  logic                 subtract;
+  logic                 shifted;
+  logic [4:0]           frame_length;
+  logic [3:0]           segments_present;
+  logic [9:0]           gap;
+  logic [3:0]           gap_top;
+  logic                 gap_zero;
+  logic [RANK_BITS-1:0] rank_less;
+  logic [3:0]           receive_count;
+
+  // Exclusive INT32 sums subtract the own value. Other exclusive doubling
+  // scans use the shifted form.
+  assign subtract = context_exclusive & (context_dtype == DTYPE_INT32) & (context_op == OP_SUM);
+  assign shifted  = doubling & context_exclusive & !subtract;
+
+  assign frame_length  = 5'd1 << beats_log2;
+  assign last_index    = 4'(frame_length - 5'd1);
+  always_comb begin
+    case (segment_log2)
+      2'd0:    segments_present = 4'b0001;
+      2'd1:    segments_present = 4'b0011;
+      default: segments_present = 4'b1111;
+    endcase
+  end
+
+  // A send over distance 2^e exists when 2^e <= size - 1 - rank.
+  assign gap      = size - 10'd1 - {1'b0, rank};
+  assign gap_zero = (gap == 10'd0) | gap[9];
+  assign gap_top  = top_bit(gap);
+
+  assign rank_less = rank - 9'd1;
+
+  always_comb begin
+    if (rank == '0) begin
+      receive_count = 4'd0;
+    end else if (!doubling) begin
+      receive_count = 4'd1;
+    end else if (!shifted) begin
+      receive_count = top_bit({1'b0, rank}) + 4'd1;
+    end else if (rank == 9'd1) begin
+      receive_count = 4'd1;
+    end else begin
+      receive_count = top_bit({1'b0, rank_less}) + 4'd2;
+    end
+  end
+
+  // Send step exponents
+  logic [4:0] step_next;
+  logic [4:0] step_after;
+  logic [4:0] exponent_zero;
+  logic [4:0] exponent_one;
+  logic [4:0] exponent_step;
+  logic [4:0] exponent_next;
+  logic [4:0] exponent_after;
+
+  assign step_next  = {1'b0, step} + 5'd1;
+  assign step_after = {1'b0, step} + 5'd2;
+
+  always_comb begin
+    exponent_zero = 5'd0;
+    if (!doubling) begin
+      exponent_one   = 5'd0;
+      exponent_step  = 5'd0;
+      exponent_next  = 5'd0;
+      exponent_after = 5'd0;
+    end else if (shifted) begin
+      exponent_one   = 5'd0;
+      exponent_step  = (step == '0) ? 5'd0 : {1'b0, step} - 5'd1;
+      exponent_next  = {1'b0, step};
+      exponent_after = step_next;
+    end else begin
+      exponent_one   = 5'd1;
+      exponent_step  = {1'b0, step};
+      exponent_next  = step_next;
+      exponent_after = step_after;
+    end
+  end
+
+  // Sequential sends on step 0 only, and shifted ones above step 0 from
+  // rank 1 up.
+  logic send_at_zero;
+  logic send_at_one;
+  logic send_at_step;
+  logic send_at_next;
+  logic send_at_after;
+
+  assign send_at_zero  = !gap_zero & (exponent_zero  <= {1'b0, gap_top});
+  assign send_at_one   = !gap_zero & (exponent_one   <= {1'b0, gap_top}) & doubling & !(shifted & (rank == '0));
+  assign send_at_step  = !gap_zero & (exponent_step  <= {1'b0, gap_top}) & (doubling | (step == '0))
+                       & !(shifted & (step != '0) & (rank == '0));
+  assign send_at_next  = !gap_zero & (exponent_next  <= {1'b0, gap_top}) & doubling & !(shifted & (rank == '0));
+  assign send_at_after = !gap_zero & (exponent_after <= {1'b0, gap_top}) & doubling & !(shifted & (rank == '0));
+
+  // --------------------------------------------------------------------------
+  // Record of the frame
+  // --------------------------------------------------------------------------
+
+  record_t               record;
+  logic [15:0]           park_steps;
+  logic [PARK_STEPS-1:0] step_select;
+  logic                  record_park;
+  logic                  record_park_next;
+  logic                  step_receives;
+  logic                  final_step;
+
+  assign record = records[{parity, segment}];
+
+  // Steps past the park vector read as not parked.
+  assign park_steps  = 16'(record.park);
+  assign step_select = PARK_STEPS'(1) << step;
+
+  assign record_park      = park_steps[step];
+  assign record_park_next = !step_next[4] & park_steps[step_next[3:0]];
+
+  assign step_receives = (step < receive_count);
+  assign final_step    = (step_next == {1'b0, receive_count});
+
+  // --------------------------------------------------------------------------
+  // Frame checks
+  // --------------------------------------------------------------------------
+
+  logic in_current;
+  logic in_next;
+  logic segment_bad;
+  logic fields_bad;
+  logic source_bad;
+
+  assign in_current  = (header_sequence == current);
+  assign in_next     = (header_sequence == current + 8'd1);
+  assign segment_bad = !segments_present[segment];
+
+  // A receive frame must also be for this rank and for one of its receive
+  // steps.
+  assign fields_bad = (header_dtype != context_dtype)
+                    | (header_op != context_op)
+                    | (header_exclusive != context_exclusive)
+                    | (header_length != frame_length)
+                    | (is_network & (header_destination != rank))
+                    | (is_network & !step_receives);
+
+  assign source_bad = is_network & ({1'b0, header_source} >= size);
+
+  // --------------------------------------------------------------------------
+  // Action
+  // --------------------------------------------------------------------------
+
+  action_t action;
+  logic    item_live;
+
+  // Work for a collective that is no longer current expands to nothing.
+  assign item_live = active & !item_cancelled & (parity == current[0]);
+
+  always_comb begin
+    action     = ACTION_NONE;
+    drop_cause = 4'd0;
+
+    if (is_config) begin
+      if (config_op == CONFIG_CONTEXT_WRITE) begin
+        action = ACTION_CONTEXT_WRITE;
+      end else begin
+        action = ACTION_CONTEXT_READ;
+      end
+
+    end else if (is_internal) begin
+      if (item_live) begin
+        case (item_work)
+          WORK_REPLAY: begin
+            if (step_receives & record.own & (record.step == step) & !record.sending
+                & !record.done & record_park) begin
+              action = ACTION_REPLAY;
+            end
+          end
+          WORK_RESEND: begin
+            if (record.sending & (record.step == step)) begin
+              action = ACTION_RESEND;
+            end
+          end
+          WORK_RESEND_FINAL: begin
+            if (record.sending & (record.step == step) & (step == receive_count)) begin
+              action = ACTION_RESEND_FINAL;
+            end
+          end
+          WORK_HOST_REPLAY, WORK_SERVICE: begin
+            if (record.early) begin
+              action = ACTION_HOST_REPLAY;
+            end
+          end
+          default: begin
+            action = ACTION_NONE;
+          end
+        endcase
+      end
+
+    end else begin
+      action = ACTION_DROP;
+      if (!engine_enable) begin
+        drop_cause = DROP_DISABLED;
+      end else if (malformed) begin
+        drop_cause = DROP_MALFORMED;
+      end else if (!active) begin
+        drop_cause = DROP_INACTIVE;
+      end else if (fields_bad) begin
+        drop_cause = DROP_MISMATCH;
+      end else if (source_bad) begin
+        drop_cause = DROP_RANK;
+      end else if (segment_bad) begin
+        drop_cause = DROP_SEGMENT;
+      end else if (!in_current & !in_next) begin
+        drop_cause = DROP_SEQUENCE;
+      end else if (is_host) begin
+        if (record.own | record.early) begin
+          drop_cause = DROP_STALE;
+        end else if (in_current) begin
+          action = ACTION_HOST_STORE;
+        end else begin
+          action = ACTION_HOST_EARLY;
+        end
+      end else if (in_current) begin
+        if (record.sending | record.done | (step < record.step) | record_park) begin
+          drop_cause = DROP_STALE;
+        end else if ((step == record.step) & record.own) begin
+          action = ACTION_COMBINE;
+        end else begin
+          action = ACTION_PARK;
+        end
+      end else if (record_park) begin
+        drop_cause = DROP_STALE;
+      end else begin
+        action = ACTION_PARK;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Entries of the frame
+  // --------------------------------------------------------------------------
+
+  logic [2:0]            group_bits;
+  logic [2:0]            beat_bits;
+  logic [5:0]            region_unit;
+  logic [ENTRY_BITS-1:0] group0_base;
+  logic [ENTRY_BITS-1:0] park_base;
+  logic [ENTRY_BITS-1:0] accumulator_entry;
+  logic [ENTRY_BITS-1:0] own_entry;
+  logic [ENTRY_BITS-1:0] park_entry;
+
+  // Entry fields from the top: parity, segment, group, beat, offset
+  assign group_bits  = slots_log2 - 3'd2;
+  assign beat_bits   = (beats_log2 < 3'd2) ? 3'd2 : beats_log2;
+  assign region_unit = ({3'b000, ({2'b00, parity} << segment_log2) | {1'b0, segment}}) << group_bits;
+
+  assign group0_base = psum_base | ENTRY_BITS'(({4'b0000, region_unit} << beat_bits) << 2);
+  assign park_base   = psum_base | ENTRY_BITS'(({4'b0000, region_unit | {3'b000, step[3:1]}} << beat_bits) << 2);
+
+  assign accumulator_entry = group0_base;
+  assign own_entry         = group0_base | ENTRY_BITS'(1);
+  assign park_entry        = park_base | ENTRY_BITS'({1'b1, step[0]});
+
+  // --------------------------------------------------------------------------
+  // Slot template and outputs
+  // --------------------------------------------------------------------------
+
+  logic       split;
+  logic       b_is_own;
+  logic       pass_a_combine;
+  logic [3:0] tx_step;
+  logic [1:0] tx_partner;
+  logic       host_outputs_tx;
+
+  // A replayed final INT32 exclusive step needs park, accumulator and own,
+  // one more than the two read ports, so it runs as two internal frames.
+  assign split = (action == ACTION_REPLAY) & subtract & doubling & (step != '0) & final_step;
+
+  // Where operand B is the own entry, C - X equals A, so the held prefix is
+  // returned and own is read once.
+  assign b_is_own       = !doubling | (!shifted & (step == '0));
+  assign pass_a_combine = shifted & (step == '0);
+
+  assign host_outputs_tx = send_at_zero & (doubling | (rank == '0));
+
+  always_comb begin
+    dtype       = context_dtype;
+    op          = context_op;
+    func        = FUNC_PASS_A;
+    host_select = HOST_RESULT;
+    a_from_bank = 1'b0;
+    read0       = 1'b0;
+    read0_entry = own_entry;
+    read1       = 1'b0;
+    read1_entry = accumulator_entry;
+    write       = 1'b0;
+    write_entry = accumulator_entry;
+    to_tx       = 1'b0;
+    to_host     = 1'b0;
+    tx_step     = 4'd0;
+    tx_partner  = PARTNER_ZERO;
+
+    case (action)
+      ACTION_PARK: begin
+        write       = 1'b1;
+        write_entry = park_entry;
+      end
+
+      ACTION_HOST_STORE, ACTION_HOST_EARLY: begin
+        write       = 1'b1;
+        write_entry = own_entry;
+        if (action == ACTION_HOST_STORE) begin
+          to_tx       = host_outputs_tx;
+          to_host     = (rank == '0);
+          host_select = context_exclusive ? HOST_ZERO : HOST_RESULT;
+        end
+      end
+
+      ACTION_HOST_REPLAY: begin
+        func        = FUNC_PASS_B;
+        read1       = 1'b1;
+        read1_entry = own_entry;
+        to_tx       = host_outputs_tx;
+        to_host     = (rank == '0);
+        host_select = context_exclusive ? HOST_ZERO : HOST_RESULT;
+      end
+
+      ACTION_COMBINE, ACTION_REPLAY: begin
+        func        = pass_a_combine ? FUNC_PASS_A : FUNC_COMBINE;
+        read1       = !pass_a_combine;
+        read1_entry = b_is_own ? own_entry : accumulator_entry;
+        write       = 1'b1;
+        write_entry = accumulator_entry;
+        if (action == ACTION_REPLAY) begin
+          a_from_bank = 1'b1;
+          read0       = 1'b1;
+          read0_entry = park_entry;
+        end
+        if (!split) begin
+          tx_step     = doubling ? step_next[3:0] : 4'd0;
+          tx_partner  = doubling ? PARTNER_NEXT : PARTNER_ZERO;
+          to_tx       = doubling ? send_at_next : send_at_zero;
+          to_host     = final_step;
+        end
+
+        // Host value of the final step. The subtract only comes with a
+        // combine, because a replay there is split.
+        if (!split & final_step) begin
+          if (!context_exclusive) begin
+            host_select = HOST_RESULT;
+          end else if (subtract & !b_is_own) begin
+            host_select = HOST_SUBTRACT;
+            read0       = 1'b1;
+            read0_entry = own_entry;
+          end else if (shifted) begin
+            host_select = HOST_RESULT;
+          end else begin
+            host_select = HOST_HELD;
+          end
+        end
+      end
+
+      ACTION_RESEND: begin
+        func        = FUNC_PASS_B;
+        read1       = 1'b1;
+        read1_entry = (receive_count == '0) ? own_entry : accumulator_entry;
+        tx_step     = step;
+        tx_partner  = PARTNER_STEP;
+        to_tx       = send_at_step;
+      end
+
+      ACTION_RESEND_FINAL: begin
+        func        = FUNC_PASS_B;
+        read1       = 1'b1;
+        read1_entry = accumulator_entry;
+        read0       = 1'b1;
+        read0_entry = own_entry;
+        host_select = HOST_SUBTRACT;
+        tx_step     = step;
+        tx_partner  = PARTNER_STEP;
+        to_tx       = send_at_step;
+        to_host     = 1'b1;
+      end
+
+      default: begin
+        func = FUNC_PASS_A;
+      end
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Record update
+  // --------------------------------------------------------------------------
+
+  record_t    record_new;
+  logic       follow;
+  logic [3:0] follow_work;
+  logic [3:0] follow_step;
+  logic       continue_valid;
+  logic       continue_exists;
+  logic [3:0] continue_step;
+
+  always_comb begin
+    record_new      = record;
+    follow          = 1'b0;
+    follow_work     = WORK_REPLAY;
+    follow_step     = 4'd0;
+    continue_valid  = 1'b0;
+    continue_exists = 1'b0;
+    continue_step   = 4'd0;
+
+    case (action)
+      ACTION_PARK: begin
+        record_new.park = record.park | step_select;
+      end
+
+      ACTION_HOST_EARLY: begin
+        record_new.early = 1'b1;
+      end
+
+      ACTION_HOST_STORE, ACTION_HOST_REPLAY: begin
+        record_new.own   = 1'b1;
+        record_new.early = 1'b0;
+        if (rank == '0) begin
+          continue_valid  = 1'b1;
+          continue_exists = send_at_one;
+          continue_step   = 4'd1;
+        end else if (park_steps[record.step]) begin
+          follow      = 1'b1;
+          follow_work = WORK_REPLAY;
+          follow_step = record.step;
+        end
+      end
+
+      ACTION_COMBINE, ACTION_REPLAY: begin
+        record_new.step = step_next[3:0];
+        if (action == ACTION_REPLAY) begin
+          record_new.park = record.park & ~step_select;
+        end
+        if (split) begin
+          record_new.sending = 1'b1;
+          follow             = 1'b1;
+          follow_work        = WORK_RESEND_FINAL;
+          follow_step        = step_next[3:0];
+        end else if (final_step) begin
+          continue_valid  = 1'b1;
+          continue_exists = send_at_after;
+          continue_step   = step_after[3:0];
+        end else if (record_park_next) begin
+          follow      = 1'b1;
+          follow_work = WORK_REPLAY;
+          follow_step = step_next[3:0];
+        end
+      end
+
+      ACTION_RESEND: begin
+        continue_valid  = 1'b1;
+        continue_exists = send_at_next;
+        continue_step   = step_next[3:0];
+      end
+
+      ACTION_RESEND_FINAL: begin
+        continue_valid  = 1'b1;
+        continue_exists = send_at_step & send_at_next;
+        continue_step   = send_at_step ? step_next[3:0] : step;
+      end
+
+      default: begin
+        record_new = record;
+      end
+    endcase
+
+    // Next resend or segment done
+    if (continue_valid) begin
+      record_new.step = continue_step;
+      if (continue_exists) begin
+        record_new.sending = 1'b1;
+        follow             = 1'b1;
+        follow_work        = WORK_RESEND;
+        follow_step        = continue_step;
+      end else begin
+        record_new.sending = 1'b0;
+        record_new.done    = 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Completion
+  // --------------------------------------------------------------------------
+
+  logic [3:0] segments_done;
+  logic [3:0] segments_early;
+  logic [3:0] segments_pending;
+  logic       next_early;
+  logic       next_pending;
+
+  for (genvar i = 0; i < 4; i++) begin : gen_segment
+    assign segments_done[i]  = !segments_present[i]
+                             | ((2'(i) == segment) ? record_new.done : records[{parity, 2'(i)}].done);
+    assign segments_early[i] = segments_present[i] & records[{!parity, 2'(i)}].early;
+    assign segments_pending[i] = segments_present[i]
+                               & (records[{!parity, 2'(i)}].early | (|records[{!parity, 2'(i)}].park));
+  end
+
+  assign complete   = continue_valid & !continue_exists & (&segments_done);
+  assign next_early   = |segments_early;
+  assign next_pending = |segments_pending;
+  assign frame_sequence = current;
+
+  // --------------------------------------------------------------------------
+  // Work pushed
+  // --------------------------------------------------------------------------
+
+  // At most one item per frame, which the queue reservation relies on. A
+  // completion starts the service of the new collective at segment 0. An
+  // item that carries the service and has no follow-up of its own passes it
+  // to the next segment.
+  logic                 sweep_pass;
+  logic [1:0]           push_segment;
+  logic                 push_parity;
+  logic [3:0]           push_work;
+  logic [STEP_BITS-1:0] push_step;
+  logic                 push_sweep;
+
+  assign sweep_pass = is_internal & item_live & item_sweep & (segment != 2'd3) & segments_present[segment + 2'd1];
+
+  always_comb begin
+    push         = 1'b0;
+    push_work    = follow_work;
+    push_parity  = parity;
+    push_segment = segment;
+    push_step    = follow_step;
+    push_sweep   = is_internal & item_sweep;
+    if (complete) begin
+      push         = next_early;
+      push_work    = WORK_SERVICE;
+      push_parity  = !parity;
+      push_segment = 2'd0;
+      push_step    = '0;
+      push_sweep   = 1'b1;
+    end else if (follow) begin
+      push = 1'b1;
+    end else if (sweep_pass) begin
+      push         = 1'b1;
+      push_work    = WORK_SERVICE;
+      push_segment = segment + 2'd1;
+      push_step    = '0;
+    end
+  end
+
+  assign push_item = ITEM_BITS'({push_sweep, push_step, push_segment, push_parity, communicator, push_work});
+
+  // --------------------------------------------------------------------------
+  // Entry write-back
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    context_data = entry;
+    context_data[RECORD_BASE + RECORD_BITS*{parity, segment} +: RECORD_BITS] = record_new;
+    if (complete) begin
+      context_data[103:96] = current + 8'd1;
+      for (int i = 0; i < 4; i++) begin
+        context_data[RECORD_BASE + RECORD_BITS*{parity, 2'(i)} +: RECORD_BITS] = '0;
+      end
+    end
+    if (action == ACTION_CONTEXT_WRITE) begin
+      context_data = {entry[255:96], config_words};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Outcome
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    case (action)
+      ACTION_PARK, ACTION_COMBINE, ACTION_REPLAY, ACTION_HOST_STORE, ACTION_HOST_EARLY,
+      ACTION_HOST_REPLAY, ACTION_RESEND, ACTION_RESEND_FINAL: begin
+        issue = 1'b1;
+      end
+      default: begin
+        issue = 1'b0;
+      end
+    endcase
+  end
+
+  assign drop           = (action == ACTION_DROP);
+  assign context_write  = issue | (action == ACTION_CONTEXT_WRITE);
+  assign context_result = is_config;
+
+  // A communicator waits from the first frame of its current collective
+  // until completion. Its age restarts on every host store, combine and
+  // replay, and when stored or parked frames of the next collective become
+  // current.
+  always_comb begin
+    case (action)
+      ACTION_HOST_STORE, ACTION_HOST_REPLAY, ACTION_COMBINE, ACTION_REPLAY: begin
+        wait_restart = !complete | next_pending;
+      end
+      default: begin
+        wait_restart = complete & next_pending;
+      end
+    endcase
+  end
+
+  assign wait_start = (action == ACTION_PARK) & is_network & in_current;
+  assign wait_stop  = complete & !next_pending;
+
+  // --------------------------------------------------------------------------
+  // Output header
+  // --------------------------------------------------------------------------
+
+  // Partners of the three possible send steps are summed ahead, so the
+  // decision only selects among them.
+  logic [RANK_BITS-1:0] map_rank;
+  logic [RANK_BITS-1:0] partner_zero;
+  logic [RANK_BITS-1:0] partner_next;
+  logic [RANK_BITS-1:0] partner_step;
+  logic [RANK_BITS-1:0] map_zero;
+  logic [RANK_BITS-1:0] map_next;
+  logic [RANK_BITS-1:0] map_step;
+  logic [RANK_BITS-1:0] destination;
+
+  assign map_rank     = map_base + rank;
+  assign partner_zero = rank + RANK_BITS'(1);
+  assign partner_next = rank + (RANK_BITS'(1) << exponent_next);
+  assign partner_step = rank + (RANK_BITS'(1) << exponent_step);
+  assign map_zero     = map_rank + RANK_BITS'(1);
+  assign map_next     = map_rank + (RANK_BITS'(1) << exponent_next);
+  assign map_step     = map_rank + (RANK_BITS'(1) << exponent_step);
+
+  always_comb begin
+    case (tx_partner)
+      PARTNER_NEXT: begin
+        destination = partner_next;
+        map_index   = map_next;
+      end
+      PARTNER_STEP: begin
+        destination = partner_step;
+        map_index   = map_step;
+      end
+      default: begin
+        destination = partner_zero;
+        map_index   = map_zero;
+      end
+    endcase
+    if (!to_tx) begin
+      destination = '0;
+    end
+  end
+
+  assign header_words[31:0]  = {1'b0, tx_step, rank, current, communicator, KIND_NETWORK};
+  assign header_words[63:32] = {20'd0, context_exclusive, context_op, context_dtype, frame_length, segment};
+  assign header_words[95:64] = {23'd0, destination};
+
+endmodule

@@ -1,0 +1,351 @@
+// ============================================================================
+// send_unit.sv
+// Result multicast, header build and output streams
+// ============================================================================
+
+module send_unit
+  import scan_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_enable,
+
+  // Results at write-back
+  input  logic                 writeback_valid,
+  input  send_tag_t            writeback_tag,
+  input  logic [BEAT_BITS-1:0] result_inclusive,
+  input  logic [BEAT_BITS-1:0] result_host,
+
+  // Issue credits
+  output logic                 tx_credit,
+  output logic                 host_credit,
+  input  logic                 tx_take,
+  input  logic                 host_take,
+
+  // Rank map
+  output logic                 map_read,
+  output logic                 map_write,
+  output logic [RANK_BITS-1:0] map_index,
+  output logic [MAP_BITS-1:0]  map_write_data,
+  input  logic [MAP_BITS-1:0]  map_read_data,
+  output logic                 map_result_valid,
+  output logic [MAP_BITS-1:0]  map_result_data,
+
+  input  logic [3:0]           crossbar_matrix,
+
+  // Transmit stream
+  output logic                 tx_tvalid,
+  input  logic                 tx_tready,
+  output logic [255:0]         tx_tdata,
+  output logic [31:0]          tx_tkeep,
+  output logic                 tx_tlast,
+  output logic [63:0]          tx_tuser,
+
+  // Host-result stream
+  output logic                 host_out_tvalid,
+  input  logic                 host_out_tready,
+  output logic [255:0]         host_out_tdata,
+  output logic [31:0]          host_out_tkeep,
+  output logic                 host_out_tlast,
+  output logic [0:0]           host_out_tuser
+);
+
+  // Entry layouts: tx {header, last, mark, data}, host {last, mark, data}.
+  // A tx header entry carries its destination header in data words 3 and 4,
+  // which are reserved in the header beat, and it moves to tuser at the port.
+  localparam int TX_ENTRY_BITS   = BEAT_BITS + 3;
+  localparam int HOST_ENTRY_BITS = BEAT_BITS + 2;
+
+  // --------------------------------------------------------------------------
+  // Rank map access at write-back
+  // --------------------------------------------------------------------------
+
+  assign map_read       = writeback_valid & writeback_tag.map_read;
+  assign map_write      = writeback_valid & writeback_tag.map_write;
+  assign map_index      = writeback_tag.map_index;
+  assign map_write_data = result_inclusive[MAP_BITS-1:0];
+
+  // --------------------------------------------------------------------------
+  // XB stage registers
+  // --------------------------------------------------------------------------
+
+  logic                 xb_valid;
+  logic                 xb_header;
+  logic                 xb_last;
+  logic                 xb_error_mark;
+  logic                 xb_to_tx;
+  logic                 xb_to_host;
+  logic                 xb_map_read;
+  logic                 xb_map_result;
+  logic [3:0]           frame_matrix;
+  logic                 xb_data_enable;
+  logic                 xb_data_clk;
+  logic [BEAT_BITS-1:0] xb_inclusive;
+  logic [BEAT_BITS-1:0] xb_host;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xb_valid      <= 1'b0;
+      xb_to_tx      <= 1'b0;
+      xb_to_host    <= 1'b0;
+      xb_map_read   <= 1'b0;
+      xb_map_result <= 1'b0;
+    end else begin
+      xb_valid      <= writeback_valid;
+      xb_to_tx      <= writeback_valid & writeback_tag.to_tx;
+      xb_to_host    <= writeback_valid & writeback_tag.to_host;
+      xb_map_read   <= map_read;
+      xb_map_result <= writeback_valid & writeback_tag.config_access & (writeback_tag.map_read | writeback_tag.map_write);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    xb_header     <= writeback_tag.header;
+    xb_last       <= writeback_tag.last;
+    xb_error_mark <= writeback_tag.error_mark;
+  end
+
+  // The matrix is sampled with each header, so a register write in mid-frame
+  // never cuts a frame short on one output
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_matrix <= 4'b0011;
+    end else if (writeback_valid & writeback_tag.header) begin
+      frame_matrix <= crossbar_matrix;
+    end
+  end
+
+  assign xb_data_enable = writeback_valid | ~rst_n;
+
+  clock_gate u_xb_gate (
+    .clk         (clk),
+    .enable      (xb_data_enable),
+    .test_enable (test_enable),
+    .gated_clk   (xb_data_clk)
+  );
+
+  always_ff @(posedge xb_data_clk) begin
+    xb_inclusive <= result_inclusive;
+    xb_host      <= result_host;
+  end
+
+  // --------------------------------------------------------------------------
+  // Configuration map result
+  // --------------------------------------------------------------------------
+
+  assign map_result_valid = xb_valid & xb_map_result;
+  assign map_result_data  = map_read_data;
+
+  // --------------------------------------------------------------------------
+  // Crossbar
+  // --------------------------------------------------------------------------
+
+  logic [1:0]           pass;
+  logic [BEAT_BITS-1:0] tx_beat;
+  logic [BEAT_BITS-1:0] host_beat;
+
+  crossbar u_crossbar (
+    .valid          (xb_valid),
+    .destination    ({xb_to_host, xb_to_tx}),
+    .matrix         (frame_matrix),
+    .inclusive_data (xb_inclusive),
+    .host_data      (xb_host),
+    .out_valid      (pass),
+    .tx_data        (tx_beat),
+    .host_out_data  (host_beat)
+  );
+
+  // --------------------------------------------------------------------------
+  // Header build
+  // --------------------------------------------------------------------------
+
+  // A header slot carries the output header as its inclusive value. Reserved
+  // bits are cleared here, whatever the slot held.
+  logic [31:0]          header_word0;
+  logic [31:0]          header_word1;
+  logic [31:0]          header_word2;
+  logic [31:0]          host_header_word0;
+  logic [MAP_BITS-1:0]  destination_header;
+  logic [BEAT_BITS-1:0] tx_header_beat;
+  logic [BEAT_BITS-1:0] host_header_beat;
+
+  assign header_word0 = {1'b0, xb_inclusive[30:0]};
+  assign header_word1 = {19'd0, xb_inclusive[44] | xb_error_mark, xb_inclusive[43:32]};
+  assign header_word2 = {23'd0, xb_inclusive[72:64]};
+
+  // Host result header: kind 3, step 0, no destination rank
+  assign host_header_word0 = {1'b0, 4'd0, header_word0[26:4], KIND_HOST_RESULT};
+
+  assign destination_header = xb_map_read ? map_read_data : '0;
+
+  assign tx_header_beat   = {96'd0, destination_header, header_word2, header_word1, header_word0};
+  assign host_header_beat = {192'd0, header_word1, host_header_word0};
+
+  // --------------------------------------------------------------------------
+  // Transmit FIFO and port register
+  // --------------------------------------------------------------------------
+
+  logic                     xb_mark;
+  logic [TX_ENTRY_BITS-1:0] tx_entry;
+  logic [TX_ENTRY_BITS-1:0] tx_head;
+  logic [TX_ENTRY_BITS-1:0] tx_source;
+  logic                     tx_empty;
+  logic                     tx_free;
+  logic                     tx_bypass;
+  logic                     tx_push;
+  logic                     tx_pop;
+  logic                     tx_load;
+  logic                     tx_discard;
+
+  assign xb_mark  = xb_last & xb_error_mark;
+  assign tx_entry = {xb_header, xb_last, xb_mark, xb_header ? tx_header_beat : tx_beat};
+
+  // A beat that finds the FIFO empty and the port register free skips the FIFO
+  assign tx_free    = ~tx_tvalid | tx_tready;
+  assign tx_bypass  = pass[0] & tx_empty & tx_free;
+  assign tx_push    = pass[0] & ~tx_bypass;
+  assign tx_pop     = ~tx_empty & tx_free;
+  assign tx_load    = tx_bypass | tx_pop;
+  assign tx_discard = xb_to_tx & ~tx_push;
+
+  output_fifo #(
+    .WIDTH (TX_ENTRY_BITS),
+    .DEPTH (FIFO_DEPTH)
+  ) u_tx_fifo (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (tx_push),
+    .push_data   (tx_entry),
+    .pop         (tx_pop),
+    .head_data   (tx_head),
+    .empty       (tx_empty),
+    .take        (tx_take),
+    .discard     (tx_discard),
+    .credit      (tx_credit)
+  );
+
+  assign tx_source = tx_empty ? tx_entry : tx_head;
+
+  logic                 tx_source_header;
+  logic                 tx_source_last;
+  logic                 tx_source_mark;
+  logic [BEAT_BITS-1:0] tx_source_data;
+  logic                 tx_port_enable;
+  logic                 tx_port_clk;
+
+  assign {tx_source_header, tx_source_last, tx_source_mark, tx_source_data} = tx_source;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_tvalid <= 1'b0;
+    end else begin
+      tx_tvalid <= tx_load | (tx_tvalid & ~tx_tready);
+    end
+  end
+
+  assign tx_port_enable = tx_load | ~rst_n;
+
+  clock_gate u_tx_gate (
+    .clk         (clk),
+    .enable      (tx_port_enable),
+    .test_enable (test_enable),
+    .gated_clk   (tx_port_clk)
+  );
+
+  always_ff @(posedge tx_port_clk) begin
+    if (!rst_n) begin
+      tx_tlast <= 1'b0;
+      tx_tuser <= '0;
+    end else begin
+      tx_tlast <= tx_source_last;
+      tx_tuser <= tx_source_header ? tx_source_data[159:96] : {63'd0, tx_source_mark};
+    end
+  end
+
+  always_ff @(posedge tx_port_clk) begin
+    tx_tdata <= tx_source_header ? {160'd0, tx_source_data[95:0]} : tx_source_data;
+  end
+
+  assign tx_tkeep = '1;
+
+  // --------------------------------------------------------------------------
+  // Host-result FIFO and port register
+  // --------------------------------------------------------------------------
+
+  logic [HOST_ENTRY_BITS-1:0] host_entry;
+  logic [HOST_ENTRY_BITS-1:0] host_head;
+  logic [HOST_ENTRY_BITS-1:0] host_source;
+  logic                       host_empty;
+  logic                       host_free;
+  logic                       host_bypass;
+  logic                       host_push;
+  logic                       host_pop;
+  logic                       host_load;
+  logic                       host_discard;
+
+  assign host_entry = {xb_last, xb_mark, xb_header ? host_header_beat : host_beat};
+
+  assign host_free    = ~host_out_tvalid | host_out_tready;
+  assign host_bypass  = pass[1] & host_empty & host_free;
+  assign host_push    = pass[1] & ~host_bypass;
+  assign host_pop     = ~host_empty & host_free;
+  assign host_load    = host_bypass | host_pop;
+  assign host_discard = xb_to_host & ~host_push;
+
+  output_fifo #(
+    .WIDTH (HOST_ENTRY_BITS),
+    .DEPTH (FIFO_DEPTH)
+  ) u_host_fifo (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (host_push),
+    .push_data   (host_entry),
+    .pop         (host_pop),
+    .head_data   (host_head),
+    .empty       (host_empty),
+    .take        (host_take),
+    .discard     (host_discard),
+    .credit      (host_credit)
+  );
+
+  assign host_source = host_empty ? host_entry : host_head;
+
+  logic host_port_enable;
+  logic host_port_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_out_tvalid <= 1'b0;
+    end else begin
+      host_out_tvalid <= host_load | (host_out_tvalid & ~host_out_tready);
+    end
+  end
+
+  assign host_port_enable = host_load | ~rst_n;
+
+  clock_gate u_host_gate (
+    .clk         (clk),
+    .enable      (host_port_enable),
+    .test_enable (test_enable),
+    .gated_clk   (host_port_clk)
+  );
+
+  always_ff @(posedge host_port_clk) begin
+    if (!rst_n) begin
+      host_out_tlast <= 1'b0;
+      host_out_tuser <= '0;
+    end else begin
+      host_out_tlast <= host_source[BEAT_BITS+1];
+      host_out_tuser <= host_source[BEAT_BITS];
+    end
+  end
+
+  always_ff @(posedge host_port_clk) begin
+    host_out_tdata <= host_source[BEAT_BITS-1:0];
+  end
+
+  assign host_out_tkeep = '1;
+
+endmodule
