@@ -1,0 +1,1540 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py
+# Testbench vectors for every run of the scan engine
+# ============================================================================
+
+import argparse
+import os
+import random as random_module
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import scan_model as model
+from scan_model import (BF16, DOUBLING, FP32, INT32, MAX, MIN, SEQUENTIAL, SUM,
+                        Collective, Communicator, Engine, Frame)
+
+# ----------------------------------------------------------------------------
+# Register map
+# ----------------------------------------------------------------------------
+
+ID           = 0x000
+CONTROL      = 0x004
+IRQ_STATUS   = 0x008
+IRQ_ENABLE   = 0x00C
+ACTIVE_LO    = 0x010
+ACTIVE_HI    = 0x014
+EVENT        = 0x018
+DROP_COUNT   = 0x01C
+DROP_CAUSE   = 0x020
+POISON_COUNT = 0x024
+TIMESTAMP    = 0x028
+TICK_DIVIDER = 0x02C
+WAIT_STATUS  = 0x030
+LATE_LIMIT   = 0x034
+XBAR_MATRIX  = 0x038
+CTX_DATA0    = 0x040
+CTX_CMD      = 0x04C
+CTX_READ0    = 0x060
+MAP_INDEX    = 0x080
+MAP_DATA_LO  = 0x084
+MAP_DATA_HI  = 0x088
+MAP_CMD      = 0x08C
+
+ID_VALUE = 0x5C4E0108
+
+# ----------------------------------------------------------------------------
+# Script operations (bench sequencer)
+# ----------------------------------------------------------------------------
+
+OP_END            = 0x00
+OP_WRITE          = 0x01
+OP_READ           = 0x02
+OP_WRITE_ERROR    = 0x03
+OP_READ_ERROR     = 0x04
+OP_WAIT           = 0x05
+OP_RELEASE        = 0x06
+OP_WAIT_IDLE      = 0x07
+OP_WAIT_GROUP     = 0x08
+OP_CORE_RESET     = 0x09
+OP_FABRIC_RESET   = 0x0A
+OP_BOTH_RESET     = 0x0B
+OP_READY          = 0x0C
+OP_WINDOW         = 0x0D
+OP_READ_ANY       = 0x0E
+OP_RESET_TRANSFER = 0x0F
+OP_IRQ            = 0x10
+OP_POLL           = 0x11
+OP_GAPS           = 0x12
+OP_MARK           = 0x13
+OP_CUT_TRANSFER   = 0x14
+OP_RESET_MIDFRAME = 0x15
+OP_READ_RANGE     = 0x16
+OP_FIGURES        = 0x17
+OP_RETIRE         = 0x18
+OP_READ_DELTA     = 0x19
+OP_BUSY           = 0x1A
+OP_BURST          = 0x1B
+
+# Reset flags
+RESET_AHB_AFTER   = 1
+RESET_FRAME_AFTER = 2
+
+# Input frame flags
+INPUT_TIMED      = 1
+INPUT_DOUBLING   = 2
+INPUT_SEQUENTIAL = 4
+
+# Expected frame flags
+EXPECT_OPTIONAL = 1
+EXPECT_INTERNAL = 2
+EXPECT_TIMED    = 4
+
+NONE = 0xFFFF
+
+CORE_RESET_CYCLES = 8
+FABRIC_RESET_CYCLES = 3
+
+# ----------------------------------------------------------------------------
+# Sizes the bench memories hold
+# ----------------------------------------------------------------------------
+
+SCRIPT_DEPTH = 8192
+BEAT_DEPTH   = 32768
+FRAME_DEPTH  = 4096
+
+# ----------------------------------------------------------------------------
+# One bench run
+# ----------------------------------------------------------------------------
+
+
+def node_header(node):
+    """Destination header of a node: a recognizable 64-bit pattern."""
+    return 0xD5E7_0000_0000_0000 | (node & 0xFFF) << 36 | (node * 0x9E37) & 0xFFFFFFF
+
+
+class Run:
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random_module.Random(seed)
+        self.script = []
+        self.inputs = {"rx": [], "host_in": []}
+        self.expected = {"tx": [], "host_out": []}
+        self.released = {"rx": 0, "host_in": 0}
+        self.groups = 0
+        self.engine = Engine()
+        self.map_written = {}
+        self.regions = []
+        self.contexts = {}
+
+    # Script
+    def command(self, op, a=0, b=0, c=0, d=0):
+        self.script.append((op, a & 0xFFFFFF, b & MASK, c & MASK, d & MASK))
+
+    def write(self, address, data):
+        self.command(OP_WRITE, 0, address, data)
+
+    def read(self, address, expect, mask=0xFFFFFFFF):
+        self.command(OP_READ, 0, address, expect & mask, mask)
+
+    def read_range(self, address, low, high):
+        self.command(OP_READ_RANGE, 0, address, low, high)
+
+    def mark(self, label):
+        self.command(OP_MARK, label)
+
+    def wait(self, cycles):
+        self.command(OP_WAIT, 0, cycles)
+
+    def wait_idle(self, quiet=32):
+        self.release()
+        self.command(OP_WAIT_IDLE, 0, quiet)
+
+    def release(self):
+        for index, stream in enumerate(("rx", "host_in")):
+            count = len(self.inputs[stream])
+            if count != self.released[stream]:
+                self.command(OP_RELEASE, index, count)
+                self.released[stream] = count
+
+    # Configuration
+    def allocate(self, entries):
+        base = 0
+        while base + entries <= 1024:
+            if all(base + entries <= start or base >= start + size
+                   for start, size in self.regions):
+                self.regions.append((base, entries))
+                return base
+            base += entries
+        raise RuntimeError("partial-sum store full in run %s" % self.name)
+
+    def free_regions(self):
+        self.regions = []
+
+    def configure(self, comm):
+        comm.psum_base = self.allocate(comm.region_entries())
+        words = comm.static_words()
+        for offset, word in enumerate(words):
+            self.write(CTX_DATA0 + 4 * offset, word)
+        self.write(CTX_CMD, comm.index | 1 << 8)
+        self.engine.write_context(comm)
+        self.contexts[comm.index] = comm
+        # Every partner this rank sends to needs its destination header
+        for step in model.send_steps(comm, comm.rank):
+            index = (comm.map_base + comm.rank + model.distance(comm, step)) & 0x1FF
+            if index not in self.map_written:
+                self.write_map(index, node_header(index))
+
+    def map_nodes(self, comm, nodes):
+        """Rank q of comm is node nodes[q]."""
+        for rank, node in enumerate(nodes):
+            index = (comm.map_base + rank) & 0x1FF
+            value = node_header(node)
+            if self.map_written.get(index) == value:
+                continue
+            self.write_map(index, value)
+
+    def write_map(self, index, value):
+        self.write(MAP_INDEX, index)
+        self.write(MAP_DATA_LO, value & MASK)
+        self.write(MAP_DATA_HI, value >> 32)
+        self.write(MAP_CMD, 1)
+        self.map_written[index] = value
+        self.engine.rank_map[index] = value
+
+    def set_active(self, indices, active=True):
+        vector = sum(1 << i for i in range(64) if self.engine.active[i])
+        for index in indices:
+            if active:
+                vector |= 1 << index
+            else:
+                vector &= ~(1 << index)
+        for index in range(64):
+            now = bool(vector >> index & 1)
+            if now and not self.engine.active[index]:
+                self.engine.activate(index)
+            elif not now:
+                self.engine.deactivate(index)
+        self.write(ACTIVE_LO, vector & MASK)
+        self.write(ACTIVE_HI, vector >> 32)
+
+    def enable(self, on=True):
+        self.write(CONTROL, 1 if on else 0)
+        self.engine.enable = on
+
+    # Frames
+    def add_input(self, frame, gap=0, gaps=None, flags=0, gate_group=NONE,
+                  gate_frame=NONE, gate_other=NONE, other_mode=0, delay=0):
+        stream = frame.stream
+        beats = []
+        total = 1 + len(frame.payload)
+        for beat in range(total):
+            data = frame.header if beat == 0 else frame.payload[beat - 1]
+            last = beat == frame.last_at
+            user = 1 if last and frame.flag_last else 0
+            beat_gap = gap if beat == 0 else (gaps[beat] if gaps else 0)
+            beats.append((beat_gap, user, last, frame.keep[beat], words_value(data)))
+        self.inputs[stream].append({
+            "beats": beats, "flags": flags, "gate_group": gate_group,
+            "gate_frame": gate_frame, "gate_other": gate_other, "other_mode": other_mode,
+            "delay": delay, "frame": frame})
+        return len(self.inputs[stream]) - 1
+
+    def new_group(self):
+        self.groups += 1
+        return self.groups - 1
+
+    def add_expected(self, frame, group, flags=0):
+        stream = frame.stream
+        beats = []
+        count = 1 + len(frame.payload)
+        for beat in range(count):
+            last = beat == count - 1
+            if beat == 0:
+                data, user = frame.header, frame.user
+            else:
+                data, user = frame.payload[beat - 1], 0
+            mark = 1 if last and frame.error_mark else 0
+            beats.append((beat == 0, last, mark, user, words_value(data)))
+        self.expected[stream].append({"beats": beats, "flags": flags, "group": group,
+                                      "frame": frame})
+        return len(self.expected[stream]) - 1
+
+    def take(self, frame, gap=0, timed=True, group=None, optional=False, **gates):
+        """Sends one input frame processed in order; expects what the model issues."""
+        flags = INPUT_TIMED if timed else 0
+        index = self.add_input(frame, gap=gap, flags=flags, **gates)
+        cause, issued = self.engine.take(frame)
+        if group is None:
+            group = self.new_group()
+        for output in issued:
+            work = output.tags.get("work")
+            expect_flags = 0
+            if work not in ("combine", "host_store"):
+                expect_flags |= EXPECT_INTERNAL
+            elif timed:
+                expect_flags |= EXPECT_TIMED
+            if optional:
+                expect_flags |= EXPECT_OPTIONAL
+            self.add_expected(output, group, expect_flags)
+        return cause, issued, index
+
+    # Status checks against the model
+    def check_drops(self):
+        engine = self.engine
+        self.read(DROP_COUNT, engine.drop_count)
+        if engine.drop_cause:
+            cause, index = engine.drop_cause
+            self.read(DROP_CAUSE, 1 << 31 | cause << 24 | index << 16, 0x8F3F0000)
+        else:
+            self.read(DROP_CAUSE, 0)
+
+    def check_event(self, any_order=False):
+        engine = self.engine
+        if engine.events and any_order:
+            # Parallel collectives complete in an order the model does not fix
+            self.read(EVENT, 1 << 31, 0xC0000000)
+            engine.events = []
+        elif engine.events:
+            index, sequence, error = engine.events[-1]
+            self.read(EVENT, 1 << 31 | (1 << 30 if error else 0) | index << 16 | sequence,
+                      0xC03F00FF)
+            engine.events = []
+        else:
+            self.read(EVENT, 0, 1 << 31)
+
+    # Files
+    def write_files(self, directory):
+        prefix = os.path.join(directory, self.name)
+        header = "// Generated by model/gen_cases.py for run %s; do not edit\n" % self.name
+        script = self.script + [(OP_END, 0, 0, 0, 0)]
+        assert len(script) <= SCRIPT_DEPTH, "script too long"
+        with open(prefix + "_script.hex", "w") as handle:
+            handle.write(header)
+            for op, a, b, c, d in script:
+                handle.write("%02x%06x%08x%08x%08x\n" % (op, a, b, c, d))
+
+        for stream, short in (("rx", "rx"), ("host_in", "host")):
+            beats_file = []
+            frames_file = []
+            for frame in self.inputs[stream]:
+                first = len(beats_file)
+                for gap, user, last, keep, data in frame["beats"]:
+                    beats_file.append("%04x%02x%02x%08x%064x" % (
+                        0, min(gap, 255), user << 1 | int(last), keep, data))
+                frames_file.append("%04x%02x%02x%04x%04x%04x%02x%02x%08x" % (
+                    first, len(frame["beats"]), frame["flags"], frame["gate_group"],
+                    frame["gate_frame"], frame["gate_other"], frame["other_mode"],
+                    min(frame["delay"], 255), 0))
+            assert len(beats_file) < BEAT_DEPTH and len(frames_file) < FRAME_DEPTH
+            write_table(prefix + "_%s_beats.hex" % short, header, beats_file)
+            write_table(prefix + "_%s_frames.hex" % short, header, frames_file)
+
+        for stream, short in (("tx", "tx"), ("host_out", "hout")):
+            beats_file = []
+            frames_file = []
+            for frame in self.expected[stream]:
+                first = len(beats_file)
+                for is_header, last, mark, user, data in frame["beats"]:
+                    flags = int(is_header) | int(last) << 1 | mark << 2
+                    beats_file.append("%06x%02x%016x%064x" % (0, flags, user, data))
+                frames_file.append("%04x%02x%02x%04x%020x" % (
+                    first, len(frame["beats"]), frame["flags"], frame["group"], 0))
+            assert len(beats_file) < BEAT_DEPTH and len(frames_file) < FRAME_DEPTH
+            write_table(prefix + "_%s_beats.hex" % short, header, beats_file)
+            write_table(prefix + "_%s_frames.hex" % short, header, frames_file)
+
+    def summary(self):
+        return "%-12s script %5d  rx %4d  host_in %4d  tx %4d  host_out %4d  groups %4d" % (
+            self.name, len(self.script), len(self.inputs["rx"]), len(self.inputs["host_in"]),
+            len(self.expected["tx"]), len(self.expected["host_out"]), self.groups)
+
+
+MASK = 0xFFFFFFFF
+
+
+def words_value(words):
+    value = 0
+    for index, word in enumerate(words):
+        value |= (word & MASK) << (32 * index)
+    return value
+
+
+def write_table(path, header, lines):
+    with open(path, "w") as handle:
+        handle.write(header)
+        for line in lines:
+            handle.write(line + "\n")
+
+# ----------------------------------------------------------------------------
+# Shared steps
+# ----------------------------------------------------------------------------
+
+OPERATIONS = [(dtype, op, exclusive) for dtype in (INT32, FP32, BF16)
+              for op in (SUM, MIN, MAX) for exclusive in (0, 1)]
+
+DEFAULT_NODES = 16
+
+
+def start(run, irq_enable=0x7):
+    """Programs the rank map for nodes 0..15 and enables the engine."""
+    run.mark(0x100)
+    for node in range(DEFAULT_NODES):
+        run.write_map(node, node_header(node))
+    run.write(IRQ_ENABLE, irq_enable)
+    run.enable()
+
+
+def collective(run, comm, sequence, style="mixed"):
+    contributions = model.make_contributions(run.random, comm, style)
+    return Collective(comm, sequence, contributions, run.engine.rank_map)
+
+
+def natural_order(item):
+    return [*item.host_in, *sorted(item.rx, key=lambda frame: frame.tags["step"])]
+
+
+def take_all(run, frames, timed=True, quiet=24):
+    for frame in frames:
+        cause, _, _ = run.take(frame, timed=timed)
+        assert cause is None, "unexpected drop in %s: %s" % (run.name, frame)
+        run.wait_idle(quiet)
+
+
+def sweep(run, schedule, pairs, shuffled_share):
+    """Every operation, inclusive and exclusive, at each (size, rank)."""
+    label = 0x200
+    for size, rank in pairs:
+        pending = list(OPERATIONS)
+        while pending:
+            run.free_regions()
+            batch = []
+            used = 0
+            for dtype, op, exclusive in list(pending):
+                comm = Communicator(len(batch), size, rank, schedule, dtype, op, exclusive,
+                                    segments_log2=run.random.choice((0, 0, 1)),
+                                    beats_log2=run.random.choice((0, 1, 1, 2)))
+                if used + comm.region_entries() > 1024:
+                    continue
+                used += comm.region_entries()
+                batch.append(comm)
+                pending.remove((dtype, op, exclusive))
+            run.mark(label)
+            label += 1
+            for comm in batch:
+                run.configure(comm)
+            run.set_active([comm.index for comm in batch])
+            for comm in batch:
+                item = collective(run, comm, 0)
+                frames = natural_order(item)
+                timed = run.random.random() >= shuffled_share
+                if not timed:
+                    run.random.shuffle(frames)
+                take_all(run, frames, timed)
+            run.check_event()
+            run.check_drops()
+            run.set_active([comm.index for comm in batch], False)
+
+# ----------------------------------------------------------------------------
+# Run: operations
+# ----------------------------------------------------------------------------
+
+# Covers O1 (inclusive and host values per beat) and the latency limit
+
+
+def run_operations(seed):
+    run = Run("operations", seed)
+    start(run)
+    pairs = [(1, 0), (2, 0), (2, 1), (3, 0), (3, 1), (3, 2), (5, 0), (5, 2), (5, 4)]
+    sweep(run, SEQUENTIAL, pairs, shuffled_share=0.0)
+    run.read(IRQ_STATUS, 0x4, 0x7)
+    return run
+
+# ----------------------------------------------------------------------------
+# Run: doubling
+# ----------------------------------------------------------------------------
+
+# Covers O1 in both doubling forms, final at the host store, resends and
+# parking in random arrival orders
+
+
+def run_doubling(seed):
+    run = Run("doubling", seed)
+    start(run)
+    pairs = [(2, 0), (2, 1), (4, 0), (4, 1), (4, 3), (5, 0), (5, 1), (5, 2), (5, 4),
+             (8, 0), (8, 1), (8, 3), (8, 5), (8, 7)]
+    sweep(run, DOUBLING, pairs, shuffled_share=0.5)
+
+    # Largest communicators: 9 steps of the W form, 10 of the shifted form,
+    # 16-beat frames and 4 segments
+    run.mark(0x2F0)
+    large = [Communicator(0, 512, 511, DOUBLING, INT32, SUM, 1, beats_log2=2),
+             Communicator(1, 512, 300, DOUBLING, FP32, SUM, 1, beats_log2=1),
+             Communicator(2, 300, 257, DOUBLING, BF16, MAX, 0, beats_log2=0, segments_log2=1),
+             Communicator(3, 64, 0, DOUBLING, FP32, MIN, 0, beats_log2=4),
+             Communicator(4, 16, 9, SEQUENTIAL, INT32, MAX, 1, beats_log2=4, segments_log2=2)]
+    for batch in batches(run, large):
+        for comm in batch:
+            frames = natural_order(collective(run, comm, 0))
+            if comm.index % 2:
+                run.random.shuffle(frames)
+            take_all(run, frames, timed=False)
+        run.check_drops()
+    return run
+
+# ----------------------------------------------------------------------------
+# Frame variants
+# ----------------------------------------------------------------------------
+
+
+def copy_frame(frame):
+    copy = Frame(frame.stream, frame.header, frame.payload, frame.user, frame.error_mark,
+                 **frame.tags)
+    copy.keep = list(frame.keep)
+    copy.last_at = frame.last_at
+    copy.flag_last = frame.flag_last
+    return copy
+
+
+def with_header(frame, word, value=None, set_bits=0, clear_bits=0):
+    copy = copy_frame(frame)
+    if value is not None:
+        copy.header[word] = value
+    copy.header[word] = (copy.header[word] | set_bits) & ~clear_bits & MASK
+    return copy
+
+
+def with_field(frame, word, shift, width, value):
+    mask = ((1 << width) - 1) << shift
+    return with_header(frame, word, (frame.header[word] & ~mask) | (value << shift) & mask)
+
+
+def truncated(frame, beats):
+    copy = copy_frame(frame)
+    copy.payload = copy.payload[:beats]
+    copy.keep = copy.keep[:beats + 1]
+    copy.last_at = beats
+    return copy
+
+
+def over_long(frame, extra, random):
+    copy = copy_frame(frame)
+    for _ in range(extra):
+        copy.payload.append([random.getrandbits(32) for _ in range(8)])
+        copy.keep.append(0xFFFFFFFF)
+    copy.last_at = len(copy.payload)
+    return copy
+
+
+def flagged(frame):
+    copy = copy_frame(frame)
+    copy.flag_last = True
+    return copy
+
+
+def partial_keep(frame, beat, keep=0x0000FFFF):
+    copy = copy_frame(frame)
+    copy.keep[beat] = keep
+    return copy
+
+
+def batches(run, comms):
+    """Configures and activates as many communicators as the store holds at once."""
+    pending = list(comms)
+    while pending:
+        run.free_regions()
+        batch = []
+        used = 0
+        for comm in list(pending):
+            if used + comm.region_entries() <= 1024 and len(batch) < 64:
+                used += comm.region_entries()
+                batch.append(comm)
+                pending.remove(comm)
+        for comm in batch:
+            run.configure(comm)
+        run.set_active([comm.index for comm in batch])
+        yield batch
+        run.set_active([comm.index for comm in batch], False)
+
+# ----------------------------------------------------------------------------
+# Run: hazards
+# ----------------------------------------------------------------------------
+
+# Covers O4 (floating-point waits at distances 2 to 5), O5 (three stored
+# operands take two issues, write buffer) and L5 (back-to-back 1-beat frames
+# of one communicator)
+
+
+def run_hazards(seed):
+    run = Run("hazards", seed)
+    start(run)
+
+    # Back-to-back steps on one accumulator: frame length and input gap set
+    # the issue distance between dependent beats
+    run.mark(0x300)
+    kinds = [(INT32, SUM), (FP32, SUM), (BF16, SUM), (FP32, MAX), (INT32, MIN), (BF16, MIN)]
+    shapes = [(0, 0), (0, 1), (0, 2), (0, 3), (1, 0), (1, 1), (2, 0)]
+    comms = []
+    for dtype, op in kinds:
+        for beats_log2, gap in shapes:
+            comm = Communicator(len(comms), 8, 7, DOUBLING, dtype, op, 0,
+                                beats_log2=beats_log2)
+            comm.gap = gap
+            comms.append(comm)
+    for batch in batches(run, comms):
+        for comm in batch:
+            item = collective(run, comm, 0)
+            take_all(run, item.host_in)
+            steps = sorted(item.rx, key=lambda frame: frame.tags["step"])
+            for number, frame in enumerate(steps):
+                run.take(frame, gap=comm.gap if number else 0, timed=False)
+            run.wait_idle()
+        run.check_drops()
+
+    # Host store and combine back to back: own written, then read as B and X
+    run.mark(0x301)
+    comms = []
+    for dtype, op, exclusive in [(INT32, SUM, 1), (INT32, SUM, 0), (FP32, SUM, 0),
+                                 (BF16, MAX, 1), (FP32, MIN, 1)]:
+        for beats_log2 in (1, 2):
+            comms.append(Communicator(len(comms), 4, 2, SEQUENTIAL, dtype, op, exclusive,
+                                      beats_log2=beats_log2))
+    for batch in batches(run, comms):
+        for comm in batch:
+            item = collective(run, comm, 0)
+            host = run.take(item.host_in[0], timed=False)[2]
+            run.take(item.rx[0], timed=False, gate_other=host, other_mode=1, delay=1)
+            run.wait_idle()
+
+    # Replayed final step of an exclusive INT32 sum: two issues
+    run.mark(0x302)
+    cases = [(SEQUENTIAL, 3, 1, [0]), (DOUBLING, 4, 3, [1, "host", 0]),
+             (DOUBLING, 4, 3, [1, 0, "host"]), (DOUBLING, 4, 3, [0, 1, "host"]),
+             (DOUBLING, 8, 7, [2, 1, "host", 0]), (DOUBLING, 8, 5, [2, 1, "host", 0]),
+             (DOUBLING, 5, 4, [2, 0, "host", 1])]
+    comms = []
+    for schedule, size, rank, order in cases:
+        for beats_log2 in (0, 2):
+            comm = Communicator(len(comms), size, rank, schedule, INT32, SUM, 1,
+                                beats_log2=beats_log2, segments_log2=1)
+            comm.order = order
+            comms.append(comm)
+    # Floating-point replay chains back to back
+    for dtype in (FP32, BF16):
+        for beats_log2 in (0, 1):
+            comm = Communicator(len(comms), 8, 7, DOUBLING, dtype, SUM, 0,
+                                beats_log2=beats_log2)
+            comm.order = [2, 1, "host", 0]
+            comms.append(comm)
+    for batch in batches(run, comms):
+        for comm in batch:
+            item = collective(run, comm, 0)
+            for segment in range(comm.segments):
+                by_step = {frame.tags["step"]: frame for frame in item.rx
+                           if frame.fields["segment"] == segment}
+                order = comm.order if "host" in comm.order else comm.order + ["host"]
+                for entry in order:
+                    frame = item.host_in[segment] if entry == "host" else by_step[entry]
+                    run.take(frame, timed=False)
+                    run.wait_idle()
+        run.check_drops()
+    return run
+
+# ----------------------------------------------------------------------------
+# Run: ordering
+# ----------------------------------------------------------------------------
+
+# Covers L2 (next collective with a fast rank 0, sequence window) and the
+# protocol cases: parking, replay, resend, duplicates and late frames
+
+
+def expect_drop(run, frame, cause):
+    run.drop_label = getattr(run, "drop_label", 0x5000) + 1
+    run.mark(run.drop_label)
+    got, issued, _ = run.take(frame, timed=False)
+    assert got == cause and not issued, "model gave %s for %s" % (got, frame)
+    run.wait_idle()
+    run.check_drops()
+
+
+def run_ordering(seed):
+    run = Run("ordering", seed)
+    start(run)
+
+    # Early frames of later steps, before the host frame
+    run.mark(0x400)
+    comms = [Communicator(0, 8, 7, DOUBLING, FP32, SUM, 0, beats_log2=1),
+             Communicator(1, 8, 6, DOUBLING, BF16, MAX, 1, beats_log2=1),
+             Communicator(2, 5, 3, DOUBLING, INT32, SUM, 1, beats_log2=0, segments_log2=1),
+             Communicator(3, 3, 2, SEQUENTIAL, FP32, MIN, 1, beats_log2=2)]
+    for batch in batches(run, comms):
+        for comm in batch:
+            item = collective(run, comm, 0)
+            frames = sorted(item.rx, key=lambda frame: -frame.tags["step"]) + item.host_in
+            take_all(run, frames, timed=False)
+        run.check_event()
+
+    # Resends: rank 0 and rank 1 of a doubling communicator of 8
+    run.mark(0x401)
+    comms = [Communicator(0, 8, 0, DOUBLING, INT32, SUM, 0, beats_log2=1),
+             Communicator(1, 8, 1, DOUBLING, FP32, SUM, 1, beats_log2=1),
+             Communicator(2, 8, 1, DOUBLING, INT32, MAX, 0, beats_log2=2, segments_log2=2)]
+    for batch in batches(run, comms):
+        for comm in batch:
+            take_all(run, natural_order(collective(run, comm, 0)))
+
+    # Next collective: a fast rank 0 sends collective 1 before rank 1 has
+    # finished collective 0, and the host frame of collective 1 comes early
+    run.mark(0x402)
+    comms = [Communicator(0, 3, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=1),
+             Communicator(1, 3, 1, SEQUENTIAL, FP32, SUM, 1, beats_log2=2),
+             Communicator(2, 4, 1, DOUBLING, BF16, SUM, 0, beats_log2=1),
+             Communicator(3, 8, 3, DOUBLING, FP32, MAX, 1, beats_log2=0)]
+    for batch in batches(run, comms):
+        for comm in batch:
+            first = collective(run, comm, 0)
+            second = collective(run, comm, 1)
+            third = collective(run, comm, 2)
+            orders = [first.rx + second.rx + first.host_in + second.host_in,
+                      first.host_in + second.host_in + second.rx + first.rx]
+            take_all(run, orders[comm.index % 2], timed=False)
+            # Collective 2 may start once collective 0 is complete
+            take_all(run, third.host_in + third.rx, timed=False)
+            run.check_event()
+
+    # Duplicates, stale steps and sequence numbers out of the window
+    run.mark(0x403)
+    comm = Communicator(4, 8, 7, DOUBLING, INT32, SUM, 0, beats_log2=1, segments_log2=1)
+    for batch in batches(run, [comm]):
+        first = collective(run, comm, 0)
+
+        def frame_of(item, segment, step):
+            return [frame for frame in item.rx if frame.tags["step"] == step
+                    and frame.fields["segment"] == segment][0]
+
+        take_all(run, [first.host_in[0]], timed=False)
+        expect_drop(run, first.host_in[0], model.DROP_STALE)
+        take_all(run, [frame_of(first, 0, 0)], timed=False)
+        expect_drop(run, frame_of(first, 0, 0), model.DROP_STALE)
+        take_all(run, [frame_of(first, 0, 2)], timed=False)
+        expect_drop(run, frame_of(first, 0, 2), model.DROP_STALE)
+        take_all(run, [frame_of(first, 0, 1)], timed=False)
+        # Segment 0 has its final value while segment 1 is still open
+        expect_drop(run, frame_of(first, 0, 1), model.DROP_STALE)
+        take_all(run, [first.host_in[1]] + [frame_of(first, 1, step) for step in range(3)],
+                 timed=False)
+        run.check_event()
+        # Collective 0 is complete, so its frames are now outside the window
+        expect_drop(run, frame_of(first, 1, 0), model.DROP_SEQUENCE)
+        ahead = collective(run, comm, 3)
+        expect_drop(run, ahead.rx[0], model.DROP_SEQUENCE)
+        expect_drop(run, ahead.host_in[0], model.DROP_SEQUENCE)
+        late = collective(run, comm, 255)
+        expect_drop(run, late.rx[0], model.DROP_SEQUENCE)
+        second = collective(run, comm, 1)
+        take_all(run, second.host_in + second.rx, timed=False)
+        run.check_event()
+        run.read(IRQ_STATUS, 0x5, 0x7)
+        run.write(IRQ_STATUS, 0x5)
+        run.engine.irq_status = 0
+        run.read(IRQ_STATUS, 0x0, 0x7)
+
+    # Stopping a communicator forgets its parked frames and queued work
+    run.mark(0x405)
+    comm = Communicator(6, 8, 7, DOUBLING, FP32, MAX, 0, beats_log2=1)
+    for batch in batches(run, [comm]):
+        first = collective(run, comm, 0)
+        later = [frame for frame in first.rx if frame.tags["step"] > 0]
+        take_all(run, later, timed=False)
+        run.set_active([comm.index], False)
+        expect_drop(run, first.host_in[0], model.DROP_INACTIVE)
+        run.set_active([comm.index])
+        run.write(CTX_CMD, comm.index)
+        run.read(CTX_READ0 + 12, 0)
+        run.read(CTX_READ0 + 16, 0)
+        take_all(run, natural_order(collective(run, comm, 0)), timed=False)
+        run.check_event()
+
+    # Sequence numbers wrap at 256
+    run.mark(0x404)
+    comm = Communicator(5, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    for batch in batches(run, [comm]):
+        frames = []
+        for sequence in range(258):
+            item = collective(run, comm, sequence & 0xFF, style="small")
+            frames = item.host_in + item.rx
+            for frame in frames:
+                run.take(frame, timed=False)
+            if sequence % 2:
+                run.wait_idle(16)
+        run.wait_idle()
+        run.check_event()
+        run.check_drops()
+    return run
+
+# ----------------------------------------------------------------------------
+# Run: errors
+# ----------------------------------------------------------------------------
+
+# Covers L1 (truncated, over-long and flagged frames poison the collective)
+# and every header check of the drop table
+
+
+def malformed_variants(frame, random):
+    """Each way a header can break a check before the context is read."""
+    network = frame.stream == "rx"
+    variants = [
+        with_field(frame, 0, 0, 4, 0),
+        with_field(frame, 0, 0, 4, 2 if network else 1),
+        with_field(frame, 0, 0, 4, 3),
+        with_field(frame, 0, 0, 4, 15),
+        with_header(frame, 0, set_bits=1 << 31),
+        with_header(frame, 1, set_bits=1 << 12),
+        with_header(frame, 1, set_bits=1 << 13),
+        with_header(frame, 1, set_bits=1 << 31),
+        with_header(frame, 2, set_bits=1 << 9),
+        with_header(frame, 2, set_bits=1 << 31),
+        with_header(frame, 3, set_bits=1),
+        with_header(frame, 7, set_bits=1 << 31),
+        with_field(frame, 1, 7, 2, 3),
+        with_field(frame, 1, 9, 2, 3),
+        with_field(frame, 1, 2, 5, 0),
+        with_field(frame, 1, 2, 5, 17),
+        with_field(frame, 1, 2, 5, 31),
+        truncated(frame, 0),
+        partial_keep(frame, 0, 0x7FFFFFFF),
+        partial_keep(frame, 0, 0xFFFFFFFE),
+    ]
+    if not network:
+        variants.append(with_field(frame, 0, 27, 4, 1))
+        variants.append(with_field(frame, 2, 0, 9, 1))
+    return variants
+
+
+def run_errors(seed):
+    run = Run("errors", seed)
+    start(run)
+    random = run.random
+
+    comm = Communicator(0, 8, 3, DOUBLING, FP32, SUM, 0, beats_log2=2, segments_log2=1)
+    other = Communicator(1, 4, 2, SEQUENTIAL, INT32, MAX, 1, beats_log2=1)
+    for batch in batches(run, [comm, other]):
+        item = collective(run, comm, 0)
+        host = item.host_in[0]
+        network = [frame for frame in item.rx if frame.fields["segment"] == 0]
+
+        # Malformed headers on both input streams
+        run.mark(0x500)
+        for frame in (network[0], host):
+            for variant in malformed_variants(frame, random):
+                expect_drop(run, variant, model.DROP_MALFORMED)
+
+        # Fields that disagree with the context
+        run.mark(0x501)
+        for frame in (network[0], host):
+            expect_drop(run, with_field(frame, 1, 2, 5, 8), model.DROP_MISMATCH)
+            expect_drop(run, with_field(frame, 1, 2, 5, 2), model.DROP_MISMATCH)
+            expect_drop(run, with_field(frame, 1, 7, 2, INT32), model.DROP_MISMATCH)
+            expect_drop(run, with_field(frame, 1, 7, 2, BF16), model.DROP_MISMATCH)
+            expect_drop(run, with_field(frame, 1, 9, 2, MAX), model.DROP_MISMATCH)
+            expect_drop(run, with_header(frame, 1, set_bits=1 << 11), model.DROP_MISMATCH)
+            expect_drop(run, with_field(frame, 1, 0, 2, 2), model.DROP_SEGMENT)
+            expect_drop(run, with_field(frame, 1, 0, 2, 3), model.DROP_SEGMENT)
+        expect_drop(run, with_field(network[0], 2, 0, 9, 4), model.DROP_MISMATCH)
+        expect_drop(run, with_field(network[0], 2, 0, 9, 0), model.DROP_MISMATCH)
+        # Rank 3 of 8 receives at steps 0 and 1 only
+        expect_drop(run, with_field(network[0], 0, 27, 4, 2), model.DROP_MISMATCH)
+        expect_drop(run, with_field(network[0], 0, 27, 4, 15), model.DROP_MISMATCH)
+        expect_drop(run, with_field(network[0], 0, 18, 9, 8), model.DROP_RANK)
+        expect_drop(run, with_field(network[0], 0, 18, 9, 511), model.DROP_RANK)
+        # The source rank of a host frame is not checked
+        take_all(run, [with_field(host, 0, 18, 9, 77)], timed=False)
+
+        # Inactive communicator, sequence outside the window, engine disabled
+        run.mark(0x502)
+        expect_drop(run, with_field(network[0], 0, 4, 6, 9), model.DROP_INACTIVE)
+        expect_drop(run, with_field(host, 0, 4, 6, 63), model.DROP_INACTIVE)
+        expect_drop(run, with_field(network[0], 0, 10, 8, 2), model.DROP_SEQUENCE)
+        expect_drop(run, with_field(host, 0, 10, 8, 200), model.DROP_SEQUENCE)
+        run.enable(False)
+        expect_drop(run, network[1], model.DROP_DISABLED)
+        expect_drop(run, item.host_in[1], model.DROP_DISABLED)
+        run.enable(True)
+        run.read(POISON_COUNT, 0)
+        run.read(IRQ_STATUS, 0x1, 0x7)
+        run.command(OP_IRQ, 0, 1)
+        run.write(IRQ_ENABLE, 0x6)
+        run.command(OP_IRQ, 0, 0)
+        run.write(IRQ_STATUS, 0x1)
+        run.engine.irq_status = 0
+        run.read(IRQ_STATUS, 0x0, 0x7)
+
+        # The collective still completes after all those drops
+        take_all(run, network + [item.host_in[1]]
+                 + [frame for frame in item.rx if frame.fields["segment"] == 1], timed=False)
+        run.check_event()
+        run.check_drops()
+    run.write(IRQ_ENABLE, 0x7)
+
+    # Poison in mid-collective: each bad ending, on network and host frames
+    run.mark(0x510)
+    cases = []
+    for beats_log2 in (2, 3):
+        length = 1 << beats_log2
+        cases += [
+            ("truncated", 1, beats_log2), ("truncated", length - 1, beats_log2),
+            ("over_long", 1, beats_log2), ("over_long", 3, beats_log2),
+            ("flagged", 0, beats_log2), ("keep", 2, beats_log2), ("keep", length, beats_log2),
+        ]
+    poisoned = 0
+    for index, (kind, amount, beats_log2) in enumerate(cases):
+        target = "host" if index % 4 == 3 else "network"
+        rank = 0 if target == "host" else 3
+        comm = Communicator(index % 8, 8, rank, DOUBLING,
+                            (INT32, FP32, BF16)[index % 3], (SUM, MIN, MAX)[index % 3],
+                            index % 2, beats_log2=beats_log2)
+        for batch in batches(run, [comm]):
+            item = collective(run, comm, 0)
+            if target == "host":
+                frame = item.host_in[0]
+            else:
+                take_all(run, item.host_in, timed=False)
+                frame = [frame for frame in item.rx if frame.tags["step"] == 0][0]
+            if kind == "truncated":
+                bad = truncated(frame, amount)
+            elif kind == "over_long":
+                bad = over_long(frame, amount, random)
+            elif kind == "flagged":
+                bad = flagged(frame)
+            else:
+                bad = partial_keep(frame, amount)
+            run.take(bad, timed=False)
+            run.wait_idle()
+            poisoned += 1
+            run.check_event()
+            run.read(POISON_COUNT, poisoned)
+            run.read(IRQ_STATUS, 0x2, 0x2)
+            run.command(OP_IRQ, 0, 1)
+            run.write(IRQ_STATUS, 0x7)
+            run.engine.irq_status = 0
+            run.command(OP_IRQ, 0, 0)
+            run.read(ACTIVE_LO, 0, 1 << comm.index)
+            # The communicator is stopped, so later frames are dropped
+            rest = [frame for frame in item.rx if frame.tags["step"] == 1]
+            if rest:
+                expect_drop(run, rest[0], model.DROP_INACTIVE)
+
+    # A parked frame poisons its collective too
+    run.mark(0x511)
+    comm = Communicator(9, 4, 3, DOUBLING, FP32, MAX, 0, beats_log2=1)
+    for batch in batches(run, [comm]):
+        item = collective(run, comm, 0)
+        later = [frame for frame in item.rx if frame.tags["step"] == 1][0]
+        run.take(flagged(later), timed=False)
+        run.wait_idle()
+        poisoned += 1
+        run.check_event()
+        run.read(POISON_COUNT, poisoned)
+
+        # Activation restarts it at sequence 0 with clean state
+        run.set_active([comm.index])
+        take_all(run, natural_order(collective(run, comm, 0)), timed=True)
+        run.check_event()
+    run.check_drops()
+    return run
+
+# ----------------------------------------------------------------------------
+# Run: backpressure
+# ----------------------------------------------------------------------------
+
+# Covers O3 (output frames never interleave, headers hold credits), the second
+# review's case 2 (a network frame in each beat of a host frame) and L5
+# (context and rank-map writes during traffic on the same communicator)
+
+
+def run_backpressure(seed):
+    run = Run("backpressure", seed)
+    start(run)
+    run.command(OP_READY, 0, 1, 50)
+    run.command(OP_READY, 1, 1, 50)
+    run.command(OP_GAPS, 0, 20)
+
+    # Back-to-back 1-beat and 4-beat frames with resends, outputs toggling
+    run.mark(0x600)
+    comms = []
+    for index in range(8):
+        comms.append(Communicator(index, 8, (0, 1, 3, 2)[index % 4], DOUBLING,
+                                  (INT32, FP32, BF16)[index % 3], (SUM, MIN, MAX)[index % 3],
+                                  index % 2, beats_log2=(0, 2)[index % 2]))
+    for batch in batches(run, comms):
+        items = [collective(run, comm, 0) for comm in batch]
+        for item in items:
+            for frame in natural_order(item):
+                run.take(frame, timed=False)
+        run.wait_idle()
+
+        # Same static words and map entries rewritten while frames flow
+        items = [collective(run, comm, 1) for comm in batch]
+        for number, item in enumerate(items):
+            for frame in natural_order(item):
+                run.take(frame, timed=False)
+        run.release()
+        for comm in batch[:4]:
+            run.configure_again(comm)
+            run.write_map(comm.map_base + 1, run.engine.rank_map[comm.map_base + 1])
+        run.wait_idle()
+        run.check_event(any_order=True)
+        run.check_drops()
+
+    # A network frame starts in each beat of a host frame of another
+    # communicator; both send on tx
+    run.mark(0x601)
+    host_comm = Communicator(0, 4, 0, DOUBLING, INT32, SUM, 0, beats_log2=3)
+    net_comm = Communicator(1, 4, 3, DOUBLING, FP32, SUM, 0, beats_log2=2)
+    relay = Communicator(2, 8, 2, SEQUENTIAL, BF16, SUM, 0, beats_log2=2)
+    for batch in batches(run, [host_comm, net_comm, relay]):
+        for offset in range(10):
+            first = collective(run, host_comm, offset)
+            second = collective(run, net_comm, offset)
+            third = collective(run, relay, offset)
+            take_all(run, second.host_in + third.host_in, timed=False)
+            host = run.take(first.host_in[0], timed=False)[2]
+            step0 = [frame for frame in second.rx if frame.tags["step"] == 0][0]
+            run.take(step0, timed=False, gate_other=host, other_mode=1, delay=offset)
+            run.take(third.rx[0], timed=False, gate_other=host, other_mode=1,
+                     delay=offset + 1)
+            run.wait_idle()
+            rest = [frame for frame in second.rx if frame.tags["step"] != 0]
+            take_all(run, rest, timed=False)
+        run.check_drops()
+    run.command(OP_READY, 0, 0)
+    run.command(OP_READY, 1, 0)
+    run.command(OP_GAPS, 0, 0)
+    return run
+
+
+def configure_again(self, comm):
+    for offset, word in enumerate(comm.static_words()):
+        self.write(CTX_DATA0 + 4 * offset, word)
+    self.write(CTX_CMD, comm.index | 1 << 8)
+
+
+Run.configure_again = configure_again
+
+# ----------------------------------------------------------------------------
+# Run: registers
+# ----------------------------------------------------------------------------
+
+# Covers the second review's case 1 (map_base per communicator) and case 4
+# (WAIT_STATUS readable, the next oldest taking over)
+
+RESET_VALUES = [
+    (ID, ID_VALUE), (CONTROL, 0), (IRQ_STATUS, 0), (IRQ_ENABLE, 0), (ACTIVE_LO, 0),
+    (ACTIVE_HI, 0), (EVENT, 0), (DROP_COUNT, 0), (DROP_CAUSE, 0), (POISON_COUNT, 0),
+    (TICK_DIVIDER, 0), (WAIT_STATUS, 0), (LATE_LIMIT, 0), (XBAR_MATRIX, 3),
+    (CTX_DATA0, 0), (CTX_DATA0 + 4, 0), (CTX_DATA0 + 8, 0), (CTX_CMD, 0),
+] + [(CTX_READ0 + 4 * word, 0) for word in range(8)] + [
+    (MAP_INDEX, 0), (MAP_DATA_LO, 0), (MAP_DATA_HI, 0), (MAP_CMD, 0)]
+
+# (offset, bits that hold a written value)
+WRITABLE = [(CONTROL, 0x1), (IRQ_ENABLE, 0x7), (TICK_DIVIDER, 0xFFFF), (XBAR_MATRIX, 0xF),
+            (CTX_DATA0, MASK), (CTX_DATA0 + 4, MASK), (CTX_DATA0 + 8, MASK),
+            (MAP_INDEX, 0x1FF), (MAP_DATA_LO, MASK), (MAP_DATA_HI, MASK)]
+
+READ_ONLY = [ID, EVENT, DROP_COUNT, DROP_CAUSE, POISON_COUNT, WAIT_STATUS, LATE_LIMIT] \
+    + [CTX_READ0 + 4 * word for word in range(8)]
+
+UNMAPPED = [0x03C, 0x050, 0x054, 0x058, 0x05C, 0x090, 0x094, 0x100, 0x7FFC, 0xFFFC]
+
+
+def reset_values(run):
+    for address, value in RESET_VALUES:
+        run.read(address, value)
+    run.read_range(TIMESTAMP, 1, 100000)
+
+
+def run_registers(seed):
+    run = Run("registers", seed)
+    random = run.random
+
+    # Reset values, access types and errors
+    run.mark(0x700)
+    reset_values(run)
+    for address, bits in WRITABLE:
+        for pattern in (MASK, 0xA5A5A5A5, 0x5A5A5A5A, 0):
+            run.write(address, pattern)
+            run.read(address, pattern & bits)
+    run.write(XBAR_MATRIX, 3)
+    for address in READ_ONLY:
+        run.write(address, MASK)
+    for address, value in RESET_VALUES:
+        if address in READ_ONLY:
+            run.read(address, value)
+    run.write(CTX_CMD, 63)
+    run.read(CTX_CMD, 0)
+    run.write(MAP_CMD, 0)
+    run.read(MAP_CMD, 0)
+    for address in UNMAPPED:
+        run.command(OP_READ_ERROR, 2, address)
+        run.command(OP_WRITE_ERROR, 2, address, MASK)
+    for address, size in [(ID, 0), (ID, 1), (CONTROL, 0), (TICK_DIVIDER, 1), (ID + 2, 2),
+                          (CONTROL + 1, 2), (CONTROL, 3)]:
+        run.command(OP_READ_ERROR, size, address)
+        run.command(OP_WRITE_ERROR, size, address, 1)
+    run.read(CONTROL, 0)
+    run.read(TICK_DIVIDER, 0)
+
+    # IDLE and BUSY cycles with the slave selected, bursts taken as singles
+    run.command(OP_BUSY, 0, 6)
+    for burst in (1, 3, 7):
+        run.command(OP_BURST, 0, burst)
+        run.write(TICK_DIVIDER, 0x55 + burst)
+        run.read(TICK_DIVIDER, 0x55 + burst)
+    run.command(OP_BURST, 0, 0)
+    run.write(TICK_DIVIDER, 0)
+
+    # Timestamp and tick divider
+    run.mark(0x701)
+    run.read_range(TIMESTAMP, 1, 1000000)
+    # Two reads a fixed number of core cycles apart, the bus latency aside
+    run.command(OP_READ_DELTA, 0, TIMESTAMP, 1000, 1000 | 1100 << 16)
+    run.write(TICK_DIVIDER, 9)
+    run.command(OP_READ_DELTA, 0, TIMESTAMP, 2000, 200 | 210 << 16)
+    run.write(TICK_DIVIDER, 0xFFFF)
+    run.command(OP_READ_DELTA, 0, TIMESTAMP, 3000, 0 | 1 << 16)
+    run.write(TICK_DIVIDER, 0)
+    run.command(OP_READ_DELTA, 0, TIMESTAMP, 500, 500 | 600 << 16)
+
+    # Rank map and context read back
+    run.mark(0x702)
+    entries = random.sample(range(512), 24) + [0, 255, 256, 511]
+    for index in entries:
+        run.write_map(index, random.getrandbits(64))
+    for index in entries:
+        run.write(MAP_INDEX, index)
+        run.write(MAP_CMD, 0)
+        value = run.engine.rank_map[index]
+        run.read(MAP_DATA_LO, value & MASK)
+        run.read(MAP_DATA_HI, value >> 32)
+    for node in range(DEFAULT_NODES):
+        run.write_map(node, node_header(node))
+
+    comms = [Communicator(index, random.randrange(2, 512), 0, random.getrandbits(1),
+                          random.randrange(3), random.randrange(3), random.getrandbits(1),
+                          segments_log2=random.randrange(3), beats_log2=random.randrange(5),
+                          map_base=random.randrange(512))
+             for index in (0, 1, 31, 32, 62, 63)]
+    for comm in comms:
+        comm.rank = random.randrange(comm.size)
+        comm.psum_base = random.randrange(1024) & ~(comm.region_entries() - 1) & 0x3FF
+        for offset, word in enumerate(comm.static_words()):
+            run.write(CTX_DATA0 + 4 * offset, word)
+        run.write(CTX_CMD, comm.index | 1 << 8)
+    for comm in comms:
+        run.write(CTX_CMD, comm.index)
+        for offset, word in enumerate(comm.static_words()):
+            run.read(CTX_READ0 + 4 * offset, word)
+
+    # Active vector halves
+    run.write(ACTIVE_LO, 0x80000001)
+    run.write(ACTIVE_HI, 0xC0000001)
+    run.read(ACTIVE_LO, 0x80000001)
+    run.read(ACTIVE_HI, 0xC0000001)
+    for comm in comms:
+        if comm.index == 1:
+            continue
+        run.write(CTX_CMD, comm.index)
+        run.read(CTX_READ0 + 12, 0)
+        run.read(CTX_READ0 + 16, 0)
+        run.read(CTX_READ0 + 28, 0)
+    run.write(ACTIVE_LO, 0)
+    run.write(ACTIVE_HI, 0)
+    run.read(ACTIVE_LO, 0)
+    run.read(ACTIVE_HI, 0)
+
+    # Two communicators whose equal ranks are different nodes
+    run.mark(0x703)
+    start(run)
+    wide = Communicator(0, 8, 0, DOUBLING, INT32, SUM, 0, beats_log2=1, map_base=0)
+    narrow = Communicator(1, 4, 0, DOUBLING, INT32, SUM, 0, beats_log2=1, map_base=100)
+    shifted = Communicator(2, 4, 1, DOUBLING, FP32, MAX, 1, beats_log2=1, map_base=509)
+    for batch in batches(run, [wide, narrow, shifted]):
+        run.map_nodes(narrow, [4, 5, 6, 7])
+        run.map_nodes(shifted, [9, 10, 11, 12])
+        for comm in batch:
+            take_all(run, natural_order(collective(run, comm, 0)))
+        # Sequence and state of the dynamic part after completion
+        for comm in batch:
+            run.write(CTX_CMD, comm.index)
+            run.read(CTX_READ0 + 12, 1, 0xFFFF01FF)
+            run.read(CTX_READ0 + 16, 0)
+
+    # Crossbar connection matrix
+    run.mark(0x704)
+    relay = Communicator(3, 3, 1, SEQUENTIAL, INT32, SUM, 1, beats_log2=1)
+    for batch in batches(run, [relay]):
+        for matrix in (0xC, 0x3, 0x0, 0x5, 0xA, 0xF):
+            run.write(XBAR_MATRIX, matrix)
+            run.engine.crossbar = matrix
+            run.read(XBAR_MATRIX, matrix)
+            sequence = run.engine.states[relay.index].sequence
+            take_all(run, natural_order(collective(run, relay, sequence)))
+        run.write(XBAR_MATRIX, 3)
+        run.engine.crossbar = 3
+
+    # Waiting communicators: the oldest is shown, the next takes over
+    run.mark(0x705)
+    first = Communicator(4, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    second = Communicator(5, 2, 1, SEQUENTIAL, FP32, SUM, 0, beats_log2=0)
+    third = Communicator(6, 2, 1, SEQUENTIAL, FP32, SUM, 0, beats_log2=0)
+    run.write(TICK_DIVIDER, 15)
+    for batch in batches(run, [first, second, third]):
+        run.read(WAIT_STATUS, 0, 1 << 31)
+        items = [collective(run, comm, 0) for comm in batch]
+        take_all(run, items[0].host_in, timed=False)
+        run.wait(1600)
+        take_all(run, items[1].host_in, timed=False)
+        run.wait(800)
+        run.read_range(WAIT_STATUS, 1 << 31 | 4 << 16 | 100, 1 << 31 | 4 << 16 | 255)
+        take_all(run, items[0].rx, timed=False)
+        run.read_range(WAIT_STATUS, 1 << 31 | 5 << 16 | 50, 1 << 31 | 5 << 16 | 99)
+        take_all(run, items[2].host_in, timed=False)
+        run.read_range(WAIT_STATUS, 1 << 31 | 5 << 16 | 50, 1 << 31 | 5 << 16 | 99)
+        take_all(run, items[1].rx, timed=False)
+        run.read_range(WAIT_STATUS, 1 << 31 | 6 << 16, 1 << 31 | 6 << 16 | 30)
+        take_all(run, items[2].rx, timed=False)
+        run.read(WAIT_STATUS, 0, 1 << 31)
+    run.write(TICK_DIVIDER, 0)
+    run.check_drops()
+    return run
+
+# ----------------------------------------------------------------------------
+# Run: resets
+# ----------------------------------------------------------------------------
+
+# Covers L3 (core reset aborts every collective, nothing stale after it), L4
+# (AHB answers during and after each reset) and the second review's cases 3
+# (first access after a fabric reset), 5 (fabric reset during a pending
+# context access) and 6 (core reset in mid-frame on an output)
+
+TRANSFER_OFFSETS = 14
+
+
+def traffic(run, comms, sequence=None, optional=False, style="mixed"):
+    """Frames of one collective per communicator; outputs optional when cut."""
+    group = run.new_group()
+    for comm in comms:
+        current = run.engine.states[comm.index].sequence if sequence is None else sequence
+        item = collective(run, comm, current, style)
+        for frame in natural_order(item):
+            if optional:
+                run.add_input(frame)
+            else:
+                run.take(frame, timed=False, group=group)
+        if optional:
+            for frame in item.expected():
+                run.add_expected(frame, group, EXPECT_OPTIONAL)
+    return group
+
+
+def after_core_reset(run, comm_index):
+    """A frame held at the first cycle after the reset is dropped as disabled."""
+    run.engine.core_reset()
+    item = collective(run, run.contexts[comm_index], 0)
+    frame = item.rx[0] if item.rx else item.host_in[0]
+    cause, _, index = run.take(frame, timed=False)
+    assert cause == model.DROP_DISABLED
+    return frame.stream, index
+
+
+def recover(run, comms):
+    run.command(OP_POLL, 0, ID, ID_VALUE, MASK)
+    run.wait_idle()
+    run.check_drops()
+    run.read(IRQ_STATUS, run.engine.irq_status)
+    for address, value in RESET_VALUES:
+        if address not in (DROP_COUNT, DROP_CAUSE, IRQ_STATUS):
+            run.read(address, value)
+    start(run)
+    run.free_regions()
+    for comm in comms:
+        run.configure(comm)
+    run.set_active([comm.index for comm in comms])
+
+
+def retire(run):
+    """Expected frames still open when the core reset hits are lost with it."""
+    run.command(OP_RETIRE, 0, len(run.expected["tx"]), len(run.expected["host_out"]))
+
+
+def reset_with_frame(run, op, comms, lengths, flags):
+    stream, index = after_core_reset(run, comms[0].index)
+    run.command(op, flags | (1 if stream == "host_in" else 0) << 8, *lengths)
+    run.released[stream] = index + 1
+    retire(run)
+
+
+def run_resets(seed):
+    run = Run("resets", seed)
+    random = run.random
+    comms = [Communicator(0, 8, 0, DOUBLING, INT32, SUM, 0, beats_log2=3, segments_log2=2),
+             Communicator(1, 4, 2, SEQUENTIAL, FP32, SUM, 1, beats_log2=2),
+             Communicator(2, 8, 3, DOUBLING, BF16, MAX, 1, beats_log2=1),
+             Communicator(3, 5, 1, DOUBLING, FP32, MIN, 0, beats_log2=2)]
+    for comm in comms:
+        run.contexts[comm.index] = comm
+    start(run)
+    recover_comms = comms
+
+    # Core reset alone in mid-traffic, from a random point
+    run.mark(0x800)
+    run.free_regions()
+    for comm in comms:
+        run.configure(comm)
+    run.set_active([comm.index for comm in comms])
+    traffic(run, comms, 0, optional=True)
+    run.release()
+    run.wait(random.randrange(20, 120))
+    reset_with_frame(run, OP_CORE_RESET, comms, (CORE_RESET_CYCLES, random.randrange(1000)),
+                     RESET_AHB_AFTER | RESET_FRAME_AFTER)
+    recover(run, recover_comms)
+    traffic(run, comms, 0)
+    run.wait_idle()
+    run.check_event(any_order=True)
+
+    # Fabric reset alone in mid-traffic: the core goes on untouched
+    run.mark(0x801)
+    traffic(run, comms, 1)
+    run.release()
+    run.wait(random.randrange(20, 60))
+    item = collective(run, comms[2], 2)
+    run.take(item.host_in[0], timed=False)
+    run.command(OP_FABRIC_RESET, RESET_AHB_AFTER | RESET_FRAME_AFTER | 1 << 8,
+                FABRIC_RESET_CYCLES, ID, ID_VALUE)
+    run.released["host_in"] = len(run.inputs["host_in"])
+    take_all(run, item.rx, timed=False)
+    run.wait_idle()
+    run.check_drops()
+    for comm in comms:
+        if comm.index != 2:
+            take_all(run, natural_order(collective(run, comm, 2)), timed=False)
+    run.check_event(any_order=True)
+
+    # Both resets together at their minimum lengths
+    run.mark(0x802)
+    traffic(run, comms, 3, optional=True)
+    run.release()
+    run.wait(random.randrange(20, 80))
+    reset_with_frame(run, OP_BOTH_RESET, comms, (CORE_RESET_CYCLES, FABRIC_RESET_CYCLES),
+                     RESET_AHB_AFTER | RESET_FRAME_AFTER)
+    recover(run, recover_comms)
+
+    # A reset in each cycle of an AHB transfer crossing
+    run.mark(0x803)
+    for kind in (2, 1, 3):
+        for offset in range(TRANSFER_OFFSETS):
+            run.command(OP_RESET_TRANSFER, kind, ID, offset, ID_VALUE)
+            run.command(OP_POLL, 0, ID, ID_VALUE, MASK)
+            run.read(TICK_DIVIDER, 0)
+        if kind != 2:
+            run.engine.core_reset()
+    run.command(OP_POLL, 0, ID, ID_VALUE, MASK)
+    run.write(TICK_DIVIDER, 0x1234)
+    for offset in range(TRANSFER_OFFSETS):
+        run.command(OP_RESET_TRANSFER, 2 | 1 << 8, TICK_DIVIDER, offset, 0x1234)
+        run.read(TICK_DIVIDER, 0x1234)
+    run.write(TICK_DIVIDER, 0)
+    recover(run, recover_comms)
+
+    # AHB transfers while the core domain is held in reset
+    run.mark(0x804)
+    run.command(OP_CORE_RESET, 4, 60, random.randrange(1000))
+    run.wait(20)
+    run.command(OP_READ_ERROR, 2, ID)
+    run.command(OP_WRITE_ERROR, 2, CONTROL, 1)
+    run.command(OP_READ_ERROR, 2, CTX_READ0)
+    run.command(OP_WAIT_IDLE, 0, 60)
+    run.engine.core_reset()
+    recover(run, recover_comms)
+
+    # Fabric reset while a context access waits behind a stalled pipeline
+    run.mark(0x805)
+    waiting = [Communicator(5, 6, 2, SEQUENTIAL, INT32, MIN, 0, beats_log2=1, map_base=3),
+               Communicator(9, 7, 4, DOUBLING, BF16, SUM, 1, beats_log2=2, map_base=21)]
+    for comm in waiting:
+        run.configure(comm)
+    for first, second in ((5, 9), (9, 5)):
+        run.command(OP_READY, 0, 2)
+        traffic(run, comms[:1])
+        run.release()
+        run.wait(300)
+        run.command(OP_CUT_TRANSFER, 1, CTX_CMD, first, 8)
+        run.command(OP_READY, 0, 0, 0, 500)
+        run.write(CTX_CMD, second)
+        for offset, word in enumerate(run.contexts[second].static_words()):
+            run.read(CTX_READ0 + 4 * offset, word)
+        run.wait_idle()
+    run.command(OP_READY, 0, 2)
+    traffic(run, comms[:1])
+    run.release()
+    run.wait(300)
+    run.command(OP_CUT_TRANSFER, 1, MAP_CMD, 0, 8)
+    run.command(OP_READY, 0, 0, 0, 500)
+    run.write(MAP_INDEX, 7)
+    run.write(MAP_CMD, 0)
+    run.read(MAP_DATA_LO, run.engine.rank_map[7] & MASK)
+    run.read(MAP_DATA_HI, run.engine.rank_map[7] >> 32)
+    run.wait_idle()
+    run.check_event(any_order=True)
+
+    # Core reset in mid-frame on tx, then on host_out
+    for stream in (0, 1):
+        run.mark(0x806 + stream)
+        run.command(OP_READY, stream, 1, 30)
+        traffic(run, comms, optional=True)
+        run.release()
+        stream_name, index = after_core_reset(run, comms[0].index)
+        run.command(OP_RESET_MIDFRAME, stream | RESET_FRAME_AFTER << 4
+                    | (1 if stream_name == "host_in" else 0) << 8, CORE_RESET_CYCLES,
+                    random.randrange(1000))
+        run.released[stream_name] = index + 1
+        retire(run)
+        run.command(OP_READY, stream, 0)
+        recover(run, recover_comms)
+        traffic(run, comms, 0)
+        run.wait_idle()
+        run.check_event(any_order=True)
+    return run
+
+# ----------------------------------------------------------------------------
+# Run: workload
+# ----------------------------------------------------------------------------
+
+# Covers O2 (every kind of beat counts toward the array rate, each schedule's
+# network rate) and gives the switching activity for power. Frames are held
+# back until the outputs show that the engine is ready for them, so no frame
+# is parked and the only internal frames are resends, which the outputs show.
+
+PHASE_SEQUENTIAL = 0
+PHASE_DOUBLING = 1
+PHASE_MIXED = 2
+
+
+def workload_sets():
+    S, D = SEQUENTIAL, DOUBLING
+    sequential = [(4, 3, S, INT32, SUM, 0, 3, 1), (6, 2, S, FP32, SUM, 1, 3, 0),
+                  (3, 1, S, BF16, MAX, 0, 2, 1), (8, 5, S, INT32, MIN, 1, 3, 0),
+                  (5, 4, S, FP32, MAX, 0, 3, 1), (16, 9, S, BF16, SUM, 0, 2, 0)]
+    doubling = [(8, 3, D, INT32, SUM, 0, 3, 1), (8, 3, D, FP32, SUM, 1, 3, 0),
+                (5, 1, D, BF16, SUM, 0, 2, 1), (5, 2, D, INT32, MAX, 1, 3, 0),
+                (8, 0, D, FP32, MIN, 0, 3, 0), (16, 5, D, INT32, SUM, 1, 3, 0)]
+    mixed = [sequential[1], sequential[3], sequential[5], sequential[2],
+             doubling[1], doubling[3], doubling[5], doubling[2]]
+    return [sequential, doubling, mixed]
+
+
+def workload_phase(run, phase, shapes, rounds):
+    comms = []
+    for index, (size, rank, schedule, dtype, op, exclusive, beats_log2, segments_log2) \
+            in enumerate(shapes):
+        comms.append(Communicator(8 * phase + index, size, rank, schedule, dtype, op,
+                                  exclusive, beats_log2=beats_log2,
+                                  segments_log2=segments_log2))
+    run.free_regions()
+    for comm in comms:
+        run.configure(comm)
+    run.set_active([comm.index for comm in comms])
+
+    groups = {}
+    host_index = {}
+    network = []
+    frames_total = 0
+    for number in range(rounds):
+        for comm in comms:
+            item = collective(run, comm, number & 0xFF)
+            group = run.new_group()
+            groups[(comm.index, number)] = group
+            previous = groups.get((comm.index, number - 1), NONE)
+            tx_index = {}
+            for frame in item.tx:
+                flags = EXPECT_INTERNAL if frame.tags.get("resend") else 0
+                fields = frame.fields
+                tx_index[(fields["segment"], fields["step"])] = run.add_expected(
+                    frame, group, flags)
+            for frame in item.host_out:
+                run.add_expected(frame, group)
+            for frame in item.host_in:
+                segment = frame.fields["segment"]
+                host_index[(comm.index, number, segment)] = run.add_input(
+                    frame, gate_group=previous, flags=0)
+                frames_total += 1
+            for frame in item.rx:
+                fields = frame.fields
+                network.append((number, fields["step"], comm, fields["segment"], frame,
+                                previous, tx_index))
+    for number, step, comm, segment, frame, previous, tx_index in sorted(
+            network, key=lambda entry: entry[:2]):
+        flags = INPUT_DOUBLING if comm.schedule == DOUBLING else INPUT_SEQUENTIAL
+        if comm.schedule == SEQUENTIAL:
+            run.add_input(frame, flags=flags, gate_group=previous,
+                          gate_other=host_index[(comm.index, number, segment)],
+                          other_mode=0, delay=2)
+        else:
+            run.add_input(frame, flags=flags, gate_group=previous,
+                          gate_frame=tx_index[(segment, step)])
+        frames_total += 1
+
+    run.command(OP_WINDOW, phase, frames_total // 8, frames_total * 7 // 8)
+    run.release()
+    for (index, number), group in groups.items():
+        if number == rounds - 1:
+            run.command(OP_WAIT_GROUP, 0, group)
+    run.wait_idle()
+    run.set_active([comm.index for comm in comms], False)
+
+
+def run_workload(seed):
+    run = Run("workload", seed)
+    start(run)
+    for phase, shapes in enumerate(workload_sets()):
+        run.mark(0x900 + phase)
+        workload_phase(run, phase, shapes, (14, 12, 14)[phase])
+    run.command(OP_FIGURES)
+    run.check_drops()
+    return run
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+RUNS = {
+    "workload": run_workload,
+    "operations": run_operations,
+    "doubling": run_doubling,
+    "hazards": run_hazards,
+    "ordering": run_ordering,
+    "errors": run_errors,
+    "backpressure": run_backpressure,
+    "resets": run_resets,
+    "registers": run_registers,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench vectors")
+    parser.add_argument("--out", default=os.path.join(
+        os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases"))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("runs", nargs="*", default=sorted(RUNS))
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    for name in arguments.runs:
+        run = RUNS[name](arguments.seed)
+        run.write_files(arguments.out)
+        print(run.summary())
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
