@@ -1,0 +1,33 @@
+# ============================================================================
+# tools.mk
+# Commands of the synthesis, layout and equivalence tools
+# ============================================================================
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS      ?= 8
+
+# Tool runs may be held to a set of cores, as in PIN_CPUS=0-7
+PIN_CPUS     ?=
+PINNED        = $(if $(PIN_CPUS),taskset -c $(PIN_CPUS))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# gatesyn runs tools/synthesis.tcl with TOP, LANES, RTL_FILES, SDC_FILE,
+# SYNTH_DIR, PLATFORM_DIR and THREADS in the environment
+SYNTHESIZE = $(PINNED) gatesyn tools/synthesis.tcl
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# laypnr runs the OpenROAD scripts of flow/, one stage a call
+LAYOUT = $(PINNED) laypnr -exit -no_init -no_splash -threads $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Simulation and equivalence
+# ----------------------------------------------------------------------------
+
+SIMULATE    = $(PINNED) poppy sim
+EQUIVALENCE = $(PINNED) eqcheck
