@@ -1,0 +1,107 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of the scan engine, by stage
+# ============================================================================
+
+set design_top          scan_engine
+set platform_dir        $::env(PLATFORM_DIR)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilization         0.46
+set aspect_ratio        1.5
+set site_name           asap7sc7p5t
+set row_height          0.270
+set site_width          0.054
+
+# Room between die and core edges for the pins, clear of the strap ends
+set core_margin         2.160
+
+# Keep-out around every macro, and the channels its pins face
+set macro_halo          2.0
+set pin_channels        6
+
+# Macro instances by master and role; bank and half come from the name
+set context_master      fakeram7_64x256
+set rank_map_master     fakeram_256x64
+set psum_master         fakeram_256x128
+set psum_pattern        {u_bank(\d)_(lo|hi)\.}
+set rank_map_pattern    {u_map(\d)\.}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_order_file      flow/pin_order.cfg
+set pin_edge_margin     4.0
+
+# North edge spans as fractions of the core width
+set north_spans         {scan {0.20 0.40} clock {0.45 0.55} ahb {0.60 0.95}}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width          0.018
+set strap_m5_width      0.120
+set strap_m5_pitch      5.400
+set strap_m6_width      0.288
+set strap_m6_pitch      5.400
+set strap_spacing       0.600
+set strap_offset        1.000
+set macro_strap_width   0.120
+set macro_strap_pitch   2.160
+
+# Each rail's mesh straps are 1.6 um wide every 10 um, and the two rails
+# interleave 5 um apart
+set mesh_width          1.600
+set mesh_pitch          10.000
+set mesh_spacing        3.400
+set mesh_offset         2.000
+
+# Narrower than the row halo, so the first rail beside a macro meets a strap
+set macro_grid_halo     1.0
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_master          TAPCELL_ASAP7_75t_R
+set tap_distance        25
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density       0.62
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set route_adjustment    0.25
+
+# Cells that layout repair leaves alone, as in synthesis
+set dont_use_cells      {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*}
+
+# Stream port registers in a band along the edge of their pins
+set edge_band_width     20.0
+set edge_groups         {west {u_rx_port.* u_send_unit.tx_t*} east {u_host_port.* u_send_unit.host_out_t*}}
+
+# Low-density space kept for the ECOs, beside these units
+set spare_units         {u_operand_arbiter u_register_file}
+set spare_size          20.0
+set spare_density       25
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains_core    7
+set scan_chains_fabric  1
+set scan_enable_fanout  24
+set scan_enable_root    BUFx4_ASAP7_75t_R
+
+# Synchronizer stages by name; a second stage follows its first in a chain
+set synchronizer_first_tag    stage1
+set synchronizer_second_tag   stage2
+set synchronizer_second       *.stage2*

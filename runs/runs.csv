@@ -1,0 +1,8 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+01_first_synthesis,synthesis,-218.3,-93047,,,,10409
+02_first_placement,detailed placement,-249.2,-39702,-5.4,11,,12670
+03_baseline,detailed placement,-189.2,-23809,23.4,9,,12566
+03_channel_mouths,detailed placement,-142.3,-19298,23.5,17,,12553
+04_port_bands,detailed placement,-207.2,-21876,26.1,10,,12588
+05_constraints_early,early sign-off (placed DEF),,,,,,
+06_current_placement,detailed placement,-155.7,-19090,29.8,17,,12630

@@ -1,0 +1,115 @@
+# ==========================================================================
+# scan_engine.toml
+# Sign-off configuration of the scan engine
+# ==========================================================================
+
+include = "signoff/scan_engine.limits.toml"
+design  = "design.json"
+
+# --------------------------------------------------------------------------
+# Netlists and layout
+# --------------------------------------------------------------------------
+
+[files]
+synth = "build/synth/scan_engine.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/scan_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/scan_engine_shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# --------------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_bridge.request_pending*"]
+reason = "AHB request flag into the core, four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_bridge.hold_address*", "u_ahb_bridge.hold_write*", "u_ahb_bridge.hold_wdata*"]
+reason = "request held stable while its flag crosses, copied when the flag is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_bridge.acknowledge*", "u_core_reset.stage2*", "u_register_file.irq_level*"]
+reason = "acknowledge, core reset state and interrupt level into the fabric"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_bridge.response_rdata_held*", "u_ahb_bridge.response_error_held*"]
+reason = "response held stable while the acknowledge is up, sampled only then"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "asynchronous at the pin, released through the reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["fabric_rst_n"]
+modes  = ["func"]
+reason = "released on a fabric clock edge and used synchronously; its setup and hold against fabric_clk are path delays in the SDC, since the limits give the port no budget"
+
+# --------------------------------------------------------------------------
+# Power feed
+# --------------------------------------------------------------------------
+
+# Each rail is fed on its M9 straps at points 40 um apart, staggered
+# between the rails
+[power]
+sources.VDD = [
+  ["M9", 9.16, 22.16], ["M9", 9.16, 62.16], ["M9", 9.16, 102.16], ["M9", 9.16, 142.16],
+  ["M9", 49.16, 22.16], ["M9", 49.16, 62.16], ["M9", 49.16, 102.16], ["M9", 49.16, 142.16],
+  ["M9", 89.16, 22.16], ["M9", 89.16, 62.16], ["M9", 89.16, 102.16], ["M9", 89.16, 142.16],
+  ["M9", 129.16, 22.16], ["M9", 129.16, 62.16], ["M9", 129.16, 102.16], ["M9", 129.16, 142.16],
+  ["M9", 169.16, 22.16], ["M9", 169.16, 62.16], ["M9", 169.16, 102.16], ["M9", 169.16, 142.16],
+  ["M9", 209.16, 22.16], ["M9", 209.16, 62.16], ["M9", 209.16, 102.16], ["M9", 209.16, 142.16],
+  ["M9", 249.16, 22.16], ["M9", 249.16, 62.16], ["M9", 249.16, 102.16], ["M9", 249.16, 142.16],
+]
+sources.VSS = [
+  ["M9", 24.16, 42.16], ["M9", 24.16, 82.16], ["M9", 24.16, 122.16], ["M9", 24.16, 162.16],
+  ["M9", 64.16, 42.16], ["M9", 64.16, 82.16], ["M9", 64.16, 122.16], ["M9", 64.16, 162.16],
+  ["M9", 104.16, 42.16], ["M9", 104.16, 82.16], ["M9", 104.16, 122.16], ["M9", 104.16, 162.16],
+  ["M9", 144.16, 42.16], ["M9", 144.16, 82.16], ["M9", 144.16, 122.16], ["M9", 144.16, 162.16],
+  ["M9", 184.16, 42.16], ["M9", 184.16, 82.16], ["M9", 184.16, 122.16], ["M9", 184.16, 162.16],
+  ["M9", 224.16, 42.16], ["M9", 224.16, 82.16], ["M9", 224.16, 122.16], ["M9", 224.16, 162.16],
+]
