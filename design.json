@@ -96,7 +96,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/scan_engine_func.sdc"
     ]

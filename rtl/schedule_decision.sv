@@ -724,13 +724,24 @@ module schedule_decision
   // Entry write-back
   // --------------------------------------------------------------------------
 
+  // Records are written at fixed positions under a compare. A part-select
+  // at a computed position becomes a shift by a negative amount in a
+  // netlist, which some simulators read as wholly out of range.
   always_comb begin
     context_data = entry;
-    context_data[RECORD_BASE + RECORD_BITS*{parity, segment} +: RECORD_BITS] = record_new;
+    for (int i = 0; i < RECORDS; i++) begin
+      if (3'(i) == {parity, segment}) begin
+        context_data[RECORD_BASE + RECORD_BITS*i +: RECORD_BITS] = record_new;
+      end
+    end
     if (complete) begin
       context_data[103:96] = current + 8'd1;
       for (int i = 0; i < 4; i++) begin
-        context_data[RECORD_BASE + RECORD_BITS*{parity, 2'(i)} +: RECORD_BITS] = '0;
+        if (parity) begin
+          context_data[RECORD_BASE + RECORD_BITS*(i + 4) +: RECORD_BITS] = '0;
+        end else begin
+          context_data[RECORD_BASE + RECORD_BITS*i +: RECORD_BITS] = '0;
+        end
       end
     end
     if (action == ACTION_CONTEXT_WRITE) begin
