@@ -5,7 +5,9 @@
 
 module psum_bank
   import scan_pkg::*;
-(
+#(
+  parameter int WIDTH = BEAT_BITS
+) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 test_enable,
@@ -17,7 +19,7 @@ module psum_bank
   // Write-back
   input  logic                 write,
   input  logic [ROW_BITS-1:0]  write_row,
-  input  logic [BEAT_BITS-1:0] write_data,
+  input  logic [WIDTH-1:0]     write_data,
 
   // Bypass lookups of read ports 0 and 1
   input  logic [ROW_BITS-1:0]  lookup0_row,
@@ -27,14 +29,14 @@ module psum_bank
   output logic                 lookup1_hit,
   output logic                 lookup1_position,
   output logic                 full,
-  output logic [BEAT_BITS-1:0] entry0_data,
-  output logic [BEAT_BITS-1:0] entry1_data,
+  output logic [WIDTH-1:0]     entry0_data,
+  output logic [WIDTH-1:0]     entry1_data,
 
-  // Macro pair
+  // Macro pair, or one macro of the pair
   output logic                 ram_enable,
   output logic                 ram_write,
   output logic [ROW_BITS-1:0]  ram_address,
-  output logic [BEAT_BITS-1:0] ram_write_data
+  output logic [WIDTH-1:0]     ram_write_data
 );
 
   // --------------------------------------------------------------------------

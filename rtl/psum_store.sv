@@ -5,35 +5,54 @@
 
 module psum_store
   import scan_pkg::*;
-(
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 test_enable,
+#(
+  parameter int LANES = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       test_enable,
 
   // Issue slot from the schedule unit
-  input  logic                 slot_valid,
-  output logic                 slot_ready,
-  input  issue_slot_t          slot,
+  input  logic                       slot_valid,
+  output logic                       slot_ready,
+  input  issue_slot_t                slot,
 
   // Output credits
-  input  logic                 tx_credit,
-  input  logic                 host_credit,
-  output logic                 tx_take,
-  output logic                 host_take,
+  input  logic                       tx_credit,
+  input  logic                       host_credit,
+  output logic                       tx_take,
+  output logic                       host_take,
 
   // Operands to the lanes, registered at the end of RD
-  output logic                 lane_valid,
-  output lane_control_t        lane_control,
-  output logic [BEAT_BITS-1:0] operand_a,
-  output logic [BEAT_BITS-1:0] operand_b,
-  output logic [BEAT_BITS-1:0] operand_x,
+  output logic                       lane_valid,
+  output lane_control_t [LANES-1:0]  lane_control,
+  output logic [WORD_BITS*LANES-1:0] operand_a,
+  output logic [WORD_BITS*LANES-1:0] operand_b,
+  output logic [WORD_BITS*LANES-1:0] operand_x,
 
   // Lane results in the WB cycle
-  input  logic                 result_valid,
-  input  logic [BEAT_BITS-1:0] result_inclusive,
-  output logic                 writeback_valid,
-  output send_tag_t            writeback_tag
+  input  logic                       result_valid,
+  input  logic [WORD_BITS*LANES-1:0] result_inclusive,
+  output logic                       writeback_valid,
+  output send_tag_t                  writeback_tag,
+  output logic                       writeback_phase
 );
+
+  // --------------------------------------------------------------------------
+  // Sizes
+  // --------------------------------------------------------------------------
+
+  // With 4 lanes a payload slot issues as two halves in turn: phase 0 carries
+  // words 0 to 3 and uses the low macro of each bank, phase 1 words 4 to 7
+  // and the high macros. Each macro is then a bank of its own (a unit), and
+  // the phase is the top bit of every address in flight. Header and map
+  // slots use words 0 to 2 only and issue as phase 0 alone.
+  localparam int DATA_BITS    = WORD_BITS * LANES;
+  localparam int PHASES       = BEAT_BITS / DATA_BITS;
+  localparam int UNITS        = BANKS * PHASES;
+  localparam int UNIT_BITS    = $clog2(UNITS);
+  localparam int ADDRESS_BITS = ENTRY_BITS + PHASES - 1;
+  localparam int MACRO_BITS   = BEAT_BITS / 2;
 
   // Bank of an entry. The low two bits are the slot offset and bits 3:2 the
   // low bits of the beat address, so the reads of one beat fall in different
@@ -48,18 +67,67 @@ module psum_store
 
   // A write issued d cycles before the slot in AR sits in RD (d = 1),
   // EX1 (2), EX2 (3), EX3 (4) or WB (5)
-  logic                  rd_write;
-  logic                  ex1_write;
-  logic                  ex2_write;
-  logic                  ex3_write;
-  logic                  wb_write;
-  logic [ENTRY_BITS-1:0] rd_entry;
-  logic [ENTRY_BITS-1:0] ex1_entry;
-  logic [ENTRY_BITS-1:0] ex2_entry;
-  logic [ENTRY_BITS-1:0] ex3_entry;
-  logic [ENTRY_BITS-1:0] wb_entry;
-  logic                  rd_float_combine;
-  logic                  ex1_float_combine;
+  logic                    rd_write;
+  logic                    ex1_write;
+  logic                    ex2_write;
+  logic                    ex3_write;
+  logic                    wb_write;
+  logic [ADDRESS_BITS-1:0] rd_address;
+  logic [ADDRESS_BITS-1:0] ex1_address;
+  logic [ADDRESS_BITS-1:0] ex2_address;
+  logic [ADDRESS_BITS-1:0] ex3_address;
+  logic [ADDRESS_BITS-1:0] wb_address;
+  logic                    rd_float_combine;
+  logic                    ex1_float_combine;
+
+  // --------------------------------------------------------------------------
+  // AR: phase of the slot
+  // --------------------------------------------------------------------------
+
+  logic                    issue;
+  logic                    final_half;
+  logic [ADDRESS_BITS-1:0] read0_address;
+  logic [ADDRESS_BITS-1:0] read1_address;
+  logic [ADDRESS_BITS-1:0] write_address;
+  logic [UNIT_BITS-1:0]    port0_unit;
+  logic [UNIT_BITS-1:0]    port1_unit;
+  logic [UNIT_BITS-1:0]    wb_unit;
+  logic [DATA_BITS-1:0]    stream_data;
+
+  if (PHASES == 2) begin : gen_halves
+    logic phase;
+    logic split;
+
+    assign split = !slot.header & !slot.config_access;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        phase <= 1'b0;
+      end else if (issue) begin
+        phase <= split & !phase;
+      end
+    end
+
+    assign final_half      = !split | phase;
+    assign read0_address   = {phase, slot.read0_entry};
+    assign read1_address   = {phase, slot.read1_entry};
+    assign write_address   = {phase, slot.write_entry};
+    assign port0_unit      = {phase, bank_of(slot.read0_entry[3:0])};
+    assign port1_unit      = {phase, bank_of(slot.read1_entry[3:0])};
+    assign wb_unit         = {wb_address[ENTRY_BITS], bank_of(wb_address[3:0])};
+    assign stream_data     = phase ? slot.data[BEAT_BITS-1:DATA_BITS] : slot.data[DATA_BITS-1:0];
+    assign writeback_phase = wb_address[ENTRY_BITS];
+  end else begin : gen_whole
+    assign final_half      = 1'b1;
+    assign read0_address   = slot.read0_entry;
+    assign read1_address   = slot.read1_entry;
+    assign write_address   = slot.write_entry;
+    assign port0_unit      = bank_of(slot.read0_entry[3:0]);
+    assign port1_unit      = bank_of(slot.read1_entry[3:0]);
+    assign wb_unit         = bank_of(wb_address[3:0]);
+    assign stream_data     = slot.data;
+    assign writeback_phase = 1'b0;
+  end
 
   // --------------------------------------------------------------------------
   // AR: hazards and forwarding
@@ -68,14 +136,14 @@ module psum_store
   logic [4:1] port0_match;
   logic [4:1] port1_match;
 
-  assign port0_match[1] = rd_write  && (rd_entry  == slot.read0_entry);
-  assign port0_match[2] = ex1_write && (ex1_entry == slot.read0_entry);
-  assign port0_match[3] = ex2_write && (ex2_entry == slot.read0_entry);
-  assign port0_match[4] = ex3_write && (ex3_entry == slot.read0_entry);
-  assign port1_match[1] = rd_write  && (rd_entry  == slot.read1_entry);
-  assign port1_match[2] = ex1_write && (ex1_entry == slot.read1_entry);
-  assign port1_match[3] = ex2_write && (ex2_entry == slot.read1_entry);
-  assign port1_match[4] = ex3_write && (ex3_entry == slot.read1_entry);
+  assign port0_match[1] = rd_write  && (rd_address  == read0_address);
+  assign port0_match[2] = ex1_write && (ex1_address == read0_address);
+  assign port0_match[3] = ex2_write && (ex2_address == read0_address);
+  assign port0_match[4] = ex3_write && (ex3_address == read0_address);
+  assign port1_match[1] = rd_write  && (rd_address  == read1_address);
+  assign port1_match[2] = ex1_write && (ex1_address == read1_address);
+  assign port1_match[3] = ex2_write && (ex2_address == read1_address);
+  assign port1_match[4] = ex3_write && (ex3_address == read1_address);
 
   // Operand B takes the nearest producer. A reader one cycle behind its
   // producer waits, and so does one two cycles behind a float combine, whose
@@ -103,12 +171,7 @@ module psum_store
   assign func          = (slot.header | slot.config_access) ? FUNC_PASS_A : slot.func;
   assign float_combine = (func == FUNC_COMBINE) && (slot.dtype != DTYPE_INT32);
 
-  logic [1:0] port0_bank;
-  logic [1:0] port1_bank;
-  logic [3:0] bank_full;
-
-  assign port0_bank = bank_of(slot.read0_entry[3:0]);
-  assign port1_bank = bank_of(slot.read1_entry[3:0]);
+  logic [UNITS-1:0] bank_full;
 
   logic wait_port0;
   logic wait_port1;
@@ -117,15 +180,17 @@ module psum_store
 
   assign wait_port0  = slot.read0 & (|port0_match);
   assign wait_port1  = slot.read1 & (port1_match[1] | (port1_match[2] & ex1_float_combine));
-  assign wait_buffer = (slot.read0 & bank_full[port0_bank]) | (slot.read1 & bank_full[port1_bank]);
+  assign wait_buffer = (slot.read0 & bank_full[port0_unit]) | (slot.read1 & bank_full[port1_unit]);
   assign wait_credit = (slot.to_tx & !tx_credit) | (slot.to_host & !host_credit);
 
-  logic issue;
+  // The slot leaves AR with its last half, which also takes the credits
+  logic half_ready;
 
-  assign slot_ready = rst_n & !(wait_port0 | wait_port1 | wait_buffer | wait_credit);
-  assign issue      = slot_valid & slot_ready;
-  assign tx_take    = issue & slot.to_tx;
-  assign host_take  = issue & slot.to_host;
+  assign half_ready = rst_n & !(wait_port0 | wait_port1 | wait_buffer | wait_credit);
+  assign issue      = slot_valid & half_ready;
+  assign slot_ready = half_ready & final_half;
+  assign tx_take    = issue & final_half & slot.to_tx;
+  assign host_take  = issue & final_half & slot.to_host;
 
   // --------------------------------------------------------------------------
   // AR: bank accesses
@@ -133,55 +198,57 @@ module psum_store
 
   // A forwarded operand B needs no bank read, which leaves the bank free to
   // drain its write buffer
-  logic       port0_read;
-  logic       port1_read;
-  logic [3:0] bank_read;
-  logic [3:0] bank_write;
+  logic             port0_read;
+  logic             port1_read;
+  logic [UNITS-1:0] bank_read;
+  logic [UNITS-1:0] bank_write;
 
-  logic [ROW_BITS-1:0]  bank_read_row [BANKS];
-  logic [3:0]           bank_hit0;
-  logic [3:0]           bank_hit1;
-  logic [3:0]           bank_position0;
-  logic [3:0]           bank_position1;
-  logic [BEAT_BITS-1:0] bank_entry0_data [BANKS];
-  logic [BEAT_BITS-1:0] bank_entry1_data [BANKS];
-  logic [BEAT_BITS-1:0] bank_read_data [BANKS];
-  logic [3:0]           ram_enable;
-  logic [3:0]           ram_write;
-  logic [ROW_BITS-1:0]  ram_address [BANKS];
-  logic [BEAT_BITS-1:0] ram_write_data [BANKS];
+  logic [ROW_BITS-1:0]  bank_read_row [UNITS];
+  logic [UNITS-1:0]     bank_hit0;
+  logic [UNITS-1:0]     bank_hit1;
+  logic [UNITS-1:0]     bank_position0;
+  logic [UNITS-1:0]     bank_position1;
+  logic [DATA_BITS-1:0] bank_entry0_data [UNITS];
+  logic [DATA_BITS-1:0] bank_entry1_data [UNITS];
+  logic [DATA_BITS-1:0] bank_read_data [UNITS];
+  logic [UNITS-1:0]     ram_enable;
+  logic [UNITS-1:0]     ram_write;
+  logic [ROW_BITS-1:0]  ram_address [UNITS];
+  logic [DATA_BITS-1:0] ram_write_data [UNITS];
 
   assign port0_read = issue & slot.read0;
   assign port1_read = issue & slot.read1 & (forward_b == FORWARD_NONE);
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
-    assign bank_read[bank]     = (port0_read && (port0_bank == bank)) || (port1_read && (port1_bank == bank));
-    assign bank_write[bank]    = wb_write && (bank_of(wb_entry[3:0]) == bank);
-    assign bank_read_row[bank] = (port0_read && (port0_bank == bank)) ? slot.read0_entry[ENTRY_BITS-1:2] :
+  for (genvar unit = 0; unit < UNITS; unit++) begin : gen_bank
+    assign bank_read[unit]     = (port0_read && (port0_unit == unit)) || (port1_read && (port1_unit == unit));
+    assign bank_write[unit]    = wb_write && (wb_unit == unit);
+    assign bank_read_row[unit] = (port0_read && (port0_unit == unit)) ? slot.read0_entry[ENTRY_BITS-1:2] :
                                                                         slot.read1_entry[ENTRY_BITS-1:2];
 
-    psum_bank u_bank (
+    psum_bank #(
+      .WIDTH (DATA_BITS)
+    ) u_bank (
       .clk              (clk),
       .rst_n            (rst_n),
       .test_enable      (test_enable),
-      .read             (bank_read[bank]),
-      .read_row         (bank_read_row[bank]),
-      .write            (bank_write[bank]),
-      .write_row        (wb_entry[ENTRY_BITS-1:2]),
+      .read             (bank_read[unit]),
+      .read_row         (bank_read_row[unit]),
+      .write            (bank_write[unit]),
+      .write_row        (wb_address[ENTRY_BITS-1:2]),
       .write_data       (result_inclusive),
       .lookup0_row      (slot.read0_entry[ENTRY_BITS-1:2]),
       .lookup1_row      (slot.read1_entry[ENTRY_BITS-1:2]),
-      .lookup0_hit      (bank_hit0[bank]),
-      .lookup0_position (bank_position0[bank]),
-      .lookup1_hit      (bank_hit1[bank]),
-      .lookup1_position (bank_position1[bank]),
-      .full             (bank_full[bank]),
-      .entry0_data      (bank_entry0_data[bank]),
-      .entry1_data      (bank_entry1_data[bank]),
-      .ram_enable       (ram_enable[bank]),
-      .ram_write        (ram_write[bank]),
-      .ram_address      (ram_address[bank]),
-      .ram_write_data   (ram_write_data[bank])
+      .lookup0_hit      (bank_hit0[unit]),
+      .lookup0_position (bank_position0[unit]),
+      .lookup1_hit      (bank_hit1[unit]),
+      .lookup1_position (bank_position1[unit]),
+      .full             (bank_full[unit]),
+      .entry0_data      (bank_entry0_data[unit]),
+      .entry1_data      (bank_entry1_data[unit]),
+      .ram_enable       (ram_enable[unit]),
+      .ram_write        (ram_write[unit]),
+      .ram_address      (ram_address[unit]),
+      .ram_write_data   (ram_write_data[unit])
     );
   end
 
@@ -189,92 +256,113 @@ module psum_store
   // Macros
   // --------------------------------------------------------------------------
 
+  // Macro m is the low half of bank m, or the high half of bank m - 4. At 8
+  // lanes one unit drives both macros of its bank, and at 4 lanes each macro
+  // is a unit.
+  logic                  macro_enable [2*BANKS];
+  logic                  macro_write [2*BANKS];
+  logic [ROW_BITS-1:0]   macro_address [2*BANKS];
+  logic [MACRO_BITS-1:0] macro_write_data [2*BANKS];
+  logic [MACRO_BITS-1:0] macro_read_data [2*BANKS];
+
+  for (genvar macro = 0; macro < 2 * BANKS; macro++) begin : gen_macro_link
+    localparam int UNIT  = macro % UNITS;
+    localparam int SLICE = macro / UNITS;
+
+    assign macro_enable[macro]     = ram_enable[UNIT];
+    assign macro_write[macro]      = ram_write[UNIT];
+    assign macro_address[macro]    = ram_address[UNIT];
+    assign macro_write_data[macro] = ram_write_data[UNIT][SLICE*MACRO_BITS +: MACRO_BITS];
+
+    assign bank_read_data[UNIT][SLICE*MACRO_BITS +: MACRO_BITS] = macro_read_data[macro];
+  end
+
   sram_256x128 u_bank0_lo (
     .clk        (clk),
-    .enable     (ram_enable[0]),
-    .write      (ram_write[0]),
-    .address    (ram_address[0]),
-    .write_data (ram_write_data[0][127:0]),
-    .read_data  (bank_read_data[0][127:0])
+    .enable     (macro_enable[0]),
+    .write      (macro_write[0]),
+    .address    (macro_address[0]),
+    .write_data (macro_write_data[0]),
+    .read_data  (macro_read_data[0])
   );
 
   sram_256x128 u_bank0_hi (
     .clk        (clk),
-    .enable     (ram_enable[0]),
-    .write      (ram_write[0]),
-    .address    (ram_address[0]),
-    .write_data (ram_write_data[0][255:128]),
-    .read_data  (bank_read_data[0][255:128])
+    .enable     (macro_enable[4]),
+    .write      (macro_write[4]),
+    .address    (macro_address[4]),
+    .write_data (macro_write_data[4]),
+    .read_data  (macro_read_data[4])
   );
 
   sram_256x128 u_bank1_lo (
     .clk        (clk),
-    .enable     (ram_enable[1]),
-    .write      (ram_write[1]),
-    .address    (ram_address[1]),
-    .write_data (ram_write_data[1][127:0]),
-    .read_data  (bank_read_data[1][127:0])
+    .enable     (macro_enable[1]),
+    .write      (macro_write[1]),
+    .address    (macro_address[1]),
+    .write_data (macro_write_data[1]),
+    .read_data  (macro_read_data[1])
   );
 
   sram_256x128 u_bank1_hi (
     .clk        (clk),
-    .enable     (ram_enable[1]),
-    .write      (ram_write[1]),
-    .address    (ram_address[1]),
-    .write_data (ram_write_data[1][255:128]),
-    .read_data  (bank_read_data[1][255:128])
+    .enable     (macro_enable[5]),
+    .write      (macro_write[5]),
+    .address    (macro_address[5]),
+    .write_data (macro_write_data[5]),
+    .read_data  (macro_read_data[5])
   );
 
   sram_256x128 u_bank2_lo (
     .clk        (clk),
-    .enable     (ram_enable[2]),
-    .write      (ram_write[2]),
-    .address    (ram_address[2]),
-    .write_data (ram_write_data[2][127:0]),
-    .read_data  (bank_read_data[2][127:0])
+    .enable     (macro_enable[2]),
+    .write      (macro_write[2]),
+    .address    (macro_address[2]),
+    .write_data (macro_write_data[2]),
+    .read_data  (macro_read_data[2])
   );
 
   sram_256x128 u_bank2_hi (
     .clk        (clk),
-    .enable     (ram_enable[2]),
-    .write      (ram_write[2]),
-    .address    (ram_address[2]),
-    .write_data (ram_write_data[2][255:128]),
-    .read_data  (bank_read_data[2][255:128])
+    .enable     (macro_enable[6]),
+    .write      (macro_write[6]),
+    .address    (macro_address[6]),
+    .write_data (macro_write_data[6]),
+    .read_data  (macro_read_data[6])
   );
 
   sram_256x128 u_bank3_lo (
     .clk        (clk),
-    .enable     (ram_enable[3]),
-    .write      (ram_write[3]),
-    .address    (ram_address[3]),
-    .write_data (ram_write_data[3][127:0]),
-    .read_data  (bank_read_data[3][127:0])
+    .enable     (macro_enable[3]),
+    .write      (macro_write[3]),
+    .address    (macro_address[3]),
+    .write_data (macro_write_data[3]),
+    .read_data  (macro_read_data[3])
   );
 
   sram_256x128 u_bank3_hi (
     .clk        (clk),
-    .enable     (ram_enable[3]),
-    .write      (ram_write[3]),
-    .address    (ram_address[3]),
-    .write_data (ram_write_data[3][255:128]),
-    .read_data  (bank_read_data[3][255:128])
+    .enable     (macro_enable[7]),
+    .write      (macro_write[7]),
+    .address    (macro_address[7]),
+    .write_data (macro_write_data[7]),
+    .read_data  (macro_read_data[7])
   );
 
   // --------------------------------------------------------------------------
   // AR to RD registers
   // --------------------------------------------------------------------------
 
-  logic          rd_valid;
-  lane_control_t rd_control;
-  logic          rd_a_from_bank;
-  logic [1:0]    rd_port0_bank;
-  logic [1:0]    rd_port1_bank;
-  logic          rd_port0_buffered;
-  logic          rd_port1_buffered;
-  logic          rd_port0_position;
-  logic          rd_port1_position;
-  send_tag_t     rd_tag;
+  logic                 rd_valid;
+  lane_control_t        rd_control;
+  logic                 rd_a_from_bank;
+  logic [UNIT_BITS-1:0] rd_port0_unit;
+  logic [UNIT_BITS-1:0] rd_port1_unit;
+  logic                 rd_port0_buffered;
+  logic                 rd_port1_buffered;
+  logic                 rd_port0_position;
+  logic                 rd_port1_position;
+  send_tag_t            rd_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -293,13 +381,13 @@ module psum_store
     rd_control.host_select <= slot.host_select;
     rd_control.forward_b   <= forward_b;
     rd_a_from_bank         <= slot.a_from_bank;
-    rd_port0_bank          <= port0_bank;
-    rd_port1_bank          <= port1_bank;
-    rd_port0_buffered      <= bank_hit0[port0_bank];
-    rd_port1_buffered      <= bank_hit1[port1_bank];
-    rd_port0_position      <= bank_position0[port0_bank];
-    rd_port1_position      <= bank_position1[port1_bank];
-    rd_entry               <= slot.write_entry;
+    rd_port0_unit          <= port0_unit;
+    rd_port1_unit          <= port1_unit;
+    rd_port0_buffered      <= bank_hit0[port0_unit];
+    rd_port1_buffered      <= bank_hit1[port1_unit];
+    rd_port0_position      <= bank_position0[port0_unit];
+    rd_port1_position      <= bank_position1[port1_unit];
+    rd_address             <= write_address;
     rd_float_combine       <= float_combine;
     rd_tag.header          <= slot.header;
     rd_tag.last            <= slot.last;
@@ -313,7 +401,7 @@ module psum_store
   end
 
   logic                 clk_stream;
-  logic [BEAT_BITS-1:0] rd_stream;
+  logic [DATA_BITS-1:0] rd_stream;
 
   clock_gate u_gate_stream (
     .clk         (clk),
@@ -323,26 +411,26 @@ module psum_store
   );
 
   always_ff @(posedge clk_stream) begin
-    rd_stream <= slot.data;
+    rd_stream <= stream_data;
   end
 
   // --------------------------------------------------------------------------
   // RD: bank mux and write-buffer bypass
   // --------------------------------------------------------------------------
 
-  logic [BEAT_BITS-1:0] port0_data;
-  logic [BEAT_BITS-1:0] port1_data;
+  logic [DATA_BITS-1:0] port0_data;
+  logic [DATA_BITS-1:0] port1_data;
 
   always_comb begin
     if (rd_port0_buffered) begin
-      port0_data = rd_port0_position ? bank_entry1_data[rd_port0_bank] : bank_entry0_data[rd_port0_bank];
+      port0_data = rd_port0_position ? bank_entry1_data[rd_port0_unit] : bank_entry0_data[rd_port0_unit];
     end else begin
-      port0_data = bank_read_data[rd_port0_bank];
+      port0_data = bank_read_data[rd_port0_unit];
     end
     if (rd_port1_buffered) begin
-      port1_data = rd_port1_position ? bank_entry1_data[rd_port1_bank] : bank_entry0_data[rd_port1_bank];
+      port1_data = rd_port1_position ? bank_entry1_data[rd_port1_unit] : bank_entry0_data[rd_port1_unit];
     end else begin
-      port1_data = bank_read_data[rd_port1_bank];
+      port1_data = bank_read_data[rd_port1_unit];
     end
   end
 
@@ -358,8 +446,13 @@ module psum_store
     end
   end
 
+  // Every lane gets a copy of the controls of its own. One register for all
+  // lanes was the worst path of the placed design, because its buffer tree
+  // spans the lane band ahead of the EX1 logic. Synthesis keeps the copies.
   always_ff @(posedge clk) begin
-    lane_control <= rd_control;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_control[lane] <= rd_control;
+    end
   end
 
   logic clk_operand_a;
@@ -422,10 +515,10 @@ module psum_store
   end
 
   always_ff @(posedge clk) begin
-    ex1_entry         <= rd_entry;
-    ex2_entry         <= ex1_entry;
-    ex3_entry         <= ex2_entry;
-    wb_entry          <= ex3_entry;
+    ex1_address       <= rd_address;
+    ex2_address       <= ex1_address;
+    ex3_address       <= ex2_address;
+    wb_address        <= ex3_address;
     ex1_float_combine <= rd_float_combine;
     ex1_tag           <= rd_tag;
     ex2_tag           <= ex1_tag;

@@ -6,20 +6,19 @@
 module reduction_array
   import scan_pkg::*;
 #(
-  // Only LANES = 8 is supported: fewer lanes would need several cycles per beat
   parameter int LANES = 8
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 test_enable,
-  input  logic                 in_valid,
-  input  lane_control_t        in_control,
-  input  logic [BEAT_BITS-1:0] in_a,
-  input  logic [BEAT_BITS-1:0] in_b,
-  input  logic [BEAT_BITS-1:0] in_x,
-  output logic                 out_valid,
-  output logic [BEAT_BITS-1:0] out_inclusive,
-  output logic [BEAT_BITS-1:0] out_host
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       test_enable,
+  input  logic                       in_valid,
+  input  lane_control_t [LANES-1:0]  in_control,
+  input  logic [WORD_BITS*LANES-1:0] in_a,
+  input  logic [WORD_BITS*LANES-1:0] in_b,
+  input  logic [WORD_BITS*LANES-1:0] in_x,
+  output logic                       out_valid,
+  output logic [WORD_BITS*LANES-1:0] out_inclusive,
+  output logic [WORD_BITS*LANES-1:0] out_host
 );
 
   // --------------------------------------------------------------------------
@@ -43,17 +42,15 @@ module reduction_array
     end
   end
 
+  // The later stages share one copy, taken from lane 0
   always_ff @(posedge clk) begin
-    control_ex2 <= in_control;
+    control_ex2 <= in_control[0];
     control_ex3 <= control_ex2;
   end
 
   // Only a float sum needs the adder registers
-  logic float_sum_ex1;
   logic float_sum_ex2;
 
-  assign float_sum_ex1 = (in_control.func == FUNC_COMBINE) && (in_control.op == OP_SUM) &&
-                         (in_control.dtype != DTYPE_INT32);
   assign float_sum_ex2 = (control_ex2.func == FUNC_COMBINE) && (control_ex2.op == OP_SUM) &&
                          (control_ex2.dtype != DTYPE_INT32);
 
@@ -61,21 +58,27 @@ module reduction_array
   logic enable_ex2;
   logic enable_ex3;
   logic enable_wb;
-  logic enable_float_ex1;
   logic enable_float_ex2;
 
   assign enable_ex1       = in_valid | !rst_n;
   assign enable_ex2       = valid_ex2 | !rst_n;
   assign enable_ex3       = valid_ex3 | !rst_n;
   assign enable_wb        = out_valid | !rst_n;
-  assign enable_float_ex1 = (in_valid & float_sum_ex1) | !rst_n;
   assign enable_float_ex2 = (valid_ex2 & float_sum_ex2) | !rst_n;
 
   // --------------------------------------------------------------------------
   // Lanes
   // --------------------------------------------------------------------------
 
+  // Each lane decodes its float enable from its own control copy
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    logic float_sum_ex1;
+    logic enable_float_ex1;
+
+    assign float_sum_ex1    = (in_control[lane].func == FUNC_COMBINE) && (in_control[lane].op == OP_SUM) &&
+                              (in_control[lane].dtype != DTYPE_INT32);
+    assign enable_float_ex1 = (in_valid & float_sum_ex1) | !rst_n;
+
     reduction_lane u_lane (
       .clk              (clk),
       .test_enable      (test_enable),
@@ -85,7 +88,7 @@ module reduction_array
       .enable_wb        (enable_wb),
       .enable_float_ex1 (enable_float_ex1),
       .enable_float_ex2 (enable_float_ex2),
-      .control_ex1      (in_control),
+      .control_ex1      (in_control[lane]),
       .control_ex2      (control_ex2),
       .control_ex3      (control_ex3),
       .in_a             (in_a[lane*WORD_BITS +: WORD_BITS]),

@@ -84,15 +84,22 @@ module reduction_lane
   logic [WORD_BITS-1:0] ex2_value;
   logic [WORD_BITS-1:0] wb_value;
   logic [WORD_BITS-1:0] operand_b;
+  logic                 take_bank;
+  logic                 take_ex2;
+  logic                 take_ex3;
+  logic                 take_wb;
 
-  always_comb begin
-    unique case (control_ex1.forward_b)
-      FORWARD_EX2: operand_b = ex2_value;
-      FORWARD_EX3: operand_b = out_inclusive;
-      FORWARD_WB:  operand_b = wb_value;
-      default:     operand_b = in_b;
-    endcase
-  end
+  // The select bits come straight from the lane's control register and each
+  // gates one source, because this mux heads the float alignment of EX1
+  assign take_bank = control_ex1.forward_b == FORWARD_NONE;
+  assign take_ex2  = |(control_ex1.forward_b & FORWARD_EX2);
+  assign take_ex3  = |(control_ex1.forward_b & FORWARD_EX3);
+  assign take_wb   = |(control_ex1.forward_b & FORWARD_WB);
+
+  assign operand_b = ({WORD_BITS{take_bank}} & in_b)
+                   | ({WORD_BITS{take_ex2}}  & ex2_value)
+                   | ({WORD_BITS{take_ex3}}  & out_inclusive)
+                   | ({WORD_BITS{take_wb}}   & wb_value);
 
   // --------------------------------------------------------------------------
   // EX1: integer combine, floating-point min and max

@@ -6,7 +6,7 @@
 module scan_engine
   import scan_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -356,22 +356,25 @@ module scan_engine
   // Partial sums and lanes
   // --------------------------------------------------------------------------
 
-  logic                 tx_credit;
-  logic                 host_credit;
-  logic                 tx_take;
-  logic                 host_take;
-  logic                 lane_valid;
-  lane_control_t        lane_control;
-  logic [BEAT_BITS-1:0] operand_a;
-  logic [BEAT_BITS-1:0] operand_b;
-  logic [BEAT_BITS-1:0] operand_x;
-  logic                 result_valid;
-  logic [BEAT_BITS-1:0] result_inclusive;
-  logic [BEAT_BITS-1:0] result_host;
-  logic                 writeback_valid;
-  send_tag_t            writeback_tag;
+  logic                       tx_credit;
+  logic                       host_credit;
+  logic                       tx_take;
+  logic                       host_take;
+  logic                       lane_valid;
+  lane_control_t [LANES-1:0]  lane_control;
+  logic [WORD_BITS*LANES-1:0] operand_a;
+  logic [WORD_BITS*LANES-1:0] operand_b;
+  logic [WORD_BITS*LANES-1:0] operand_x;
+  logic                       result_valid;
+  logic [WORD_BITS*LANES-1:0] result_inclusive;
+  logic [WORD_BITS*LANES-1:0] result_host;
+  logic                       writeback_valid;
+  send_tag_t                  writeback_tag;
+  logic                       writeback_phase;
 
-  psum_store u_psum_store (
+  psum_store #(
+    .LANES (LANES)
+  ) u_psum_store (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .test_enable      (scan_en),
@@ -390,7 +393,8 @@ module scan_engine
     .result_valid     (result_valid),
     .result_inclusive (result_inclusive),
     .writeback_valid  (writeback_valid),
-    .writeback_tag    (writeback_tag)
+    .writeback_tag    (writeback_tag),
+    .writeback_phase  (writeback_phase)
   );
 
   reduction_array #(
@@ -419,12 +423,15 @@ module scan_engine
   logic [MAP_BITS-1:0]  map_write_data;
   logic [MAP_BITS-1:0]  map_read_data;
 
-  send_unit u_send_unit (
+  send_unit #(
+    .LANES (LANES)
+  ) u_send_unit (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .test_enable      (scan_en),
     .writeback_valid  (writeback_valid),
     .writeback_tag    (writeback_tag),
+    .writeback_phase  (writeback_phase),
     .result_inclusive (result_inclusive),
     .result_host      (result_host),
     .tx_credit        (tx_credit),

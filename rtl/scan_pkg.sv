@@ -51,11 +51,11 @@ package scan_pkg;
   localparam logic [1:0] HOST_SUBTRACT = 2'd2;
   localparam logic [1:0] HOST_ZERO     = 2'd3;
 
-  // Operand B forwarding source
-  localparam logic [2:0] FORWARD_NONE = 3'd0;
-  localparam logic [2:0] FORWARD_EX2  = 3'd2;
-  localparam logic [2:0] FORWARD_EX3  = 3'd3;
-  localparam logic [2:0] FORWARD_WB   = 3'd4;
+  // Operand B forwarding source, one-hot so that no lane decodes it
+  localparam logic [2:0] FORWARD_NONE = 3'b000;
+  localparam logic [2:0] FORWARD_EX2  = 3'b001;
+  localparam logic [2:0] FORWARD_EX3  = 3'b010;
+  localparam logic [2:0] FORWARD_WB   = 3'b100;
 
   // Arbiter sources, in base priority order
   localparam logic [1:0] SOURCE_CONFIG   = 2'd0;

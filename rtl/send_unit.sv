@@ -5,49 +5,52 @@
 
 module send_unit
   import scan_pkg::*;
-(
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 test_enable,
+#(
+  parameter int LANES = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       test_enable,
 
-  // Results at write-back
-  input  logic                 writeback_valid,
-  input  send_tag_t            writeback_tag,
-  input  logic [BEAT_BITS-1:0] result_inclusive,
-  input  logic [BEAT_BITS-1:0] result_host,
+  // Results at write-back, a beat or half a beat at a time
+  input  logic                       writeback_valid,
+  input  send_tag_t                  writeback_tag,
+  input  logic                       writeback_phase,
+  input  logic [WORD_BITS*LANES-1:0] result_inclusive,
+  input  logic [WORD_BITS*LANES-1:0] result_host,
 
   // Issue credits
-  output logic                 tx_credit,
-  output logic                 host_credit,
-  input  logic                 tx_take,
-  input  logic                 host_take,
+  output logic                       tx_credit,
+  output logic                       host_credit,
+  input  logic                       tx_take,
+  input  logic                       host_take,
 
   // Rank map
-  output logic                 map_read,
-  output logic                 map_write,
-  output logic [RANK_BITS-1:0] map_index,
-  output logic [MAP_BITS-1:0]  map_write_data,
-  input  logic [MAP_BITS-1:0]  map_read_data,
-  output logic                 map_result_valid,
-  output logic [MAP_BITS-1:0]  map_result_data,
+  output logic                       map_read,
+  output logic                       map_write,
+  output logic [RANK_BITS-1:0]       map_index,
+  output logic [MAP_BITS-1:0]        map_write_data,
+  input  logic [MAP_BITS-1:0]        map_read_data,
+  output logic                       map_result_valid,
+  output logic [MAP_BITS-1:0]        map_result_data,
 
-  input  logic [3:0]           crossbar_matrix,
+  input  logic [3:0]                 crossbar_matrix,
 
   // Transmit stream
-  output logic                 tx_tvalid,
-  input  logic                 tx_tready,
-  output logic [255:0]         tx_tdata,
-  output logic [31:0]          tx_tkeep,
-  output logic                 tx_tlast,
-  output logic [63:0]          tx_tuser,
+  output logic                       tx_tvalid,
+  input  logic                       tx_tready,
+  output logic [255:0]               tx_tdata,
+  output logic [31:0]                tx_tkeep,
+  output logic                       tx_tlast,
+  output logic [63:0]                tx_tuser,
 
   // Host-result stream
-  output logic                 host_out_tvalid,
-  input  logic                 host_out_tready,
-  output logic [255:0]         host_out_tdata,
-  output logic [31:0]          host_out_tkeep,
-  output logic                 host_out_tlast,
-  output logic [0:0]           host_out_tuser
+  output logic                       host_out_tvalid,
+  input  logic                       host_out_tready,
+  output logic [255:0]               host_out_tdata,
+  output logic [31:0]                host_out_tkeep,
+  output logic                       host_out_tlast,
+  output logic [0:0]                 host_out_tuser
 );
 
   // Entry layouts: tx {header, last, mark, data}, host {last, mark, data}.
@@ -55,13 +58,81 @@ module send_unit
   // which are reserved in the header beat, and it moves to tuser at the port.
   localparam int TX_ENTRY_BITS   = BEAT_BITS + 3;
   localparam int HOST_ENTRY_BITS = BEAT_BITS + 2;
+  localparam int DATA_BITS       = WORD_BITS * LANES;
+
+  // --------------------------------------------------------------------------
+  // Beat assembly
+  // --------------------------------------------------------------------------
+
+  // With 4 lanes a payload beat arrives as phase 0 (words 0 to 3), then
+  // phase 1 (words 4 to 7), and each half loads its part of the XB register,
+  // so assembly adds no cycle. A header or map slot arrives as phase 0 alone
+  // and completes at once, since only its low words are used.
+  localparam int LAST_PHASE = BEAT_BITS / DATA_BITS - 1;
+
+  logic                 beat_valid;
+  logic [BEAT_BITS-1:0] xb_inclusive;
+  logic [BEAT_BITS-1:0] xb_host;
+
+  assign beat_valid = writeback_valid & ((writeback_phase == 1'(LAST_PHASE)) | writeback_tag.header |
+                                         writeback_tag.config_access);
+
+  if (DATA_BITS == BEAT_BITS) begin : gen_whole
+    logic xb_data_clk;
+
+    clock_gate u_xb_gate (
+      .clk         (clk),
+      .enable      (writeback_valid | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (xb_data_clk)
+    );
+
+    always_ff @(posedge xb_data_clk) begin
+      xb_inclusive <= result_inclusive;
+      xb_host      <= result_host;
+    end
+  end else begin : gen_halves
+    logic                 low_clk;
+    logic                 high_clk;
+    logic [DATA_BITS-1:0] low_inclusive;
+    logic [DATA_BITS-1:0] low_host;
+    logic [DATA_BITS-1:0] high_inclusive;
+    logic [DATA_BITS-1:0] high_host;
+
+    clock_gate u_xb_low_gate (
+      .clk         (clk),
+      .enable      ((writeback_valid & !writeback_phase) | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (low_clk)
+    );
+
+    clock_gate u_xb_high_gate (
+      .clk         (clk),
+      .enable      ((writeback_valid & writeback_phase) | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      low_inclusive <= result_inclusive;
+      low_host      <= result_host;
+    end
+
+    always_ff @(posedge high_clk) begin
+      high_inclusive <= result_inclusive;
+      high_host      <= result_host;
+    end
+
+    assign xb_inclusive = {high_inclusive, low_inclusive};
+    assign xb_host      = {high_host, low_host};
+  end
 
   // --------------------------------------------------------------------------
   // Rank map access at write-back
   // --------------------------------------------------------------------------
 
-  assign map_read       = writeback_valid & writeback_tag.map_read;
-  assign map_write      = writeback_valid & writeback_tag.map_write;
+  assign map_read       = beat_valid & writeback_tag.map_read;
+  assign map_write      = beat_valid & writeback_tag.map_write;
   assign map_index      = writeback_tag.map_index;
   assign map_write_data = result_inclusive[MAP_BITS-1:0];
 
@@ -78,10 +149,6 @@ module send_unit
   logic                 xb_map_read;
   logic                 xb_map_result;
   logic [3:0]           frame_matrix;
-  logic                 xb_data_enable;
-  logic                 xb_data_clk;
-  logic [BEAT_BITS-1:0] xb_inclusive;
-  logic [BEAT_BITS-1:0] xb_host;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -91,11 +158,11 @@ module send_unit
       xb_map_read   <= 1'b0;
       xb_map_result <= 1'b0;
     end else begin
-      xb_valid      <= writeback_valid;
-      xb_to_tx      <= writeback_valid & writeback_tag.to_tx;
-      xb_to_host    <= writeback_valid & writeback_tag.to_host;
+      xb_valid      <= beat_valid;
+      xb_to_tx      <= beat_valid & writeback_tag.to_tx;
+      xb_to_host    <= beat_valid & writeback_tag.to_host;
       xb_map_read   <= map_read;
-      xb_map_result <= writeback_valid & writeback_tag.config_access & (writeback_tag.map_read | writeback_tag.map_write);
+      xb_map_result <= beat_valid & writeback_tag.config_access & (writeback_tag.map_read | writeback_tag.map_write);
     end
   end
 
@@ -110,23 +177,9 @@ module send_unit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_matrix <= 4'b0011;
-    end else if (writeback_valid & writeback_tag.header) begin
+    end else if (beat_valid & writeback_tag.header) begin
       frame_matrix <= crossbar_matrix;
     end
-  end
-
-  assign xb_data_enable = writeback_valid | ~rst_n;
-
-  clock_gate u_xb_gate (
-    .clk         (clk),
-    .enable      (xb_data_enable),
-    .test_enable (test_enable),
-    .gated_clk   (xb_data_clk)
-  );
-
-  always_ff @(posedge xb_data_clk) begin
-    xb_inclusive <= result_inclusive;
-    xb_host      <= result_host;
   end
 
   // --------------------------------------------------------------------------
