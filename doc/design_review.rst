@@ -10,7 +10,8 @@ by reviewers who were given only the requirements and the plan. Each finding
 is a failing case worked through the plan step by step. The plan was changed
 for every finding, and no requirement was eased. Findings O1 to O5 concern
 ordinary operation, L1 to L5 limits, errors and mode changes, and B1 and B2
-budgets. R1 to R6 come from the second review.
+budgets. R1 to R6 come from the second review. K1 is a known weakness of the
+built design that has no fix in the engine.
 
 The table gives each finding with its severity, the fix and the test or run
 that covers it. Testbench runs are named by their ``+test`` argument, and runs
@@ -54,7 +55,7 @@ marked planned do not exist yet.
 |     |                                          |          | 3.6).                                |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | L2  | Back-to-back sequential scans with three | High     | Sequence number in the header, a     | +test=ordering, make   |
-|     | ranks. Rank 0 sends the second scan's    |          | second parity of entries, drop       | model (planned)        |
+|     | ranks. Rank 0 sends the second scan's    |          | second parity of entries, drop       | model                  |
 |     | step-0 frame with the same header        |          | outside the window, and the software |                        |
 |     | fields, which rank 1 drops and hangs on, |          | rule on collective n+2               |                        |
 |     | or combines into the first scan.         |          | (specification, 2.9).                |                        |
@@ -72,9 +73,11 @@ marked planned do not exist yet.
 |     | synchronizer missed the first transfers. |          | done (specification, 8.2 and 8.3).   |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | L5  | The bridge's read-modify-write and the   | Medium   | One writer, the read-modify-write    | +test=registers,       |
-|     | packet path's step write-back overwrite  |          | slot, with write-back forwarding to  | +test=ordering, make   |
-|     | each other, and back-to-back 1-beat      |          | following headers (specification,    | model (planned)        |
-|     | frames read stale step state.            |          | 6.4).                                |                        |
+|     | packet path's step write-back overwrite  |          | slot. The entry is written a cycle   | +test=ordering, make   |
+|     | each other, and back-to-back 1-beat      |          | after its decision, and the frame    | model                  |
+|     | frames read stale step state.            |          | start that entered PC in the         |                        |
+|     |                                          |          | decision cycle takes the write-back  |                        |
+|     |                                          |          | register (specification, 6.4).       |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | B1  | At 230 x 153 um the logic band above the | High     | 46% is taken over the core outside   | trial placement        |
 |     | macro row starts at 62% and ends at 72   |          | macros, halos and channels, and the  | (planned)              |
@@ -127,6 +130,12 @@ marked planned do not exist yet.
 |     | next header as payload beat 5 of the old |          | discard a partial frame when         |                        |
 |     | frame.                                   |          | core_rst_n is asserted (interface,   |                        |
 |     |                                          |          | 6).                                  |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| K1  | A collective is poisoned and restarted.  | Medium   | None in the engine, which keeps no   | +test=errors, a frame  |
+|     | A frame of the aborted collective that   |          | generation number. Software must     | of sequence 0 after    |
+|     | is still in flight after the new         |          | quiesce the senders before it        | the restart (planned)  |
+|     | activation carries sequence 0 or 1 and   |          | activates again (integration notes,  |                        |
+|     | is taken by the restarted collective.    |          | 2.2).                                |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 
 2. Checked and found sound

@@ -49,8 +49,23 @@ which leaves that collective hung. Completion is seen on each rank as an
 ``EVENT`` with ``ERROR`` clear, or as ``IRQ_STATUS.DONE``.
 
 A collective that fails (``EVENT`` with ``ERROR`` set) stops its communicator
-on that rank. Software restarts it by clearing the communicator's active bit
-on every rank and setting it again, which restarts all ranks at sequence 0.
+on that rank. Software restarts it on every rank in the order below.
+
+1. Clear the communicator's active bit on every rank.
+2. Quiesce the senders of the aborted collective. No frame of it may still be
+   in the network, in a host DMA queue or in the receive pipeline of any rank.
+3. Set the active bit again on every rank, which restarts all ranks at
+   sequence 0.
+
+Step 2 is needed because the engine does not fence off the aborted
+collective. A frame of it that arrives after step 3 can carry sequence 0 or 1,
+and the restarted collective then takes it as its own, which corrupts the
+result or drops the later frame that it stands in for.
+
+The engine checks neither that a received frame comes from the partner of its
+step nor that the context gives each step a park entry (specification,
+section 2.2). The rank maps, contexts and network routes that software sets
+up must keep both.
 
 3. Resets
 =========

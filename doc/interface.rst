@@ -21,8 +21,9 @@ section N" point there.
 2. Ports
 ========
 
-The ports of ``scan_engine`` are listed in the table below. The parameter
-``LANES`` is 8.
+The ports of ``scan_engine`` are listed in the table below. They are the
+same for both lane counts that the RTL supports, ``LANES`` of 4 (the
+default) and 8.
 
 ==================  =====  =====  ============  ==============================================
 Port                Dir    Width  Clock         Description
@@ -117,7 +118,7 @@ Word  Bits   Field             Meaning
 1     8:7    dtype             0 INT32, 1 FP32, 2 BF16 pair
 1     10:9   op                0 sum, 1 min, 2 max
 1     11     exclusive         1 for an exclusive scan
-1     12     error             Output frames only, set in a poisoned frame
+1     12     error             Output frames only, zero in this revision
 2     8:0    destination rank  Rank of the receiver, 0 to 511
 ====  =====  ================  =====================================================
 
@@ -138,14 +139,17 @@ step                  a receive step      0                   send step         
 segment               below the count     below the count     segment           segment
 length                LEN                 LEN                 LEN               LEN
 dtype, op, exclusive  context             context             context           context
-error                 0                   0                   poisoned          poisoned
+error                 0                   0                   0                 0
 destination rank      this rank           0                   partner rank      0
 ====================  ==================  ==================  ================  ============
 
-The error bit of an output header is set when the frame is already known to be
-poisoned when its header is issued. A frame poisoned later carries only the
-mark on its last beat, so a receiver must check the last beat. Words 3 to 7 of
-an output header are zero.
+The error bit of an output header is the OR of bit 12 of word 1 of the
+header slot and the error mark of the header beat. Neither is set in this
+revision, because a frame is found poisoned only at a payload beat, after its
+header has been issued, so the bit is 0. A receiver relies on the error mark
+in ``tuser`` on the last beat. Words 3 to 7 of an output header are zero. The
+host-result header carries the same fields with kind 3, step 0 and
+destination rank 0.
 
 3.3 Sideband
 ------------
@@ -181,21 +185,31 @@ gives the cause.
 Cause  Name             Condition
 =====  ===============  ================================================================
 8      disabled         ``CONTROL.ENABLE`` is 0
-1      malformed        Wrong kind for the stream, a reserved or zero field not zero,
-                        ``tlast`` on the header beat, or tkeep not all ones on the
-                        header beat
+1      malformed        Wrong kind for the stream, a reserved bit set (word 0 bit 31,
+                        word 1 bits 31:12 with the error bit, word 2 bits 31:9, words 3
+                        to 7), dtype or op code 3, a length of 0 or above 16, a host
+                        frame with a step or destination rank other than 0, ``tlast``
+                        on the header beat, or tkeep not all ones on the header beat
 2      inactive         The communicator's ``ACTIVE`` bit is 0
-5      mismatch         Length, dtype, op or exclusive differ from the context (so an
-                        unused code always fails here), the destination rank is not
-                        this rank (rx), or the step is not a receive step of this
-                        rank in its schedule (rx)
+5      mismatch         Length, dtype, op or exclusive differ from the context, the
+                        destination rank is not this rank (rx), or the step is not a
+                        receive step of this rank in its schedule (rx)
 6      rank             Source rank not below the communicator size P (rx)
 7      segment          Segment not below the segment count
 3      sequence         Sequence neither the current collective nor the next one
 4      stale            Step below the segment's current step, a step already parked,
                         a segment that has its final value, or a host frame for a
-                        segment whose contribution is already stored
+                        segment whose contribution is already stored or early
 =====  ===============  ================================================================
+
+Only rx and host_in frames are checked and dropped. Internal work and
+register accesses go on while ``CONTROL.ENABLE`` is 0.
+
+The checks have two limits. The source rank is checked only against the size,
+not against the partner of the step (``r - d``), so a frame from a wrong rank
+that passes the other checks is combined. The park entries of the context are
+not checked against the step count (specification, section 2.2). Software and
+the network must keep both rules.
 
 3.6 Poisoned frames
 -------------------
@@ -209,15 +223,18 @@ poisoned at the first of these beats:
 * a payload beat whose tkeep is not all ones,
 * the last beat when its ``tuser[0]`` is set.
 
-Output frames started by the poisoned frame end at the corresponding output
-beat, with ``tlast`` and the error mark, so a truncated input gives shortened
-outputs. Later beats of the input frame are discarded. Beats already combined
-are not undone. The communicator's ``ACTIVE`` bit is cleared, its pending
-internal work is discarded, ``EVENT`` records the failure with ``ERROR`` set
-and the frame's sequence number, ``IRQ_STATUS.ERROR`` is set and
-``POISON_COUNT`` counts the frame. Software restarts the collective by
-stopping and activating the communicator again on every rank (integration
-notes, section 2.2).
+The poisoning beat is still issued, as the last beat of the frame, so output
+frames started by the poisoned frame end at the corresponding output beat with
+``tlast`` and the error mark, and a truncated input gives shortened outputs.
+Later beats of the input frame are discarded up to its ``tlast``. Beats
+already combined are not undone. The communicator's ``ACTIVE`` bit is cleared,
+and this wins over an ``ACTIVE`` write in the same cycle. Its pending internal
+work is discarded, ``EVENT`` records the failure with ``ERROR`` set and the
+frame's own sequence number, ``IRQ_STATUS.ERROR`` is set and ``POISON_COUNT``
+counts the frame. The poisoned frame posts this error event only, and no
+completion event, even when it was the last frame of its collective. Software
+restarts the collective by stopping and activating the communicator again on
+every rank (integration notes, section 2.2).
 
 4. Registers
 ============
@@ -235,7 +252,8 @@ Each accepted transfer crosses into the core domain and back, so
 ``ahb_hreadyout`` is low for several fabric cycles. The number of wait states
 is not fixed. A write has taken effect in the core domain when its OKAY
 response is given. Writes to read-only registers and reserved bits are
-ignored, reserved bits read as zero, and write-only registers read as zero.
+ignored and answered OKAY, reserved bits read as zero, and the write-only
+registers ``CTX_CMD`` and ``MAP_CMD`` read as zero.
 
 The access types are RO (read only), RW (read and write), W1C (write 1 to
 clear), WO (write only) and RC (read only, a read clears ``VALID``).
@@ -244,11 +262,14 @@ clear), WO (write only) and RC (read only, a read clears ``VALID``).
 ----------------
 
 The table lists the registers with their reset values after a core reset.
+Every register resets to zero except ``ID``, which is a constant, and
+``XBAR_MATRIX``.
 
 ======  ==============  ======  ==========  ==============================================
 Offset  Name            Access  Reset       Content
 ======  ==============  ======  ==========  ==============================================
-0x000   ID              RO      0x5C4E0108  Identification and lane count
+0x000   ID              RO      0x5C4E0104  Identification and lane count, 0x5C4E0108
+                                            at 8 lanes
 0x004   CONTROL         RW      0x00000000  Engine enable
 0x008   IRQ_STATUS      W1C     0x00000000  Interrupt status
 0x00C   IRQ_ENABLE      RW      0x00000000  Interrupt enables
@@ -288,19 +309,20 @@ Register        Bits   Field               Meaning
 ==============  =====  ==================  ====================================================
 ID              31:16  MAGIC               0x5C4E
 ID              15:8   REVISION            0x01
-ID              3:0    LANES               Lane count, 8
+ID              3:0    LANES               Lane count, 4 or 8
 CONTROL         0      ENABLE              Frames on rx and host_in are taken for processing only
-                                           while set, and dropped with cause 8 while clear
+                                           while set, and dropped with cause 8 while clear. 0
+                                           after reset, so the engine starts disabled.
 IRQ_STATUS      0      DROP                A frame was dropped
-IRQ_STATUS      1      ERROR               A collective failed (poisoned)
-IRQ_STATUS      2      DONE                A collective completed
+IRQ_STATUS      1      ERROR               A collective ended with an error event (poisoned)
+IRQ_STATUS      2      DONE                A collective completed without error
 IRQ_STATUS      3      reserved            Late-rank flag of a later revision, reads zero
 IRQ_ENABLE      2:0    ENABLE              One enable per IRQ_STATUS bit 2:0
 EVENT           31     VALID               An event is held, cleared by the read that returns it
 EVENT           30     ERROR               The collective failed
 EVENT           21:16  COMMUNICATOR        Communicator of the event
 EVENT           7:0    SEQUENCE            Sequence number of the completed or failed collective
-DROP_CAUSE      31     VALID               A drop has been recorded since reset
+DROP_CAUSE      31     VALID               A drop has been recorded, set until the next core reset
 DROP_CAUSE      27:24  CAUSE               Cause code of the last drop (section 3.5)
 DROP_CAUSE      21:16  COMMUNICATOR        Communicator field of the last dropped header
 TICK_DIVIDER    15:0   DIVIDER             A tick every DIVIDER + 1 core cycles
@@ -331,18 +353,26 @@ communicator at sequence 0 with clean step state (specification, section 2.3).
 Reads return the active vector, in which a poisoned collective also clears its
 bit.
 
-A communicator is waiting, for ``WAIT_STATUS``, from the moment the first
-frame of its current collective is accepted (or its parked or stored frames
-become current) until that collective completes. Its age counts ticks from the
-later of that moment and the last host store, combine or replay issued for it.
-When several have the same age, the lowest communicator number is shown. The
-age read through the bus can be one tick behind.
+A communicator is waiting, for ``WAIT_STATUS``, from the first accepted frame
+of its current collective (a host store, a combine or a park of a network
+frame of that collective) until the collective completes, fails or the
+communicator is stopped. A completion that finds frames of the next
+collective already stored early or parked keeps it waiting. Its age counts
+ticks from the later of that start and the last host store, host replay,
+combine or replay issued for it, and saturates at 255. Each communicator keeps
+a 9-bit start stamp and a saturation flag. A scan visits one communicator per
+cycle and keeps the oldest waiter and the runner-up, so the runner-up is shown
+at once when the oldest steps or completes, and any other change is seen
+within 64 cycles. When two have the same age, the lower communicator number is
+shown. Ages lag the decisions by one cycle, and the age read through the bus
+can be one tick behind.
 
 The crossbar has a direct and a mirror crosspoint for each output. The reset
 value 0x3 sends the inclusive value to tx and the host value to host_out. When
-both crosspoints of an output are closed, the direct one wins. An output with
-both crosspoints open sends nothing, so frames for it are lost. The matrix is
-sampled with each output frame's header, so a write does not split a frame.
+both crosspoints of an output are closed, the direct one wins. A beat whose
+crosspoints to an output are both open is dropped on that output, so frames
+for it are lost, and its output credit returns at once. The matrix is sampled
+at each output frame's header, so a write does not split a frame.
 
 4.4 Context and rank-map access
 -------------------------------
@@ -353,7 +383,8 @@ A context write is made by writing the static words to ``CTX_DATA0`` to
 writing ``CTX_CMD`` with ``WRITE`` clear, after which ``CTX_READ0`` to
 ``CTX_READ7`` hold the whole entry. For an active communicator the dynamic
 part reads as the next frame will use it, which is zero after activation until
-the first frame. The dynamic part of an inactive communicator has no meaning.
+the first frame that is not dropped. The dynamic part of an inactive
+communicator has no meaning.
 
 A rank-map write is made by writing ``MAP_INDEX``, ``MAP_DATA_LO`` and
 ``MAP_DATA_HI`` and then ``MAP_CMD`` with ``WRITE`` set. A read writes
@@ -405,7 +436,17 @@ gives the outcome, or states that the order is free.
 |                          | frames are sent whole. Frames decided after a stop are dropped     |
 |                          | (cause 2), and queued internal work of the communicator is         |
 |                          | discarded. Frames decided after an activation see sequence 0 and   |
-|                          | clean step state.                                                  |
+|                          | clean step state, and so does the next frame when the activation   |
+|                          | and a decision of the communicator fall in one cycle.              |
++--------------------------+--------------------------------------------------------------------+
+| ACTIVE write and a       | The poison wins, and the bit is cleared.                           |
+| poisoned frame of the    |                                                                    |
+| communicator in one cycle|                                                                    |
++--------------------------+--------------------------------------------------------------------+
+| Frames of an aborted     | A frame of the failed collective that arrives after the new        |
+| collective and its       | activation can carry sequence 0 or 1 and is then taken by the      |
+| restart                  | restarted collective. Software must quiesce the senders before it  |
+|                          | activates the communicator again (integration notes, section 2.2). |
 +--------------------------+--------------------------------------------------------------------+
 | CONTROL.ENABLE cleared   | A frame decided before the write completes normally. Later rx and  |
 | with frames in flight    | host_in frames are dropped (cause 8). Internal work (replays and   |

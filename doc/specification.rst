@@ -24,9 +24,13 @@ The block is one flat level, ``scan_engine``, in ASAP7 at 900 MHz, of about
 registers are given in the interface specification, and chip integration rules
 in the integration notes.
 
-The lane count is the parameter ``LANES``. It is 8 in this revision. The
-requirements accept 4 to 8 lanes after trial synthesis, with the cycles per
-beat rising in proportion. The figures below are for 8 lanes.
+The lane count is the parameter ``LANES``. The requirements accept 4 to 8
+lanes after trial synthesis, with the cycles per beat rising in proportion,
+and the RTL supports 8 and 4 lanes only. At 4 lanes a payload slot issues as
+two halves, words 0 to 3 on the low macros and words 4 to 7 on the high ones,
+so that each macro is a bank of its own, while header and rank-map slots take
+one cycle. The top level builds 4 lanes unless ``LANES`` is set. The figures
+below are for 8 lanes.
 
 1.2 Units
 ---------
@@ -145,7 +149,8 @@ The dynamic part is laid out as follows.
 Field              Bits     Meaning
 =================  =======  =============================================================
 sequence           103:96   Current collective
-error              104      The current collective is poisoned
+reserved           111:104  Never set by the engine. A poisoned collective stops
+                            its communicator instead (section 2.10).
 segment records    255:112  Eight records of 18 bits, record ``i`` at bits
                             ``112+18i+17 : 112+18i``, ``i = parity x 4 + segment``
 =================  =======  =============================================================
@@ -160,6 +165,8 @@ step      4:1     Next step to receive, or, once the value is final, the next se
 park      14:5    One bit per step 0 to 9, set while a frame for that step is parked
 sending   15      The value is final and resends remain
 done      16      The segment is done for this collective
+early     17      The contribution came while this parity was the next collective. It
+                  is stored, and its sends wait for the host replay (section 2.6).
 ========  ======  =====================================================================
 
 Software must keep these rules, or the communicator's results are not defined.
@@ -168,7 +175,8 @@ entry, so ``2^(slots_log2-1)`` must be at least the step count ``S``. The
 region (section 4) must lie inside the 1024 entries, and the regions of active
 communicators must not overlap. Rank-map entries ``map_base`` to ``map_base +
 P - 1`` (modulo 512) must hold the partners' destination headers, and
-communicators can share the 512 entries by their bases.
+communicators can share the 512 entries by their bases. The engine checks
+none of these rules.
 
 2.3 Activation and the fresh bit
 --------------------------------
@@ -179,10 +187,13 @@ aborts all collectives. The macros are not cleared by a reset, and their
 content is not trusted after one.
 
 Setting a bit (0 to 1) also sets the communicator's fresh bit, held in flops.
-The first header or context access that reads the entry with fresh set takes
-the dynamic part as zero (sequence 0, no error, all records clear), writes it
-back and clears fresh. All ranks of a communicator therefore start at sequence
-0 after activation. Clearing a bit stops the communicator and discards its
+While fresh is set, every decision and context read of the communicator takes
+the dynamic part of the entry as zero (sequence 0, all records clear). Only
+the decision in PC that used fresh and writes the entry back clears it, so a
+context read or a dropped frame leaves it set. When an activation and such a
+decision of the same communicator fall in one cycle, the activation wins and
+fresh stays set. All ranks of a communicator therefore start at sequence 0
+after activation. Clearing a bit stops the communicator and discards its
 queued internal work, and a poisoned collective clears its bit (section 2.10).
 
 2.4 Schedules and partners
@@ -310,8 +321,8 @@ partial-sum store (section 4).
 |                  | collective                     | r + 1 (sequential rank 0 and both doubling forms). |
 |                  |                                | Rank 0 also sends its host result here.            |
 +------------------+--------------------------------+----------------------------------------------------+
-| Early host store | Host frame of the next         | C = A written to own in the other parity, without  |
-|                  | collective                     | outputs until the host replay.                     |
+| Early host store | Host frame of the next         | C = A written to own in the other parity, and      |
+|                  | collective                     | early set instead of own. No outputs.              |
 +------------------+--------------------------------+----------------------------------------------------+
 | Combine          | Network frame of the current   | C = A ⊕ B written to the accumulator, with B the   |
 |                  | collective and step, with own  | own entry (sequential, and W form at step 0) or    |
@@ -332,15 +343,43 @@ partial-sum store (section 4).
 | Resend           | Internal, after the final      | Sends B (the accumulator, or own for a rank that   |
 |                  | value, one per remaining send  | received nothing) to the next partner.             |
 +------------------+--------------------------------+----------------------------------------------------+
-| Host replay      | Internal, when a collective    | Sends own as a host store would.                   |
-|                  | becomes current with own       |                                                    |
-|                  | already stored                 |                                                    |
+| Host replay      | Internal, by the service item, | Acts only while early is set. Clears early, sets   |
+|                  | for a segment with early set   | own, makes the host store's sends and queues the   |
+|                  |                                | replay of a parked current step.                   |
 +------------------+--------------------------------+----------------------------------------------------+
 
 A replayed final step of an exclusive INT32 sum needs three stored operands
 (park, accumulator and own) against two read ports. It is issued as two
 internal frames: a replay without outputs, then a final resend that passes the
 accumulator to tx and ``accumulator - own`` to the host.
+
+Internal work waits in a queue of 4 items and enters the pipeline as a
+one-beat frame. Each decision queues at most one item: a follow-up replay or
+resend of its own segment, or, at a completion, one service item for the new
+collective. The completion queues the service item only when a record of the
+new collective has early set. The service item walks the segments from
+segment 0. For a segment with early set it makes the host replay, and a
+follow-up that the host replay queues carries the walk on. An item of the walk
+that queues nothing else passes the walk to the next segment of the
+communicator. The item is laid out as follows.
+
+=====  ============  ===============================================================
+Bits   Field         Meaning
+=====  ============  ===============================================================
+3:0    work          1 replay, 2 resend, 4 final resend, 5 service. Code 3, a host
+                     replay without the walk, is decoded but never queued.
+9:4    communicator  Communicator of the item
+10     parity        Parity of the collective that queued it
+12:11  segment       Segment to act on
+16:13  step          Step to replay or resend
+17     walk          The item carries the service walk
+18     discarded     Set as the item leaves the queue when its communicator was
+                     stopped while it waited
+=====  ============  ===============================================================
+
+An item expands to nothing unless it is not discarded, its communicator is
+active, its parity is current and its record still calls for it (for example,
+the park bit of its step for a replay).
 
 2.7 Inclusive and exclusive results
 -----------------------------------
@@ -358,8 +397,11 @@ INT32 min, max           ``C``          Sequential: ``A``, the prefix received f
 FP32, BF16, any op       ``C``          As INT32 min and max
 =======================  =============  ========================================================
 
-The exclusive result of rank 0 is zero for all operations. Pass operations
-copy bits unchanged, so a result that is a single contribution (``X0``, for
+Where operand ``B`` of an exclusive INT32 sum is the own entry (the
+sequential schedule, and step 0 of the W form), ``C - X`` equals ``A``, so the
+engine returns the held prefix ``A`` and reads the own entry once. The
+exclusive result of rank 0 is zero for all operations. Pass operations copy
+bits unchanged, so a result that is a single contribution (``X0``, for
 example) is returned as it arrived.
 
 2.8 Parking, replay and resend
@@ -386,11 +428,12 @@ collective's frames are parked and its host frames stored without touching the
 current one. Frames of any other sequence number are dropped.
 
 When all segments of the current parity are done, the sequence number
-increments, the old parity's records are cleared, a completion event is posted
-(``EVENT`` and ``IRQ_STATUS.DONE``) and the new current parity is serviced by
-host replays and replays. The event is posted when the last frame of the
-collective has been issued, and its output beats can still be in the output
-FIFOs.
+increments, the old parity's records are cleared and a completion event is
+posted (``EVENT`` and ``IRQ_STATUS.DONE``). If a record of the new current
+parity has early set, the completion queues the service item, which makes its
+host replays (section 2.6), and those queue the replays of parked steps. The
+event is posted when the last frame of the collective has been issued, and its
+output beats can still be in the output FIFOs.
 
 Software must not start collective ``n+2`` on a communicator before collective
 ``n`` has completed on every rank. A fast rank could otherwise send frames two
@@ -402,23 +445,37 @@ collectives ahead of a slow one, which drops them.
 Drops and poisoning, as seen at the ports, are specified in the interface
 specification (sections 3.5 and 3.6). A dropped frame changes no state. A
 poisoned frame is not rolled back. Beats already combined stay in the
-accumulator and results already sent stay sent. The collective ends with an
-error, and the communicator is stopped, so nothing reads the partial state
-before software activates the communicator again.
+accumulator, results already sent stay sent, and the write-back of its header
+decision stays in the context entry. The collective ends with an error event
+only, and the communicator is stopped, so nothing reads the partial state
+before software activates the communicator again. The context entry keeps no
+error state.
+
+A restart does not fence off the aborted collective. Its frames that are still
+in flight when the communicator is activated again can carry sequence 0 or 1,
+and the restarted collective then takes them as its own. Software must
+therefore quiesce the senders of the aborted collective before activating the
+communicator again (integration notes, section 2.2).
 
 2.11 Protocol models
 --------------------
 
 The step, park, replay and sequence-number rules are checked by two Murphi
 models, which ``make model`` runs. The message model covers both schedules at
-3 and 4 ranks with two back-to-back collectives and early, duplicate and late
-frames, and treats any message that a state does not expect as an error. The
-pipeline model covers the header, context and schedule pipeline cycle by
-cycle, with context write-back forwarding and the read-modify-write slot. Both
-check that each result is the true prefix, that frames are taken in order,
-that each entry has one owner, and that nothing deadlocks. The message model
+3 and 4 ranks with back-to-back collectives and early, duplicate and late
+frames, and treats any message that a state does not expect as an error. It
 represents a value by the range of ranks that it covers, so it checks the
 order of combines but not arithmetic, and it models one segment.
+
+The pipeline model follows the header, context and schedule pipeline as built,
+cycle by cycle. It holds the arbiter, PH, PC with its copy of the entry, a
+slot register that can stall, the write-back register, the context macro with
+one port, the fresh and active bits and the internal-work queue, and it runs
+the service walk over two segments, register accesses, a stop and a new
+activation, and the arbiter in any grant order. It checks that every decision
+sees all earlier write-backs, that the queue never overflows and that every
+collective completes. It shows that the forwarding of section 6.4 is the only
+one needed, and that at most three items are ever queued.
 
 3. Number formats
 =================
@@ -600,8 +657,8 @@ Stage  Header  First payload  Work
 RX     0       1              Port register and skid buffer
 PH     1       2              Beat register, header decode and checks, context read issued. A
                               payload beat waits here for its header's decision.
-PC     2       3              Context data, schedule decision, context write-back, issue slot
-                              registered
+PC     2       3              Context data, schedule decision as the beat leaves, issue slot
+                              registered. The entry is written back a cycle later.
 AR     3       4              Issue: hazard checks, forwarding selects, credit check, bank
                               reads issued
 RD     4       5              Bank data, write-buffer bypass, 4:1 bank mux per read port,
@@ -629,9 +686,27 @@ bank read, so write-backs do not meet each other.
 The arbiter takes four sources in strict priority: configuration accesses,
 internal work, network frames and host frames. It decides at frame boundaries
 and holds its grant from a frame's header to its last beat, so frames never
-interleave in the pipeline or at the outputs. Network and host frames are held
-while the internal-work queue is full. The grant is computed one cycle ahead
-into a register.
+interleave in the pipeline or at the outputs. The grant is computed one cycle
+ahead into a register, and with no source eligible it parks on the network,
+so a lone receive frame starts without a wait.
+
+A frame can queue an internal item only at its decision in PC, at most one
+item per decision, and the queue holds 4 items. A hold flag keeps network and
+host frames from starting. It is registered from the queued items plus the
+frame starts in PH and PC (a cycle with a context write-back counts as one in
+PH) and rises when these reach 3. Under strict priority, network and host get
+a grant only after a pick that saw an empty queue, so the flag never acts and
+at most three items are queued. The flag acts once the weighted round-robin of
+ECO A lets network and host go ahead of queued work, and it keeps the same
+bound. The pipeline model confirms both (section 2.11).
+
+A frame start is decided in the cycle it leaves PC, which needs a free slot
+register in AR. While it waits, the decision is made again each cycle from a
+copy of the entry taken in its first PC cycle. The decision's entry goes into
+a write-back register and is written to the context macro in the next cycle.
+An internal item leaves PC at its decision and expands into its payload slots
+from the frame state, and the beat behind it waits in PC until the expansion
+ends.
 
 A frame that reaches the array issues its header slot first. The slot carries
 the output header when the frame sends anything and is empty otherwise. An
@@ -644,7 +719,8 @@ holds a credit like any beat.
 Operand ``B`` is forwarded from a producer issued ``d`` cycles before the
 consumer, as the table shows. Because each frame starts with a header slot,
 two slots that touch one entry are at least 2 apart, and no forward from EX1
-is needed.
+is needed. A read of operand ``B`` one cycle behind a write to its entry would
+wait in AR, which the header slot keeps from happening.
 
 ======  ===========================================  ============================================
 d       INT32 and pass producer                      Floating-point combine producer
@@ -683,8 +759,8 @@ The hazards of the pipeline and their handling are listed below.
 +----------------------------+--------------------------------------------------------------------+
 | Write-back meets a read in | The write waits in that bank's write buffer (2 entries), which     |
 | its bank                   | drains in a cycle without a read of the bank. Reads check the      |
-|                            | buffer, newest entry first. Issue stalls while a write buffer is   |
-|                            | full.                                                              |
+|                            | buffer, newest entry first. A slot waits in AR while a bank that   |
+|                            | it reads holds two buffered writes.                                |
 +----------------------------+--------------------------------------------------------------------+
 | Three stored operands      | A replayed final step of an exclusive INT32 sum takes two frames   |
 |                            | (section 2.6).                                                     |
@@ -692,8 +768,12 @@ The hazards of the pipeline and their handling are listed below.
 | Context read and write in  | The context macro has one port and the write has priority. The     |
 | one cycle                  | header waits in PH for a cycle.                                    |
 +----------------------------+--------------------------------------------------------------------+
-| Context write-back and a   | The pending write-back is forwarded to a following header of the   |
-| following header           | same communicator, so back-to-back 1-beat frames see fresh state.  |
+| Context write-back and a   | The entry is written one cycle after its decision, from the        |
+| following header           | write-back register. A frame start that moved into PC in the       |
+|                            | decision cycle read the old entry, so if it is of the same         |
+|                            | communicator it takes the write-back register instead. A frame     |
+|                            | start still in PH waits out the write. No other forwarding is      |
+|                            | needed.                                                            |
 +----------------------------+--------------------------------------------------------------------+
 | Context command and packet | The command enters as a one-beat frame through the arbiter, and    |
 | path                       | the read-modify-write slot in PC is the single writer.             |
@@ -715,6 +795,12 @@ destination carried with the beat against its own output, and a loadable
 connection matrix (the one-bit form of section 4.2.1) closes or opens each
 crosspoint. Here the inputs are the transmit value and the host value of each
 beat, and the matrix (``XBAR_MATRIX``) normally connects them straight across.
+Each output has a direct crosspoint, from its own value, and a mirror
+crosspoint, from the other value. A beat passes to an output that is one of
+its destinations when either crosspoint of that output is closed, and the
+direct crosspoint wins when both are. A beat whose crosspoints to an output
+are all open is dropped on that output, and its credit returns at XB. The
+matrix is sampled at each output frame's header, so a frame is never split.
 The header of a transmit frame is completed at XB with the destination header
 read from the rank map, and the host-result header is derived from it (kind 3,
 step 0, destination 0).
@@ -1035,10 +1121,13 @@ the placement keeps low-density space beside the arbiter.
 
 ECO B adds a sticky late-rank flag, set when a communicator's current step
 waits longer than a 6-bit limit counted in timestamp ticks. The base already
-holds the wait-tracking state, a start tick per communicator and the longest
-waiting one, and ``WAIT_STATUS`` reads it, so synthesis keeps it in the base
-netlist. Without a reader it would be removed, and rebuilding 64 start ticks
-of 6 bits (384 flops) would exceed the ECO's 300 instances. The tick is a
-core-domain pulse. ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3 and the
-``LATE_LIMIT`` offset are reserved and read as zero, and low-density space is
-kept beside the register file.
+holds the wait-tracking state, and ``WAIT_STATUS`` reads it, so synthesis
+keeps it in the base netlist. Each communicator has a 9-bit start stamp, taken
+from a tick count, and a saturation flag, so that an age of up to 255 ticks
+never wraps. A scan visits one communicator per cycle and keeps the oldest
+waiter and the runner-up, so that the runner-up takes over at once when the
+oldest steps or completes. Without a reader this state would be removed, and
+rebuilding 64 start stamps (several hundred flops) would exceed the ECO's 300
+instances. The tick is a core-domain pulse. ``IRQ_STATUS`` and ``IRQ_ENABLE``
+bit 3 and the ``LATE_LIMIT`` offset are reserved and read as zero, and
+low-density space is kept beside the register file.

@@ -57,7 +57,7 @@ check() {
   if [ $status -eq 124 ]; then
     echo "FAIL $name: over ${limit} s"
   elif [ $status -ne 0 ] || ! grep -q "No error found" "$out/$name.log"; then
-    echo "FAIL $name: $(grep -m1 -E 'Assertion failed|deadlock|violated|out-of-range|undefined' "$out/$name.log" | sed 's/^[[:space:]]*//') (see $out/$name.log)"
+    echo "FAIL $name: $(grep -m1 -E 'Assertion failed|invariant|deadlock|violated|out-of-range|undefined|not hit' "$out/$name.log" | sed 's/^[[:space:]]*//') (see $out/$name.log)"
   else
     printf "pass %-28s %14s %5d s\n" "$name" "$states" "$elapsed"
   fi
@@ -90,10 +90,15 @@ for ranks in 3 4; do
 done
 
 # ----------------------------------------------------------------------------
-# Pipeline model
+# Pipeline model: forwarding and the service walk, register accesses and a
+# restart, and the queue under strict priority and under any order
 # ----------------------------------------------------------------------------
 
-queue_check header_pipeline "$here/header_pipeline.m" off
+pipeline=$here/header_pipeline.m
+queue_check pipeline_service  "$pipeline" off SEGMENTS=2 COLLECTIVES=2 EXTRA_ITEMS=2
+queue_check pipeline_restart  "$pipeline" off SEGMENTS=1 COLLECTIVES=2 EXTRA_ITEMS=0 CONFIG_ACCESSES=2 RESTART=true
+queue_check pipeline_strict   "$pipeline" off SEGMENTS=1 COLLECTIVES=2 EXTRA_ITEMS=6 CONFIG_ACCESSES=1
+queue_check pipeline_any      "$pipeline" off SEGMENTS=1 COLLECTIVES=2 EXTRA_ITEMS=6 CONFIG_ACCESSES=1 ANY_ORDER=true
 
 wait
 
