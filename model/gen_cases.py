@@ -42,7 +42,9 @@ MAP_DATA_LO  = 0x084
 MAP_DATA_HI  = 0x088
 MAP_CMD      = 0x08C
 
-ID_VALUE = 0x5C4E0108
+# LANES (bits 3:0) is left out of the compare, and the bench checks it
+ID_VALUE = 0x5C4E0100
+ID_MASK  = 0xFFFFFFF0
 
 # ----------------------------------------------------------------------------
 # Script operations (bench sequencer)
@@ -76,10 +78,15 @@ OP_RETIRE         = 0x18
 OP_READ_DELTA     = 0x19
 OP_BUSY           = 0x1A
 OP_BURST          = 0x1B
+OP_EVENT_ALLOW    = 0x1C
+OP_POLL_EVENT     = 0x1D
 
 # Reset flags
 RESET_AHB_AFTER   = 1
 RESET_FRAME_AFTER = 2
+
+# Reset in a transfer: the reset starts before the address phase
+TRANSFER_LEAD = 1 << 9
 
 # Input frame flags
 INPUT_TIMED      = 1
@@ -103,6 +110,7 @@ FABRIC_RESET_CYCLES = 3
 SCRIPT_DEPTH = 8192
 BEAT_DEPTH   = 32768
 FRAME_DEPTH  = 4096
+EVENT_LIST   = 512
 
 # ----------------------------------------------------------------------------
 # One bench run
@@ -291,18 +299,20 @@ class Run:
             self.read(DROP_CAUSE, 0)
 
     def check_event(self, any_order=False):
-        engine = self.engine
-        if engine.events and any_order:
-            # Parallel collectives complete in an order the model does not fix
-            self.read(EVENT, 1 << 31, 0xC0000000)
-            engine.events = []
-        elif engine.events:
-            index, sequence, error = engine.events[-1]
-            self.read(EVENT, 1 << 31 | (1 << 30 if error else 0) | index << 16 | sequence,
-                      0xC03F00FF)
-            engine.events = []
-        else:
+        """EVENT is polled, since the last frame of a collective can issue without outputs."""
+        events = self.engine.events
+        if not events:
             self.read(EVENT, 0, 1 << 31)
+            return
+        values = [(1 << 31 | (1 << 30 if error else 0) | index << 16 | sequence, 0xC03F00FF)
+                  for index, sequence, error in events]
+        listed = values if any_order else values[:-1]
+        assert len(listed) <= EVENT_LIST, "too many events for one check in run %s" % self.name
+        for value, mask in listed:
+            self.command(OP_EVENT_ALLOW, 0, 0, value, mask)
+        value, mask = values[-1]
+        self.command(OP_POLL_EVENT, 1 if any_order else 0, EVENT, value, mask)
+        self.engine.events = []
 
     # Files
     def write_files(self, directory):
@@ -448,6 +458,29 @@ def run_operations(seed):
     start(run)
     pairs = [(1, 0), (2, 0), (2, 1), (3, 0), (3, 1), (3, 2), (5, 0), (5, 2), (5, 4)]
     sweep(run, SEQUENTIAL, pairs, shuffled_share=0.0)
+
+    # Operand pairs worked by hand in the model's self-test (underflow,
+    # overflow, rounding ties, signed zeros, NaN), in both orders
+    run.mark(0x2E0)
+    comms = []
+    for dtype in (FP32, BF16):
+        for op in (SUM, MIN, MAX):
+            pairs = [(a, b) for kind, operation, a, b, _ in model.KNOWN_VALUES
+                     if kind == dtype and operation == op]
+            pairs += [(b, a) for a, b in pairs]
+            comm = Communicator(len(comms), 2, 1, SEQUENTIAL, dtype, op, 0, beats_log2=2)
+            comm.pairs = pairs
+            comms.append(comm)
+    for batch in batches(run, comms):
+        for comm in batch:
+            words = [comm.pairs[i % len(comm.pairs)] for i in range(comm.beats * model.LANES)]
+            contributions = [[[[words[beat * model.LANES + lane][rank]
+                                for lane in range(model.LANES)]
+                               for beat in range(comm.beats)] for rank in range(2)]]
+            item = Collective(comm, 0, contributions, run.engine.rank_map)
+            take_all(run, natural_order(item))
+        run.check_event()
+        run.check_drops()
     run.read(IRQ_STATUS, 0x4, 0x7)
     return run
 
@@ -639,6 +672,26 @@ def run_hazards(seed):
                     run.take(frame, timed=False)
                     run.wait_idle()
         run.check_drops()
+
+    # A parked frame and the frame that makes its step current, back to
+    # back, so the replay reads the park entry soon after its write
+    run.mark(0x303)
+    comms = []
+    for dtype, op, exclusive in [(INT32, SUM, 0), (INT32, SUM, 1), (FP32, SUM, 0),
+                                 (BF16, MAX, 0), (INT32, MIN, 1)]:
+        for beats_log2 in (0, 1, 2):
+            comms.append(Communicator(len(comms), 8, 7, DOUBLING, dtype, op, exclusive,
+                                      beats_log2=beats_log2))
+    for batch in batches(run, comms):
+        for comm in batch:
+            item = collective(run, comm, 0)
+            steps = sorted(item.rx, key=lambda frame: frame.tags["step"])
+            take_all(run, item.host_in, timed=False)
+            for frame in [steps[1], steps[0]]:
+                run.take(frame, timed=False)
+            run.wait_idle()
+            take_all(run, steps[2:], timed=False)
+        run.check_drops()
     return run
 
 # ----------------------------------------------------------------------------
@@ -755,6 +808,34 @@ def run_ordering(seed):
         run.read(CTX_READ0 + 16, 0)
         take_all(run, natural_order(collective(run, comm, 0)), timed=False)
         run.check_event()
+
+    # A second frame for a step of the next collective that is already parked
+    run.mark(0x406)
+    comm = Communicator(7, 8, 7, DOUBLING, INT32, MAX, 0, beats_log2=1)
+    for batch in batches(run, [comm]):
+        first = collective(run, comm, 0)
+        second = collective(run, comm, 1)
+        early = [frame for frame in second.rx if frame.tags["step"] == 1][0]
+        take_all(run, first.host_in + [early], timed=False)
+        expect_drop(run, early, model.DROP_STALE)
+        take_all(run, first.rx, timed=False)
+        take_all(run, second.host_in + [frame for frame in second.rx if frame is not early],
+                 timed=False)
+        run.check_event()
+        run.check_drops()
+
+    # Early host frames of the next collective for some segments only: the
+    # service of the new collective passes over the segments without one
+    run.mark(0x407)
+    comm = Communicator(8, 4, 0, DOUBLING, FP32, SUM, 0, beats_log2=1, segments_log2=2)
+    for batch in batches(run, [comm]):
+        first = collective(run, comm, 0)
+        second = collective(run, comm, 1)
+        take_all(run, first.host_in[:3] + [second.host_in[1], second.host_in[3]]
+                 + first.host_in[3:], timed=False)
+        take_all(run, [second.host_in[0], second.host_in[2]], timed=False)
+        run.check_event()
+        run.check_drops()
 
     # Sequence numbers wrap at 256
     run.mark(0x404)
@@ -876,6 +957,28 @@ def run_errors(seed):
         run.check_event()
         run.check_drops()
     run.write(IRQ_ENABLE, 0x7)
+
+    # Malformed headers that wait in PC while the resends of another
+    # communicator expand: the format check made in PH must hold there
+    run.mark(0x503)
+    sender = Communicator(2, 8, 0, DOUBLING, INT32, SUM, 0, beats_log2=4)
+    target = Communicator(3, 8, 3, DOUBLING, FP32, MAX, 0, beats_log2=1)
+    for batch in batches(run, [sender, target]):
+        item = collective(run, target, 0)
+        network = [frame for frame in item.rx if frame.tags["step"] == 0][0]
+        variants = malformed_variants(network, random) \
+            + malformed_variants(item.host_in[0], random)
+        for variant in variants:
+            sequence = run.engine.states[sender.index].sequence
+            store = collective(run, sender, sequence).host_in[0]
+            index = run.take(store, timed=False)[2]
+            gates = {} if variant.stream == "host_in" else \
+                {"gate_other": index, "other_mode": 1, "delay": 2}
+            cause, issued, _ = run.take(variant, timed=False, **gates)
+            assert cause == model.DROP_MALFORMED and not issued
+            run.wait_idle()
+        run.check_drops()
+        run.check_event()
 
     # Poison in mid-collective: each bad ending, on network and host frames
     run.mark(0x510)
@@ -1011,6 +1114,26 @@ def run_backpressure(seed):
     run.command(OP_READY, 0, 0)
     run.command(OP_READY, 1, 0)
     run.command(OP_GAPS, 0, 0)
+
+    # A long stall of host_out, far beyond what the output FIFOs can hold.
+    # Issue waits for host_out credits, and every frame comes out whole
+    # after the stall.
+    run.mark(0x602)
+    comms = [Communicator(0, 8, 0, DOUBLING, INT32, SUM, 0, beats_log2=4),
+             Communicator(1, 3, 1, SEQUENTIAL, FP32, SUM, 1, beats_log2=3),
+             Communicator(2, 4, 3, DOUBLING, BF16, MAX, 0, beats_log2=2, segments_log2=1)]
+    for batch in batches(run, comms):
+        run.command(OP_READY, 1, 2)
+        for number in range(2):
+            for comm in batch:
+                for frame in natural_order(collective(run, comm, number)):
+                    run.take(frame, timed=False)
+        run.release()
+        run.wait(800)
+        run.command(OP_READY, 1, 0)
+        run.wait_idle()
+        run.check_event(any_order=True)
+        run.check_drops()
     return run
 
 
@@ -1048,9 +1171,13 @@ READ_ONLY = [ID, EVENT, DROP_COUNT, DROP_CAUSE, POISON_COUNT, WAIT_STATUS, LATE_
 UNMAPPED = [0x03C, 0x050, 0x054, 0x058, 0x05C, 0x090, 0x094, 0x100, 0x7FFC, 0xFFFC]
 
 
+def register_mask(address):
+    return ID_MASK if address == ID else MASK
+
+
 def reset_values(run):
     for address, value in RESET_VALUES:
-        run.read(address, value)
+        run.read(address, value, register_mask(address))
     run.read_range(TIMESTAMP, 1, 100000)
 
 
@@ -1070,7 +1197,7 @@ def run_registers(seed):
         run.write(address, MASK)
     for address, value in RESET_VALUES:
         if address in READ_ONLY:
-            run.read(address, value)
+            run.read(address, value, register_mask(address))
     run.write(CTX_CMD, 63)
     run.read(CTX_CMD, 0)
     run.write(MAP_CMD, 0)
@@ -1183,6 +1310,27 @@ def run_registers(seed):
         run.write(XBAR_MATRIX, 3)
         run.engine.crossbar = 3
 
+        # A frame waits in the tx FIFO while the crosspoints to tx are
+        # opened, and tx beats of later frames are lost as it drains
+        for delay in range(8, 56, 6):
+            run.command(OP_READY, 0, 2)
+            sequence = run.engine.states[relay.index].sequence
+            for frame in natural_order(collective(run, relay, sequence)):
+                run.take(frame, timed=False)
+            run.release()
+            run.wait(100)
+            run.write(XBAR_MATRIX, 0x2)
+            run.engine.crossbar = 0x2
+            for number in (1, 2):
+                for frame in natural_order(collective(run, relay, (sequence + number) & 0xFF)):
+                    run.take(frame, timed=False)
+            run.release()
+            run.command(OP_READY, 0, 0, 0, delay)
+            run.wait_idle()
+            run.write(XBAR_MATRIX, 3)
+            run.engine.crossbar = 3
+        run.check_event()
+
     # Waiting communicators: the oldest is shown, the next takes over
     run.mark(0x705)
     first = Communicator(4, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
@@ -1205,6 +1353,39 @@ def run_registers(seed):
         run.read_range(WAIT_STATUS, 1 << 31 | 6 << 16, 1 << 31 | 6 << 16 | 30)
         take_all(run, items[2].rx, timed=False)
         run.read(WAIT_STATUS, 0, 1 << 31)
+    run.write(TICK_DIVIDER, 0)
+
+    # Every communicator number waits once, the low half as the oldest and
+    # the high half as the runner-up. The runner-up restarts its age just
+    # before the oldest completes, and the read that follows must show the
+    # restarted age.
+    run.mark(0x706)
+    run.write(TICK_DIVIDER, 3)
+    for low in range(32):
+        oldest = Communicator(low, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+        runner = Communicator(low + 32, 4, 3, DOUBLING, INT32, SUM, 0, beats_log2=0)
+        shown_oldest = 1 << 31 | oldest.index << 16
+        shown_runner = 1 << 31 | runner.index << 16
+        for batch in batches(run, [oldest, runner]):
+            first = collective(run, oldest, 0)
+            second = collective(run, runner, 0)
+            steps = sorted(second.rx, key=lambda frame: frame.tags["step"])
+            take_all(run, first.host_in, timed=False)
+            run.wait(300)
+            take_all(run, second.host_in, timed=False)
+            run.wait(300)
+            run.read_range(WAIT_STATUS, shown_oldest | 150, shown_oldest | 254)
+            run.take(steps[0], timed=False)
+            group = run.new_group()
+            run.take(first.rx[0], timed=False, group=group)
+            run.release()
+            run.command(OP_WAIT_GROUP, 0, group)
+            run.read_range(WAIT_STATUS, shown_runner, shown_runner | 15)
+            run.wait_idle()
+            run.read(WAIT_STATUS, shown_runner, 0x803F0000)
+            take_all(run, steps[1:], timed=False)
+            run.read(WAIT_STATUS, 0, 1 << 31)
+        run.check_event()
     run.write(TICK_DIVIDER, 0)
     run.check_drops()
     return run
@@ -1249,13 +1430,13 @@ def after_core_reset(run, comm_index):
 
 
 def recover(run, comms):
-    run.command(OP_POLL, 0, ID, ID_VALUE, MASK)
+    run.command(OP_POLL, 0, ID, ID_VALUE, ID_MASK)
     run.wait_idle()
     run.check_drops()
     run.read(IRQ_STATUS, run.engine.irq_status)
     for address, value in RESET_VALUES:
         if address not in (DROP_COUNT, DROP_CAUSE, IRQ_STATUS):
-            run.read(address, value)
+            run.read(address, value, register_mask(address))
     start(run)
     run.free_regions()
     for comm in comms:
@@ -1335,11 +1516,17 @@ def run_resets(seed):
     for kind in (2, 1, 3):
         for offset in range(TRANSFER_OFFSETS):
             run.command(OP_RESET_TRANSFER, kind, ID, offset, ID_VALUE)
-            run.command(OP_POLL, 0, ID, ID_VALUE, MASK)
+            run.command(OP_POLL, 0, ID, ID_VALUE, ID_MASK)
             run.read(TICK_DIVIDER, 0)
         if kind != 2:
             run.engine.core_reset()
-    run.command(OP_POLL, 0, ID, ID_VALUE, MASK)
+    # A core reset that the fabric side sees while it captures a transfer
+    for offset in range(TRANSFER_OFFSETS // 2):
+        run.command(OP_RESET_TRANSFER, 1 | TRANSFER_LEAD, ID, offset, ID_VALUE)
+        run.command(OP_POLL, 0, ID, ID_VALUE, ID_MASK)
+        run.read(TICK_DIVIDER, 0)
+    run.engine.core_reset()
+    run.command(OP_POLL, 0, ID, ID_VALUE, ID_MASK)
     run.write(TICK_DIVIDER, 0x1234)
     for offset in range(TRANSFER_OFFSETS):
         run.command(OP_RESET_TRANSFER, 2 | 1 << 8, TICK_DIVIDER, offset, 0x1234)
