@@ -30,4 +30,4 @@ LAYOUT = $(PINNED) laypnr -exit -no_init -no_splash -threads $(THREADS)
 # ----------------------------------------------------------------------------
 
 SIMULATE    = $(PINNED) poppy sim
-EQUIVALENCE = $(PINNED) eqcheck
+EQUIVALENCE = $(PINNED) bash tools/equivalence.sh
