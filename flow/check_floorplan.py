@@ -38,7 +38,7 @@ def read_lef_sizes(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": []}
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "wires": {}, "supplies": {}}
     section = None
     statement = ""
     for line in open(path):
@@ -52,7 +52,7 @@ def read_def(path):
             design["die"] = numbers[:4]
         elif words[0] == "ROW":
             design["rows"].append((float(words[3]), float(words[4]), int(words[7]), float(words[11])))
-        elif words[0] in ("COMPONENTS", "PINS", "NETS") and section is None:
+        elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS") and section is None:
             section = words[0]
         elif words[0] == "END" and len(words) > 1 and words[1] == section:
             section = None
@@ -82,6 +82,9 @@ def parse_statement(design, section, statement):
             design["pins"][name] = (layer.group(1), float(place.group(1)), float(place.group(2)))
     elif section == "NETS":
         design["nets"][name] = [(comp.replace("\\", ""), pin) for comp, pin in re.findall(r"\( (\S+) (\S+) \)", statement)]
+        design["wires"][name] = set(re.findall(r"(?:ROUTED|NEW) (\w+)", statement))
+    elif section == "SPECIALNETS":
+        design["supplies"][name] = {layer for layer, width in re.findall(r"(?:ROUTED|NEW) (\w+) (\d+)", statement) if int(width)}
 
 
 # ----------------------------------------------------------------------------
@@ -257,11 +260,23 @@ def main():
     if misplaced or len(order) != len(design["pins"]):
         fail(f"pins off their edge, layer or span: {', '.join(misplaced[:4])}")
 
-    # Routing layers
+    # Routing layers: signals and clocks up to M7, the mesh on M8 and M9
     top_signal = settings["signal_layers"].split("-")[1]
+    top_clock = settings["clock_layers"].split("-")[1]
     used = {layer for layer, x, y in design["pins"].values()}
     if int(top_signal[1:]) > 7 or any(int(layer[1:]) > int(top_signal[1:]) for layer in used):
         fail(f"signal layers reach {top_signal}, pins use {sorted(used)}; M7 is the top signal layer")
+    if int(top_clock[1:]) > 7:
+        fail(f"clock layers reach {top_clock}; M7 is the top signal layer")
+    high = sorted(net for net, layers in design["wires"].items() if any(int(layer[1:]) > 7 for layer in layers))
+    if high:
+        fail(f"{len(high)} signal nets are wired above M7, such as {high[0]}")
+    mesh = {net: sorted(layer for layer in design["supplies"].get(net, ()) if layer in ("M8", "M9")) for net in ("VDD", "VSS")}
+    print(f"signal layers to {top_signal}, clock layers to {top_clock}, {len(high)} signal nets above M7, "
+          f"mesh of VDD on {'/'.join(mesh['VDD']) or 'nothing'}, of VSS on {'/'.join(mesh['VSS']) or 'nothing'}")
+    for net, layers in mesh.items():
+        if layers != ["M8", "M9"]:
+            fail(f"the {net} mesh is on {'/'.join(layers) or 'nothing'}, planned M8 and M9")
 
     # Scan chains
     driver_of = {}

@@ -4,7 +4,7 @@
 # ============================================================================
 
 TOP          := scan_engine
-LANES        ?= 8
+LANES        ?= 4
 SYNTH_BUILD  := $(BUILD)/synth
 FLOW_BUILD   := $(BUILD)/flow
 FUNC_SDC     := constraints/scan_engine_func.sdc
@@ -69,9 +69,14 @@ $(eval $(call layout_stage,pins,$(FLOW_BUILD)/floorplan.odb,flow/pin_order.cfg))
 $(eval $(call layout_stage,taps,$(FLOW_BUILD)/pins.odb,))
 $(eval $(call layout_stage,pdn,$(FLOW_BUILD)/taps.odb,))
 $(eval $(call layout_stage,scan_swap,$(FLOW_BUILD)/pdn.odb,))
-$(eval $(call layout_stage,global_place,$(FLOW_BUILD)/scan_swap.odb,$(FUNC_SDC)))
+$(eval $(call layout_stage,global_place,$(FLOW_BUILD)/scan_swap.odb,$(FUNC_SDC) flow/placement_checks.tcl))
 $(eval $(call layout_stage,scan_stitch,$(FLOW_BUILD)/global_place.odb,))
 $(eval $(call layout_stage,detail_place,$(FLOW_BUILD)/scan_stitch.odb,$(FUNC_SDC)))
+
+# Netlist of a saved stage, for equivalence
+$(FLOW_BUILD)/%.v: $(FLOW_BUILD)/%.odb flow/export.tcl
+	IN_DB=$< OUT_NETLIST=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYOUT) flow/export.tcl > $(FLOW_BUILD)/$*_export.log 2>&1 || { tail -20 $(FLOW_BUILD)/$*_export.log; exit 1; }
 
 floorplan: $(FLOW_BUILD)/pdn.odb
 
@@ -118,3 +123,63 @@ pin-order:
 	$(PYTHON) flow/pin_order.py --rtl rtl/$(TOP).sv --output flow/pin_order.cfg
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final views
+# ----------------------------------------------------------------------------
+
+BACKEND_BUILD  := $(BUILD)/backend
+BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/clock_figures.tcl flow/scan_timing.tcl \
+                  flow/macro_clocks.tcl
+LAYOUT_PICTURE := runs/layout.png
+
+# The detailed router runs on a fixed number of threads, so that a rebuild
+# gives the same wires
+ROUTE_THREADS  ?= 4
+
+KIT_LEFS  := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+             asap7sc7p5t_28_L_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
+KIT_GDS   := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds)
+
+# The kit ships no layout of the fakeram macros, so their cells stay empty
+EMPTY_GDS := fakeram.*
+
+.PHONY: cts route final layout-picture
+
+# As layout_stage, with a script of its own name and a folder for reports
+define backend_stage
+$(FLOW_BUILD)/$(1).sha: $(3) $(4) flow/$(2).tcl $(BACKEND_COMMON) FORCE
+	$$(call stamp,$(1))
+
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sha
+	@mkdir -p $(BACKEND_BUILD)/$(1)
+	IN_DB=$(3) OUT_DB=$$@ OUT_DEF=$(FLOW_BUILD)/$(1).def OUT_NETLIST=$(FLOW_BUILD)/$(1).v \
+	OUT_SPEF=$(FLOW_BUILD)/$(1).spef REPORT_DIR=$(BACKEND_BUILD)/$(1) SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$$(LAYOUT) flow/$(2).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1).log; exit 1; }
+endef
+
+$(eval $(call backend_stage,cts,cts,$(FLOW_BUILD)/detail_place.odb,$(FUNC_SDC)))
+$(eval $(call backend_stage,route,route,$(FLOW_BUILD)/cts.odb,$(FUNC_SDC)))
+$(eval $(call backend_stage,final,finish,$(FLOW_BUILD)/route.odb,$(FUNC_SDC)))
+
+$(FLOW_BUILD)/route.odb: override THREADS := $(ROUTE_THREADS)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd top=$(TOP) -rd def_file=$(FLOW_BUILD)/final.def -rd out_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" \
+	  -rd allow_empty="$(EMPTY_GDS)" > $(FLOW_BUILD)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/gds.log; exit 1; }
+
+cts: $(FLOW_BUILD)/cts.odb
+
+route: $(FLOW_BUILD)/route.odb
+
+final: $(FLOW_BUILD)/final.gds $(LAYOUT_PICTURE)
+
+layout-picture: $(LAYOUT_PICTURE)
+
+# Drawn from the final DEF, fill included, then reduced for the repository
+$(LAYOUT_PICTURE): $(FLOW_BUILD)/final.odb flow/picture.tcl
+	@mkdir -p $(BACKEND_BUILD)
+	QT_QPA_PLATFORM=offscreen IN_DEF=$(FLOW_BUILD)/final.def OUT_IMAGE=$(BACKEND_BUILD)/layout.png \
+	PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -no_splash flow/picture.tcl > $(BACKEND_BUILD)/picture.log 2>&1
+	convert $(BACKEND_BUILD)/layout.png -resize 800x -colors 64 $@

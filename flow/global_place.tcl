@@ -8,7 +8,11 @@ set read_physical 0
 source flow/libraries.tcl
 
 read_db $::env(IN_DB)
-read_sdc $::env(SDC_FILE)
+
+# The SDC's messages are kept for the placement checks
+with_output_to_variable sdc_messages { read_sdc $::env(SDC_FILE) }
+puts -nonewline $sdc_messages
+
 source $platform_dir/setRC.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -125,5 +129,11 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
 }
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+source flow/placement_checks.tcl
 
 write_db $::env(OUT_DB)

@@ -6,3 +6,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 04_port_bands,detailed placement,-207.2,-21876,26.1,10,,12588
 05_constraints_early,early sign-off (placed DEF),,,,,,
 06_current_placement,detailed placement,-155.7,-19090,29.8,17,,12630
+07_flow_checks,detailed placement (CI),,,,,,9697
