@@ -355,13 +355,6 @@ module psum_store
 
   logic                 rd_valid;
   lane_control_t        rd_control;
-  logic                 rd_a_from_bank;
-  logic [UNIT_BITS-1:0] rd_port0_unit;
-  logic [UNIT_BITS-1:0] rd_port1_unit;
-  logic                 rd_port0_buffered;
-  logic                 rd_port1_buffered;
-  logic                 rd_port0_position;
-  logic                 rd_port1_position;
   send_tag_t            rd_tag;
 
   always_ff @(posedge clk) begin
@@ -380,13 +373,6 @@ module psum_store
     rd_control.func        <= func;
     rd_control.host_select <= slot.host_select;
     rd_control.forward_b   <= forward_b;
-    rd_a_from_bank         <= slot.a_from_bank;
-    rd_port0_unit          <= port0_unit;
-    rd_port1_unit          <= port1_unit;
-    rd_port0_buffered      <= bank_hit0[port0_unit];
-    rd_port1_buffered      <= bank_hit1[port1_unit];
-    rd_port0_position      <= bank_position0[port0_unit];
-    rd_port1_position      <= bank_position1[port1_unit];
     rd_address             <= write_address;
     rd_float_combine       <= float_combine;
     rd_tag.header          <= slot.header;
@@ -415,27 +401,7 @@ module psum_store
   end
 
   // --------------------------------------------------------------------------
-  // RD: bank mux and write-buffer bypass
-  // --------------------------------------------------------------------------
-
-  logic [DATA_BITS-1:0] port0_data;
-  logic [DATA_BITS-1:0] port1_data;
-
-  always_comb begin
-    if (rd_port0_buffered) begin
-      port0_data = rd_port0_position ? bank_entry1_data[rd_port0_unit] : bank_entry0_data[rd_port0_unit];
-    end else begin
-      port0_data = bank_read_data[rd_port0_unit];
-    end
-    if (rd_port1_buffered) begin
-      port1_data = rd_port1_position ? bank_entry1_data[rd_port1_unit] : bank_entry0_data[rd_port1_unit];
-    end else begin
-      port1_data = bank_read_data[rd_port1_unit];
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // RD to EX1 registers
+  // RD: bank mux, write-buffer bypass and operand registers
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
@@ -480,16 +446,61 @@ module psum_store
     .gated_clk   (clk_operand_x)
   );
 
-  always_ff @(posedge clk_operand_a) begin
-    operand_a <= rd_a_from_bank ? port0_data : rd_stream;
-  end
+  // The bank mux selects are registered once per lane for the same reason:
+  // a single copy drove several hundred mux inputs through a long chain of
+  // buffers. A forwarded operand B is registered as zero, so the lanes OR
+  // the forwarded value in without a select for the bank value.
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_read_lane
+    localparam int LOW = lane * WORD_BITS;
 
-  always_ff @(posedge clk_operand_b) begin
-    operand_b <= port1_data;
-  end
+    logic                 a_from_bank;
+    logic                 forwarded;
+    logic [UNIT_BITS-1:0] port0_lane_unit;
+    logic [UNIT_BITS-1:0] port1_lane_unit;
+    logic                 port0_buffered;
+    logic                 port1_buffered;
+    logic                 port0_position;
+    logic                 port1_position;
+    logic [WORD_BITS-1:0] port0_word;
+    logic [WORD_BITS-1:0] port1_word;
 
-  always_ff @(posedge clk_operand_x) begin
-    operand_x <= port0_data;
+    always_ff @(posedge clk) begin
+      a_from_bank     <= slot.a_from_bank;
+      forwarded       <= forward_b != FORWARD_NONE;
+      port0_lane_unit <= port0_unit;
+      port1_lane_unit <= port1_unit;
+      port0_buffered  <= bank_hit0[port0_unit];
+      port1_buffered  <= bank_hit1[port1_unit];
+      port0_position  <= bank_position0[port0_unit];
+      port1_position  <= bank_position1[port1_unit];
+    end
+
+    always_comb begin
+      if (port0_buffered) begin
+        port0_word = port0_position ? bank_entry1_data[port0_lane_unit][LOW +: WORD_BITS] :
+                                      bank_entry0_data[port0_lane_unit][LOW +: WORD_BITS];
+      end else begin
+        port0_word = bank_read_data[port0_lane_unit][LOW +: WORD_BITS];
+      end
+      if (port1_buffered) begin
+        port1_word = port1_position ? bank_entry1_data[port1_lane_unit][LOW +: WORD_BITS] :
+                                      bank_entry0_data[port1_lane_unit][LOW +: WORD_BITS];
+      end else begin
+        port1_word = bank_read_data[port1_lane_unit][LOW +: WORD_BITS];
+      end
+    end
+
+    always_ff @(posedge clk_operand_a) begin
+      operand_a[LOW +: WORD_BITS] <= a_from_bank ? port0_word : rd_stream[LOW +: WORD_BITS];
+    end
+
+    always_ff @(posedge clk_operand_b) begin
+      operand_b[LOW +: WORD_BITS] <= forwarded ? '0 : port1_word;
+    end
+
+    always_ff @(posedge clk_operand_x) begin
+      operand_x[LOW +: WORD_BITS] <= port0_word;
+    end
   end
 
   // --------------------------------------------------------------------------

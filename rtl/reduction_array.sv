@@ -14,6 +14,7 @@ module reduction_array
   input  logic                       in_valid,
   input  lane_control_t [LANES-1:0]  in_control,
   input  logic [WORD_BITS*LANES-1:0] in_a,
+  // Zero in every lane whose forward_b selects a forwarded value
   input  logic [WORD_BITS*LANES-1:0] in_b,
   input  logic [WORD_BITS*LANES-1:0] in_x,
   output logic                       out_valid,
@@ -25,10 +26,8 @@ module reduction_array
   // Control pipeline
   // --------------------------------------------------------------------------
 
-  logic          valid_ex2;
-  logic          valid_ex3;
-  lane_control_t control_ex2;
-  lane_control_t control_ex3;
+  logic valid_ex2;
+  logic valid_ex3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -42,42 +41,42 @@ module reduction_array
     end
   end
 
-  // The later stages share one copy, taken from lane 0
+  // Every lane keeps its own copy of the EX2 controls, because a shared
+  // register with its buffer tree across the lane band was a late path
+  lane_control_t [LANES-1:0] control_ex2;
+
   always_ff @(posedge clk) begin
-    control_ex2 <= in_control[0];
-    control_ex3 <= control_ex2;
+    control_ex2 <= in_control;
   end
-
-  // Only a float sum needs the adder registers
-  logic float_sum_ex2;
-
-  assign float_sum_ex2 = (control_ex2.func == FUNC_COMBINE) && (control_ex2.op == OP_SUM) &&
-                         (control_ex2.dtype != DTYPE_INT32);
 
   logic enable_ex1;
   logic enable_ex2;
   logic enable_ex3;
   logic enable_wb;
-  logic enable_float_ex2;
 
-  assign enable_ex1       = in_valid | !rst_n;
-  assign enable_ex2       = valid_ex2 | !rst_n;
-  assign enable_ex3       = valid_ex3 | !rst_n;
-  assign enable_wb        = out_valid | !rst_n;
-  assign enable_float_ex2 = (valid_ex2 & float_sum_ex2) | !rst_n;
+  assign enable_ex1 = in_valid | !rst_n;
+  assign enable_ex2 = valid_ex2 | !rst_n;
+  assign enable_ex3 = valid_ex3 | !rst_n;
+  assign enable_wb  = out_valid | !rst_n;
 
   // --------------------------------------------------------------------------
   // Lanes
   // --------------------------------------------------------------------------
 
-  // Each lane decodes its float enable from its own control copy
+  // Only a float sum needs the adder registers, and each lane decodes its
+  // float enables from its own control copies
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     logic float_sum_ex1;
+    logic float_sum_ex2;
     logic enable_float_ex1;
+    logic enable_float_ex2;
 
     assign float_sum_ex1    = (in_control[lane].func == FUNC_COMBINE) && (in_control[lane].op == OP_SUM) &&
                               (in_control[lane].dtype != DTYPE_INT32);
+    assign float_sum_ex2    = (control_ex2[lane].func == FUNC_COMBINE) && (control_ex2[lane].op == OP_SUM) &&
+                              (control_ex2[lane].dtype != DTYPE_INT32);
     assign enable_float_ex1 = (in_valid & float_sum_ex1) | !rst_n;
+    assign enable_float_ex2 = (valid_ex2 & float_sum_ex2) | !rst_n;
 
     reduction_lane u_lane (
       .clk              (clk),
@@ -89,8 +88,7 @@ module reduction_array
       .enable_float_ex1 (enable_float_ex1),
       .enable_float_ex2 (enable_float_ex2),
       .control_ex1      (in_control[lane]),
-      .control_ex2      (control_ex2),
-      .control_ex3      (control_ex3),
+      .control_ex2      (control_ex2[lane]),
       .in_a             (in_a[lane*WORD_BITS +: WORD_BITS]),
       .in_b             (in_b[lane*WORD_BITS +: WORD_BITS]),
       .in_x             (in_x[lane*WORD_BITS +: WORD_BITS]),

@@ -1,6 +1,6 @@
 // ============================================================================
 // scan_pkg.sv
-// Shared constants, codes and records of the scan engine
+// Shared constants, codes, records and carry networks
 // ============================================================================
 
 package scan_pkg;
@@ -23,7 +23,7 @@ package scan_pkg;
   localparam int SEQUENCE_BITS  = 8;
   localparam int STEP_BITS      = 4;
   localparam int PARK_STEPS     = 10;
-  localparam int FIFO_DEPTH     = 16;
+  localparam int FIFO_DEPTH     = 10;
 
   // --------------------------------------------------------------------------
   // Header codes
@@ -137,5 +137,65 @@ package scan_pkg;
     logic                 map_write;
     logic [RANK_BITS-1:0] map_index;
   } send_tag_t;
+
+  // --------------------------------------------------------------------------
+  // Carry networks
+  // --------------------------------------------------------------------------
+
+  // Synthesis sizes the adders that it builds from + and - to its own
+  // estimate, which has come out as ripple chains on the lane loop. These
+  // write the carries as a parallel prefix tree (Sklansky), so the depth
+  // stays logarithmic. Narrower words are zero-extended by the caller.
+  function automatic logic [WORD_BITS:0] prefix_sum(input logic [WORD_BITS-1:0] x,
+                                                    input logic [WORD_BITS-1:0] y,
+                                                    input logic                 carry_in);
+    logic [WORD_BITS-1:0] generate_bits;
+    logic [WORD_BITS-1:0] propagate_bits;
+    logic [WORD_BITS-1:0] group_generate;
+    logic [WORD_BITS-1:0] group_propagate;
+    logic [WORD_BITS:0]   carries;
+    int                   source;
+
+    generate_bits     = x & y;
+    propagate_bits    = x ^ y;
+    group_generate    = generate_bits;
+    group_propagate   = propagate_bits;
+    group_generate[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+
+    for (int level = 0; (1 << level) < WORD_BITS; level++) begin
+      for (int bit_index = 0; bit_index < WORD_BITS; bit_index++) begin
+        if (bit_index[level]) begin
+          source                     = ((bit_index >> level) << level) - 1;
+          group_generate[bit_index]  = group_generate[bit_index] | (group_propagate[bit_index] & group_generate[source]);
+          group_propagate[bit_index] = group_propagate[bit_index] & group_propagate[source];
+        end
+      end
+    end
+
+    carries = {group_generate, carry_in};
+    return {carries[WORD_BITS], propagate_bits ^ carries[WORD_BITS-1:0]};
+  endfunction
+
+  // Carry out alone, as a balanced tree
+  function automatic logic prefix_carry(input logic [WORD_BITS-1:0] x,
+                                        input logic [WORD_BITS-1:0] y,
+                                        input logic                 carry_in);
+    logic [WORD_BITS-1:0] group_generate;
+    logic [WORD_BITS-1:0] group_propagate;
+
+    group_generate    = x & y;
+    group_propagate   = x ^ y;
+    group_generate[0] = group_generate[0] | (group_propagate[0] & carry_in);
+
+    for (int span = 1; span < WORD_BITS; span = span * 2) begin
+      for (int bit_index = 2 * span - 1; bit_index < WORD_BITS; bit_index += 2 * span) begin
+        group_generate[bit_index]  = group_generate[bit_index] |
+                                     (group_propagate[bit_index] & group_generate[bit_index-span]);
+        group_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index-span];
+      end
+    end
+
+    return group_generate[WORD_BITS-1];
+  endfunction
 
 endpackage

@@ -240,7 +240,6 @@ module send_unit
 
   logic                     xb_mark;
   logic [TX_ENTRY_BITS-1:0] tx_entry;
-  logic [TX_ENTRY_BITS-1:0] tx_head;
   logic [TX_ENTRY_BITS-1:0] tx_source;
   logic                     tx_empty;
   logic                     tx_free;
@@ -271,14 +270,12 @@ module send_unit
     .push        (tx_push),
     .push_data   (tx_entry),
     .pop         (tx_pop),
-    .head_data   (tx_head),
+    .out_data    (tx_source),
     .empty       (tx_empty),
     .take        (tx_take),
     .discard     (tx_discard),
     .credit      (tx_credit)
   );
-
-  assign tx_source = tx_empty ? tx_entry : tx_head;
 
   logic                 tx_source_header;
   logic                 tx_source_last;
@@ -316,8 +313,12 @@ module send_unit
     end
   end
 
+  // A header entry is zero above word 4, so only words 3 and 4, which carry
+  // its destination header to tuser, are cleared here
   always_ff @(posedge tx_port_clk) begin
-    tx_tdata <= tx_source_header ? {160'd0, tx_source_data[95:0]} : tx_source_data;
+    tx_tdata[255:160] <= tx_source_data[255:160];
+    tx_tdata[159:96]  <= tx_source_header ? 64'd0 : tx_source_data[159:96];
+    tx_tdata[95:0]    <= tx_source_data[95:0];
   end
 
   assign tx_tkeep = '1;
@@ -327,7 +328,6 @@ module send_unit
   // --------------------------------------------------------------------------
 
   logic [HOST_ENTRY_BITS-1:0] host_entry;
-  logic [HOST_ENTRY_BITS-1:0] host_head;
   logic [HOST_ENTRY_BITS-1:0] host_source;
   logic                       host_empty;
   logic                       host_free;
@@ -356,14 +356,12 @@ module send_unit
     .push        (host_push),
     .push_data   (host_entry),
     .pop         (host_pop),
-    .head_data   (host_head),
+    .out_data    (host_source),
     .empty       (host_empty),
     .take        (host_take),
     .discard     (host_discard),
     .credit      (host_credit)
   );
-
-  assign host_source = host_empty ? host_entry : host_head;
 
   logic host_port_enable;
   logic host_port_clk;

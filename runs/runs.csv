@@ -7,3 +7,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 05_constraints_early,early sign-off (placed DEF),,,,,,
 06_current_placement,detailed placement,-155.7,-19090,29.8,17,,12630
 07_flow_checks,detailed placement (CI),,,,,,9697
+08_float_stages,detailed placement,-144.1,-16035,26.6,229,,9696
