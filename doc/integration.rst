@@ -89,8 +89,8 @@ A core reset cuts any frame under way on ``tx`` and ``host_out``. Its
 header of a new frame. The transmit pipeline and host DMA must discard a
 partial frame from this block when ``core_rst_n`` is asserted, either by
 sharing the reset or by detecting it. While the core domain is in reset,
-``rx_tready`` and ``host_in_tready`` are low, and beats taken in the two or
-three cycles between the assertion of ``core_rst_n`` and the internal reset
+``rx_tready`` and ``host_in_tready`` are low, and beats taken in the three or
+four cycles between the assertion of ``core_rst_n`` and the internal reset
 are lost.
 
 4. Clocks and port timing

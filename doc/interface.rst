@@ -477,7 +477,7 @@ gives the outcome, or states that the order is free.
 =====================
 
 The table gives what each group of ports does while each reset is asserted.
-The internal core reset follows ``core_rst_n`` by two to three core cycles at
+The internal core reset follows ``core_rst_n`` by three to four core cycles at
 assertion and at release. The fabric side sees the internal core reset two to
 three fabric cycles later.
 

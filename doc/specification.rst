@@ -906,9 +906,11 @@ the fabric side answers with ERROR.
 ------------------------
 
 ``core_rst_n`` is asserted and released asynchronously at the pin. It passes
-through a two-flop ``reset_synchronizer`` in the core domain, and all core
-registers use the result as a synchronous reset, so all flops are plain scan
-flops. ``fabric_rst_n`` follows the AMBA rule. It is asserted at any time and
+through a two-flop ``reset_synchronizer`` in the core domain and one more
+register, and all core registers use the result as a synchronous reset, so all
+flops are plain scan flops. The extra register lets the stream ports register
+their ``tready`` from the synchronizer's output one cycle ahead, so that no
+port path starts at the reset tree. ``fabric_rst_n`` follows the AMBA rule. It is asserted at any time and
 released on a rising edge of ``fabric_clk``. The AHB slave uses it directly as
 a synchronous reset and is live in the first cycle after release. It is timed
 as a fabric-domain input with up to 1.0 ns of input delay from the
@@ -946,9 +948,9 @@ three receiving-clock cycles at any phase.
 
 ``core_rst_n`` must reach the fabric side, which samples the synchronized core
 reset. Three fabric cycles are 7.5 ns, or 6.75 core cycles, so the
-synchronized reset must last 7 core cycles. The reset synchronizer delays
-assertion and release by two to three core cycles each, depending on the phase
-of the pin, so the synchronized reset can be one cycle shorter than the pin.
+synchronized reset must last 7 core cycles. The reset synchronizer and its extra
+register delay assertion and release by three to four core cycles each,
+depending on the phase of the pin, so the synchronized reset can be one cycle shorter than the pin.
 The minimum length of ``core_rst_n`` is therefore 8 core cycles (8.9 ns). That
 also covers the three core cycles that the reset synchronizer itself needs to
 see the pin.

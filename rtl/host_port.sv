@@ -8,6 +8,7 @@ module host_port
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_next_n,
   input  logic         test_enable,
 
   input  logic         host_in_tvalid,
@@ -37,6 +38,7 @@ module host_port
   ) u_skid_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
+    .rst_next_n  (rst_next_n),
     .test_enable (test_enable),
     .in_valid    (host_in_tvalid),
     .in_ready    (host_in_tready),

@@ -8,6 +8,7 @@ module rx_port
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_next_n,
   input  logic         test_enable,
 
   input  logic         rx_tvalid,
@@ -37,6 +38,7 @@ module rx_port
   ) u_skid_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
+    .rst_next_n  (rst_next_n),
     .test_enable (test_enable),
     .in_valid    (rx_tvalid),
     .in_ready    (rx_tready),

@@ -71,11 +71,13 @@ module scan_engine
   // --------------------------------------------------------------------------
 
   logic core_reset_n;
+  logic core_reset_next_n;
 
   reset_synchronizer u_core_reset (
-    .clk         (core_clk),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (core_reset_n)
+    .clk          (core_clk),
+    .reset_in_n   (core_rst_n),
+    .reset_next_n (core_reset_next_n),
+    .reset_out_n  (core_reset_n)
   );
 
   // --------------------------------------------------------------------------
@@ -92,6 +94,7 @@ module scan_engine
   rx_port u_rx_port (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .rst_next_n  (core_reset_next_n),
     .test_enable (scan_en),
     .rx_tvalid   (rx_tvalid),
     .rx_tready   (rx_tready),
@@ -107,6 +110,7 @@ module scan_engine
   host_port u_host_port (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .rst_next_n     (core_reset_next_n),
     .test_enable    (scan_en),
     .host_in_tvalid (host_in_tvalid),
     .host_in_tready (host_in_tready),

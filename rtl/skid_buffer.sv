@@ -8,6 +8,7 @@ module skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_next_n,
   input  logic             test_enable,
   input  logic             in_valid,
   output logic             in_ready,
@@ -27,14 +28,17 @@ module skid_buffer #(
   logic             skid_load;
   logic             main_clk;
   logic             skid_clk;
+  logic             skid_next;
+  logic             ready;
 
   // --------------------------------------------------------------------------
   // Handshakes
   // --------------------------------------------------------------------------
 
-  // Ready is the skid flop, so the input side sees no combinational path.
-  // The reset term closes the input while the logic behind it is in reset.
-  assign in_ready  = !skid_valid & rst_n;
+  // Ready is a flop holding the next state of the skid flag and of the
+  // reset, so the input side sees neither the reset tree nor any logic. It is
+  // low in every cycle in which the logic behind it is in reset.
+  assign in_ready  = ready;
   assign out_valid = main_valid;
   assign out_data  = main_data;
 
@@ -47,6 +51,15 @@ module skid_buffer #(
   // Occupancy
   // --------------------------------------------------------------------------
 
+  always_comb begin
+    skid_next = skid_valid;
+    if (main_open) begin
+      skid_next = 1'b0;
+    end else if (in_take) begin
+      skid_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
@@ -54,11 +67,13 @@ module skid_buffer #(
     end else begin
       if (main_open) begin
         main_valid <= skid_valid | in_take;
-        skid_valid <= 1'b0;
-      end else if (in_take) begin
-        skid_valid <= 1'b1;
       end
+      skid_valid <= skid_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ready <= rst_next_n & (!skid_next | !rst_n);
   end
 
   // --------------------------------------------------------------------------

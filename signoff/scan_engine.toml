@@ -69,7 +69,7 @@ reason = "request held stable while its flag crosses, copied when the flag is se
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb_bridge.acknowledge*", "u_core_reset.stage2*", "u_register_file.irq_level*"]
+from   = ["u_ahb_bridge.acknowledge*", "u_core_reset.delayed*", "u_register_file.irq_level*"]
 reason = "acknowledge, core reset state and interrupt level into the fabric"
 
 [[crossing]]
