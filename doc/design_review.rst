@@ -29,8 +29,11 @@ marked planned do not exist yet.
 | O2  | Host stores, parks, replays and resends  | High     | The goal counts every slot, header   | +test=workload         |
 |     | take issue slots as combines do. A goal  |          | slots included, and each schedule's  | (planned)              |
 |     | that counted only combined beats failed  |          | network rate is derived from the     |                        |
-|     | on any workload that carries the rank's  |          | budget (specification, 5).           |                        |
-|     | own data.                                |          |                                      |                        |
+|     | on any workload that carries the rank's  |          | budget. At 4 lanes the normalized    |                        |
+|     | own data.                                |          | goal counts one-cycle header slots   |                        |
+|     |                                          |          | as whole beats and overstates, so    |                        |
+|     |                                          |          | the payload rate is given beside it  |                        |
+|     |                                          |          | (specification, 5).                  |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | O3  | With back-to-back 4-beat frames the      | High     | Each output header takes the slot    | +test=backpressure     |
 |     | second transmit header met the first     |          | that its input header leaves and     | (planned)              |
@@ -38,15 +41,17 @@ marked planned do not exist yet.
 |     | interleaved, and headers held no credit. |          |                                      |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | O4  | A dependent FP32 beat issued one cycle   | Medium   | The header slot puts dependent slots | +test=hazards          |
-|     | after its producer read a stale sum, and |          | at least 2 apart, and a              | (planned)              |
-|     | a producer in EX2 or EX3 held it longer  |          | floating-point consumer waits only   |                        |
-|     | than needed.                             |          | at distance 2 (specification, 6.3).  |                        |
+|     | after its producer read a stale sum, and |          | at least 2 apart, and 3 apart within | (planned)              |
+|     | a producer in EX2 or EX3 held it longer  |          | a phase at 4 lanes. A floating-point |                        |
+|     | than needed.                             |          | consumer waits only at distance 2    |                        |
+|     |                                          |          | (specification, 6.3).                |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | O5  | A replayed final step of an exclusive    | Medium   | Such a replay takes two frames, and  | +test=hazards          |
 |     | INT32 sum needs three stored operands    |          | a write-back that meets a read waits | (planned)              |
 |     | against two read ports, and one empty    |          | in the bank's write buffer, which    |                        |
-|     | slot makes a write-back meet a read in   |          | reads check (specification, 6.4).    |                        |
-|     | its bank.                                |          |                                      |                        |
+|     | slot makes a write-back meet a read in   |          | reads check. At 4 lanes each macro   |                        |
+|     | its bank.                                |          | has a buffer of its own, which never |                        |
+|     |                                          |          | fills (specification, 6.4).          |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | L1  | A truncated frame, or one flagged on its | High     | The frame poisons the collective,    | +test=errors (planned) |
 |     | last beat, has already combined and sent |          | outputs under way end with the error |                        |
@@ -86,8 +91,9 @@ marked planned do not exist yet.
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | B2  | Eleven macros with six pin channels need | Medium   | Rank maps stacked in one column,     | floorplan check        |
 |     | more width than the first outline, and a |          | channels sized from the outline with | (planned)              |
-|     | 4-lane build narrows it further.         |          | a 4 um floor, stream pins on M4 and  |                        |
-|     |                                          |          | M6 (specification, 9.2 and 9.3).     |                        |
+|     | 4-lane build narrows it further.         |          | a 4 um floor (8.1 um at the 4-lane   |                        |
+|     |                                          |          | outline), stream pins on M4 and M6   |                        |
+|     |                                          |          | (specification, 9.1 to 9.3).         |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | R1  | Communicator 0 holds nodes 0 to 7 and    | High     | A map base in each context entry,    | +test=doubling, two    |
 |     | communicator 1 holds nodes 4 to 7 as its |          | partner q at map_base + q modulo 512 | communicators whose    |
@@ -149,3 +155,5 @@ spare, the latency, about 51,000 to 60,000 synthesized cells against the
 ceiling of 100,000, insertion delay near 300 ps, and static IR drop of 1.5 to
 1.7% with mesh straps about 1.6 um wide every 10 um. These figures are
 estimates, and those that involve the SRAMs rest on their typical-only model.
+They are the figures of the reviewed plan at 8 lanes. The specification gives
+those of the built design at 4 and 8 lanes.

@@ -14,6 +14,13 @@ Its ports and registers are given in the interface specification and its
 function in the specification. This document gives what the chip and its
 software must honor.
 
+The block is built with 4 lanes, and its RTL supports 8 as well. At 4 lanes
+the engine takes at most 115.2 Gb/s of payload at 900 MHz, below the 200 Gb/s
+port rate, which the requirements accept for fewer lanes. The receive pipeline
+and host DMA then see back-pressure on ``rx_tready`` and ``host_in_tready``
+when they offer more. Software reads the lane count from the ``ID`` register,
+0x5C4E0104 at 4 lanes and 0x5C4E0108 at 8.
+
 2. Software
 ===========
 

@@ -86,6 +86,12 @@ The engine holds an output beat and its tvalid until the beat is taken, except
 when a core reset cuts it (section 6). The input streams must carry whole
 beats (tkeep all ones). Output frames do not interleave on one stream.
 
+The array takes one payload beat per cycle at 8 lanes and one every two cycles
+at 4 lanes, and each frame's header takes one more cycle (specification,
+section 5). At 4 lanes it takes at most 115.2 Gb/s of payload at 900 MHz, so
+``rx_tready`` and ``host_in_tready`` drop in some cycles while the two input
+streams together offer payload faster than that.
+
 3. Frame formats
 ================
 
@@ -95,9 +101,10 @@ beats (tkeep all ones). Output frames do not interleave on one stream.
 Each frame on the four streams is one header beat followed by ``LEN`` payload
 beats, where ``LEN`` is the communicator's frame length (1, 2, 4, 8 or 16
 beats, set by ``beats_log2`` in its context entry). Payload word ``i`` (bits
-``32i+31:32i``) is handled by lane ``i``. A BF16 word holds two values, one in
-bits 15:0 and one in bits 31:16. The payload beats of a frame are beats ``0``
-to ``LEN-1`` of its segment's vector.
+``32i+31:32i``) is handled by lane ``i`` at 8 lanes. At 4 lanes lane ``i``
+handles words ``i`` and ``i + 4``, in consecutive cycles. A BF16 word holds
+two values, one in bits 15:0 and one in bits 31:16. The payload beats of a
+frame are beats ``0`` to ``LEN-1`` of its segment's vector.
 
 3.2 Header beat
 ---------------

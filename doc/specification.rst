@@ -13,24 +13,33 @@ the NIC places one per port. It computes inclusive and exclusive prefix scans
 (MPI_Scan and MPI_Exscan) over the ranks of a communicator. The partner ranks'
 data arrives on the receive stream, the rank's own vector on the
 host-contribution stream, and results leave on the transmit stream to the
-partners and on the host-result stream to host memory. A reduction array of 8
-lanes combines 32-bit words as INT32, FP32 or paired BF16 with sum, min or
-max, one 256-bit beat per cycle at 900 MHz (230.4 Gb/s). The engine keeps 64
-communicators of up to 512 ranks, each with up to 4 segments of up to 16
-beats.
+partners and on the host-result stream to host memory. A reduction array
+combines 32-bit words as INT32, FP32 or paired BF16 with sum, min or max. With
+the default 4 lanes it takes one 256-bit payload beat every two cycles at 900
+MHz (115.2 Gb/s), and with 8 lanes one beat per cycle (230.4 Gb/s). The engine
+keeps 64 communicators of up to 512 ranks, each with up to 4 segments of up to
+16 beats.
 
 The block is one flat level, ``scan_engine``, in ASAP7 at 900 MHz, of about
 50,000 standard cells and 11 SRAM macros. The ports, frame formats and
 registers are given in the interface specification, and chip integration rules
 in the integration notes.
 
-The lane count is the parameter ``LANES``. The requirements accept 4 to 8
-lanes after trial synthesis, with the cycles per beat rising in proportion,
-and the RTL supports 8 and 4 lanes only. At 4 lanes a payload slot issues as
-two halves, words 0 to 3 on the low macros and words 4 to 7 on the high ones,
-so that each macro is a bank of its own, while header and rank-map slots take
-one cycle. The top level builds 4 lanes unless ``LANES`` is set. The figures
-below are for 8 lanes.
+The lane count is the parameter ``LANES``. The requirements plan 8 lanes and
+accept 4 to 8 after trial synthesis, with the cycles per beat rising in
+proportion. Trial synthesis gave 66,349 cells at 8 lanes (run record
+*Placement with the port bands, current RTL*) and 53,331 at 4 lanes, so the
+top level builds 4 lanes, the count nearest the planned 50,000, unless
+``LANES`` is set. With output FIFOs of 10 entries the counts are 49,743 at 4
+lanes and 63,471 at 8 lanes (run record *Float adder stages and 10-entry
+output FIFOs*, which also gives the 53,331). The RTL supports 4 and 8 lanes
+only.
+
+At 4 lanes a payload slot issues as two halves in consecutive cycles. Phase 0
+carries words 0 to 3 on the low macros and phase 1 words 4 to 7 on the high
+macros, so that each macro is a bank of its own. Header and rank-map slots
+take one cycle. Figures are given for 4 lanes, with the 8-lane figure where it
+differs.
 
 1.2 Units
 ---------
@@ -48,11 +57,13 @@ Unit                               Function
 ``context_store``                  Context macro, one entry per communicator
 ``schedule_unit``                  Active vector, step state, partner choice, park, replay,
                                    resend, sequence numbers, drops, wait tracking
-``psum_store``                     Four banks of two 256x128 macros, issue, hazards,
-                                   forwarding, write buffers
+``psum_store``                     Four banks of two 256x128 macros, or eight banks of one
+                                   macro at 4 lanes, issue by halves, hazards, forwarding,
+                                   write buffers, a copy of the lane controls per lane
 ``reduction_array``                ``LANES`` copies of ``reduction_lane``, combine and
                                    exclusive stage
-``send_unit``                      Crossbar, header build, output FIFOs and credits
+``send_unit``                      Beat assembly from halves, crossbar, header build, output
+                                   FIFOs and credits
 ``rank_map``                       Two 256x64 macros, 512 destination headers
 ``ahb_bridge``                     AHB-Lite slave and the request crossing
 ``register_file``                  Registers, interrupt, timestamp
@@ -76,7 +87,8 @@ Scan shift (mode ``shift``)     Both clocks at 100 MHz (10 ns)
 Latency                         14 core cycles from first beat in to first result beat out,
                                 without contention
 Throughput                      Array beats per cycle x 256 bit x 900 MHz x 8 / LANES at
-                                least 218,880 Mb/s (95% of one beat per cycle)
+                                least 218,880 Mb/s (95% of one beat per cycle at 8 lanes),
+                                header slots counted as beats (section 5)
 Core clock tree                 Insertion delay at most 350 ps, skew at most 80 ps
 Threshold voltage               SLVT at most 25% of cells
 Utilization                     46% at the start of placement
@@ -87,18 +99,25 @@ Outline                         Rectangle of 1.5:1, fixed at RTL freeze
 ==============================  =============================================================
 
 The main figures of this design are summarized below against what the limits
-require of them. Each is derived in the section given.
+require of them, for the default 4 lanes and, where they differ, for 8 lanes.
+Each is derived in the section given.
 
-==================================  ==================  ==================  =========
-Figure                              Design              Required            Section
-==================================  ==================  ==================  =========
-Latency, first result beat          11 cycles           14 cycles           6.1
-Array rate                          230.4 Gb/s          218.9 Gb/s          5
-Output FIFO depth                   16 entries          9 entries           6.5
-Core outline                        237 x 158 um        46% utilization     9
-core_rst_n minimum length           8 core cycles                           8.4
-fabric_rst_n minimum length         3 fabric cycles                         8.4
-==================================  ==================  ==================  =========
+==================================  ==========================  ============  =========
+Figure                              Design                      Required      Section
+==================================  ==========================  ============  =========
+Latency, first result beat          12 cycles (11 at 8 lanes)   14 cycles     6.1
+Array rate, normalized to 8 lanes   247.3 Gb/s measured         218.9 Gb/s    5
+                                    (230.4 Gb/s at 8 lanes)
+Payload rate                        106.9 Gb/s measured,                      5
+                                    115.2 Gb/s at most
+                                    (230.4 Gb/s at 8 lanes)
+Output FIFO depth                   10 entries                  9 entries     6.5
+Cells                               49,743 (63,471 at 8 lanes)  About 50,000  1.1
+Core outline                        232.6 x 155.25 um           46%           9.1
+                                                                utilization
+core_rst_n minimum length           8 core cycles                             8.4
+fabric_rst_n minimum length         3 fabric cycles                           8.4
+==================================  ==========================  ============  =========
 
 2. Operation
 ============
@@ -310,9 +329,9 @@ own ``X1`` at step 0 and its accumulator ``X0`` at step 1.
 --------------
 
 Each frame that reaches the array is one kind of work, listed below. A frame
-takes one issue slot for its header and one per payload beat. "Own",
-"accumulator" and "park" name entries of the frame's segment and parity in the
-partial-sum store (section 4).
+takes one issue slot for its header and one per payload beat (section 5 gives
+the cycles that a slot takes). "Own", "accumulator" and "park" name entries of
+the frame's segment and parity in the partial-sum store (section 4).
 
 +------------------+--------------------------------+----------------------------------------------------+
 | Work             | Taken when                     | Operation and outputs                              |
@@ -557,6 +576,12 @@ Bank ``b`` is macro pair ``b``, a low half (bits 127:0) and a high half (bits
 one beat (offsets 0, 1 and 2 or 3) lie in different banks, and consecutive
 beats rotate through the banks.
 
+At 4 lanes the phase of a half selects the macro of the pair, the low one in
+phase 0 and the high one in phase 1. Each of the eight macros is then a bank
+of its own, with its own write buffer, and the phase bit is part of every
+address that the issue stage compares. The entries read for one half lie in
+different macros by the same rule.
+
 4.3 Example
 -----------
 
@@ -597,48 +622,101 @@ Shifted form, P = 512 (10 steps), 16 beats     2 x 1 x 8 x 16 x 4 = 1024   all
 5. Issue budget and network rates
 =================================
 
-The array issues one slot per cycle, and all kinds of work take slots. A frame
+5.1 Array and payload rates
+---------------------------
+
+The array issues one slot at a time, and all kinds of work take slots. A frame
 of ``LEN`` beats takes one header slot and ``LEN`` payload slots, whether it
-is a host store, combine, park, replay, resend or host replay. At 8 lanes one
-slot is one 256-bit beat, so the array rate is 230.4 Gb/s (256 bit x 900 MHz).
-The throughput goal counts all slots, header slots included, because a header
-slot occupies the array in the same way. Drops and context accesses take no
-slot.
+is a host store, combine, park, replay, resend or host replay. Drops and
+context accesses take no slot. The cycles that a slot takes depend on the lane
+count, as the table shows.
+
+=======  ===========  ============  ===================
+Lanes    Header slot  Payload slot  Frame of LEN beats
+=======  ===========  ============  ===================
+8        1 cycle      1 cycle       LEN + 1 cycles
+4        1 cycle      2 cycles      2 LEN + 1 cycles
+=======  ===========  ============  ===================
+
+One beat per cycle is 230.4 Gb/s (256 bit x 900 MHz). The array rate counts
+every slot as a beat, header slots included, as the throughput goal does. The
+payload rate counts payload beats only. While the array is busy, the rates are
+those below.
+
+=======  ========================  ========================  ============  ============
+Lanes    Array beats per cycle     Payload beats per cycle   Payload,      Payload,
+                                                             LEN = 16      at most
+=======  ========================  ========================  ============  ============
+8        1                         LEN / (LEN + 1)           216.8 Gb/s    230.4 Gb/s
+4        (LEN + 1) / (2 LEN + 1)   LEN / (2 LEN + 1)         111.7 Gb/s    115.2 Gb/s
+=======  ========================  ========================  ============  ============
+
+5.2 Throughput goal
+-------------------
+
+The throughput goal of section 1.3 scales the array rate by ``8 / LANES``. At
+8 lanes it is the array rate itself, 230.4 Gb/s while the array is busy, and
+the goal asks for 95% of that. At 4 lanes the scaling suits payload slots,
+which take two cycles each. A header slot takes one cycle, but the normalized
+figure counts it as a whole beat, the same as a payload slot, and so at 4
+lanes it overstates the work of the array. It comes to
+``2 (LEN + 1) / (2 LEN + 1)`` beats per cycle, 237.4 Gb/s for 16-beat frames
+and 307.2 Gb/s for 1-beat frames, above the 230.4 Gb/s of one beat per cycle.
+The payload rate is the figure that gives the data moved.
+
+The sustained workload of the testbench (``+test=workload``) measured the
+figures below at 4 lanes.
+
+==============================  ============  ============
+Figure                          Measured      Goal
+==============================  ============  ============
+Array rate                      123,668 Mb/s
+Array rate, normalized          247,336 Mb/s  218,880 Mb/s
+Payload rate                    106,882 Mb/s
+==============================  ============  ============
+
+The payload rate at 4 lanes is below the 200 Gb/s of the port. The
+requirements accept this when they allow fewer lanes, with the cycles per beat
+rising in proportion.
+
+5.3 Network rates
+-----------------
 
 The rate at which a schedule consumes network frames is lower than the array
 rate. If a rank issues ``F`` frames per segment and collective, of which ``R``
-are combines of received frames, it consumes network beats at this share of
-the array rate::
+are combines of received frames, it consumes network beats at this rate, in
+beats per cycle::
 
-    N = R x LEN / (F x (LEN + 1))
+    N = R x LEN / (F x (LEN + 1))        at 8 lanes
+    N = R x LEN / (F x (2 LEN + 1))      at 4 lanes
 
 Here ``F = 1 + R + E + Q``, where 1 is the host store, ``E`` the resends and
 ``Q`` the frames that arrived early and are parked (each costs a park and a
 replay instead of one combine).
 
 * Sequential: a middle rank stores its contribution and combines one frame,
-  so ``R = 1`` and ``F = 2``, and ``N = LEN / (2 (LEN + 1))``. The network is
-  consumed at about half the array rate.
+  so ``R = 1`` and ``F = 2``. The network is consumed at about half a beat per
+  cycle at 8 lanes and a quarter at 4 lanes.
 * Recursive doubling: rank ``P - 1`` receives at each step and resends
-  nothing, so ``R = S``, ``F = S + 1`` and
-  ``N = S LEN / ((S + 1)(LEN + 1))``. Lower ranks receive less and resend
-  more, and rank 0 consumes nothing.
+  nothing, so ``R = S`` and ``F = S + 1``. Lower ranks receive less and
+  resend more, and rank 0 consumes nothing.
 
 The table evaluates these for 16-beat frames. Only the second row has an early
 frame.
 
-============================================  ====  ====  =========  ==========
-Case                                          R     F     N          Gb/s
-============================================  ====  ====  =========  ==========
-Sequential, middle rank                       1     2     0.471      108.4
-Sequential, predecessor frame early           1     3     0.314      72.3
-W form, P = 8, rank 7                         3     4     0.706      162.6
-W form, P = 512, rank 511                     9     10    0.847      195.2
-W form, P = 8, rank 0                         0     3     0          0
-============================================  ====  ====  =========  ==========
+============================================  ====  ====  =====  ==========  =====  ==========
+Case                                          R     F     N, 8   8 lanes     N, 4   4 lanes
+============================================  ====  ====  =====  ==========  =====  ==========
+Sequential, middle rank                       1     2     0.471  108.4 Gb/s  0.242  55.9 Gb/s
+Sequential, predecessor frame early           1     3     0.314  72.3 Gb/s   0.162  37.2 Gb/s
+W form, P = 8, rank 7                         3     4     0.706  162.6 Gb/s  0.364  83.8 Gb/s
+W form, P = 512, rank 511                     9     10    0.847  195.2 Gb/s  0.436  100.5 Gb/s
+W form, P = 8, rank 0                         0     3     0      0           0      0
+============================================  ====  ====  =====  ==========  =====  ==========
 
-With 1-beat frames the header slot is half of each frame, and the sequential
-rate falls to 0.25 of the array rate (57.6 Gb/s).
+With 1-beat frames the header slot is half of each frame's cycles at 8 lanes
+and a third at 4 lanes. The sequential rate then falls to 0.25 beats per cycle
+(57.6 Gb/s) at 8 lanes and to 0.167 (38.4 Gb/s) at 4 lanes.
 
 6. Pipeline
 ===========
@@ -647,38 +725,52 @@ rate falls to 0.25 of the array rate (57.6 Gb/s).
 ----------------------
 
 The core datapath is one pipeline of fixed latency. The table gives the cycle
-in which an input frame's header beat and first payload beat are in each
-stage, for a combine without contention. From AR on, the header column is the
-output frame's header beat, which takes the slot that the input header leaves.
+in which an input frame's header beat and first payload beat are in each stage,
+for a combine without contention. At 4 lanes the first payload beat leaves PC
+as one slot and issues as two halves, whose cycles are given in the order phase
+0, phase 1. From AR on, the header column is the output frame's header beat,
+which takes the slot that the input header leaves.
 
-=====  ======  =============  ==================================================================
-Stage  Header  First payload  Work
-=====  ======  =============  ==================================================================
-RX     0       1              Port register and skid buffer
-PH     1       2              Beat register, header decode and checks, context read issued. A
-                              payload beat waits here for its header's decision.
-PC     2       3              Context data, schedule decision as the beat leaves, issue slot
-                              registered. The entry is written back a cycle later.
-AR     3       4              Issue: hazard checks, forwarding selects, credit check, bank
-                              reads issued
-RD     4       5              Bank data, write-buffer bypass, 4:1 bank mux per read port,
-                              registered
-EX1    5       6              Combine. INT32 and pass results are final here.
-EX2    6       7              Combine
-EX3    7       8              Combine, floating-point result final, exclusive stage
-WB     8       9              Bank write-back or write buffer, result to the send unit,
-                              rank-map read for a transmit header
-XB     9       10             Crossbar, destination compare, FIFO write
-TX     10      11             Output port register
-=====  ======  =============  ==================================================================
+=====  ======  =======  =======  ===========================================================
+Stage  Header  Payload  Payload  Work
+               8 lanes  4 lanes
+=====  ======  =======  =======  ===========================================================
+RX     0       1        1        Port register and skid buffer
+PH     1       2        2        Beat register, header decode and checks, context read
+                                 issued. A payload beat waits here for its header's
+                                 decision.
+PC     2       3        3        Context data, schedule decision as the beat leaves, issue
+                                 slot registered. The entry is written back a cycle later.
+AR     3       4        4, 5     Issue: hazard checks, forwarding selects, credit check,
+                                 bank reads issued, one half per cycle at 4 lanes
+RD     4       5        5, 6     Bank data, write-buffer bypass, bank mux per read port
+                                 (4:1 at 8 lanes, 8:1 at 4), a forwarded operand B
+                                 registered as zero, lane controls registered once per lane
+EX1    5       6        6, 7     Operand B forward, INT32 add, compare and result, float
+                                 compare and exponent difference. INT32 and pass results
+                                 are final here.
+EX2    6       7        7, 8     Float swap, alignment and add, float min and max pick,
+                                 exclusive subtract
+EX3    7       8        8, 9     Float leading-zero count, normalization, rounding and
+                                 packing, result selects. Floating-point results are final
+                                 here.
+WB     8       9        9, 10    Bank write-back or write buffer, result to the send unit,
+                                 rank-map read for a transmit header. At 4 lanes the XB
+                                 register takes the low half in phase 0 and the high half in
+                                 phase 1.
+XB     9       10       11       Crossbar, destination compare, FIFO write
+TX     10      11       12       Output port register
+=====  ======  =======  =======  ===========================================================
 
 Cycle 0 is the cycle after the rising edge at which the input header beat is
-taken. The output header beat is on the output pins in cycle 10 and the first
-result beat in cycle 11, against the specification's limit of 14. The three
-spare cycles are kept for repeater stages toward the far edges. Latency is
-measured with an empty pipeline, both outputs ready and the rank's
-contribution already stored. Each operation writes back five cycles after its
-bank read, so write-backs do not meet each other.
+taken. The output header beat is on the output pins in cycle 10. The first
+result beat follows in cycle 12 at 4 lanes, because its high half leaves AR a
+cycle after the low half, and in cycle 11 at 8 lanes. The specification's
+limit is 14 cycles, and the spare cycles, two at 4 lanes and three at 8, are
+kept for repeater stages toward the far edges. Latency is measured with an
+empty pipeline, both outputs ready and the rank's contribution already stored.
+Each slot or half writes back five cycles after its bank read, so write-backs
+do not meet each other.
 
 6.2 Arbitration and frames
 --------------------------
@@ -717,27 +809,39 @@ holds a credit like any beat.
 --------------
 
 Operand ``B`` is forwarded from a producer issued ``d`` cycles before the
-consumer, as the table shows. Because each frame starts with a header slot,
-two slots that touch one entry are at least 2 apart, and no forward from EX1
-is needed. A read of operand ``B`` one cycle behind a write to its entry would
-wait in AR, which the header slot keeps from happening.
+consumer, as the table shows. At 4 lanes the phase bit is part of every
+address compare, so a half is matched only against halves of its own phase,
+and ``d`` counts the cycles between two halves of one phase. Because each
+frame starts with a header slot, two slots that touch one entry are at least
+2 cycles apart at 8 lanes. At 4 lanes they are at least 3 apart, since the
+phase 1 half of a 1-beat frame and the next header slot lie between two phase
+0 halves, so ``d = 2`` does not arise there. No forward from EX1 is needed at
+either lane count. A read of operand ``B`` one cycle behind a write to its
+entry would wait in AR, which the header slot keeps from happening.
 
 ======  ===========================================  ============================================
 d       INT32 and pass producer                      Floating-point combine producer
 ======  ===========================================  ============================================
-2       EX2 register                                 Consumer waits one cycle in AR
+2       EX2 register (8 lanes only)                  Consumer waits one cycle in AR (8 lanes
+                                                     only)
 3       EX3 register                                 EX3 register
 4       WB register (the value written a cycle ago)  WB register
 >= 5    Bank, or write buffer bypassed at RD         Bank, or write buffer bypassed at RD
 ======  ===========================================  ============================================
 
 The path that no stage can break is the integer forward path, from a
-producer's result register through the operand mux, one 32-bit add, compare or
-subtract, and the result mux into the consumer's EX1 register. The forward
-selects are decoded in AR and registered, so nothing else is in that path. It
-is estimated at about 750 ps at SS against 1,078 ps (the period less the setup
-uncertainty). A dependent floating-point chain arises only from back-to-back
-1-beat frames of one segment, which then run at one beat every three cycles.
+producer's result register through the operand ``B`` OR, one 32-bit add or
+compare, and the result mux into the consumer's EX1 register. The forward
+select is one-hot. It is decoded in AR and registered in each lane's own copy
+of the lane controls, and a forwarded operand ``B`` is registered as zero at
+RD, so the lane ORs its sources and needs no select for the bank value.
+Nothing else is in that path. It was estimated at about 750 ps at SS against
+1,078 ps (the period less the setup uncertainty). In the 4-lane placement of
+the run record *Float adder stages and 10-entry output FIFOs* its endpoint
+(``ex1_value``) has 17.4 ps of slack. A dependent floating-point chain arises
+only from back-to-back 1-beat frames of one segment. These run at one beat
+every three cycles at either lane count, at 8 lanes because the consumer
+waits a cycle and at 4 lanes because each frame takes three cycles.
 
 6.4 Hazards
 -----------
@@ -750,17 +854,21 @@ The hazards of the pipeline and their handling are listed below.
 | Read after write on        | Forwarded as in section 6.3.                                       |
 | operand B                  |                                                                    |
 +----------------------------+--------------------------------------------------------------------+
-| Floating-point producer at | The consumer waits in AR for one cycle, then takes the EX3         |
-| d = 2                      | register.                                                          |
+| Floating-point producer at | At 8 lanes the consumer waits in AR for one cycle, then takes the  |
+| d = 2                      | EX3 register. At 4 lanes the case does not arise (section 6.3).    |
 +----------------------------+--------------------------------------------------------------------+
 | Read after write on port 0 | Port 0 (park entry as A, own entry as X) has no forward. Its read  |
-|                            | waits in AR while a write to its entry was issued 1 to 4 cycles    |
-|                            | before. From d = 5 the write buffer covers it.                     |
+|                            | waits in AR while a write to its entry, in its phase at 4 lanes,   |
+|                            | was issued 1 to 4 cycles before. From d = 5 the write buffer       |
+|                            | covers it.                                                         |
 +----------------------------+--------------------------------------------------------------------+
 | Write-back meets a read in | The write waits in that bank's write buffer (2 entries), which     |
 | its bank                   | drains in a cycle without a read of the bank. Reads check the      |
 |                            | buffer, newest entry first. A slot waits in AR while a bank that   |
-|                            | it reads holds two buffered writes.                                |
+|                            | it reads holds two buffered writes. At 4 lanes each macro is a     |
+|                            | bank with a buffer of its own. The cycle after a half reads only   |
+|                            | macros of the other phase, or none, so a buffered write drains in  |
+|                            | the next cycle and the buffer never fills.                         |
 +----------------------------+--------------------------------------------------------------------+
 | Three stored operands      | A replayed final step of an exclusive INT32 sum takes two frames   |
 |                            | (section 2.6).                                                     |
@@ -779,7 +887,9 @@ The hazards of the pipeline and their handling are listed below.
 | path                       | the read-modify-write slot in PC is the single writer.             |
 +----------------------------+--------------------------------------------------------------------+
 | Output full                | AR issues a beat only with a credit for each output it uses, so    |
-|                            | back-pressure does not stop the pipeline after AR.                 |
+|                            | back-pressure does not stop the pipeline after AR. At 4 lanes the  |
+|                            | credit is checked at each half and taken with the last, and since  |
+|                            | only AR takes credits, a second half never waits for one.          |
 +----------------------------+--------------------------------------------------------------------+
 | Frames of two sources      | The grant is held per frame, so frames do not interleave.          |
 +----------------------------+--------------------------------------------------------------------+
@@ -805,11 +915,18 @@ The header of a transmit frame is completed at XB with the destination header
 read from the rank map, and the host-result header is derived from it (kind 3,
 step 0, destination 0).
 
-Each output has a FIFO of 16 entries and a port register. A beat that finds
+At 4 lanes a payload beat reaches WB as two halves in consecutive cycles. The
+XB register takes the low half (words 0 to 3) from phase 0 and the high half
+(words 4 to 7) from phase 1, and the beat enters the crossbar after the high
+half, so the assembly adds no stage. A header or rank-map slot uses only its
+low words and passes at once.
+
+Each output has a FIFO of 10 entries and a port register. A beat that finds
 its FIFO empty and the port register free goes straight to the register. The
 credit loop sets the minimum depth:
 
-* an entry is reserved at issue in AR, cycle ``t``,
+* an entry is reserved at issue in AR, cycle ``t`` (at 4 lanes, the cycle of
+  the last half),
 * the beat is written into the FIFO at the end of XB, cycle ``t + 6``,
 * it is popped into the port register at the earliest in cycle ``t + 7``,
 * the returned credit is registered and used by AR in cycle ``t + 8``.
@@ -818,7 +935,10 @@ An entry therefore serves one beat every 8 cycles, and 8 entries keep one beat
 per cycle while ``tready`` stays high. Each further entry lets the array go on
 issuing through one cycle with ``tready`` low, and a stream that drops
 ``tready`` for single cycles needs at least one, so the minimum is 9 entries.
-The 16 entries ride through a gap of 8 cycles without stalling issue.
+The 10 entries ride through a gap of 2 cycles at 8 lanes without stalling
+issue. At 4 lanes the array takes at most two credits in three cycles (the
+header and the payload beat of a 1-beat frame), so the loop holds at most 6
+entries and the FIFO rides through longer gaps.
 
 7. Memories
 ===========
@@ -829,7 +949,8 @@ The macros are the ASAP7 platform's fakeram abstracts, listed below.
 Macro                    Count  Size (um)          Use
 =======================  =====  =================  ============================================
 ``fakeram_256x128``      8      16.72 x 84.0       Partial sums, banks 0 to 3, each a low half
-                                                   (bits 127:0) and a high half (bits 255:128)
+                                                   (bits 127:0) and a high half (bits 255:128),
+                                                   each macro a bank of its own at 4 lanes
 ``fakeram7_64x256``      1      33.25 x 46.8       Context, one entry per communicator
 ``fakeram_256x64``       2      16.72 x 42.0       Rank map, index bit 8 selects the macro
 =======================  =====  =================  ============================================
@@ -837,10 +958,13 @@ Macro                    Count  Size (um)          Use
 Their Liberty is typical only (0.7 V, 25 C, clock to output 218 ps, setup and
 hold 50 ps), so it is used with a 10% derate at SS, and the figures that rest
 on it are estimates. The SRAM read stage (clock to output, the 4:1 bank mux
-and the RD register) is estimated at about 440 ps against 1,078 ps. The
-platform ships no model for ``fakeram7_64x256``, so the project has behavioral
-models of all three macros with the kit's pin names. All pins of a macro lie
-on one edge, on M4. Macro contents are not reset.
+and the RD register) was estimated at about 440 ps against 1,078 ps at 8
+lanes. At 4 lanes the mux is 8:1, and in the 4-lane placement of the run
+record *Float adder stages and 10-entry output FIFOs* the store and macro
+paths keep more than 80 ps of slack. The platform ships no model for
+``fakeram7_64x256``, so the project has behavioral models of all three macros
+with the kit's pin names. All pins of a macro lie on one edge, on M4. Macro
+contents are not reset.
 
 8. Clocks, resets and crossings
 ===============================
@@ -910,13 +1034,13 @@ through a two-flop ``reset_synchronizer`` in the core domain and one more
 register, and all core registers use the result as a synchronous reset, so all
 flops are plain scan flops. The extra register lets the stream ports register
 their ``tready`` from the synchronizer's output one cycle ahead, so that no
-port path starts at the reset tree. ``fabric_rst_n`` follows the AMBA rule. It is asserted at any time and
-released on a rising edge of ``fabric_clk``. The AHB slave uses it directly as
-a synchronous reset and is live in the first cycle after release. It is timed
-as a fabric-domain input with up to 1.0 ns of input delay from the
-``fabric_clk`` pin, like the AHB-Lite signals, so that all its flops leave
-reset on the same edge. Its path into the core side is an asynchronous
-crossing.
+port path starts at the reset tree. ``fabric_rst_n`` follows the AMBA rule. It
+is asserted at any time and released on a rising edge of ``fabric_clk``. The
+AHB slave uses it directly as a synchronous reset and is live in the first
+cycle after release. It is timed as a fabric-domain input with up to 1.0 ns of
+input delay from the ``fabric_clk`` pin, like the AHB-Lite signals, so that all
+its flops leave reset on the same edge. Its path into the core side is an
+asynchronous crossing.
 
 A core reset alone aborts all collectives. The active vector, the step state
 held in flops, the pipeline, the internal-work queue, the output FIFOs, the
@@ -947,13 +1071,13 @@ either transition can resolve either way and the middle one cannot. That takes
 three receiving-clock cycles at any phase.
 
 ``core_rst_n`` must reach the fabric side, which samples the synchronized core
-reset. Three fabric cycles are 7.5 ns, or 6.75 core cycles, so the
-synchronized reset must last 7 core cycles. The reset synchronizer and its extra
-register delay assertion and release by three to four core cycles each,
-depending on the phase of the pin, so the synchronized reset can be one cycle shorter than the pin.
-The minimum length of ``core_rst_n`` is therefore 8 core cycles (8.9 ns). That
-also covers the three core cycles that the reset synchronizer itself needs to
-see the pin.
+reset. Three fabric cycles are 7.5 ns, or 6.75 core cycles, so the synchronized
+reset must last 7 core cycles. The reset synchronizer and its extra register
+delay assertion and release by three to four core cycles each, depending on the
+phase of the pin, so the synchronized reset can be one cycle shorter than the
+pin. The minimum length of ``core_rst_n`` is therefore 8 core cycles (8.9 ns).
+That also covers the three core cycles that the reset synchronizer itself needs
+to see the pin.
 
 ``fabric_rst_n`` must reach the core side, which learns of it when ``req``
 falls. The core samples ``req`` through a two-flop synchronizer, so ``req``
@@ -992,12 +1116,18 @@ the header logic::
     blocked = W x (46.8 + g) + (W - pocket) x (84 - 46.8)
     W x H   = blocked + A / 0.46,   with W = 1.5 H
 
-The equations are solved by iteration. The planned cell area is about 8,500
-um2 (about 50,000 cells), which gives ``W`` = 236.7 um, ``H`` = 157.8 um,
-channels of 8.8 um and a core of 37,340 um2, of which 18,860 um2 is blocked.
-These are estimates. The trial netlist gives the real cell area, which fixes
-the final figure, and the outline is then fixed at RTL freeze. The placed
-density of the lane band above the macros is checked against it.
+The floorplan stage solves the equations by iteration from the cell area of
+the netlist, then rounds the height up to whole rows (0.27 um) and the width
+up to whole sites (0.054 um). The outline therefore follows the synthesized
+area until RTL freeze, when it is fixed. The planned cell area of about 8,500
+um2 (about 50,000 cells) gave ``W`` = 236.7 um and ``H`` = 157.8 um. The
+current 4-lane netlist has about 8,060 um2 of cells, from which the floorplan
+stage gives ``W`` = 232.6 um, ``H`` = 155.25 um (575 rows), channels of 8.1 um
+and a core of 36,110 um2, of which 18,540 um2 is blocked. At 8 lanes the
+netlist of the run record *Placement with the port bands, current RTL* had
+10,624 um2 of cells and an outline of 255.3 x 170.4 um. These figures are
+estimates until the outline is fixed. The placed density of the lane band
+above the macros is checked against it.
 
 9.2 Macro row
 -------------
@@ -1005,9 +1135,13 @@ density of the lane band above the macros is checked against it.
 The row holds, from west to east, the macros below. The context macro and the
 rank maps sit at the west end, near the parser, the schedule unit, the
 transmit header logic and the west pins. The partial-sum macros are grouped by
-data half, not by bank, so that the low halves lie under lanes 0 to 3 and the
-high halves under lanes 4 to 7, and each lane gathers its operands from two
-channels at most.
+data half, not by bank. At 8 lanes the low halves then lie under lanes 0 to 3
+and the high halves under lanes 4 to 7, and each lane gathers its operands
+from two channels at most. At 4 lanes both halves feed the same four lanes.
+Lane ``i`` takes word ``i`` from a low macro in phase 0 and word ``i + 4``
+from a high macro in phase 1, so every lane gathers its operands from all four
+partial-sum channels, and the 128-bit write-back reaches all eight macros. The
+row is the same for both lane counts.
 
 =========  ==========================================  ============  =========================
 Position   Macros                                      Width (um)    Pins face
@@ -1042,21 +1176,27 @@ North    ``ahb_*``, ``irq``, clocks, resets, ``scan_*``        119
 =======  ====================================================  =====
 
 The stream pins use M4 and M6 on the part of each side edge above the macro
-row. The east edge has about 72 um there for 584 pins, 292 per layer, which is
-one pin every 0.25 um, about every fifth M4 track (0.048 um pitch) and every
-fourth M6 track (0.064 um pitch). The west edge has more room, since the row
-is lower at the context macro. The clocks enter at the middle of the north
-edge. The pin order file, which lists each pin by edge and position, is handed
-over with the block.
+row, from the row's halo to the top of the core, less 4 um at each end. At the
+4-lane outline that span is 61.2 um on both edges. The east edge places 292
+pins on each layer there, one every 0.21 um, about every fourth M4 track
+(0.048 um pitch) and every third M6 track (0.064 um pitch). The west edge
+places 292 receive pins on M4 and 355 transmit pins on M6, one every 0.17 um
+on M6, closer than every third track. The clocks enter at the middle of the
+north edge. The pin order file, which lists each pin by edge and position, is
+handed over with the block.
 
 9.4 Placement
 -------------
 
 The lanes and their operand and result registers fill the band north of the
-macro row, with each lane above its data half. The AHB bridge and the register
-file lie at the north-east. About 20 x 20 um of low-density space is kept
-beside the arbiter and beside the register file for the ECOs (section 13).
-Signals route up to M7, and M8 and M9 carry power.
+macro row. At 8 lanes each lane lies above its data half, and at 4 lanes every
+lane reads all eight macros. The trial global route of the 4-lane placement in
+the run record *Float adder stages and 10-entry output FIFOs* ended with 229
+gcell edges over capacity, against 17 for the 8-lane placement of the run
+record *Placement with the port bands, current RTL*. The AHB bridge and the
+register file lie at the north-east. About 20 x 20 um of low-density space is
+kept beside the arbiter and beside the register file for the ECOs (section
+13). Signals route up to M7, and M8 and M9 carry power.
 
 10. Power grid
 ==============
