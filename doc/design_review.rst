@@ -14,20 +14,20 @@ budgets. R1 to R6 come from the second review. K1 is a known weakness of the
 built design that has no fix in the engine.
 
 The table gives each finding with its severity, the fix and the test or run
-that covers it. Testbench runs are named by their ``+test`` argument, and runs
-marked planned do not exist yet.
+that covers it. Testbench runs are named by their ``+test`` argument. Each
+test named here exists and passes, and K1 has none.
 
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | ID  | Failing case                             | Severity | Fix                                  | Covered by             |
 +=====+==========================================+==========+======================================+========================+
 | O1  | Sequential INT32 exclusive scan with     | High     | Each lane produces the transmit      | +test=operations,      |
 |     | four ranks. Rank 1 must send X0 + X1 to  |          | value and the host value, and the    | +test=doubling         |
-|     | rank 2 but return X0 to its host, so a   |          | crossbar sends each to its output    | (planned)              |
+|     | rank 2 but return X0 to its host, so a   |          | crossbar sends each to its output    |                        |
 |     | single value per beat gets one output    |          | (specification, 2.7).                |                        |
 |     | wrong on every middle rank.              |          |                                      |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | O2  | Host stores, parks, replays and resends  | High     | The goal counts every slot, header   | +test=workload         |
-|     | take issue slots as combines do. A goal  |          | slots included, and each schedule's  | (planned)              |
+|     | take issue slots as combines do. A goal  |          | slots included, and each schedule's  |                        |
 |     | that counted only combined beats failed  |          | network rate is derived from the     |                        |
 |     | on any workload that carries the rank's  |          | budget. At 4 lanes the normalized    |                        |
 |     | own data.                                |          | goal counts one-cycle header slots   |                        |
@@ -36,24 +36,24 @@ marked planned do not exist yet.
 |     |                                          |          | (specification, 5).                  |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | O3  | With back-to-back 4-beat frames the      | High     | Each output header takes the slot    | +test=backpressure     |
-|     | second transmit header met the first     |          | that its input header leaves and     | (planned)              |
+|     | second transmit header met the first     |          | that its input header leaves and     |                        |
 |     | frame's third beat, 1-beat frames        |          | holds a credit (specification, 6.2). |                        |
 |     | interleaved, and headers held no credit. |          |                                      |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | O4  | A dependent FP32 beat issued one cycle   | Medium   | The header slot puts dependent slots | +test=hazards          |
-|     | after its producer read a stale sum, and |          | at least 2 apart, and 3 apart within | (planned)              |
+|     | after its producer read a stale sum, and |          | at least 2 apart, and 3 apart within |                        |
 |     | a producer in EX2 or EX3 held it longer  |          | a phase at 4 lanes. A floating-point |                        |
 |     | than needed.                             |          | consumer waits only at distance 2    |                        |
 |     |                                          |          | (specification, 6.3).                |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | O5  | A replayed final step of an exclusive    | Medium   | Such a replay takes two frames, and  | +test=hazards          |
-|     | INT32 sum needs three stored operands    |          | a write-back that meets a read waits | (planned)              |
+|     | INT32 sum needs three stored operands    |          | a write-back that meets a read waits |                        |
 |     | against two read ports, and one empty    |          | in the bank's write buffer, which    |                        |
 |     | slot makes a write-back meet a read in   |          | reads check. At 4 lanes each macro   |                        |
 |     | its bank.                                |          | has a buffer of its own, which never |                        |
 |     |                                          |          | fills (specification, 6.4).          |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
-| L1  | A truncated frame, or one flagged on its | High     | The frame poisons the collective,    | +test=errors (planned) |
+| L1  | A truncated frame, or one flagged on its | High     | The frame poisons the collective,    | +test=errors           |
 |     | last beat, has already combined and sent |          | outputs under way end with the error |                        |
 |     | its first beats, which FP sum, min and   |          | mark, and the communicator stops     |                        |
 |     | max cannot undo.                         |          | with an error event (interface,      |                        |
@@ -65,7 +65,7 @@ marked planned do not exist yet.
 |     | fields, which rank 1 drops and hangs on, |          | rule on collective n+2               |                        |
 |     | or combines into the first scan.         |          | (specification, 2.9).                |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
-| L3  | After a core reset in mid-frame the      | High     | Active vector in flops cleared by    | +test=resets (planned) |
+| L3  | After a core reset in mid-frame the      | High     | Active vector in flops cleared by    | +test=resets           |
 |     | context still shows the communicator     |          | the reset, step state cleared by     |                        |
 |     | configured and the accumulators half     |          | activation, clock-gate enables that  |                        |
 |     | updated, and gate simulation starts from |          | include the reset (specification,    |                        |
@@ -73,7 +73,7 @@ marked planned do not exist yet.
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | L4  | With the core reset copied into the      | High     | The slave uses fabric_rst_n          | +test=resets,          |
 |     | fabric side, the slave sat at reset      |          | directly, a core reset turns every   | +test=registers        |
-|     | values and answered writes with OKAY,    |          | transfer into ERROR, and the         | (planned)              |
+|     | values and answered writes with OKAY,    |          | transfer into ERROR, and the         |                        |
 |     | and after a fabric reset an extra        |          | crossing's reset value means not     |                        |
 |     | synchronizer missed the first transfers. |          | done (specification, 8.2 and 8.3).   |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
@@ -85,12 +85,12 @@ marked planned do not exist yet.
 |     |                                          |          | register (specification, 6.4).       |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | B1  | At 230 x 153 um the logic band above the | High     | 46% is taken over the core outside   | trial placement        |
-|     | macro row starts at 62% and ends at 72   |          | macros, halos and channels, and the  | (planned)              |
+|     | macro row starts at 62% and ends at 72   |          | macros, halos and channels, and the  |                        |
 |     | to 83% after scan, the tree and repair,  |          | lane band's placed density is        |                        |
 |     | with about 800 wires crossing it.        |          | checked (specification, 9.1).        |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | B2  | Eleven macros with six pin channels need | Medium   | Rank maps stacked in one column,     | floorplan check        |
-|     | more width than the first outline, and a |          | channels sized from the outline with | (planned)              |
+|     | more width than the first outline, and a |          | channels sized from the outline with |                        |
 |     | 4-lane build narrows it further.         |          | a 4 um floor (8.1 um at the 4-lane   |                        |
 |     |                                          |          | outline), stream pins on M4 and M6   |                        |
 |     |                                          |          | (specification, 9.1 to 9.3).         |                        |
@@ -99,18 +99,18 @@ marked planned do not exist yet.
 |     | communicator 1 holds nodes 4 to 7 as its |          | partner q at map_base + q modulo 512 | communicators whose    |
 |     | ranks 0 to 3. A map addressed by rank    |          | (specification, 2.2).                | equal ranks are        |
 |     | alone sends rank 1 of communicator 1 to  |          |                                      | different nodes        |
-|     | node 1, which drops the frame, and node  |          |                                      | (planned)              |
+|     | node 1, which drops the frame, and node  |          |                                      |                        |
 |     | 5 waits.                                 |          |                                      |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | R2  | A network frame arrives while a host     | High     | The grant is held from a frame's     | +test=ordering, a      |
 |     | frame is half issued. Per-beat priority  |          | header to its last beat for every    | network frame in each  |
 |     | puts it between the host frame's beats   |          | source, and the weights of the later | beat of a host frame   |
-|     | in the transmit FIFO, which corrupts     |          | round-robin count frames             | (planned)              |
+|     | in the transmit FIFO, which corrupts     |          | round-robin count frames             |                        |
 |     | both packets, and can combine a beat     |          | (specification, 6.2 and 13).         |                        |
 |     | before the contribution is stored.       |          |                                      |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | R3  | The AHB slave samples fabric_rst_n       | Medium   | The SDC times fabric_rst_n against   | trial placement,       |
-|     | directly, but the port had no timing     |          | fabric_clk with 1.0 ns input delay   | +test=resets (planned) |
+|     | directly, but the port had no timing     |          | fabric_clk with 1.0 ns input delay   | +test=resets           |
 |     | budget. A release can reach near flops   |          | for setup and hold. The              |                        |
 |     | before an edge and far flops after it,   |          | specification's limits list no entry |                        |
 |     | so the first access is lost or hangs     |          | for this port and cannot be changed  |                        |
@@ -122,24 +122,24 @@ marked planned do not exist yet.
 |     | removes it, and rebuilding start ticks   |          | the base (specification, 13).        | over, and trial        |
 |     | for 64 communicators takes 384 flops,    |          |                                      | placement, where the   |
 |     | above the ECO's 300 instances.           |          |                                      | flops must be in the   |
-|     |                                          |          |                                      | netlist (planned)      |
+|     |                                          |          |                                      | netlist                |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | R5  | With tx_tready low a context access      | High     | The core side finishes a cut access  | +test=resets, fabric   |
 |     | waits in the header pipeline. A fabric   |          | without answering it and only then   | reset with the header  |
 |     | reset clears the crossing but not the    |          | serves a new request (specification, | pipeline stalled       |
-|     | access, and its late completion answers  |          | 8.2).                                | (planned)              |
+|     | access, and its late completion answers  |          | 8.2).                                |                        |
 |     | the next transfer, to another entry.     |          |                                      |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | R6  | A core reset cuts a transmit frame after | Medium   | Settled in the interface             | +test=resets, core     |
 |     | four of ten payload beats. A transmit    |          | specification: the frame is cut, and | reset in mid-frame     |
-|     | pipeline that was not reset takes the    |          | the transmit and DMA neighbors       | (planned)              |
+|     | pipeline that was not reset takes the    |          | the transmit and DMA neighbors       |                        |
 |     | next header as payload beat 5 of the old |          | discard a partial frame when         |                        |
 |     | frame.                                   |          | core_rst_n is asserted (interface,   |                        |
 |     |                                          |          | 6).                                  |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
-| K1  | A collective is poisoned and restarted.  | Medium   | None in the engine, which keeps no   | +test=errors, a frame  |
-|     | A frame of the aborted collective that   |          | generation number. Software must     | of sequence 0 after    |
-|     | is still in flight after the new         |          | quiesce the senders before it        | the restart (planned)  |
+| K1  | A collective is poisoned and restarted.  | Medium   | None in the engine, which keeps no   | No test: a known       |
+|     | A frame of the aborted collective that   |          | generation number. Software must     | weakness, listed in    |
+|     | is still in flight after the new         |          | quiesce the senders before it        | the README             |
 |     | activation carries sequence 0 or 1 and   |          | activates again (integration notes,  |                        |
 |     | is taken by the restarted collective.    |          | 2.2).                                |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
@@ -157,3 +157,92 @@ ceiling of 100,000, insertion delay near 300 ps, and static IR drop of 1.5 to
 estimates, and those that involve the SRAMs rest on their typical-only model.
 They are the figures of the reviewed plan at 8 lanes. The specification gives
 those of the built design at 4 and 8 lanes.
+
+3. Review of the four-lane change
+=================================
+
+The change to four lanes, two-cycle payload beats, 10-entry output FIFOs and
+the extra register after the core reset synchronizer was reviewed in the same
+way, from the requirements and the specification alone. The table gives each
+fault found, its severity, what was done and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - F1
+     - The goal scales the array rate by 8 / LANES, but a header slot takes
+       one cycle at 4 lanes. With 1-beat frames a busy array scored 307.2 Gb/s,
+       so the goal passed at 71% occupancy.
+     - Medium
+     - The testbench counts a header slot as LANES / 8 of a beat, so the
+       normalized figure is the array's occupancy at any lane count.
+     - +test=workload
+   * - F2
+     - Each of the four lanes reads its word from all eight macros, and the
+       trial global route of the 4-lane netlist had 229 gcell edges over
+       capacity against 17 at 8 lanes.
+     - Medium
+     - The 4-lane design is routed before the outline is frozen; see the
+       runs table for the overflow and DRC count of the first route.
+     - First route
+   * - F3
+     - The integer forward loop had 17.4 ps of slack at placement, less than
+       a 5% derate on a 1 ns path if the placed figure did not include it.
+     - Medium
+     - The placed timing includes the 5% derates of the SDC. The margin after
+       the clock tree and routing is judged by the sign-off run.
+     - Sign-off slack
+   * - F4
+     - The plan chose 4 lanes as the count nearest the 50,000-cell estimate,
+       although 8 lanes route with less overflow and carry the port rate.
+     - Medium
+     - None. The trial synthesis rule for the lane count picks the count
+       nearest the estimate within the accepted 4 to 8 (49,743 cells at 4,
+       63,471 at 8). 8 lanes stay a parameter value, tested by the unit
+       benches and the top-level testbench.
+     - Trial synthesis
+   * - F5
+     - The measured array and payload rates together need 1.0007 cycles per
+       cycle at 4 lanes.
+     - Low
+     - None. Both rates count beats at the input ports over the same window,
+       which includes a few beats of pipeline fill.
+     - +test=workload
+   * - F6
+     - At 8 lanes, back-to-back 1-beat frames may meet the context
+       write-back of the frame before and take three cycles, not two.
+     - Low
+     - Open. The rate tables assume two cycles; the testbench does not
+       measure 1-beat frames at 8 lanes.
+     - None yet
+   * - F7
+     - The interface says tready drops only above 115.2 Gb/s of payload, but
+       1-beat frames saturate the 4-lane array at 76.8 Gb/s.
+     - Low
+     - Open. The rule is to be stated in slots.
+     - None yet
+   * - F8
+     - tvalid, tlast and tuser clear at the first edge of the internal reset,
+       one cycle after tready falls.
+     - Low
+     - None. The testbench checks the outputs from the fourth cycle of the
+       pin, as the interface gives.
+     - +test=resets
+   * - F9
+     - A repeater stage between the crossbar and an edge FIFO would lengthen
+       the credit loop beyond 10 entries at 8 lanes.
+     - Low
+     - None. No repeater stage is placed in the credit loop; any would go
+       after the FIFOs.
+     - Placed timing
+   * - F10
+     - Rounding height and width separately gives an outline of 1.498:1.
+     - Low
+     - Open. The width is to be derived from the height before freeze.
+     - Floorplan check

@@ -106,7 +106,7 @@ Each is derived in the section given.
 Figure                              Design                      Required      Section
 ==================================  ==========================  ============  =========
 Latency, first result beat          12 cycles (11 at 8 lanes)   14 cycles     6.1
-Array rate, normalized to 8 lanes   247.3 Gb/s measured         218.9 Gb/s    5
+Array rate, normalized to 8 lanes   230.6 Gb/s measured         218.9 Gb/s    5
                                     (230.4 Gb/s at 8 lanes)
 Payload rate                        106.9 Gb/s measured,                      5
                                     115.2 Gb/s at most
@@ -656,13 +656,10 @@ Lanes    Array beats per cycle     Payload beats per cycle   Payload,      Paylo
 
 The throughput goal of section 1.3 scales the array rate by ``8 / LANES``. At
 8 lanes it is the array rate itself, 230.4 Gb/s while the array is busy, and
-the goal asks for 95% of that. At 4 lanes the scaling suits payload slots,
-which take two cycles each. A header slot takes one cycle, but the normalized
-figure counts it as a whole beat, the same as a payload slot, and so at 4
-lanes it overstates the work of the array. It comes to
-``2 (LEN + 1) / (2 LEN + 1)`` beats per cycle, 237.4 Gb/s for 16-beat frames
-and 307.2 Gb/s for 1-beat frames, above the 230.4 Gb/s of one beat per cycle.
-The payload rate is the figure that gives the data moved.
+the goal asks for 95% of that. At 4 lanes a payload slot takes two cycles and
+a header slot one, so the testbench counts a header slot as ``LANES / 8`` of a
+beat. The normalized figure is then the array's occupancy times 230.4 Gb/s at
+any lane count. The payload rate gives the data moved.
 
 The sustained workload of the testbench (``+test=workload``) measured the
 figures below at 4 lanes.
@@ -670,8 +667,8 @@ figures below at 4 lanes.
 ==============================  ============  ============
 Figure                          Measured      Goal
 ==============================  ============  ============
-Array rate                      123,668 Mb/s
-Array rate, normalized          247,336 Mb/s  218,880 Mb/s
+Array rate                      115,280 Mb/s
+Array rate, normalized          230,560 Mb/s  218,880 Mb/s
 Payload rate                    106,882 Mb/s
 ==============================  ============  ============
 
