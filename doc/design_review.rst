@@ -29,11 +29,11 @@ test named here exists and passes, and K1 has none.
 | O2  | Host stores, parks, replays and resends  | High     | The goal counts every slot, header   | +test=workload         |
 |     | take issue slots as combines do. A goal  |          | slots included, and each schedule's  |                        |
 |     | that counted only combined beats failed  |          | network rate is derived from the     |                        |
-|     | on any workload that carries the rank's  |          | budget. At 4 lanes the normalized    |                        |
-|     | own data.                                |          | goal counts one-cycle header slots   |                        |
-|     |                                          |          | as whole beats and overstates, so    |                        |
-|     |                                          |          | the payload rate is given beside it  |                        |
+|     | on any workload that carries the rank's  |          | budget. At 4 lanes a one-cycle       |                        |
+|     | own data.                                |          | header slot counts as half a beat,   |                        |
+|     |                                          |          | so the goal reads occupancy          |                        |
 |     |                                          |          | (specification, 5).                  |                        |
+|     |                                          |          |                                      |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | O3  | With back-to-back 4-beat frames the      | High     | Each output header takes the slot    | +test=backpressure     |
 |     | second transmit header met the first     |          | that its input header leaves and     |                        |
