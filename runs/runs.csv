@@ -8,3 +8,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 06_current_placement,detailed placement,-155.7,-19090,29.8,17,,12630
 07_flow_checks,detailed placement (CI),,,,,,9697
 08_float_stages,detailed placement,-144.1,-16035,26.6,229,,9696
+09_clock_tree,clock tree,-3.7,-17.4,1.4,,,10310
+10_first_route,detailed route,36.5,0,5.5,608,1,10451
+10_macro_clocks_matched,detailed route,1.1,0,-7.3,432,1,10625
+10_extracted_hold,detailed route,1.1,0,9.5,432,1,10663
