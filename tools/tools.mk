@@ -31,3 +31,8 @@ LAYOUT = $(PINNED) laypnr -exit -no_init -no_splash -threads $(THREADS)
 
 SIMULATE    = $(PINNED) poppy sim
 EQUIVALENCE = $(PINNED) bash tools/equivalence.sh
+
+# The project's own simulation checks, in four states; each command takes
+# the check's file list last. The netlist runs without its cells' timing.
+SIMULATE_SCAN_SHIFT = $(SIMULATE) --timescale 1ns/1ps -nospecify --top scan_shift_tb -f
+SIMULATE_CONTROL    = $(SIMULATE) --timescale 1ns/1ps --top control_outputs_tb -f
