@@ -11,8 +11,11 @@ PYTHON ?= python3
 
 all: test
 
+# The README's test command
+test: ci
+
 help:
-	@echo "targets: test model synth floorplan place equivalence ci signoff clean"
+	@echo "targets: test model synth floorplan place equivalence ci own-checks signoff clean"
 
 # ----------------------------------------------------------------------------
 # Tool commands and flow stages
@@ -53,6 +56,60 @@ ci:
 	@TIMEFORMAT="ci: floorplan check took %0R s"; \
 	time $(PYTHON) flow/check_floorplan.py --def $(CI_BUILD)/flow/detail_place.def --netlist $(CI_BUILD)/synth/$(TOP).v \
 	  --spare $(CI_BUILD)/flow/global_place.spare --platform $(PLATFORM_DIR)
+
+# ----------------------------------------------------------------------------
+# The project's own checks on the final layout
+# ----------------------------------------------------------------------------
+
+# Every check runs, each prints its figures against their limits, and the
+# target fails if one of them failed or could not run
+CHECKS_BUILD  := $(BUILD)/own_checks
+CHECK_SECONDS := 1800
+OWN_CHECKS    := scan-shift control-outputs clock-tree clock-slew-func clock-slew-shift slvt-share \
+                 utilization eco-readiness
+
+FINAL_LAYOUT = IN_DB=$(FLOW_BUILD)/final.odb IN_SPEF=$(FLOW_BUILD)/final.spef PLATFORM_DIR=$(PLATFORM_DIR)
+
+# A layout check prints its figure lines, and its error if it stops
+define layout_check
+@mkdir -p $(CHECKS_BUILD)
+@$(FINAL_LAYOUT) $(2) timeout $(CHECK_SECONDS) $(LAYOUT) signoff/checks/$(1).tcl > $(CHECKS_BUILD)/$(3).log 2>&1; \
+status=$$?; grep -E "limit +[0-9]|no limit|cannot run|not applicable|^Error|^\[ERROR" $(CHECKS_BUILD)/$(3).log; \
+if [ $$status -ne 0 ]; then echo "$(3): exit $$status, log in $(CHECKS_BUILD)/$(3).log"; fi; exit $$status
+endef
+
+.PHONY: own-checks $(addprefix own-check-,$(OWN_CHECKS))
+
+own-checks:
+	@$(MAKE) --no-print-directory -k $(addprefix own-check-,$(OWN_CHECKS))
+
+own-check-scan-shift:
+	@$(PYTHON) signoff/checks/scan_shift.py --netlist $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/scan_chains.txt \
+	  --platform $(PLATFORM_DIR) --models $(wildcard tb/models/fakeram*.sv) --simulate "$(SIMULATE_SCAN_SHIFT)" \
+	  --work $(CHECKS_BUILD)/scan_shift --timeout $(CHECK_SECONDS)
+
+own-check-control-outputs:
+	@$(PYTHON) signoff/checks/control_outputs.py --sources $(RTL_FILES) --models $(wildcard tb/models/*.sv) \
+	  --lanes $(LANES) --simulate "$(SIMULATE_CONTROL)" --work $(CHECKS_BUILD)/control_outputs --timeout $(CHECK_SECONDS)
+
+own-check-clock-tree:
+	$(call layout_check,clock_tree,SDC_FILE=$(FUNC_SDC),clock_tree)
+
+own-check-clock-slew-func:
+	$(call layout_check,clock_slew,SDC_FILE=constraints/$(TOP)_func.sdc MODE=func,clock_slew_func)
+
+own-check-clock-slew-shift:
+	$(call layout_check,clock_slew,SDC_FILE=constraints/$(TOP)_shift.sdc MODE=shift,clock_slew_shift)
+
+own-check-slvt-share:
+	@$(PYTHON) signoff/checks/slvt_share.py --netlist $(FLOW_BUILD)/final.v
+
+own-check-utilization:
+	@$(PYTHON) signoff/checks/utilization.py --def $(FLOW_BUILD)/final.def --netlist $(SYNTH_BUILD)/$(TOP).v \
+	  --platform $(PLATFORM_DIR) --timeout $(CHECK_SECONDS)
+
+own-check-eco-readiness:
+	$(call layout_check,eco_readiness,SDC_FILE=$(FUNC_SDC) SPARE_FILE=$(FLOW_BUILD)/global_place.spare,eco_readiness)
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)
