@@ -62,6 +62,7 @@ module ahb_bridge (
   logic        response_error_held;
   logic        core_running_seen;
   logic        irq_seen;
+  logic [1:0]  irq_hold;
 
   // --------------------------------------------------------------------------
   // Crossings into the fabric domain
@@ -205,11 +206,15 @@ module ahb_bridge (
     end
   end
 
+  // The interrupt synchronizer has no reset, so after power-up its output is
+  // trusted only from the second cycle after the fabric reset ends
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
-      irq <= 1'b0;
+      irq_hold <= 2'b00;
+      irq      <= 1'b0;
     end else begin
-      irq <= irq_seen;
+      irq_hold <= {irq_hold[0], 1'b1};
+      irq      <= irq_seen & irq_hold[1];
     end
   end
 
