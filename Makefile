@@ -112,6 +112,19 @@ own-check-eco-readiness:
 	$(call layout_check,eco_readiness,SDC_FILE=$(FUNC_SDC) SPARE_FILE=$(FLOW_BUILD)/global_place.spare,eco_readiness)
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Rebuilds the layout from the committed sources to GDS, runs the sign-off
+# command on it, then the project's own checks. Both run even when the first
+# fails, and the target fails if either does.
+signoff: final
+	@status=0; \
+	$(PINNED) signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Protocol models (outside CI)
 # ----------------------------------------------------------------------------
 
