@@ -33,11 +33,15 @@ module operand_arbiter
   output logic [1:0]   out_source
 );
 
+  localparam int SELECT_GROUPS = 8;
+  localparam int GROUP_BITS    = BEAT_BITS / SELECT_GROUPS;
+
   // Requests by source code
   logic [3:0]   request;
   logic [3:0]   eligible;
   logic [3:0]   grant;
   logic [3:0]   grant_next;
+  logic [3:0]   data_grant [SELECT_GROUPS];
   logic [3:0]   priority_pick;
   logic         frame_open;
   logic         frame_open_next;
@@ -105,10 +109,36 @@ module operand_arbiter
   assign start_blocked = !frame_open & hold_external
                        & (grant[SOURCE_NETWORK] | grant[SOURCE_HOST]);
 
-  assign selected_beat = ({$bits(stream_beat_t){grant[SOURCE_CONFIG]}}   & config_beat)
-                       | ({$bits(stream_beat_t){grant[SOURCE_INTERNAL]}} & internal_beat)
-                       | ({$bits(stream_beat_t){grant[SOURCE_NETWORK]}}  & network_beat)
-                       | ({$bits(stream_beat_t){grant[SOURCE_HOST]}}     & host_beat);
+  // Each word of the data has its own copy of the grant, so no one flop
+  // drives the whole beat through a buffer tree ahead of the header checks.
+  for (genvar g = 0; g < SELECT_GROUPS; g++) begin : gen_data_select
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        data_grant[g] <= 4'b0001 << SOURCE_NETWORK;
+      end else begin
+        data_grant[g] <= grant_next;
+      end
+    end
+
+    assign selected_beat.data[g*GROUP_BITS +: GROUP_BITS] =
+        ({GROUP_BITS{data_grant[g][SOURCE_CONFIG]}}   & config_beat.data[g*GROUP_BITS +: GROUP_BITS])
+      | ({GROUP_BITS{data_grant[g][SOURCE_INTERNAL]}} & internal_beat.data[g*GROUP_BITS +: GROUP_BITS])
+      | ({GROUP_BITS{data_grant[g][SOURCE_NETWORK]}}  & network_beat.data[g*GROUP_BITS +: GROUP_BITS])
+      | ({GROUP_BITS{data_grant[g][SOURCE_HOST]}}     & host_beat.data[g*GROUP_BITS +: GROUP_BITS]);
+  end
+
+  assign selected_beat.last      = (grant[SOURCE_CONFIG]   & config_beat.last)
+                                 | (grant[SOURCE_INTERNAL] & internal_beat.last)
+                                 | (grant[SOURCE_NETWORK]  & network_beat.last)
+                                 | (grant[SOURCE_HOST]     & host_beat.last);
+  assign selected_beat.keep_full = (grant[SOURCE_CONFIG]   & config_beat.keep_full)
+                                 | (grant[SOURCE_INTERNAL] & internal_beat.keep_full)
+                                 | (grant[SOURCE_NETWORK]  & network_beat.keep_full)
+                                 | (grant[SOURCE_HOST]     & host_beat.keep_full);
+  assign selected_beat.error     = (grant[SOURCE_CONFIG]   & config_beat.error)
+                                 | (grant[SOURCE_INTERNAL] & internal_beat.error)
+                                 | (grant[SOURCE_NETWORK]  & network_beat.error)
+                                 | (grant[SOURCE_HOST]     & host_beat.error);
 
   assign out_valid = |(grant & request) & !start_blocked;
   assign out_beat  = selected_beat;

@@ -13,7 +13,11 @@ module schedule_decision
   input  logic                     parity,
   input  logic [1:0]               segment,
   input  logic [STEP_BITS-1:0]     step,
+  input  logic [7:0]               record_select,
+  input  logic [PARK_STEPS-1:0]    step_select,
+  input  logic [PARK_STEPS-1:0]    step_next_select,
   input  logic [SEQUENCE_BITS-1:0] header_sequence,
+  input  logic [SEQUENCE_BITS-1:0] sequence_less,
   input  logic [RANK_BITS-1:0]     header_source,
   input  logic [4:0]               header_length,
   input  logic [1:0]               header_dtype,
@@ -107,16 +111,29 @@ module schedule_decision
     logic                  own;
   } record_t;
 
-  // Index of the highest set bit, zero for zero
-  function automatic logic [3:0] top_bit(input logic [9:0] value);
-    logic [3:0] position;
-    position = 4'd0;
-    for (int i = 0; i < 10; i++) begin
-      if (value[i]) begin
-        position = 4'(i);
-      end
+  // A value reaches 2^position when it has a bit at that position or
+  // above. The mask depends on the step alone, so only the AND-OR waits
+  // for the context data.
+  function automatic logic reaches(input logic [RANK_BITS-1:0] value,
+                                   input logic [4:0]           position);
+    logic [RANK_BITS-1:0] above;
+    for (int i = 0; i < RANK_BITS; i++) begin
+      above[i] = (5'(i) >= position);
     end
-    return position;
+    return |(value & above);
+  endfunction
+
+  // Sum of a rank and a power of two (or zero), as an increment from the
+  // set bit. Written out, it cannot be merged with the other sums into one
+  // adder behind the late select of the schedule form.
+  function automatic logic [RANK_BITS-1:0] add_power(input logic [RANK_BITS-1:0] value,
+                                                     input logic [RANK_BITS-1:0] power);
+    logic [RANK_BITS-1:0] carry;
+    carry[0] = power[0];
+    for (int i = 1; i < RANK_BITS; i++) begin
+      carry[i] = power[i] | (carry[i-1] & value[i-1]);
+    end
+    return value ^ carry;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -176,11 +193,9 @@ module schedule_decision
   logic                 shifted;
   logic [4:0]           frame_length;
   logic [3:0]           segments_present;
-  logic [9:0]           gap;
-  logic [3:0]           gap_top;
-  logic                 gap_zero;
-  logic [RANK_BITS-1:0] rank_less;
-  logic [3:0]           receive_count;
+  logic [4:0]           step_next;
+  logic [4:0]           step_after;
+  logic [4:0]           step_below;
 
   // Exclusive INT32 sums subtract the own value. Other exclusive doubling
   // scans use the shifted form.
@@ -197,58 +212,67 @@ module schedule_decision
     endcase
   end
 
-  // A send over distance 2^e exists when 2^e <= size - 1 - rank.
-  assign gap      = size - 10'd1 - {1'b0, rank};
-  assign gap_zero = (gap == 10'd0) | gap[9];
-  assign gap_top  = top_bit(gap);
+  assign step_next  = {1'b0, step} + 5'd1;
+  assign step_after = {1'b0, step} + 5'd2;
+  assign step_below = {1'b0, step} - 5'd1;
 
-  assign rank_less = rank - 9'd1;
+  // Receives at the step before, at and after this one. Receives form a
+  // prefix of the steps, so the step count is where they end: this is the
+  // final step when it receives and the next does not, and a step equals
+  // the count when it is the first that does not receive.
+  logic                 receives_below;
+  logic                 receives_here;
+  logic                 receives_next;
+  logic                 step_receives;
+  logic                 final_step;
+  logic                 at_receive_count;
+  logic [RANK_BITS-1:0] rank_less;
+
+  assign rank_less = RANK_BITS'(prefix_sum(WORD_BITS'(rank), WORD_BITS'({RANK_BITS{1'b1}}), 1'b0));
 
   always_comb begin
     if (rank == '0) begin
-      receive_count = 4'd0;
+      receives_below = 1'b0;
+      receives_here  = 1'b0;
+      receives_next  = 1'b0;
     end else if (!doubling) begin
-      receive_count = 4'd1;
+      receives_below = (step == 4'd1);
+      receives_here  = (step == '0);
+      receives_next  = 1'b0;
     end else if (!shifted) begin
-      receive_count = top_bit({1'b0, rank}) + 4'd1;
-    end else if (rank == 9'd1) begin
-      receive_count = 4'd1;
+      receives_below = reaches(rank, step_below);
+      receives_here  = reaches(rank, {1'b0, step});
+      receives_next  = reaches(rank, step_next);
     end else begin
-      receive_count = top_bit({1'b0, rank_less}) + 4'd2;
+      receives_below = (step == 4'd1) | reaches(rank_less, {1'b0, step} - 5'd2);
+      receives_here  = (step == '0) | reaches(rank_less, step_below);
+      receives_next  = reaches(rank_less, {1'b0, step});
     end
   end
 
-  // Send step exponents
-  logic [4:0] step_next;
-  logic [4:0] step_after;
-  logic [4:0] exponent_zero;
-  logic [4:0] exponent_one;
-  logic [4:0] exponent_step;
-  logic [4:0] exponent_next;
-  logic [4:0] exponent_after;
+  assign step_receives    = receives_here;
+  assign final_step       = receives_here & !receives_next;
+  assign at_receive_count = !receives_here & ((step == '0) | receives_below);
 
-  assign step_next  = {1'b0, step} + 5'd1;
-  assign step_after = {1'b0, step} + 5'd2;
+  // A send over distance 2^e exists when 2^e <= size - 1 - rank. Every
+  // distance that a send can use is checked, and the schedule form then
+  // selects among them.
+  logic [9:0] gap;
+  logic       reach_zero;
+  logic       reach_one;
+  logic       reach_below;
+  logic       reach_here;
+  logic       reach_next;
+  logic       reach_after;
 
-  always_comb begin
-    exponent_zero = 5'd0;
-    if (!doubling) begin
-      exponent_one   = 5'd0;
-      exponent_step  = 5'd0;
-      exponent_next  = 5'd0;
-      exponent_after = 5'd0;
-    end else if (shifted) begin
-      exponent_one   = 5'd0;
-      exponent_step  = (step == '0) ? 5'd0 : {1'b0, step} - 5'd1;
-      exponent_next  = {1'b0, step};
-      exponent_after = step_next;
-    end else begin
-      exponent_one   = 5'd1;
-      exponent_step  = {1'b0, step};
-      exponent_next  = step_next;
-      exponent_after = step_after;
-    end
-  end
+  assign gap = 10'(prefix_sum(WORD_BITS'(size), WORD_BITS'(~{1'b0, rank}), 1'b0));
+
+  assign reach_zero  = !gap[9] & reaches(gap[8:0], 5'd0);
+  assign reach_one   = !gap[9] & reaches(gap[8:0], 5'd1);
+  assign reach_below = !gap[9] & reaches(gap[8:0], (step == '0) ? 5'd0 : step_below);
+  assign reach_here  = !gap[9] & reaches(gap[8:0], {1'b0, step});
+  assign reach_next  = !gap[9] & reaches(gap[8:0], step_next);
+  assign reach_after = !gap[9] & reaches(gap[8:0], step_after);
 
   // Sequential sends on step 0 only, and shifted ones above step 0 from
   // rank 1 up.
@@ -258,12 +282,12 @@ module schedule_decision
   logic send_at_next;
   logic send_at_after;
 
-  assign send_at_zero  = !gap_zero & (exponent_zero  <= {1'b0, gap_top});
-  assign send_at_one   = !gap_zero & (exponent_one   <= {1'b0, gap_top}) & doubling & !(shifted & (rank == '0));
-  assign send_at_step  = !gap_zero & (exponent_step  <= {1'b0, gap_top}) & (doubling | (step == '0))
+  assign send_at_zero  = reach_zero;
+  assign send_at_one   = (shifted ? reach_zero : reach_one) & doubling & !(shifted & (rank == '0));
+  assign send_at_step  = (!doubling ? reach_zero : (shifted ? reach_below : reach_here)) & (doubling | (step == '0))
                        & !(shifted & (step != '0) & (rank == '0));
-  assign send_at_next  = !gap_zero & (exponent_next  <= {1'b0, gap_top}) & doubling & !(shifted & (rank == '0));
-  assign send_at_after = !gap_zero & (exponent_after <= {1'b0, gap_top}) & doubling & !(shifted & (rank == '0));
+  assign send_at_next  = (shifted ? reach_here : reach_next) & doubling & !(shifted & (rank == '0));
+  assign send_at_after = (shifted ? reach_next : reach_after) & doubling & !(shifted & (rank == '0));
 
   // --------------------------------------------------------------------------
   // Record of the frame
@@ -271,23 +295,22 @@ module schedule_decision
 
   record_t               record;
   logic [15:0]           park_steps;
-  logic [PARK_STEPS-1:0] step_select;
   logic                  record_park;
   logic                  record_park_next;
-  logic                  step_receives;
-  logic                  final_step;
 
-  assign record = records[{parity, segment}];
+  // The record and step selects are one-hot, decoded as the beat entered
+  // PC, so the entry meets only an AND-OR here.
+  always_comb begin
+    record = '0;
+    for (int i = 0; i < RECORDS; i++) begin
+      record = record | (records[i] & {RECORD_BITS{record_select[i]}});
+    end
+  end
 
   // Steps past the park vector read as not parked.
-  assign park_steps  = 16'(record.park);
-  assign step_select = PARK_STEPS'(1) << step;
-
-  assign record_park      = park_steps[step];
-  assign record_park_next = !step_next[4] & park_steps[step_next[3:0]];
-
-  assign step_receives = (step < receive_count);
-  assign final_step    = (step_next == {1'b0, receive_count});
+  assign park_steps       = 16'(record.park);
+  assign record_park      = |(record.park & step_select);
+  assign record_park_next = |(record.park & step_next_select);
 
   // --------------------------------------------------------------------------
   // Frame checks
@@ -300,7 +323,7 @@ module schedule_decision
   logic source_bad;
 
   assign in_current  = (header_sequence == current);
-  assign in_next     = (header_sequence == current + 8'd1);
+  assign in_next     = (sequence_less == current);
   assign segment_bad = !segments_present[segment];
 
   // A receive frame must also be for this rank and for one of its receive
@@ -350,7 +373,7 @@ module schedule_decision
             end
           end
           WORK_RESEND_FINAL: begin
-            if (record.sending & (record.step == step) & (step == receive_count)) begin
+            if (record.sending & (record.step == step) & at_receive_count) begin
               action = ACTION_RESEND_FINAL;
             end
           end
@@ -532,7 +555,7 @@ module schedule_decision
       ACTION_RESEND: begin
         func        = FUNC_PASS_B;
         read1       = 1'b1;
-        read1_entry = (receive_count == '0) ? own_entry : accumulator_entry;
+        read1_entry = (rank == '0) ? own_entry : accumulator_entry;
         tx_step     = step;
         tx_partner  = PARTNER_STEP;
         to_tx       = send_at_step;
@@ -664,9 +687,10 @@ module schedule_decision
   logic       next_early;
   logic       next_pending;
 
+  // The frame's own segment is done whenever the other terms of complete
+  // hold, so it counts as done here and stays off the record update.
   for (genvar i = 0; i < 4; i++) begin : gen_segment
-    assign segments_done[i]  = !segments_present[i]
-                             | ((2'(i) == segment) ? record_new.done : records[{parity, 2'(i)}].done);
+    assign segments_done[i]  = !segments_present[i] | (2'(i) == segment) | records[{parity, 2'(i)}].done;
     assign segments_early[i] = segments_present[i] & records[{!parity, 2'(i)}].early;
     assign segments_pending[i] = segments_present[i]
                                & (records[{!parity, 2'(i)}].early | (|records[{!parity, 2'(i)}].park));
@@ -724,13 +748,13 @@ module schedule_decision
   // Entry write-back
   // --------------------------------------------------------------------------
 
-  // Records are written at fixed positions under a compare. A part-select
+  // Records are written at fixed positions under the select. A part-select
   // at a computed position becomes a shift by a negative amount in a
   // netlist, which some simulators read as wholly out of range.
   always_comb begin
     context_data = entry;
     for (int i = 0; i < RECORDS; i++) begin
-      if (3'(i) == {parity, segment}) begin
+      if (record_select[i]) begin
         context_data[RECORD_BASE + RECORD_BITS*i +: RECORD_BITS] = record_new;
       end
     end
@@ -791,24 +815,46 @@ module schedule_decision
   // Output header
   // --------------------------------------------------------------------------
 
-  // Partners of the three possible send steps are summed ahead, so the
-  // decision only selects among them.
+  // Partners of every distance that a send can use are summed ahead, so
+  // the decision and the schedule form only select among them.
+  logic [RANK_BITS-1:0] distance_below;
+  logic [RANK_BITS-1:0] distance_here;
+  logic [RANK_BITS-1:0] distance_next;
   logic [RANK_BITS-1:0] map_rank;
   logic [RANK_BITS-1:0] partner_zero;
+  logic [RANK_BITS-1:0] partner_below;
+  logic [RANK_BITS-1:0] partner_here;
+  logic [RANK_BITS-1:0] partner_above;
+  logic [RANK_BITS-1:0] map_zero;
+  logic [RANK_BITS-1:0] map_below;
+  logic [RANK_BITS-1:0] map_here;
+  logic [RANK_BITS-1:0] map_above;
   logic [RANK_BITS-1:0] partner_next;
   logic [RANK_BITS-1:0] partner_step;
-  logic [RANK_BITS-1:0] map_zero;
   logic [RANK_BITS-1:0] map_next;
   logic [RANK_BITS-1:0] map_step;
   logic [RANK_BITS-1:0] destination;
 
-  assign map_rank     = map_base + rank;
-  assign partner_zero = rank + RANK_BITS'(1);
-  assign partner_next = rank + (RANK_BITS'(1) << exponent_next);
-  assign partner_step = rank + (RANK_BITS'(1) << exponent_step);
-  assign map_zero     = map_rank + RANK_BITS'(1);
-  assign map_next     = map_rank + (RANK_BITS'(1) << exponent_next);
-  assign map_step     = map_rank + (RANK_BITS'(1) << exponent_step);
+  assign distance_below = (step == '0) ? RANK_BITS'(1) : (RANK_BITS'(1) << step_below);
+  assign distance_here  = RANK_BITS'(1) << step;
+  assign distance_next  = RANK_BITS'(1) << step_next;
+
+  assign map_rank      = RANK_BITS'(prefix_sum(WORD_BITS'(map_base), WORD_BITS'(rank), 1'b0));
+  assign partner_zero  = add_power(rank, RANK_BITS'(1));
+  assign partner_below = add_power(rank, distance_below);
+  assign partner_here  = add_power(rank, distance_here);
+  assign partner_above = add_power(rank, distance_next);
+  assign map_zero      = add_power(map_rank, RANK_BITS'(1));
+  assign map_below     = add_power(map_rank, distance_below);
+  assign map_here      = add_power(map_rank, distance_here);
+  assign map_above     = add_power(map_rank, distance_next);
+
+  // Sequential sends use distance 1, the shifted form 2^(k-1) and the W
+  // form 2^k at step k.
+  assign partner_next = !doubling ? partner_zero : (shifted ? partner_here : partner_above);
+  assign partner_step = !doubling ? partner_zero : (shifted ? partner_below : partner_here);
+  assign map_next     = !doubling ? map_zero : (shifted ? map_here : map_above);
+  assign map_step     = !doubling ? map_zero : (shifted ? map_below : map_here);
 
   always_comb begin
     case (tx_partner)

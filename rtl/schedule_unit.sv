@@ -73,7 +73,10 @@ module schedule_unit
   logic [1:0]               pc_segment;
   logic [STEP_BITS-1:0]     pc_step;
   logic                     pc_first;
-  logic                     pc_forward;
+  logic [7:0]               pc_record_select;
+  logic [PARK_STEPS-1:0]    pc_step_select;
+  logic [PARK_STEPS-1:0]    pc_step_next_select;
+  logic [SEQUENCE_BITS-1:0] pc_sequence_less;
   logic                     pc_load;
   logic                     pc_leave;
   logic                     pc_clk;
@@ -141,24 +144,55 @@ module schedule_unit
   // Context of the frame
   // --------------------------------------------------------------------------
 
+  localparam int SELECT_GROUPS = 16;
+  localparam int GROUP_BITS    = CONTEXT_BITS / SELECT_GROUPS;
+  localparam int STATIC_GROUPS = 96 / GROUP_BITS;
+
   logic                     decision_context_write;
-  logic [CONTEXT_BITS-1:0]  context_live;
+  logic                     forward_next;
+  logic                     fresh_next;
+  logic [SELECT_GROUPS-1:0] select_writeback;
+  logic [SELECT_GROUPS-1:0] select_macro;
+  logic [SELECT_GROUPS-1:0] select_copy;
   logic [CONTEXT_BITS-1:0]  context_copy;
-  logic [CONTEXT_BITS-1:0]  context_raw;
   logic [CONTEXT_BITS-1:0]  context_entry;
   logic                     context_copy_clk;
   logic [COMMUNICATORS-1:0] fresh;
-  logic                     pc_fresh;
   logic                     pc_active;
 
   // The write-back goes to the macro one cycle after its decision. A header
   // that moved into PC in the decision cycle read the old entry, so it takes
   // the written entry from the write-back register instead.
-  assign context_live = pc_forward ? writeback_data : context_read_data;
-  assign context_raw  = pc_first ? context_live : context_copy;
+  assign forward_next = pc_load & header_commit & decision_context_write
+                      & (in_communicator == pc_communicator);
 
-  // After activation the dynamic part reads as zero until written back.
-  assign context_entry = pc_fresh ? {160'd0, context_raw[95:0]} : context_raw;
+  // Entry source, one-hot and decided a cycle ahead. Each group of the
+  // entry has its own copy of the selects, which keeps one flop from
+  // driving all 256 bits through a buffer tree ahead of the decision.
+  // After activation the dynamic part reads as zero until written back,
+  // so a fresh communicator selects nothing there.
+  for (genvar g = 0; g < SELECT_GROUPS; g++) begin : gen_context_select
+    logic hidden;
+
+    assign hidden = (g >= STATIC_GROUPS) & fresh_next;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select_writeback[g] <= 1'b0;
+        select_macro[g]     <= 1'b0;
+        select_copy[g]      <= 1'b1;
+      end else begin
+        select_writeback[g] <= forward_next & !hidden;
+        select_macro[g]     <= pc_load & !forward_next & !hidden;
+        select_copy[g]      <= !pc_load & !hidden;
+      end
+    end
+
+    assign context_entry[g*GROUP_BITS +: GROUP_BITS] =
+        ({GROUP_BITS{select_writeback[g]}} & writeback_data[g*GROUP_BITS +: GROUP_BITS])
+      | ({GROUP_BITS{select_macro[g]}}     & context_read_data[g*GROUP_BITS +: GROUP_BITS])
+      | ({GROUP_BITS{select_copy[g]}}      & context_copy[g*GROUP_BITS +: GROUP_BITS]);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -170,14 +204,11 @@ module schedule_unit
       pc_segment      <= 2'd0;
       pc_step         <= '0;
       pc_first        <= 1'b0;
-      pc_forward      <= 1'b0;
     end else begin
       if (in_ready) begin
         pc_valid <= in_valid;
       end
       pc_first        <= pc_load;
-      pc_forward      <= pc_load & header_commit & decision_context_write
-                       & (in_communicator == pc_communicator);
       if (pc_load) begin
         pc_source       <= in_source;
         pc_frame_start  <= in_frame_start;
@@ -205,8 +236,20 @@ module schedule_unit
     pc_keep_full <= in_beat.keep_full;
   end
 
+  // Decodes of the beat that the decision needs early, taken as it enters
+  // PC: the record of its parity and segment, its step and the next one as
+  // park bits, and the sequence number below its own.
+  always_ff @(posedge pc_clk) begin
+    pc_record_select    <= 8'(1) << {in_beat.data[10], in_segment};
+    pc_step_select      <= PARK_STEPS'(1) << in_step;
+    pc_step_next_select <= PARK_STEPS'(1) << ({1'b0, in_step} + 5'd1);
+    pc_sequence_less    <= in_beat.data[17:10] - 8'd1;
+  end
+
   // The macro output changes with the next header's read, so a header that
-  // waits for the slot register works from a copy.
+  // waits for the slot register works from a copy. The copy holds the entry
+  // as the decision saw it. Fresh can be set but not cleared while the
+  // header waits, so a copy with its dynamic part hidden stays right.
   clock_gate u_context_copy_gate (
     .clk         (clk),
     .enable      ((pc_first & pc_frame_start) | !rst_n),
@@ -215,7 +258,7 @@ module schedule_unit
   );
 
   always_ff @(posedge context_copy_clk) begin
-    context_copy <= context_live;
+    context_copy <= context_entry;
   end
 
   // --------------------------------------------------------------------------
@@ -259,7 +302,11 @@ module schedule_unit
     .parity             (pc_data[10]),
     .segment            (pc_segment),
     .step               (pc_step),
+    .record_select      (pc_record_select),
+    .step_select        (pc_step_select),
+    .step_next_select   (pc_step_next_select),
     .header_sequence    (pc_data[17:10]),
+    .sequence_less      (pc_sequence_less),
     .header_source      (pc_data[26:18]),
     .header_length      (pc_data[38:34]),
     .header_dtype       (pc_data[40:39]),
@@ -407,10 +454,16 @@ module schedule_unit
   // Issue slot
   // --------------------------------------------------------------------------
 
+  localparam int SLOT_GROUPS     = 8;
+  localparam int SLOT_GROUP_BITS = BEAT_BITS / SLOT_GROUPS;
+
   issue_slot_t           slot_next;
   issue_slot_t           header_slot;
   issue_slot_t           config_slot;
   issue_slot_t           payload_slot;
+  logic [BEAT_BITS-1:0]  header_data;
+  logic [BEAT_BITS-1:0]  config_data;
+  logic [BEAT_BITS-1:0]  slot_data;
   logic [ENTRY_BITS-1:0] beat_offset;
   logic                  slot_fill;
   logic                  slot_load;
@@ -427,7 +480,6 @@ module schedule_unit
     header_slot.to_host   = decision_to_host;
     header_slot.map_read  = decision_to_tx;
     header_slot.map_index = decision_map_index;
-    header_slot.data      = {160'd0, decision_header};
   end
 
   // Rank-map access
@@ -439,7 +491,6 @@ module schedule_unit
     config_slot.map_read      = (pc_data[1:0] == CONFIG_MAP_READ);
     config_slot.map_write     = (pc_data[1:0] == CONFIG_MAP_WRITE);
     config_slot.map_index     = pc_data[16:8];
-    config_slot.data          = {192'd0, pc_data[191:128]};
   end
 
   // Payload slot, entries four apart per beat
@@ -462,11 +513,54 @@ module schedule_unit
     payload_slot.to_host     = frame_to_host;
     if (frame_expand) begin
       payload_slot.last = at_last_index;
-      payload_slot.data = '0;
     end else begin
       payload_slot.last       = at_last_index | poison;
       payload_slot.error_mark = poison;
-      payload_slot.data       = pc_data;
+    end
+  end
+
+  // Slot data by word. Each word has its own copies of pc_valid,
+  // pc_frame_start and frame_expand, which choose between header and
+  // payload, so the select of the 256 bits is not one net behind a buffer
+  // tree. An expanding item carries no data.
+  assign header_data = {160'd0, decision_header};
+  assign config_data = {192'd0, pc_data[191:128]};
+
+  for (genvar g = 0; g < SLOT_GROUPS; g++) begin : gen_slot_data
+    logic valid_copy;
+    logic start_copy;
+    logic expand_copy;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_copy  <= 1'b0;
+        start_copy  <= 1'b0;
+        expand_copy <= 1'b0;
+      end else begin
+        if (in_ready) begin
+          valid_copy <= in_valid;
+        end
+        if (pc_load) begin
+          start_copy <= in_frame_start;
+        end
+        if (header_commit & !pc_config) begin
+          expand_copy <= decision_issue & pc_internal;
+        end
+        if (expand_end) begin
+          expand_copy <= 1'b0;
+        end
+      end
+    end
+
+    always_comb begin
+      if (valid_copy & start_copy & !expand_copy) begin
+        slot_data[g*SLOT_GROUP_BITS +: SLOT_GROUP_BITS] = config_map ? config_data[g*SLOT_GROUP_BITS +: SLOT_GROUP_BITS]
+                                                                     : header_data[g*SLOT_GROUP_BITS +: SLOT_GROUP_BITS];
+      end else if (expand_copy) begin
+        slot_data[g*SLOT_GROUP_BITS +: SLOT_GROUP_BITS] = '0;
+      end else begin
+        slot_data[g*SLOT_GROUP_BITS +: SLOT_GROUP_BITS] = pc_data[g*SLOT_GROUP_BITS +: SLOT_GROUP_BITS];
+      end
     end
   end
 
@@ -478,6 +572,7 @@ module schedule_unit
     end else begin
       slot_next = payload_slot;
     end
+    slot_next.data = slot_data;
   end
 
   // Every frame that reaches the array starts with its header slot, which
@@ -549,6 +644,17 @@ module schedule_unit
   logic [COMMUNICATORS-1:0] activated;
   logic [COMMUNICATORS-1:0] poisoned;
   logic [COMMUNICATORS-1:0] fresh_cleared;
+  logic [COMMUNICATORS-1:0] fresh_now;
+  logic                     writeback_activated;
+  logic [COMM_BITS-1:0]     lookup_index [2];
+  logic [1:0]               lookup_written;
+  logic [1:0]               lookup_activated;
+  logic [1:0]               lookup_fresh;
+  logic                     decision_cleared;
+  logic                     fresh_entering;
+  logic                     fresh_staying;
+  logic                     active_entering;
+  logic                     active_staying;
 
   assign active_written = active_write ? ((active & ~active_write_mask) | (active_write_value & active_write_mask))
                                        : active;
@@ -556,16 +662,23 @@ module schedule_unit
 
   // A poisoned frame deactivates its communicator even against a register
   // write in the same cycle.
-  assign poisoned      = poison ? (COMMUNICATORS'(1) << frame_communicator) : '0;
-  assign fresh_cleared = (header_commit & decision_context_write) ? (COMMUNICATORS'(1) << pc_communicator) : '0;
+  assign poisoned = poison ? (COMMUNICATORS'(1) << frame_communicator) : '0;
+
+  // The fresh flops take a decision's clear one cycle late, from the
+  // write-back register, to keep the 64 bits out of the decision's cone.
+  // An activation in the decision cycle still wins.
+  assign fresh_cleared = (writeback_valid & !writeback_activated) ? (COMMUNICATORS'(1) << writeback_index) : '0;
+  assign fresh_now     = fresh & ~fresh_cleared;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active <= '0;
-      fresh  <= '0;
+      active              <= '0;
+      fresh               <= '0;
+      writeback_activated <= 1'b0;
     end else begin
-      active <= active_written & ~poisoned;
-      fresh  <= (fresh & ~fresh_cleared) | activated;
+      active              <= active_written & ~poisoned;
+      fresh               <= fresh_now | activated;
+      writeback_activated <= lookup_activated[1];
     end
   end
 
@@ -573,21 +686,44 @@ module schedule_unit
 
   // Fresh and active bits of the beat in PC are kept as they stand after
   // each cycle, so the decision starts from flops instead of 64-way selects.
-  logic [COMM_BITS-1:0] status_index;
-  logic                 status_cleared;
-  logic                 status_poisoned;
+  // Fresh goes into the entry selects. This cycle's clear reaches the beat
+  // through the compare, ahead of the fresh flops. Both candidates, the
+  // beat that enters and the beat that stays, are looked up before pc_load
+  // picks one, because pc_load comes late from the slot register's ready.
+  // Each lookup applies the register write to its own bits only, which
+  // keeps the write's fanout to all 64 bits out of the way.
+  assign lookup_index[0] = in_communicator;
+  assign lookup_index[1] = pc_communicator;
 
-  assign status_index    = pc_load ? in_communicator : pc_communicator;
-  assign status_cleared  = header_commit & decision_context_write & (pc_communicator == status_index);
-  assign status_poisoned = poison & (frame_communicator == status_index);
+  for (genvar k = 0; k < 2; k++) begin : gen_lookup
+    logic was_active;
+    logic mask;
+    logic value;
+
+    assign was_active = active[lookup_index[k]];
+    assign mask       = active_write_mask[lookup_index[k]];
+    assign value      = active_write_value[lookup_index[k]];
+
+    assign lookup_written[k]   = active_write ? ((was_active & !mask) | (value & mask)) : was_active;
+    assign lookup_activated[k] = lookup_written[k] & !was_active;
+    assign lookup_fresh[k]     = fresh_now[lookup_index[k]];
+  end
+
+  assign decision_cleared = header_commit & decision_context_write;
+
+  assign fresh_entering  = (lookup_fresh[0] & !(decision_cleared & (pc_communicator == in_communicator)))
+                         | lookup_activated[0];
+  assign fresh_staying   = (lookup_fresh[1] & !decision_cleared) | lookup_activated[1];
+  assign active_entering = lookup_written[0] & !(poison & (frame_communicator == in_communicator));
+  assign active_staying  = lookup_written[1] & !(poison & (frame_communicator == pc_communicator));
+
+  assign fresh_next = pc_load ? fresh_entering : fresh_staying;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pc_fresh  <= 1'b0;
       pc_active <= 1'b0;
     end else begin
-      pc_fresh  <= (fresh[status_index] & !status_cleared) | activated[status_index];
-      pc_active <= active_written[status_index] & !status_poisoned;
+      pc_active <= pc_load ? active_entering : active_staying;
     end
   end
 

@@ -43,18 +43,23 @@ module wait_tracker
   // every visit. At most 64 ticks pass between two visits, so the difference
   // cannot wrap.
   logic [STAMP_BITS-1:0]    now;
+  logic [STAMP_BITS-1:0]    now_plus;
   logic [STAMP_BITS-1:0]    now_next;
   logic [STAMP_BITS-1:0]    start [COMMUNICATORS];
   logic [COMMUNICATORS-1:0] saturated;
   logic [COMMUNICATORS-1:0] waiting;
 
-  assign now_next = tick ? now + STAMP_BITS'(1) : now;
+  // The count plus one is kept beside it, so the next count is a select
+  // and no incrementer sits ahead of the age arithmetic.
+  assign now_next = tick ? now_plus : now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      now <= '0;
+      now      <= '0;
+      now_plus <= STAMP_BITS'(1);
     end else begin
-      now <= now_next;
+      now      <= now_next;
+      now_plus <= now_next + STAMP_BITS'(1);
     end
   end
 
@@ -62,7 +67,7 @@ module wait_tracker
                                         input logic [STAMP_BITS-1:0] stamp,
                                         input logic                  stamp_saturated);
     logic [STAMP_BITS-1:0] elapsed;
-    elapsed = count - stamp;
+    elapsed = STAMP_BITS'(prefix_sum(WORD_BITS'(count), WORD_BITS'(~stamp), 1'b1));
     if (stamp_saturated || (elapsed >= STAMP_BITS'(AGE_LIMIT))) begin
       return 8'(AGE_LIMIT);
     end
@@ -153,52 +158,100 @@ module wait_tracker
   assign visit.valid        = sample_waiting & active[sample_index];
   assign visit.communicator = sample_index;
   assign visit.start        = sample_start;
-  assign visit.saturated    = sample_saturated
-                            | (age_of(now_next, sample_start, sample_saturated) == 8'(AGE_LIMIT));
+
+  // Ages are compared as they stand after this cycle, as a touched stamp
+  // is. A touched stamp is the new count, so its age is zero. Every order
+  // that the pair and the sample can need is found from the flops beside
+  // the touch compare, which then only selects among them. The orders are
+  // found for both counts that the cycle can end with, and the tick, which
+  // comes from the register file, selects last.
+  logic       best_hit;
+  logic       runner_hit;
+  logic [1:0] visit_saturated;
+  logic [1:0] runner_first_by_count;
+  logic [1:0] visit_before_best_by_count;
+  logic [1:0] visit_before_runner_by_count;
+
+  assign best_hit   = touch & (touch_communicator == best.communicator);
+  assign runner_hit = touch & (touch_communicator == runner.communicator);
+
+  for (genvar n = 0; n < 2; n++) begin : gen_count
+    logic [STAMP_BITS-1:0] count;
+    logic [7:0]            best_age;
+    logic [7:0]            runner_age;
+    logic [7:0]            visit_age;
+
+    assign count      = (n == 1) ? now_plus : now;
+    assign best_age   = age_of(count, best.start, best.saturated);
+    assign runner_age = age_of(count, runner.start, runner.saturated);
+    assign visit_age  = age_of(count, sample_start, sample_saturated);
+
+    assign visit_saturated[n] = sample_saturated | (visit_age == 8'(AGE_LIMIT));
+
+    always_comb begin
+      case ({runner_hit, best_hit})
+        2'b00:   runner_first_by_count[n] = older(runner_age, runner.communicator, best_age, best.communicator);
+        2'b01:   runner_first_by_count[n] = older(runner_age, runner.communicator, 8'd0, best.communicator);
+        2'b10:   runner_first_by_count[n] = older(8'd0, runner.communicator, best_age, best.communicator);
+        default: runner_first_by_count[n] = older(8'd0, runner.communicator, 8'd0, best.communicator);
+      endcase
+    end
+
+    assign visit_before_best_by_count[n]   = best_hit ? older(visit_age, sample_index, 8'd0, best.communicator)
+                                                      : older(visit_age, sample_index, best_age, best.communicator);
+    assign visit_before_runner_by_count[n] = runner_hit ? older(visit_age, sample_index, 8'd0, runner.communicator)
+                                                        : older(visit_age, sample_index, runner_age, runner.communicator);
+  end
 
   // Touches of the kept waiters
   always_comb begin
     best_touched   = best;
     runner_touched = runner;
-    if (touch & (touch_communicator == best.communicator)) begin
+    if (best_hit) begin
       best_touched.valid     = best.valid & touch_waiting;
       best_touched.start     = now_next;
       best_touched.saturated = 1'b0;
     end
-    if (touch & (touch_communicator == runner.communicator)) begin
+    if (runner_hit) begin
       runner_touched.valid     = runner.valid & touch_waiting;
       runner_touched.start     = now_next;
       runner_touched.saturated = 1'b0;
     end
   end
 
+  // Orders after the touches: runner before best, and the sample before
+  // each of them
+  logic runner_first;
+  logic visit_before_best;
+  logic visit_before_runner;
+
+  assign visit.saturated     = tick ? visit_saturated[1] : visit_saturated[0];
+  assign runner_first        = tick ? runner_first_by_count[1] : runner_first_by_count[0];
+  assign visit_before_best   = tick ? visit_before_best_by_count[1] : visit_before_best_by_count[0];
+  assign visit_before_runner = tick ? visit_before_runner_by_count[1] : visit_before_runner_by_count[0];
+
   // Order of the kept pair after the touches
+  logic visit_before_best_held;
+  logic visit_before_runner_held;
+
   always_comb begin
-    best_held   = best_touched;
-    runner_held = runner_touched;
+    best_held                = best_touched;
+    runner_held              = runner_touched;
+    visit_before_best_held   = visit_before_best;
+    visit_before_runner_held = visit_before_runner;
     if (!best_touched.valid) begin
-      best_held         = runner_touched;
-      runner_held.valid = 1'b0;
-    end else if (runner_touched.valid
-                 & older(age_of(now_next, runner_touched.start, runner_touched.saturated),
-                         runner_touched.communicator,
-                         age_of(now_next, best_touched.start, best_touched.saturated),
-                         best_touched.communicator)) begin
-      best_held   = runner_touched;
-      runner_held = best_touched;
+      best_held              = runner_touched;
+      runner_held.valid      = 1'b0;
+      visit_before_best_held = visit_before_runner;
+    end else if (runner_touched.valid & runner_first) begin
+      best_held                = runner_touched;
+      runner_held              = best_touched;
+      visit_before_best_held   = visit_before_runner;
+      visit_before_runner_held = visit_before_best;
     end
   end
 
-  // The sample refreshes a kept waiter or takes a place in the pair. Ages
-  // are compared as they stand after this cycle, as a touched stamp is.
-  logic [7:0] visit_age;
-  logic [7:0] best_held_age;
-  logic [7:0] runner_held_age;
-
-  assign visit_age       = age_of(now_next, visit.start, visit.saturated);
-  assign best_held_age   = age_of(now_next, best_held.start, best_held.saturated);
-  assign runner_held_age = age_of(now_next, runner_held.start, runner_held.saturated);
-
+  // The sample refreshes a kept waiter or takes a place in the pair
   always_comb begin
     best_next   = best_held;
     runner_next = runner_held;
@@ -213,12 +266,10 @@ module wait_tracker
       end else if (runner_held.valid & (sample_index == runner_held.communicator)) begin
         runner_next = visit;
       end else if (visit.valid) begin
-        if (!best_held.valid
-            | older(visit_age, sample_index, best_held_age, best_held.communicator)) begin
+        if (!best_held.valid | visit_before_best_held) begin
           best_next   = visit;
           runner_next = best_held;
-        end else if (!runner_held.valid
-                     | older(visit_age, sample_index, runner_held_age, runner_held.communicator)) begin
+        end else if (!runner_held.valid | visit_before_runner_held) begin
           runner_next = visit;
         end
       end

@@ -116,7 +116,8 @@ var
   truth           : context_t;    -- every decision applied in order
 
   active          : boolean;
-  fresh           : boolean;
+  fresh           : boolean;      -- fresh flop, which takes a clear one cycle late
+  fresh_clear     : boolean;      -- clear of the last cycle's decision, applied this cycle
   activation      : 0..2;         -- 0 as started, 1 stopped, 2 activated again
 
   -- Sources
@@ -384,6 +385,7 @@ begin
   undefine writeback_data;
   active := true;
   fresh := true;
+  fresh_clear := false;
   activation := 0;
 
   for f : frame_t do network_offered[f] := false; end;
@@ -494,7 +496,11 @@ ruleset stall : boolean; event : 0..4; extra : boolean; external_first : boolean
   var next_decide    : beat_t;
   var next_copy      : context_t;
   var next_read      : context_t;
+  var fresh_now      : boolean;
   begin
+    -- Fresh as the decision sees it: the flop less the pending clear
+    fresh_now := fresh & !fresh_clear;
+
     -- AR slot register
     slot_open := !slot_valid | !stall;
 
@@ -604,7 +610,7 @@ ruleset stall : boolean; event : 0..4; extra : boolean; external_first : boolean
     end;
 
     -- Macro write of the previous decision
-    if writeback_valid & !fresh then
+    if writeback_valid & !fresh_now then
       assert writeback_data = truth "write-back lost or undid an update";
     end;
 
@@ -626,7 +632,7 @@ ruleset stall : boolean; event : 0..4; extra : boolean; external_first : boolean
         raw := read_data;
       end;
       effective := raw;
-      if fresh then
+      if fresh_now then
         clear_dynamic(effective);
       end;
 
@@ -686,6 +692,7 @@ ruleset stall : boolean; event : 0..4; extra : boolean; external_first : boolean
     cover "three items queued" EXTRA_ITEMS < 6 | count = 3;
     cover "register write meets a frame start" CONFIG_ACCESSES = 0 | (header_commit & decide.kind = CONFIG & context_write & pc_load);
     cover "activation in a decision cycle" !RESTART | (event = EVENT_ACTIVE & activation = 1 & header_commit & context_write);
+    cover "activation while a fresh clear is pending" !RESTART | (event = EVENT_ACTIVE & activation = 1 & fresh_clear);
 
     -- Next PC content. A frame start that waits keeps a copy of its entry.
     if pc_load then
@@ -802,10 +809,12 @@ ruleset stall : boolean; event : 0..4; extra : boolean; external_first : boolean
     end;
 
     -- Only the decision that wrote the entry clears fresh, and an
-    -- activation in the same cycle wins.
-    if header_commit & context_write then
+    -- activation in the same cycle wins. The flop takes the clear in the
+    -- next cycle, and the decision in between sees it through fresh_now.
+    if fresh_clear then
       fresh := false;
     end;
+    fresh_clear := header_commit & context_write;
 
     -- AR slot register
     if slot_open then
@@ -831,6 +840,7 @@ ruleset stall : boolean; event : 0..4; extra : boolean; external_first : boolean
       else
         active := true;
         fresh := true;
+        fresh_clear := false;
         activation := 2;
         clear_dynamic(truth);
       end;
