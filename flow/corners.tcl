@@ -11,18 +11,26 @@ set corners  {slow SS fast FF}
 
 define_corners {*}[dict keys $corners]
 
+# Files by corner, kept for the scenes of a second mode
+set corner_libraries [dict create]
 foreach {corner process} $corners {
+  set files {}
   foreach flavor {RVT LVT} {
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${process}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${process}_nldm_220122.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${flavor}_${process}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${flavor}_${process}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${process}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${process}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_AO_${flavor}_${process}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${flavor}_${process}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
   }
 
   # The macros have one typical view, which serves both corners under the
   # SDC's wider derate
   foreach macro $macros {
-    read_liberty -corner $corner $lib_dir/$macro.lib
+    lappend files $lib_dir/$macro.lib
   }
+
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
+  dict set corner_libraries $corner $files
 }

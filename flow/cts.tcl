@@ -9,6 +9,7 @@ source flow/clock_figures.tcl
 source flow/macro_clocks.tcl
 
 read_db $::env(IN_DB)
+set_mode func
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 
@@ -227,6 +228,15 @@ dict for {key count} $short { puts "hold short: $key $count" }
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Shift hold at the stream inputs
+# ----------------------------------------------------------------------------
+
+source flow/shift_mode.tcl
+set port_setup_margin 25
+pad_stream_inputs $hold_margin $port_setup_margin {estimate_parasitics -placement}
+
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
@@ -243,6 +253,8 @@ report_worst_slack -min -digits 1 >> $summary
 report_tns -min -digits 1 >> $summary
 set channel [open $summary a]
 puts $channel "failing endpoints setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]"
+report_scene_slacks $channel
+puts $channel "shift delay cells at the stream inputs: [llength [get_cells shift_hold_*]]"
 report_clock_figures {core_clk fabric_clk} {slow fast} $channel
 report_macro_clocks $channel
 close $channel

@@ -47,9 +47,11 @@ write_verilog -remove_cells [list $tap_master {*}$fillers] $::env(OUT_NETLIST)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(OUT_SPEF)
 
+set_mode func
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+source flow/shift_mode.tcl
 read_spef $::env(OUT_SPEF)
 
 # ----------------------------------------------------------------------------
@@ -63,6 +65,7 @@ report_worst_slack -min -digits 1 >> $summary
 report_tns -min -digits 1 >> $summary
 set channel [open $summary a]
 puts $channel "failing endpoints setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]"
+report_scene_slacks $channel
 report_clock_figures {core_clk fabric_clk} {slow fast} $channel
 report_macro_clocks $channel
 close $channel

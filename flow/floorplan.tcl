@@ -126,6 +126,10 @@ source $platform_dir/openRoad/make_tracks.tcl
 set m4_pitch [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
 set row_y    [expr {(ceil(($core_y0 - $m4_pitch / 2) / $m4_pitch) + 0.5) * $m4_pitch}]
 
+# Stacked macros stand a whole number of tracks apart, which keeps the
+# upper one's pins on the grid
+set stack_gap [expr {$macro_stack_tracks * $m4_pitch}]
+
 set x $core_x0
 set channels {}
 foreach column $row {
@@ -134,8 +138,9 @@ foreach column $row {
   foreach inst $insts {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [microns $inst height]}]
+    set y [expr {$y + [microns $inst height] + $stack_gap}]
   }
+  set y [expr {$y - $stack_gap}]
   set x [expr {$x + [microns [lindex $insts 0] width]}]
   if {$after eq "channel"} {
     lappend channels [list $x [expr {$x + $channel}] [expr {$y - $row_y}]]

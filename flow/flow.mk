@@ -129,8 +129,9 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 BACKEND_BUILD  := $(BUILD)/backend
+SHIFT_SDC      := constraints/scan_engine_shift.sdc
 BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/clock_figures.tcl flow/scan_timing.tcl \
-                  flow/macro_clocks.tcl
+                  flow/macro_clocks.tcl flow/shift_mode.tcl
 LAYOUT_PICTURE := runs/layout.png
 
 # The detailed router runs on a fixed number of threads, so that a rebuild
@@ -154,13 +155,14 @@ $(FLOW_BUILD)/$(1).sha: $(3) $(4) flow/$(2).tcl $(BACKEND_COMMON) FORCE
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sha
 	@mkdir -p $(BACKEND_BUILD)/$(1)
 	IN_DB=$(3) OUT_DB=$$@ OUT_DEF=$(FLOW_BUILD)/$(1).def OUT_NETLIST=$(FLOW_BUILD)/$(1).v \
-	OUT_SPEF=$(FLOW_BUILD)/$(1).spef REPORT_DIR=$(BACKEND_BUILD)/$(1) SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	OUT_SPEF=$(FLOW_BUILD)/$(1).spef REPORT_DIR=$(BACKEND_BUILD)/$(1) SDC_FILE=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
 	$$(LAYOUT) flow/$(2).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1).log; exit 1; }
 endef
 
-$(eval $(call backend_stage,cts,cts,$(FLOW_BUILD)/detail_place.odb,$(FUNC_SDC)))
-$(eval $(call backend_stage,route,route,$(FLOW_BUILD)/cts.odb,$(FUNC_SDC)))
-$(eval $(call backend_stage,final,finish,$(FLOW_BUILD)/route.odb,$(FUNC_SDC)))
+$(eval $(call backend_stage,cts,cts,$(FLOW_BUILD)/detail_place.odb,$(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call backend_stage,route,route,$(FLOW_BUILD)/cts.odb,$(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call backend_stage,final,finish,$(FLOW_BUILD)/route.odb,$(FUNC_SDC) $(SHIFT_SDC)))
 
 $(FLOW_BUILD)/route.odb: override THREADS := $(ROUTE_THREADS)
 

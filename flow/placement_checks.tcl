@@ -183,8 +183,11 @@ foreach inst $macros {
   }
 }
 
-# Macros keep their halo from one another. Mirrored pairs and the rank
-# map column abut on edges without pins, which the plan allows.
+# Macros keep their halo from one another. Mirrored pairs abut on edges
+# without pins, and the rank map column stands a few tracks apart, which
+# the plan allows.
+set m4_pitch  [[$tech findLayer M4] getPitch]
+set stack_gap [expr {$macro_stack_tracks * $m4_pitch}]
 foreach inst $macros {
   set box [$inst getBBox]
   foreach other $macros {
@@ -199,7 +202,7 @@ foreach inst $macros {
       set right [expr {$left eq $inst ? $other : $inst}]
       set abutting [expr {[dict get $pin_side $left] eq "west" && [dict get $pin_side $right] eq "east"}]
     }
-    if {$gap_y == 0 && $gap_x < 0} {
+    if {$gap_y == $stack_gap && $gap_x < 0} {
       set abutting 1
     }
     if {!$abutting} {

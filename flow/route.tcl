@@ -10,6 +10,7 @@ source flow/macro_clocks.tcl
 
 read_db $::env(IN_DB)
 
+set_mode func
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -132,6 +133,13 @@ set cells_before [cell_masters]
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $extracted_hold_margin
+
+# The shift constraints join only now, so that the repairs above keep to
+# the functional scenes; the stream inputs get their top-up on these wires
+source flow/shift_mode.tcl
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set port_setup_margin 40
+pad_stream_inputs $extracted_hold_margin $port_setup_margin {}
 
 if {[cell_masters] ne $cells_before} {
   global_route -start_incremental

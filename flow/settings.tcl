@@ -23,6 +23,10 @@ set core_margin         2.160
 set macro_halo          2.0
 set pin_channels        6
 
+# M4 tracks left free between the stacked rank-map macros, so that the
+# pin next to the shared edge can be reached with spacing to the other
+set macro_stack_tracks  4
+
 # Macro instances by master and role; bank and half come from the name
 set context_master      fakeram7_64x256
 set rank_map_master     fakeram_256x64

@@ -13,3 +13,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 10_macro_clocks_matched,detailed route,1.1,0,-7.3,432,1,10625
 10_extracted_hold,detailed route,1.1,0,9.5,432,1,10663
 11_schedule_timing,detailed placement,28.2,0,27.4,252,,9739
+13_first_signoff,final (sign-off),21.5,0,-149.6,405,311,11103

@@ -90,6 +90,20 @@ modes  = ["func"]
 reason = "released on a fabric clock edge and used synchronously; its setup and hold against fabric_clk are path delays in the SDC, since the limits give the port no budget"
 
 # --------------------------------------------------------------------------
+# Netlist structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["tx_tkeep", "host_out_tkeep"]
+reason = "every output beat is a whole 256-bit beat, so tkeep is all ones by the interface specification"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "an AHB-Lite slave of single word registers needs neither the burst kind, the protection nor the NONSEQ and SEQ distinction"
+
+# --------------------------------------------------------------------------
 # Power feed
 # --------------------------------------------------------------------------
 
@@ -103,13 +117,12 @@ sources.VDD = [
   ["M9", 129.16, 22.16], ["M9", 129.16, 62.16], ["M9", 129.16, 102.16], ["M9", 129.16, 142.16],
   ["M9", 169.16, 22.16], ["M9", 169.16, 62.16], ["M9", 169.16, 102.16], ["M9", 169.16, 142.16],
   ["M9", 209.16, 22.16], ["M9", 209.16, 62.16], ["M9", 209.16, 102.16], ["M9", 209.16, 142.16],
-  ["M9", 249.16, 22.16], ["M9", 249.16, 62.16], ["M9", 249.16, 102.16], ["M9", 249.16, 142.16],
 ]
 sources.VSS = [
-  ["M9", 24.16, 42.16], ["M9", 24.16, 82.16], ["M9", 24.16, 122.16], ["M9", 24.16, 162.16],
-  ["M9", 64.16, 42.16], ["M9", 64.16, 82.16], ["M9", 64.16, 122.16], ["M9", 64.16, 162.16],
-  ["M9", 104.16, 42.16], ["M9", 104.16, 82.16], ["M9", 104.16, 122.16], ["M9", 104.16, 162.16],
-  ["M9", 144.16, 42.16], ["M9", 144.16, 82.16], ["M9", 144.16, 122.16], ["M9", 144.16, 162.16],
-  ["M9", 184.16, 42.16], ["M9", 184.16, 82.16], ["M9", 184.16, 122.16], ["M9", 184.16, 162.16],
-  ["M9", 224.16, 42.16], ["M9", 224.16, 82.16], ["M9", 224.16, 122.16], ["M9", 224.16, 162.16],
+  ["M9", 24.16, 42.16], ["M9", 24.16, 82.16], ["M9", 24.16, 122.16],
+  ["M9", 64.16, 42.16], ["M9", 64.16, 82.16], ["M9", 64.16, 122.16],
+  ["M9", 104.16, 42.16], ["M9", 104.16, 82.16], ["M9", 104.16, 122.16],
+  ["M9", 144.16, 42.16], ["M9", 144.16, 82.16], ["M9", 144.16, 122.16],
+  ["M9", 184.16, 42.16], ["M9", 184.16, 82.16], ["M9", 184.16, 122.16],
+  ["M9", 224.16, 42.16], ["M9", 224.16, 82.16], ["M9", 224.16, 122.16],
 ]
