@@ -150,3 +150,25 @@ Functional power is 83.0 mW, of which 67.8 mW is the macros' stated load.
 IR drop did not run. The DRC deck covered 77 of the die's windows. The
 fakeram views are typical only, so every figure on a macro path is an
 estimate. The project's own checks were not run on this layout.
+
+Structure and IR drop again
+---------------------------
+
+With the tied tkeep outputs and the unread AHB inputs listed under
+``[[allow]]`` and the feed points outside the die dropped, the structure
+and IR checks ran again on the same layout
+(``signoff run ... --only structure,ir``). Structure passes. The IR drop
+is over the limit on both rails:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 46 s
+   FAIL  ir           0 of 2 items passed, 612 s
+           fail drop/VDD: 5.1179 % (at most 2), 32.2 mV at u_psum_store_u_bank0_lo_u_ram_clock8410 (87.912, 2.97)
+           fail drop/VSS: 3.6967 % (at most 2), 23.3 mV at u_psum_store_u_bank2_lo_u_ram_clock8414 (129.573, 2.7)
+
+The worst cells are the clock buffers of the partial-sum macros in the
+rows at the south edge, below the lowest M9 feed points and beside the
+macro row, where the rails reach the mesh only through the pin channels.
+The grid there needs straps and via stacks in the channels, or those rows
+kept free of cells. Not run again: the other checks.
