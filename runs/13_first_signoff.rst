@@ -147,9 +147,11 @@ Functional power is 83.0 mW, of which 67.8 mW is the macros' stated load.
 5. Not checked
 --------------
 
-IR drop did not run. The DRC deck covered 77 of the die's windows. The
-fakeram views are typical only, so every figure on a macro path is an
-estimate. The project's own checks were not run on this layout.
+IR drop did not run in this run (see the rerun below). The DRC deck
+covered 77 of the die's windows. The fakeram views are typical only, so
+every figure on a macro path is an estimate. The project's own checks ran
+afterwards on this layout (``make own-checks``): every one passes but the
+grant cone's setup slack, 128.6 ps against 150 ps.
 
 Structure and IR drop again
 ---------------------------
