@@ -225,8 +225,9 @@ fault found, its severity, what was done and the test or run that covers it.
      - The interface says tready drops only above 115.2 Gb/s of payload, but
        1-beat frames saturate the 4-lane array at 76.8 Gb/s.
      - Low
-     - Open. The rule is to be stated in slots.
-     - None yet
+     - The interface states the rule in cycles per frame (LEN + 1 at 8
+       lanes, 2 LEN + 1 at 4).
+     - Interface, section 2
    * - F8
      - tvalid, tlast and tuser clear at the first edge of the internal reset,
        one cycle after tready falls.

@@ -88,9 +88,11 @@ beats (tkeep all ones). Output frames do not interleave on one stream.
 
 The array takes one payload beat per cycle at 8 lanes and one every two cycles
 at 4 lanes, and each frame's header takes one more cycle (specification,
-section 5). At 4 lanes it takes at most 115.2 Gb/s of payload at 900 MHz, so
-``rx_tready`` and ``host_in_tready`` drop in some cycles while the two input
-streams together offer payload faster than that.
+section 5). A frame of LEN payload beats therefore takes LEN + 1 cycles at 8
+lanes and 2 LEN + 1 at 4 lanes. ``rx_tready`` and ``host_in_tready`` drop in
+some cycles whenever the two input streams together offer frames faster than
+that, which at 4 lanes happens above 76.8 Gb/s of payload for 1-beat frames
+and above 111.7 Gb/s for 16-beat frames (115.2 Gb/s at most).
 
 3. Frame formats
 ================
