@@ -84,7 +84,10 @@ scan_out            out    8      both          Scan chain outputs
 A beat moves on a stream in a cycle where its tvalid and tready are both high.
 The engine holds an output beat and its tvalid until the beat is taken, except
 when a core reset cuts it (section 6). The input streams must carry whole
-beats (tkeep all ones). Output frames do not interleave on one stream.
+beats (tkeep all ones). Output frames do not interleave on one stream. Every
+stream output other than the constant tkeep, ready included, comes from a
+register, and the ready inputs (``tx_tready``, ``host_out_tready``) reach
+only the two registers of their output stage.
 
 The array takes one payload beat per cycle at 8 lanes and one every two cycles
 at 4 lanes, and each frame's header takes one more cycle (specification,

@@ -918,14 +918,19 @@ XB register takes the low half (words 0 to 3) from phase 0 and the high half
 half, so the assembly adds no stage. A header or rank-map slot uses only its
 low words and passes at once.
 
-Each output has a FIFO of 10 entries and a port register. A beat that finds
-its FIFO empty and the port register free goes straight to the register. The
+Each output has a FIFO of 10 entries and an output stage of two registers,
+the port register and a skid register. The stage's ready toward the FIFO is a
+register too, so the port's ``tready`` reaches only the stage and never the
+FIFO, crossbar or credit logic. A beat that finds its FIFO empty and the stage
+ready goes straight to the port register. When ``tready`` is low with the port
+register full, the next beat waits in the skid register, and the stage stops
+taking beats from the following cycle until the port register moves. The
 credit loop sets the minimum depth:
 
 * an entry is reserved at issue in AR, cycle ``t`` (at 4 lanes, the cycle of
   the last half),
 * the beat is written into the FIFO at the end of XB, cycle ``t + 6``,
-* it is popped into the port register at the earliest in cycle ``t + 7``,
+* it is popped into the output stage at the earliest in cycle ``t + 7``,
 * the returned credit is registered and used by AR in cycle ``t + 8``.
 
 An entry therefore serves one beat every 8 cycles, and 8 entries keep one beat

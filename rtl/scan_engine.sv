@@ -432,6 +432,7 @@ module scan_engine
   ) u_send_unit (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .rst_next_n       (core_reset_next_n),
     .test_enable      (scan_en),
     .writeback_valid  (writeback_valid),
     .writeback_tag    (writeback_tag),

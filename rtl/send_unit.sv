@@ -10,6 +10,7 @@ module send_unit
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       rst_next_n,
   input  logic                       test_enable,
 
   // Results at write-back, a beat or half a beat at a time
@@ -235,7 +236,7 @@ module send_unit
   assign host_header_beat = {192'd0, header_word1, host_header_word0};
 
   // --------------------------------------------------------------------------
-  // Transmit FIFO and port register
+  // Transmit FIFO and output stage
   // --------------------------------------------------------------------------
 
   logic                     xb_mark;
@@ -252,8 +253,9 @@ module send_unit
   assign xb_mark  = xb_last & xb_error_mark;
   assign tx_entry = {xb_header, xb_last, xb_mark, xb_header ? tx_header_beat : tx_beat};
 
-  // A beat that finds the FIFO empty and the port register free skips the FIFO
-  assign tx_free    = ~tx_tvalid | tx_tready;
+  // A beat that finds the FIFO empty and the output stage ready skips the
+  // FIFO. The stage's ready is a register, so the port's ready reaches only
+  // the stage and never the FIFO or credit logic.
   assign tx_bypass  = pass[0] & tx_empty & tx_free;
   assign tx_push    = pass[0] & ~tx_bypass;
   assign tx_pop     = ~tx_empty & tx_free;
@@ -277,54 +279,48 @@ module send_unit
     .credit      (tx_credit)
   );
 
-  logic                 tx_source_header;
-  logic                 tx_source_last;
-  logic                 tx_source_mark;
-  logic [BEAT_BITS-1:0] tx_source_data;
-  logic                 tx_port_enable;
-  logic                 tx_port_clk;
+  // Output stage
+  localparam int TX_PORT_BITS = BEAT_BITS + 64 + 1;
+
+  logic                     tx_source_header;
+  logic                     tx_source_last;
+  logic                     tx_source_mark;
+  logic [BEAT_BITS-1:0]     tx_source_data;
+  logic [TX_PORT_BITS-1:0]  tx_port_beat;
+  logic [TX_PORT_BITS-1:0]  tx_port_out;
+  logic [63:0]              tx_port_user;
+  logic [BEAT_BITS-1:0]     tx_port_data;
 
   assign {tx_source_header, tx_source_last, tx_source_mark, tx_source_data} = tx_source;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tx_tvalid <= 1'b0;
-    end else begin
-      tx_tvalid <= tx_load | (tx_tvalid & ~tx_tready);
-    end
-  end
+  // A header entry is zero above word 4, so only words 3 and 4, which carry
+  // its destination header to tuser, are cleared here. The last flag is
+  // cleared in reset, so the port shows a known value from then on.
+  assign tx_port_user = tx_source_header ? tx_source_data[159:96] : {63'd0, tx_source_mark};
+  assign tx_port_data = {tx_source_data[255:160], tx_source_header ? 64'd0 : tx_source_data[159:96], tx_source_data[95:0]};
+  assign tx_port_beat = {tx_source_last & rst_n, tx_port_user, tx_port_data};
 
-  assign tx_port_enable = tx_load | ~rst_n;
-
-  clock_gate u_tx_gate (
+  skid_buffer #(
+    .WIDTH (TX_PORT_BITS)
+  ) u_tx_stage (
     .clk         (clk),
-    .enable      (tx_port_enable),
+    .rst_n       (rst_n),
+    .rst_next_n  (rst_next_n),
     .test_enable (test_enable),
-    .gated_clk   (tx_port_clk)
+    .in_valid    (tx_load),
+    .in_ready    (tx_free),
+    .in_data     (tx_port_beat),
+    .out_valid   (tx_tvalid),
+    .out_ready   (tx_tready),
+    .out_data    (tx_port_out)
   );
 
-  always_ff @(posedge tx_port_clk) begin
-    if (!rst_n) begin
-      tx_tlast <= 1'b0;
-      tx_tuser <= '0;
-    end else begin
-      tx_tlast <= tx_source_last;
-      tx_tuser <= tx_source_header ? tx_source_data[159:96] : {63'd0, tx_source_mark};
-    end
-  end
-
-  // A header entry is zero above word 4, so only words 3 and 4, which carry
-  // its destination header to tuser, are cleared here
-  always_ff @(posedge tx_port_clk) begin
-    tx_tdata[255:160] <= tx_source_data[255:160];
-    tx_tdata[159:96]  <= tx_source_header ? 64'd0 : tx_source_data[159:96];
-    tx_tdata[95:0]    <= tx_source_data[95:0];
-  end
+  assign {tx_tlast, tx_tuser, tx_tdata} = tx_port_out;
 
   assign tx_tkeep = '1;
 
   // --------------------------------------------------------------------------
-  // Host-result FIFO and port register
+  // Host-result FIFO and output stage
   // --------------------------------------------------------------------------
 
   logic [HOST_ENTRY_BITS-1:0] host_entry;
@@ -339,7 +335,6 @@ module send_unit
 
   assign host_entry = {xb_last, xb_mark, xb_header ? host_header_beat : host_beat};
 
-  assign host_free    = ~host_out_tvalid | host_out_tready;
   assign host_bypass  = pass[1] & host_empty & host_free;
   assign host_push    = pass[1] & ~host_bypass;
   assign host_pop     = ~host_empty & host_free;
@@ -363,39 +358,28 @@ module send_unit
     .credit      (host_credit)
   );
 
-  logic host_port_enable;
-  logic host_port_clk;
+  // Output stage
+  logic [HOST_ENTRY_BITS-1:0] host_port_beat;
+  logic [HOST_ENTRY_BITS-1:0] host_port_out;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      host_out_tvalid <= 1'b0;
-    end else begin
-      host_out_tvalid <= host_load | (host_out_tvalid & ~host_out_tready);
-    end
-  end
+  assign host_port_beat = {host_source[BEAT_BITS+1] & rst_n, host_source[BEAT_BITS:0]};
 
-  assign host_port_enable = host_load | ~rst_n;
-
-  clock_gate u_host_gate (
+  skid_buffer #(
+    .WIDTH (HOST_ENTRY_BITS)
+  ) u_host_stage (
     .clk         (clk),
-    .enable      (host_port_enable),
+    .rst_n       (rst_n),
+    .rst_next_n  (rst_next_n),
     .test_enable (test_enable),
-    .gated_clk   (host_port_clk)
+    .in_valid    (host_load),
+    .in_ready    (host_free),
+    .in_data     (host_port_beat),
+    .out_valid   (host_out_tvalid),
+    .out_ready   (host_out_tready),
+    .out_data    (host_port_out)
   );
 
-  always_ff @(posedge host_port_clk) begin
-    if (!rst_n) begin
-      host_out_tlast <= 1'b0;
-      host_out_tuser <= '0;
-    end else begin
-      host_out_tlast <= host_source[BEAT_BITS+1];
-      host_out_tuser <= host_source[BEAT_BITS];
-    end
-  end
-
-  always_ff @(posedge host_port_clk) begin
-    host_out_tdata <= host_source[BEAT_BITS-1:0];
-  end
+  assign {host_out_tlast, host_out_tuser, host_out_tdata} = host_port_out;
 
   assign host_out_tkeep = '1;
 
