@@ -89,12 +89,12 @@ set dont_use_cells      {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* ICG* DFFHQx4* D
 
 # Stream port registers in a band along the edge of their pins
 set edge_band_width     20.0
-set edge_groups         {west {u_rx_port.* u_send_unit.tx_t*} east {u_host_port.* u_send_unit.host_out_t*}}
+set edge_groups         {west {u_rx_port.* u_send_unit.u_tx_stage.*} east {u_host_port.* u_send_unit.u_host_stage.*}}
 
 # Low-density space kept for the ECOs, beside these units
 set spare_units         {u_operand_arbiter u_register_file}
 set spare_size          20.0
-set spare_density       25
+set spare_density       20
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -57,6 +57,10 @@ incr failures [expr {!$passed}]
 set block  [ord::get_db_block]
 set dbu    [$block getDefUnits]
 set spare  [open $::env(SPARE_FILE)]
+# Low density means at most a quarter of the square in use. Placement
+# caps the squares lower, so that the tree and repair buffers fit.
+set density_limit 25
+
 set squares [split [string trim [read $spare]] "\n"]
 close $spare
 if {![llength $squares]} {
@@ -83,9 +87,9 @@ foreach line $squares {
   }
   set area [expr {double($right - $left) * ($top - $bottom)}]
   set density [expr {100.0 * $used / $area}]
-  set passed [expr {$density <= $spare_density}]
+  set passed [expr {$density <= $density_limit}]
   puts [format "spare square beside %-17s density %5.1f%%  limit %d%%  %s  (free %.0f of %.0f um2)" \
-    $unit $density $spare_density [expr {$passed ? "pass" : "FAIL"}] \
+    $unit $density $density_limit [expr {$passed ? "pass" : "FAIL"}] \
     [expr {($area - $used) / $dbu / $dbu}] [expr {$area / $dbu / $dbu}]]
   incr failures [expr {!$passed}]
 }
