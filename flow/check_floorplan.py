@@ -159,10 +159,16 @@ def main():
         else:
             cells[name] = (master, box)
 
+    # The die is the fixed outline, exactly at the planned ratio and height
+    die_box = [value / dbu for value in design["die"]]
+    die_width, die_height = die_box[2] - die_box[0], die_box[3] - die_box[1]
     core_width, core_height = core[2] - core[0], core[3] - core[1]
-    print(f"core {core_width:.2f} x {core_height:.2f} um, aspect {core_width / core_height:.3f}")
-    if abs(core_width / core_height - float(settings["aspect_ratio"])) > 0.01:
-        fail(f"aspect ratio {core_width / core_height:.3f}, planned {settings['aspect_ratio']}")
+    print(f"die {die_width:.3f} x {die_height:.3f} um, aspect {die_width / die_height:.4f}; "
+          f"core rows {core_width:.3f} x {core_height:.3f} um")
+    if abs(die_width / die_height - float(settings["aspect_ratio"])) > 1e-4:
+        fail(f"die aspect ratio {die_width / die_height:.4f}, planned {settings['aspect_ratio']}")
+    if abs(die_height - float(settings["die_height"])) > 0.001:
+        fail(f"die height {die_height:.3f} um, fixed at {settings['die_height']}")
 
     # Macro row: south edge, orientation, pins facing channels
     row = sorted(macros.items(), key=lambda item: (item[1][1][0], item[1][1][1]))

@@ -64,7 +64,7 @@ foreach half {lo hi} {
 }
 
 # ----------------------------------------------------------------------------
-# Core size
+# Outline
 # ----------------------------------------------------------------------------
 
 proc microns {inst side} {
@@ -81,34 +81,34 @@ foreach inst [dict values $psum] {
   set macro_width [expr {$macro_width + [microns $inst width]}]
 }
 
-# The row spans the core, so the channels take what the macros leave. The
-# excluded strip is the full width up to the context macro's halo, and
-# east of the context pocket up to the row's halo; the pocket above the
-# context macro stays free for the header logic.
-set core_width 240.0
-for {set step 0} {$step < 30} {incr step} {
-  set channel     [expr {($core_width - $macro_width) / $pin_channels}]
-  set pocket      [expr {$context_width + $channel - $macro_halo}]
-  set excluded    [expr {$core_width * ($context_height + $macro_halo) + ($core_width - $pocket) * ($row_height_um - $context_height)}]
-  set core_area   [expr {$excluded + $cell_area / $utilization}]
-  set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-  set core_width  [expr {$core_height * $aspect_ratio}]
+# The outline was fixed at RTL freeze. The die is 1.5:1 and its height
+# gives the core a whole number of rows; the core width is then a whole
+# number of sites. The row spans the core, so the channels take what the
+# macros leave.
+set die_width   [expr {$die_height * $aspect_ratio}]
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set core_x0     $core_margin
+set core_y0     $core_margin
+
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 ||
+    abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  error "core $core_width x $core_height um is off the row or site grid"
 }
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set channel     [expr {floor(($core_width - $macro_width) / $pin_channels / $site_width) * $site_width}]
+
+set channel [expr {floor(($core_width - $macro_width) / $pin_channels / $site_width) * $site_width}]
 
 if {$channel < $macro_halo * 2} {
   error "the macro row does not fit: channels of $channel um"
 }
 
-puts [format "floorplan: cell area %.1f um2, core %.3f x %.3f um, channel %.3f um, excluded %.1f um2" \
-  $cell_area $core_width $core_height $channel $excluded]
+# Starting utilization by the plan's definition, for the log
+set pocket   [expr {$context_width + $channel - $macro_halo}]
+set excluded [expr {$core_width * ($context_height + $macro_halo) + ($core_width - $pocket) * ($row_height_um - $context_height)}]
+set starting [expr {$cell_area / ($core_width * $core_height - $excluded)}]
 
-set die_width  [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set core_x0    $core_margin
-set core_y0    $core_margin
+puts [format "floorplan: cell area %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, channel %.3f um, excluded %.1f um2, starting utilization %.1f%%" \
+  $cell_area $die_width $die_height $core_width $core_height $channel $excluded [expr {100 * $starting}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -10,8 +10,10 @@ set platform_dir        $::env(PLATFORM_DIR)
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set utilization         0.46
+# Outline fixed at RTL freeze: 242.19 x 161.46 um, 1.5:1
+set die_height          161.46
 set aspect_ratio        1.5
+set utilization         0.46
 set site_name           asap7sc7p5t
 set row_height          0.270
 set site_width          0.054
