@@ -14,6 +14,7 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 
 source flow/scan_timing.tcl
+source flow/repair_margins.tcl
 
 set clock_layers M5-M7
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -179,6 +180,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source flow/scan_timing.tcl
+source flow/repair_margins.tcl
 
 # ----------------------------------------------------------------------------
 # Scan input buffers

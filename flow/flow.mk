@@ -131,7 +131,8 @@ FORCE:
 BACKEND_BUILD  := $(BUILD)/backend
 SHIFT_SDC      := constraints/scan_engine_shift.sdc
 BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/clock_figures.tcl flow/scan_timing.tcl \
-                  flow/macro_clocks.tcl flow/shift_mode.tcl
+                  flow/macro_clocks.tcl flow/shift_mode.tcl \
+                  flow/repair_margins.tcl
 LAYOUT_PICTURE := runs/layout.png
 
 # The detailed router runs on a fixed number of threads, so that a rebuild

@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 source flow/scan_timing.tcl
+source flow/repair_margins.tcl
 
 set_dont_use $dont_use_cells
 
