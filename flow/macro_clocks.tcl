@@ -49,16 +49,20 @@ proc feed_distance {points place} {
 
 # Tree nets to try as a macro's feed, as {net distance}: the nearest to
 # the top of its channel, and the nets above them, since the channel wire
-# needs a feed a level or two nearer the root than the leaves
-proc macro_feed_trials {inst feed_nets {count 4}} {
+# needs a feed a level or two nearer the root than the leaves. A feed more
+# than 40 um away is left out: its match on global routes came out 40 ps
+# early once the wire was routed and extracted. The nearest net always
+# stays a trial.
+proc macro_feed_trials {inst feed_nets {count 4} {reach 40.0}} {
   set place [channel_top $inst]
+  set limit [expr {round($reach * [[ord::get_db_block] getDefUnits])}]
   set ranked [lsort -integer -index 0 [lmap {net points} $feed_nets {
     list [feed_distance $points $place] $net
   }]]
   set trials [dict create]
   foreach pair [lrange $ranked 0 [expr {$count - 1}]] {
     lassign $pair distance net
-    while {![dict exists $trials $net]} {
+    while {![dict exists $trials $net] && $distance <= $limit} {
       dict set trials $net $distance
       set driver [driver_of $net]
       if {$driver eq {}} break
@@ -66,6 +70,9 @@ proc macro_feed_trials {inst feed_nets {count 4}} {
       if {![dict exists $feed_nets $net]} break
       set distance [feed_distance [dict get $feed_nets $net] $place]
     }
+  }
+  if {![dict size $trials]} {
+    dict set trials {*}[lreverse [lindex $ranked 0]]
   }
   return $trials
 }
