@@ -42,7 +42,7 @@ equivalence: $(FLOW_BUILD)/detail_place.v
 # follows, so that the floorplan check sees legal rows.
 CI_BUILD  := $(BUILD)/ci
 CI_FLOW   := SYNTH_BUILD=$(CI_BUILD)/synth FLOW_BUILD=$(CI_BUILD)/flow
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 ci:
 	@TIMEFORMAT="ci: function checks took %0R s"; \
