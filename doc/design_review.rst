@@ -229,8 +229,8 @@ fault found, its severity, what was done and the test or run that covers it.
        lanes, 2 LEN + 1 at 4).
      - Interface, section 2
    * - F8
-     - tvalid, tlast and tuser clear at the first edge of the internal reset,
-       one cycle after tready falls.
+     - tvalid clears at the first edge of the internal reset, one cycle after
+       tready falls, and tlast and tuser of the output stages by the second.
      - Low
      - None. The testbench checks the outputs from the fourth cycle of the
        pin, as the interface gives.
@@ -245,5 +245,6 @@ fault found, its severity, what was done and the test or run that covers it.
    * - F10
      - Rounding height and width separately gives an outline of 1.498:1.
      - Low
-     - Open. The width is to be derived from the height before freeze.
+     - The outline is fixed at 242.19 x 161.46 um: the height gives the core
+       582 rows and the width is 1.5 times the height.
      - Floorplan check

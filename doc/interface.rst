@@ -504,8 +504,9 @@ three fabric cycles later.
 | host_out_tvalid  | asserted. A frame under way is cut without   |                            |
 |                  | tlast, and its remaining beats are lost.     |                            |
 +------------------+----------------------------------------------+----------------------------+
-| Other tx and     | tlast and tuser are 0, tdata is not defined, | No effect                  |
-| host_out outputs | and tkeep stays all ones.                    |                            |
+| Other tx and     | tlast and tuser are 0 from the second cycle  | No effect                  |
+| host_out outputs | of the internal reset, tdata is not defined, |                            |
+|                  | and tkeep stays all ones.                    |                            |
 +------------------+----------------------------------------------+----------------------------+
 | ahb_hreadyout,   | Every transfer, a waiting one included, gets | hreadyout high, hresp 0    |
 | ahb_hresp,       | a two-cycle ERROR while the fabric side sees | and hrdata 0. No transfer  |

@@ -294,11 +294,11 @@ module send_unit
   assign {tx_source_header, tx_source_last, tx_source_mark, tx_source_data} = tx_source;
 
   // A header entry is zero above word 4, so only words 3 and 4, which carry
-  // its destination header to tuser, are cleared here. The last flag is
-  // cleared in reset, so the port shows a known value from then on.
+  // its destination header to tuser, are cleared here. The stage loads in
+  // reset, and last and tuser are cleared then, as the interface gives.
   assign tx_port_user = tx_source_header ? tx_source_data[159:96] : {63'd0, tx_source_mark};
   assign tx_port_data = {tx_source_data[255:160], tx_source_header ? 64'd0 : tx_source_data[159:96], tx_source_data[95:0]};
-  assign tx_port_beat = {tx_source_last & rst_n, tx_port_user, tx_port_data};
+  assign tx_port_beat = {tx_source_last & rst_n, tx_port_user & {64{rst_n}}, tx_port_data};
 
   skid_buffer #(
     .WIDTH (TX_PORT_BITS)
@@ -362,7 +362,7 @@ module send_unit
   logic [HOST_ENTRY_BITS-1:0] host_port_beat;
   logic [HOST_ENTRY_BITS-1:0] host_port_out;
 
-  assign host_port_beat = {host_source[BEAT_BITS+1] & rst_n, host_source[BEAT_BITS:0]};
+  assign host_port_beat = {host_source[BEAT_BITS+1:BEAT_BITS] & {2{rst_n}}, host_source[BEAT_BITS-1:0]};
 
   skid_buffer #(
     .WIDTH (HOST_ENTRY_BITS)
