@@ -91,7 +91,7 @@ set dont_use_cells      {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* ICG* DFFHQx4* D
 
 # Stream port registers in a band along the edge of their pins
 set edge_band_width     20.0
-set edge_groups         {west {u_rx_port.* u_send_unit.u_tx_stage.*} east {u_host_port.* u_send_unit.u_host_stage.*}}
+set edge_groups         {west {u_rx_port.* u_send_unit.u_tx_stage.main_*} east {u_host_port.* u_send_unit.u_host_stage.main_*}}
 
 # Low-density space kept for the ECOs, beside these units
 set spare_units         {u_operand_arbiter u_register_file}
