@@ -96,7 +96,7 @@ set edge_groups         {west {u_rx_port.* u_send_unit.u_tx_stage.main_*} east {
 # Low-density space kept for the ECOs, beside these units
 set spare_units         {u_operand_arbiter u_register_file}
 set spare_size          20.0
-set spare_density       20
+set spare_density       12
 
 # ----------------------------------------------------------------------------
 # Scan

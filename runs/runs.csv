@@ -14,3 +14,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 10_extracted_hold,detailed route,1.1,0,9.5,432,1,10663
 11_schedule_timing,detailed placement,28.2,0,27.4,252,,9739
 13_first_signoff,final (sign-off),21.5,0,-149.6,405,311,11103
+14a_output_stages,final (flow report),23.6,0,-103.6,,,
+14b_band_stages,global route (failed GRT-0116),,,,17658,,
+14c_port_registers_banded,final (flow report),29.5,0,-100.1,328,0,11624
