@@ -23,18 +23,20 @@ module host_port
   output stream_beat_t beat
 );
 
-  stream_beat_t pin_beat;
+  localparam int PIN_BITS = BEAT_BITS + 32 + 2;
 
-  // Beat fields
-  assign pin_beat.data      = host_in_tdata;
-  assign pin_beat.last      = host_in_tlast;
-  assign pin_beat.keep_full = &host_in_tkeep;
-  assign pin_beat.error     = host_in_tuser[0];
+  logic [PIN_BITS-1:0] pin_word;
+  logic [PIN_BITS-1:0] held_word;
+  logic [31:0]         held_keep;
 
   // Both skid registers load straight from the pins, so they are the pin
-  // registers of this stream.
+  // registers of this stream. They keep tkeep as it came and the all-ones
+  // check follows them, because a 32-input AND ahead of the registers left
+  // no room between the scan shift hold and the functional setup of tkeep.
+  assign pin_word = {host_in_tdata, host_in_tkeep, host_in_tlast, host_in_tuser[0]};
+
   skid_buffer #(
-    .WIDTH ($bits(stream_beat_t))
+    .WIDTH (PIN_BITS)
   ) u_skid_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -42,10 +44,14 @@ module host_port
     .test_enable (test_enable),
     .in_valid    (host_in_tvalid),
     .in_ready    (host_in_tready),
-    .in_data     (pin_beat),
+    .in_data     (pin_word),
     .out_valid   (beat_valid),
     .out_ready   (beat_ready),
-    .out_data    (beat)
+    .out_data    (held_word)
   );
+
+  // Beat fields
+  assign {beat.data, held_keep, beat.last, beat.error} = held_word;
+  assign beat.keep_full = &held_keep;
 
 endmodule
