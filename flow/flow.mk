@@ -146,7 +146,7 @@ KIT_GDS   := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7
 # The kit ships no layout of the fakeram macros, so their cells stay empty
 EMPTY_GDS := fakeram.*
 
-.PHONY: cts route final layout-picture
+.PHONY: cts route final layout-picture feed-points
 
 # As layout_stage, with a script of its own name and a folder for reports
 define backend_stage
@@ -179,6 +179,11 @@ route: $(FLOW_BUILD)/route.odb
 final: $(FLOW_BUILD)/final.gds $(LAYOUT_PICTURE)
 
 layout-picture: $(LAYOUT_PICTURE)
+
+# The sign-off configuration's feed points follow the routed grid; the
+# table in signoff/ is rewritten from it and committed
+feed-points: $(FLOW_BUILD)/final.odb flow/feed_points.py
+	$(PYTHON) flow/feed_points.py --def $(FLOW_BUILD)/final.def --write signoff/$(TOP).toml
 
 # Drawn from the final DEF, fill included, then reduced for the repository
 $(LAYOUT_PICTURE): $(FLOW_BUILD)/final.odb flow/picture.tcl

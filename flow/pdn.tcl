@@ -25,8 +25,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch -offset $strap_offset -spacing $strap_spacing
-add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset $strap_offset -spacing $strap_spacing
+add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch -offset $strap_m5_offset -spacing $strap_spacing
+add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset $strap_m6_offset -spacing $strap_spacing
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset -spacing $mesh_spacing
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset -spacing $mesh_spacing
 
@@ -34,10 +34,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The mesh meets the M5 straps through stacks across M6 and M7, whose
-# default via rows stand too close for the V6 spacing rule; M8 to M9
-# arrays need a wider pitch as well
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The mesh meets the M5 straps through stacks across M6 and M7. Their
+# default via rows stand too close for the V6 spacing rule, and a full
+# column under a mesh strap makes an M6 pad taller than M6 allows. M8 to
+# M9 arrays need a wider pitch as well.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------
@@ -54,7 +55,7 @@ add_pdn_stripe -grid macro -layer M5 -width $macro_strap_width -pitch $macro_str
 
 add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
-add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 
 pdngen
 

@@ -54,18 +54,26 @@ set rail_width          0.018
 set strap_m5_width      0.120
 set strap_m5_pitch      5.400
 set strap_m6_width      0.288
-set strap_m6_pitch      5.400
 set strap_spacing       0.600
-set strap_offset        1.000
+set strap_m5_offset     1.000
 set macro_strap_width   0.120
 set macro_strap_pitch   2.160
 
-# Each rail's mesh straps are 1.6 um wide every 10 um, and the two rails
-# interleave 5 um apart
-set mesh_width          1.600
+# Each rail's mesh straps are 2.0 um wide, the most that M8 and M9 allow,
+# every 10 um, and the two rails interleave 5 um apart
+set mesh_width          2.000
 set mesh_pitch          10.000
-set mesh_spacing        3.400
 set mesh_offset         2.000
+set mesh_spacing        [expr {$mesh_pitch / 2 - $mesh_width}]
+
+# One M6 strap of each rail sits in every gap between mesh straps. An M6
+# strap of the other rail under a mesh strap would block its stacks to M5.
+set strap_m6_pitch      [expr {$mesh_pitch / 2}]
+set strap_m6_offset     [expr {$mesh_offset + $mesh_pitch / 4 - ($strap_m6_width + $strap_spacing) / 2}]
+
+# Cut rows of a stack from M5 to the mesh. Seven rows at 78 nm keep its M6
+# and M7 pads 522 nm tall, below the 640 nm limit on M6 height.
+set stack_rows          7
 
 # Narrower than the row halo, so the first rail beside a macro meets a strap
 set macro_grid_halo     1.0

@@ -107,22 +107,25 @@ reason = "an AHB-Lite slave of single word registers needs neither the burst kin
 # Power feed
 # --------------------------------------------------------------------------
 
-# Each rail is fed on its M9 straps at points 40 um apart, staggered
-# between the rails
+# Each rail is fed on its own M9 straps at points 40 um apart. The points
+# form an array of ceil(core width / 40) by ceil(core height / 40), centred
+# on the core, and each one lies on the nearest crossing of that rail's M9
+# and M8 straps, so the rails' points are 5 um apart. The two lists are
+# written by flow/feed_points.py from the routed grid (make feed-points).
 [power]
 sources.VDD = [
-  ["M9", 9.16, 22.16], ["M9", 9.16, 62.16], ["M9", 9.16, 102.16], ["M9", 9.16, 142.16],
-  ["M9", 49.16, 22.16], ["M9", 49.16, 62.16], ["M9", 49.16, 102.16], ["M9", 49.16, 142.16],
-  ["M9", 89.16, 22.16], ["M9", 89.16, 62.16], ["M9", 89.16, 102.16], ["M9", 89.16, 142.16],
-  ["M9", 129.16, 22.16], ["M9", 129.16, 62.16], ["M9", 129.16, 102.16], ["M9", 129.16, 142.16],
-  ["M9", 169.16, 22.16], ["M9", 169.16, 62.16], ["M9", 169.16, 102.16], ["M9", 169.16, 142.16],
-  ["M9", 209.16, 22.16], ["M9", 209.16, 62.16], ["M9", 209.16, 102.16], ["M9", 209.16, 142.16],
+  ["M9", 19.16, 19.16], ["M9", 19.16, 59.16], ["M9", 19.16, 99.16], ["M9", 19.16, 139.16],
+  ["M9", 59.16, 19.16], ["M9", 59.16, 59.16], ["M9", 59.16, 99.16], ["M9", 59.16, 139.16],
+  ["M9", 99.16, 19.16], ["M9", 99.16, 59.16], ["M9", 99.16, 99.16], ["M9", 99.16, 139.16],
+  ["M9", 139.16, 19.16], ["M9", 139.16, 59.16], ["M9", 139.16, 99.16], ["M9", 139.16, 139.16],
+  ["M9", 179.16, 19.16], ["M9", 179.16, 59.16], ["M9", 179.16, 99.16], ["M9", 179.16, 139.16],
+  ["M9", 219.16, 19.16], ["M9", 219.16, 59.16], ["M9", 219.16, 99.16], ["M9", 219.16, 139.16],
 ]
 sources.VSS = [
-  ["M9", 24.16, 42.16], ["M9", 24.16, 82.16], ["M9", 24.16, 122.16],
-  ["M9", 64.16, 42.16], ["M9", 64.16, 82.16], ["M9", 64.16, 122.16],
-  ["M9", 104.16, 42.16], ["M9", 104.16, 82.16], ["M9", 104.16, 122.16],
-  ["M9", 144.16, 42.16], ["M9", 144.16, 82.16], ["M9", 144.16, 122.16],
-  ["M9", 184.16, 42.16], ["M9", 184.16, 82.16], ["M9", 184.16, 122.16],
-  ["M9", 224.16, 42.16], ["M9", 224.16, 82.16], ["M9", 224.16, 122.16],
+  ["M9", 24.16, 24.16], ["M9", 24.16, 64.16], ["M9", 24.16, 104.16], ["M9", 24.16, 144.16],
+  ["M9", 64.16, 24.16], ["M9", 64.16, 64.16], ["M9", 64.16, 104.16], ["M9", 64.16, 144.16],
+  ["M9", 104.16, 24.16], ["M9", 104.16, 64.16], ["M9", 104.16, 104.16], ["M9", 104.16, 144.16],
+  ["M9", 144.16, 24.16], ["M9", 144.16, 64.16], ["M9", 144.16, 104.16], ["M9", 144.16, 144.16],
+  ["M9", 184.16, 24.16], ["M9", 184.16, 64.16], ["M9", 184.16, 104.16], ["M9", 184.16, 144.16],
+  ["M9", 224.16, 24.16], ["M9", 224.16, 64.16], ["M9", 224.16, 104.16], ["M9", 224.16, 144.16],
 ]
