@@ -15,7 +15,7 @@ define_corners {*}[dict keys $corners]
 set corner_libraries [dict create]
 foreach {corner process} $corners {
   set files {}
-  foreach flavor {RVT LVT} {
+  foreach flavor {RVT LVT SLVT} {
     lappend files $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${process}_nldm_211120.lib.gz
     lappend files $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${process}_nldm_220122.lib.gz
     lappend files $lib_dir/asap7sc7p5t_AO_${flavor}_${process}_nldm_211120.lib.gz

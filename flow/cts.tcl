@@ -9,6 +9,7 @@ source flow/clock_figures.tcl
 source flow/macro_clocks.tcl
 
 read_db $::env(IN_DB)
+
 set_mode func
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
@@ -18,7 +19,9 @@ source flow/repair_margins.tcl
 
 set clock_layers M5-M7
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use_cells
+
+# SLVT cells serve only the shift padding, so repair keeps to RVT and LVT
+set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
 
 set block   [ord::get_db_block]
 set dbu     [$block getDefUnits]
@@ -235,7 +238,11 @@ detailed_placement
 # Shift hold at the stream inputs
 # ----------------------------------------------------------------------------
 
+# The shift scenes get parasitics only from an estimate made after they
+# exist
 source flow/shift_mode.tcl
+estimate_parasitics -placement
+
 set port_setup_margin 25
 pad_stream_inputs $hold_margin $port_setup_margin {estimate_parasitics -placement}
 
@@ -256,7 +263,7 @@ report_tns -min -digits 1 >> $summary
 set channel [open $summary a]
 puts $channel "failing endpoints setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]"
 report_scene_slacks $channel
-puts $channel "shift delay cells at the stream inputs: [llength [get_cells shift_hold_*]]"
+report_pad_cells $channel
 report_clock_figures {core_clk fabric_clk} {slow fast} $channel
 report_macro_clocks $channel
 close $channel

@@ -16,10 +16,11 @@ file mkdir $reports
 # Fill
 # ----------------------------------------------------------------------------
 
-# Plain fillers only, in both flavors so each gap takes its neighbours'
+# Plain fillers only, in every flavor so each gap takes its neighbours'
 # implant; decap cells carry M1 shapes that can meet the routed wires, and
 # the kit has no metal fill rules
-set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+             FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fillers
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -66,6 +67,7 @@ report_tns -min -digits 1 >> $summary
 set channel [open $summary a]
 puts $channel "failing endpoints setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]"
 report_scene_slacks $channel
+report_pad_cells $channel
 report_clock_figures {core_clk fabric_clk} {slow fast} $channel
 report_macro_clocks $channel
 close $channel

@@ -140,8 +140,10 @@ LAYOUT_PICTURE := runs/layout.png
 ROUTE_THREADS  ?= 4
 
 KIT_LEFS  := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
-             asap7sc7p5t_28_L_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
-KIT_GDS   := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds)
+             asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef \
+             fakeram_256x64.lef fakeram7_64x256.lef)
+KIT_GDS   := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
+             asap7sc7p5t_28_SL_220121a.gds)
 
 # The kit ships no layout of the fakeram macros, so their cells stay empty
 EMPTY_GDS := fakeram.*
