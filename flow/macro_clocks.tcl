@@ -53,7 +53,7 @@ proc feed_distance {points place} {
 # than 40 um away is left out: its match on global routes came out 40 ps
 # early once the wire was routed and extracted. The nearest net always
 # stays a trial.
-proc macro_feed_trials {inst feed_nets {count 4} {reach 40.0}} {
+proc macro_feed_trials {inst feed_nets {count 8} {reach 40.0}} {
   set place [channel_top $inst]
   set limit [expr {round($reach * [[ord::get_db_block] getDefUnits])}]
   set ranked [lsort -integer -index 0 [lmap {net points} $feed_nets {
@@ -86,7 +86,17 @@ proc match_macro_feed {inst trials target {sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7
   set buffer [driver_of [[$inst findITerm clk] getNet]]
   set cell [get_cells [$buffer getName]]
   unset_dont_touch $cell
-  set input [$buffer findITerm A]
+
+  # A delay stage that an earlier match put ahead of the buffer is the
+  # chain's head, which the trial nets feed
+  set head $buffer
+  set upstream [driver_of [[$buffer findITerm A] getNet]]
+  if {$upstream ne {} && [string match *_delay* [$upstream getName]]} {
+    set head $upstream
+  }
+  set head_cell [get_cells [$head getName]]
+  unset_dont_touch $head_cell
+  set input [$head findITerm A]
   set pin [get_full_name [get_pins [$inst getName]/clk]]
   set best {}
   dict for {net distance} $trials {
@@ -110,6 +120,21 @@ proc match_macro_feed {inst trials target {sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7
   $input connect $net
   global_route -end_incremental
   set_dont_touch $cell
+  set_dont_touch $head_cell
   puts [format "%s fed from %s by %s, %.1f um from its channel: %+.1f ps from %.1f" \
     [$inst getName] [$net getName] $size [expr {double($distance) / [[ord::get_db_block] getDefUnits]}] $gap $target]
+
+  # A macro whose near feeds all arrive too early gets one buffer stage
+  # more ahead of its own, and is matched again
+  if {$gap < -15.0 && $head eq $buffer} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    lassign [$buffer getLocation] x y
+    set name [$buffer getName]_delay
+    unset_dont_touch $cell
+    unset_dont_touch $head_cell
+    insert_buffer -load_pins [list [get_pins [$buffer getName]/A]] -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+    set_dont_touch [get_cells [[driver_of [[$buffer findITerm A] getNet]] getName]]
+    match_macro_feed $inst $trials $target $sizes
+  }
 }
