@@ -20,8 +20,7 @@ source flow/repair_margins.tcl
 set clock_layers M5-M7
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# SLVT cells serve only the shift padding, so repair keeps to RVT and LVT
-set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use_cells
 
 set block   [ord::get_db_block]
 set dbu     [$block getDefUnits]

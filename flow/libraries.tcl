@@ -30,7 +30,7 @@ if {[info exists read_timing] && !$read_timing} {
   return
 }
 
-foreach flavor {RVT LVT} {
+foreach flavor {RVT LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_SS_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz

@@ -19,8 +19,7 @@ set_wire_rc -clock -layer M5
 source flow/scan_timing.tcl
 source flow/repair_margins.tcl
 
-# SLVT cells serve only the shift padding, so repair keeps to RVT and LVT
-set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use_cells
 
 set reports $::env(REPORT_DIR)
 file mkdir $reports

@@ -94,8 +94,9 @@ set signal_layers       M2-M7
 set clock_layers        M4-M7
 set route_adjustment    0.25
 
-# Cells that layout repair leaves alone, as in synthesis
-set dont_use_cells      {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*}
+# Cells that layout repair leaves alone, as in synthesis, and the SLVT
+# cells, which serve only the scan shift padding
+set dont_use_cells      {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx* *_ASAP7_75t_SL}
 
 # Stream port registers in a band along the edge of their pins
 set edge_band_width     20.0

@@ -96,14 +96,17 @@ def read_chain_list(path):
 def write_inputs(work, instances, chains, options):
     os.makedirs(work, exist_ok=True)
 
-    # The kit's models cover RVT alone; each LVT cell has the same function
+    # The kit's models cover RVT alone; each LVT and SLVT cell has the same
+    # function
     models = sorted(glob.glob(os.path.join(options.platform, "verilog/stdcell/*_RVT_*.v")))
     if not models:
         raise ChainError(f"no cell models in {options.platform}")
     lvt = os.path.join(work, "cells_lvt.v")
     with open(lvt, "w") as out:
         for path in models:
-            out.write(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_L", open(path).read()))
+            text = open(path).read()
+            out.write(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_L", text))
+            out.write(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_SL", text))
 
     package = os.path.join(work, "scan_chains.sv")
     lengths = [len(chain) for chain, inverts in chains]
