@@ -112,8 +112,8 @@ Payload rate                        106.9 Gb/s measured,                      5
                                     115.2 Gb/s at most
                                     (230.4 Gb/s at 8 lanes)
 Output FIFO depth                   10 entries                  9 entries     6.5
-Cells                               49,743 (63,471 at 8 lanes)  About 50,000  1.1
-Core outline                        232.6 x 155.25 um           46%           9.1
+Cells                               53,168 (63,471 at 8 lanes)  About 50,000  1.1
+Die outline                         242.19 x 161.46 um, fixed   1.5:1, 46%    9.1
                                                                 utilization
 core_rst_n minimum length           8 core cycles                             8.4
 fabric_rst_n minimum length         3 fabric cycles                           8.4
@@ -1118,18 +1118,13 @@ the header logic::
     blocked = W x (46.8 + g) + (W - pocket) x (84 - 46.8)
     W x H   = blocked + A / 0.46,   with W = 1.5 H
 
-The floorplan stage solves the equations by iteration from the cell area of
-the netlist, then rounds the height up to whole rows (0.27 um) and the width
-up to whole sites (0.054 um). The outline therefore follows the synthesized
-area until RTL freeze, when it is fixed. The planned cell area of about 8,500
-um2 (about 50,000 cells) gave ``W`` = 236.7 um and ``H`` = 157.8 um. The
-current 4-lane netlist has about 8,060 um2 of cells, from which the floorplan
-stage gives ``W`` = 232.6 um, ``H`` = 155.25 um (575 rows), channels of 8.1 um
-and a core of 36,110 um2, of which 18,540 um2 is blocked. At 8 lanes the
-netlist of the run record *Placement with the port bands, current RTL* had
-10,624 um2 of cells and an outline of 255.3 x 170.4 um. These figures are
-estimates until the outline is fixed. The placed density of the lane band
-above the macros is checked against it.
+The outline was sized from these equations and fixed at RTL freeze. The die
+is 242.19 x 161.46 um (39,104 um2), exactly 1.5:1, and the core, 2.16 um
+inside it on every side, is 237.87 x 157.14 um (37,379 um2): 582 rows of
+0.27 um and 4,405 sites of 0.054 um. The channels are 9.0 um wide and the
+blocked area is 18,959 um2. The frozen 4-lane netlist has 8,469 um2 of cells
+(53,168 cells), a starting utilization of 46.0%. The placed density of the
+lane band above the macros is checked against it.
 
 9.2 Macro row
 -------------
@@ -1210,28 +1205,41 @@ Layers      Use
 ==========  ====================================================================
 M1, M2      Rails along the cell rows
 M5, M6      Straps, and an M5 macro grid that meets the macros' M4 supply pins
-M8, M9      Mesh, each rail's straps about 1.6 um wide every 10 um
+M8, M9      Mesh, each rail's straps 2.0 um wide every 10 um, the rails 5 um apart
 M7          Via stacks only where straps cross, so M7 stays free for signals
 ==========  ====================================================================
 
+The M5 straps are 0.12 um wide every 5.4 um. The M6 straps (0.288 um) run at
+half the mesh pitch, one of each rail in every gap between mesh straps, so
+that no M6 strap of the other rail lies under a mesh strap where the M5
+stacks rise. A stack from M5 to the mesh has at most 7 cut rows at 78 nm,
+which keeps its M6 and M7 pads 0.52 um tall, within the 640 nm that M6
+allows.
+
 The chip is assumed to feed each rail onto the block's M9 straps at points 40
-um apart, and sign-off takes those points as ideal sources. The block is flat,
+um apart, and sign-off takes those points as ideal sources. Each rail has an
+array of 6 by 4 points centred on the core, each on a crossing of that rail's
+own M8 and M9 straps. The block is flat,
 so the whole 2% budget belongs to it, 12.6 mV per rail at 0.63 V, counted from
 the feed points. The chip's own drop up to the feed points is outside this
 budget.
 
 Static IR drop is checked at SS with the power of the sustained workload's
 activity plus the macro allowances: 4 mW for each 256x128 macro and 2.5 mW for
-each other macro, 39.5 mW in all (62.7 mA at 0.63 V). With the strap widths
-above, the drop is estimated at 1.5 to 1.7%.
+each other macro, 39.5 mW in all (62.7 mA at 0.63 V). The run record
+*Integrated layout and sign-off* gives the measured drop.
 
 11. Clock tree
 ==============
 
 The core tree is built for at most 350 ps of insertion delay and 80 ps of
 skew, measured at every register and macro clock pin by the project's own
-script. Its insertion delay is estimated near 300 ps. The macro clock pins
-hang on the register tree, at the bottom of the pin channels. Clock trunks use
+script. The macro clock pins hang on the register tree, at the bottom of the
+pin channels. Each macro has a clock buffer of its own beside its clock pin,
+fed from the nearest of eight tree nets within 40 um of the top of its
+channel, with the net and size that bring it closest to the registers' mean
+latency at SS on trial global routes. A macro still more than 15 ps early
+gets one more buffer ahead of its own. Clock trunks use
 M5 and above, with double spacing. The receive, transmit and DMA neighbors
 build their trees to the same insertion delay, so the stream ports are timed
 from the mean clock arrival. The fabric does not balance its tree to this
@@ -1249,6 +1257,15 @@ MHz. Scan flops are swapped in after the floorplan, and the chains are
 stitched by location after global placement and balanced in length. The macros
 are not in the chains. The RTL ties ``scan_out`` low until stitching. A scan
 shift simulation passes a pattern through each chain.
+
+In shift the tester drives every input at the clock pin, so each path from
+a stream input must outlast the insertion delay at its register, while the
+same path meets the functional port budget at SS. The inputs are padded with
+SLVT delay cells, whose delay grows least from FF to SS: first on each port
+net as far as every register of the port needs, then on each register's own
+hold path where its setup has room. The last few ps are made up by swapping
+pads to slower flavors, which share their footprint. SLVT is used for this
+padding alone.
 
 13. ECO readiness
 =================

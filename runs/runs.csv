@@ -16,4 +16,10 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 13_first_signoff,final (sign-off),21.5,0,-149.6,405,311,11103
 14a_output_stages,final (flow report),23.6,0,-103.6,,,
 14b_band_stages,global route (failed GRT-0116),,,,17658,,
-14c_port_registers_banded,final (flow report),29.5,0,-100.1,328,0,11624
+14c_port_registers_banded,final (flow report),29.5,0,-100.1,328,,11624
+15d_grid_and_padding,final (flow report),17.2,0,-25.2,,,
+15e_tkeep_behind_registers,final (flow report),5.3,0,-0.7,,,
+15e_tkeep_behind_registers,sign-off slack only,6.1,0,-1.9,,,
+15f_flavor_trim,final (flow report),4.1,0,3.7,,,
+15h_macro_delay_stage,final (flow report),4.2,0,1.1,,,
+15i_integrated,final (sign-off),3.7,0,0.3,286,0,11638
