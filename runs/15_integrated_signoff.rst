@@ -99,6 +99,9 @@ Grant cone slack, ps              128.6            258.5
 Power, mW                         83.0             83.4
 ================================  ===============  ===============
 
+A rebuild of the same commit from a clean clone, ``make final`` at eight
+threads, gave a final DEF and netlist identical to those of build I.
+
 5. RTL freeze
 -------------
 
