@@ -1387,6 +1387,49 @@ def run_registers(seed):
             run.read(WAIT_STATUS, 0, 1 << 31)
         run.check_event()
     run.write(TICK_DIVIDER, 0)
+
+    # The oldest restarts behind an older runner-up and so becomes the
+    # runner-up. Thirty younger communicators start in the tick period of
+    # that restart, so they tie with it on age and lose on number, and none
+    # of them may be shown when the old runner-up completes. The largest
+    # divider holds ticks off, and a zero divider gives a burst of them. The
+    # wait before the restart moves it to another scan position each round.
+    run.mark(0x707)
+    oldest = Communicator(0, 4, 3, DOUBLING, INT32, SUM, 0, beats_log2=0)
+    runner = Communicator(32, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    younger = [Communicator(index, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+               for index in range(1, 31)]
+    shown_oldest = 1 << 31 | oldest.index << 16
+    run.write(TICK_DIVIDER, 0xFFFF)
+    for batch in batches(run, [oldest, runner] + younger):
+        for round_number in range(10):
+            first = collective(run, oldest, round_number)
+            second = collective(run, runner, round_number)
+            others = [collective(run, comm, round_number) for comm in younger]
+            steps = sorted(first.rx, key=lambda frame: frame.tags["step"])
+            take_all(run, first.host_in + second.host_in, timed=False)
+            run.write(TICK_DIVIDER, 0)
+            run.write(TICK_DIVIDER, 0xFFFF)
+            for item in others:
+                run.take(item.host_in[0], timed=False)
+            run.wait_idle()
+            run.read(WAIT_STATUS, shown_oldest, 0x803F0000)
+            run.wait(7 * round_number)
+            run.take(steps[0], timed=False)
+            run.take(second.rx[0], timed=False)
+            run.release()
+            # Communicator 0 or 32, never one of 1 to 30
+            for _ in range(4):
+                run.read(WAIT_STATUS, 1 << 31, 0x801F0000)
+            run.wait_idle()
+            run.read(WAIT_STATUS, shown_oldest, 0x803F00FF)
+            take_all(run, steps[1:], timed=False)
+            for item in others:
+                run.take(item.rx[0], timed=False)
+            run.wait_idle()
+            run.read(WAIT_STATUS, 0, 1 << 31)
+            run.check_event()
+    run.write(TICK_DIVIDER, 0)
     run.check_drops()
     return run
 
