@@ -102,6 +102,12 @@ Power, mW                         83.0             83.4
 A rebuild of the same commit from a clean clone, ``make final`` at eight
 threads, gave a final DEF and netlist identical to those of build I.
 
+After the bench gained a wait-tracker case (commit 69f7406), a second whole
+run on the same layout, without ``--record``, compared the figures with
+``runs/signoff.csv`` and ended with SIGNOFF PASS, 29 checks passed and
+frozen, antenna, rebuilt, levels and faults not applicable. Five mutants
+still survive (section 6).
+
 5. RTL freeze
 -------------
 
@@ -121,6 +127,7 @@ not checked by it; its 48,184 markers lie in 13 rules that stock blocks
 break too and are not judged. LVS traced metal and vias to the cells'
 pins and extracted no device. The macros are black boxes with
 typical-only views, so their timing, power and IR figures are estimates.
-Six mutants survive the bench (the mutants check passes its threshold);
-they are listed in the README. The record check wrote 20 figures to
+In the first run six mutants survived the bench and in the second five
+(the mutants check passes its threshold in both); they are listed in the
+README with the reason why none is visible at the ports. The record check wrote 20 figures to
 ``runs/signoff.csv`` and compared none in this run.
