@@ -82,13 +82,10 @@ set_input_delay  -clock fabric_clk -min 0    $ahb_inputs
 set_output_delay -clock fabric_clk -max 1000 $ahb_outputs
 set_output_delay -clock fabric_clk -min 0    $ahb_outputs
 
-# The fabric reset is released up to 1 ns after a fabric clock edge at the
-# pin and used synchronously, so every fabric flop must take the release
-# on the next edge and none on the same edge. The specification gives the
-# port no budget of its own, so both bounds are written as path delays
-# that count the capture clock's latency: 2.5 ns less 1 ns late, and 0 early.
-set_max_delay 1500 -from [get_ports fabric_rst_n]
-set_min_delay 0    -from [get_ports fabric_rst_n]
+# The fabric reset is released on a fabric clock edge and used
+# synchronously, so it keeps the AHB-Lite budget
+set_input_delay  -clock fabric_clk -max 1000 [get_ports fabric_rst_n]
+set_input_delay  -clock fabric_clk -min 0    [get_ports fabric_rst_n]
 
 # ----------------------------------------------------------------------------
 # Clock crossings and asynchronous inputs

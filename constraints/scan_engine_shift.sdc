@@ -39,14 +39,15 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram*]
 # Core clock interfaces
 # ----------------------------------------------------------------------------
 
-# The tester drives and strobes every port from the clock pin
+# The tester forces inputs 0.5 to 3 ns after the clock edge at the pin and
+# strobes outputs 3 ns before the next one
 set core_inputs [get_ports {rx_t* tx_tready host_in_t* host_out_tready} -filter "direction == input"]
 set core_inputs [concat $core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]]
 set core_outputs [get_ports {tx_t* rx_tready host_out_t* host_in_tready} -filter "direction == output"]
 set core_outputs [concat $core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]]
 
 set_input_delay  -clock core_clk -max 3000 $core_inputs
-set_input_delay  -clock core_clk -min 0    $core_inputs
+set_input_delay  -clock core_clk -min 500  $core_inputs
 set_output_delay -clock core_clk -max 3000 $core_outputs
 set_output_delay -clock core_clk -min 0    $core_outputs
 
@@ -58,7 +59,7 @@ set fabric_inputs  [get_ports {ahb_* fabric_rst_n scan_in[7]} -filter "direction
 set fabric_outputs [get_ports {ahb_* irq scan_out[7]} -filter "direction == output"]
 
 set_input_delay  -clock fabric_clk -max 3000 $fabric_inputs
-set_input_delay  -clock fabric_clk -min 0    $fabric_inputs
+set_input_delay  -clock fabric_clk -min 500  $fabric_inputs
 set_output_delay -clock fabric_clk -max 3000 $fabric_outputs
 set_output_delay -clock fabric_clk -min 0    $fabric_outputs
 

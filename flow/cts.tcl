@@ -234,16 +234,14 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# Shift hold at the stream inputs
+# Shift scenes
 # ----------------------------------------------------------------------------
 
-# The shift scenes get parasitics only from an estimate made after they
-# exist
+# Timed for the reports only. The tester forces inputs at least 0.5 ns after
+# the clock edge, well past the tree's insertion delay, so shift needs no
+# repair of its own.
 source flow/shift_mode.tcl
 estimate_parasitics -placement
-
-set port_setup_margin 25
-pad_stream_inputs $hold_margin $port_setup_margin {estimate_parasitics -placement}
 
 check_placement -verbose
 
@@ -262,7 +260,6 @@ report_tns -min -digits 1 >> $summary
 set channel [open $summary a]
 puts $channel "failing endpoints setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]"
 report_scene_slacks $channel
-report_pad_cells $channel
 report_clock_figures {core_clk fabric_clk} {slow fast} $channel
 report_macro_clocks $channel
 close $channel

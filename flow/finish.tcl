@@ -67,7 +67,6 @@ report_tns -min -digits 1 >> $summary
 set channel [open $summary a]
 puts $channel "failing endpoints setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]"
 report_scene_slacks $channel
-report_pad_cells $channel
 report_clock_figures {core_clk fabric_clk} {slow fast} $channel
 report_macro_clocks $channel
 close $channel

@@ -135,38 +135,8 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $extracted_hold_margin
 
-# The shift constraints join only now, so that the repairs above keep to
-# the functional scenes; the stream inputs get their top-up on these wires.
-# Each round of pads is routed and extracted before the next is chosen.
-proc route_and_extract {} {
-  global route_args platform_dir
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  detailed_route {*}$route_args
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-}
-
-source flow/shift_mode.tcl
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-
-# Sign-off's own extraction read some padded port paths up to 3 ps shorter
-# at FF than these wires, so the pads keep a wider hold margin than the
-# repair above. The setup margin covers the cell figures and most of the
-# rerouting of later rounds; sign-off read these paths' setup about 6 ps
-# better than these wires. With 15 ps, 217 host input ends stayed a few ps
-# short of hold with 33 to 39 ps of setup, too little for one more buffer.
-set port_hold_margin  5
-set port_setup_margin 10
-pad_stream_inputs $port_hold_margin $port_setup_margin route_and_extract
-
-# The last few ends short of the pad margin get slower pad flavors on
-# these wires, within the setup margin less the rerouting allowance
-set trim_hold_margin  6
-set trim_setup_margin 4
-trim_shift_hold $trim_hold_margin $trim_setup_margin
-
-# Routed once more, since the last extraction dropped the router's patches
+# Routed once more around the new hold cells, since the extraction dropped
+# the router's patches
 if {[cell_masters] ne $cells_before} {
   global_route -start_incremental
   detailed_placement

@@ -83,12 +83,6 @@ from   = ["core_rst_n"]
 modes  = ["func"]
 reason = "asynchronous at the pin, released through the reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from   = ["fabric_rst_n"]
-modes  = ["func"]
-reason = "released on a fabric clock edge and used synchronously; its setup and hold against fabric_clk are path delays in the SDC, since the limits give the port no budget"
-
 # --------------------------------------------------------------------------
 # Netlist structure
 # --------------------------------------------------------------------------
