@@ -121,7 +121,7 @@ Ports                              Clock         Input delay  Output delay  Refe
 ``host_in_*``, ``host_out_*``      core_clk      600 ps       600 ps        Mean clock arrival
 ``ahb_*``, ``irq``                 fabric_clk    1,000 ps     1,000 ps      Clock pin
 ``fabric_rst_n``                   fabric_clk    1,000 ps                   Clock pin
-Every port, scan shift             both, 10 ns   3,000 ps     3,000 ps      Clock pin
+Every port, scan shift             both, 10 ns   500 to 3,000  3,000 ps      Clock pin
 =================================  ============  ===========  ============  ==================
 
 ``core_rst_n`` is asynchronous and has no budget. ``scan_en`` must be low in
@@ -151,3 +151,26 @@ route straight.
 Scan has 8 chains, ``scan_in[6:0]`` to ``scan_out[6:0]`` in the core domain
 and ``scan_in[7]`` to ``scan_out[7]`` in the fabric domain, shifted with both
 clocks at 100 MHz.
+
+7. Revisions
+============
+
+Three revisions are built from one placed and routed base. Revisions A and B
+each change the base by a script on its routed database and are not combined.
+The table lists what each one changes.
+
+========  ===============================================  ==============================
+Revision  Change                                           Condition for use
+========  ===============================================  ==============================
+Base      Strict network priority in the arbiter           None
+A         3:1 weighted round-robin between network and     Approval of the DMA neighbor,
+          host frames (specification, section 13.1)        since host contributions can
+                                                           wait behind up to three
+                                                           network frames under load
+B         Late-rank flag on ``irq``, ``LATE_LIMIT``        Next stepping
+          register (specification, section 13.2)
+========  ===============================================  ==============================
+
+Every pin, its position and the port budgets are the same in all three
+revisions. The driver software must check for revision B, as the
+specification describes, before it uses ``LATE_LIMIT``.

@@ -409,6 +409,22 @@ rank-map access also through the array), so they wait while back-pressure on
 an output holds the pipeline. Only one command is outstanding at a time,
 because the bus is held until it completes.
 
+4.5 Revision B registers
+------------------------
+
+Revision B defines the reserved offset and bits below (specification, section
+13.2). The base revision and revision A keep them reserved, reading zero.
+
+==============  =====  ==================  ====================================================
+Register        Bits   Field               Meaning
+==============  =====  ==================  ====================================================
+IRQ_STATUS      3      LATE                A waiting step has waited longer than LATE_LIMIT
+                                           ticks, sticky, write 1 to clear
+IRQ_ENABLE      3      LATE_ENABLE         Enable of IRQ_STATUS bit 3
+LATE_LIMIT      5:0    LIMIT               Read and write, 0 after a core reset. The flag is
+                                           set while WAIT_STATUS shows VALID and AGE > LIMIT
+==============  =====  ==================  ====================================================
+
 5. Requests that meet
 =====================
 
@@ -472,6 +488,18 @@ gives the outcome, or states that the order is free.
 +--------------------------+--------------------------------------------------------------------+
 | XBAR_MATRIX write during | The new matrix applies from the next output frame header.          |
 | traffic                  |                                                                    |
++--------------------------+--------------------------------------------------------------------+
+| Network and host frames  | Base revision: a network frame eligible at a decision always goes  |
+| waiting at one decision  | first. Revision A: three network frames for each host frame, in    |
+|                          | the order given in the specification (section 13.1). Either way    |
+|                          | the grant is held to the frame's last beat.                        |
++--------------------------+--------------------------------------------------------------------+
+| Revision B: IRQ_STATUS   | The set wins while the wait is above the limit, and the bit stays  |
+| bit 3 clear while a step | set.                                                               |
+| waits above LATE_LIMIT   |                                                                    |
++--------------------------+--------------------------------------------------------------------+
+| Revision B: LATE_LIMIT   | The new limit applies from the cycle after the write takes effect. |
+| write while a step waits | A flag already set stays set.                                      |
 +--------------------------+--------------------------------------------------------------------+
 | Frame of collective n+2  | Dropped (cause 3). Software must not start collective n+2 on a     |
 |                          | communicator before collective n has completed on every rank.      |

@@ -1258,14 +1258,11 @@ stitched by location after global placement and balanced in length. The macros
 are not in the chains. The RTL ties ``scan_out`` low until stitching. A scan
 shift simulation passes a pattern through each chain.
 
-In shift the tester drives every input at the clock pin, so each path from
-a stream input must outlast the insertion delay at its register, while the
-same path meets the functional port budget at SS. The inputs are padded with
-SLVT delay cells, whose delay grows least from FF to SS: first on each port
-net as far as every register of the port needs, then on each register's own
-hold path where its setup has room. The last few ps are made up by swapping
-pads to slower flavors, which share their footprint. SLVT is used for this
-padding alone.
+The tester forces every input between 0.5 and 3 ns after the shift clock's
+edge at the pin and strobes every output 3 ns before the next edge. The
+earliest input change comes well after the tree's insertion delay of at most
+350 ps, so shift hold at the inputs needs no padding, and the functional port
+budgets are met without delay cells on the stream inputs.
 
 13. ECO readiness
 =================
@@ -1292,3 +1289,86 @@ rebuilding 64 start stamps (several hundred flops) would exceed the ECO's 300
 instances. The tick is a core-domain pulse. ``IRQ_STATUS`` and ``IRQ_ENABLE``
 bit 3 and the ``LATE_LIMIT`` offset are reserved and read as zero, and
 low-density space is kept beside the register file.
+
+13.1 Revision A: weighted round-robin
+-------------------------------------
+
+Revision A changes only the choice between network and host frames in the
+arbiter (section 6.2). Configuration accesses and internal work keep their
+strict priority above both, and the hold flag still stops both from
+starting.
+
+A 2-bit count holds the number of network frames started since the last host
+frame started, and saturates at 3. A frame starts when the array takes its
+header beat. The count rises by one at each network frame start, returns to 0
+at each host frame start, and stays as it is at configuration and internal
+frame starts. At each decision, the table below gives the pick.
+
+=================  =================  ==============  ==========================
+Network eligible   Host eligible      Count           Pick
+=================  =================  ==============  ==========================
+yes                yes                0, 1 or 2       Network
+yes                yes                3               Host
+yes                no                 any             Network
+no                 yes                any             Host
+no                 no                 any             Network (parked)
+=================  =================  ==============  ==========================
+
+Decisions are made only between frames, and a grant is held from a frame's
+header to its last beat, as in the base revision. With both sources
+saturated, the frames therefore start in the repeating order network,
+network, network, host, exactly three network frames for each host frame. A
+host frame that becomes eligible waits behind at most three network frames,
+and a network frame behind at most one host frame. A source that is alone
+gets every frame start. The count is updated from the taken header beat, so a
+decision made in the same cycle as a frame start sees the count from before
+it. The next decision comes at that frame's last beat at the earliest, when
+the count is up to date.
+
+A core reset clears the count, so after a reset with both sources waiting the
+network gets the first three frames. A fabric reset does not touch it. The
+latency of a lone frame is the same as in the base revision, since a lone
+source is picked at once. The change alters the host-contribution latency
+under load seen by the DMA neighbor, so revision A is built only after that
+neighbor approves it (integration notes, section 7).
+
+13.2 Revision B: late-rank flag
+-------------------------------
+
+Revision B adds the register ``LATE_LIMIT`` (bits 5:0, read and write, reset
+0) at the reserved offset, the status bit ``LATE`` at ``IRQ_STATUS`` bit 3
+(write 1 to clear) and its enable at ``IRQ_ENABLE`` bit 3. The interface
+specification (section 4.5) gives the register fields.
+
+In each core cycle, the flag is set when the wait tracker reports a waiting
+communicator whose age is above the limit, that is when ``WAIT_STATUS`` would
+read ``VALID`` set and ``AGE`` greater than ``LATE_LIMIT``. The compare is
+strict: an age equal to the limit does not set the flag. The tracker reports
+the oldest waiter, so the flag rises when any communicator's current step has
+waited longer than the limit, within the tracker's lag (interface
+specification, section 4.3). The flag is registered, so it reads set one
+cycle after the tracker's output crosses the limit. Ages saturate at 255,
+above every limit, so a wait can never pass the limit unseen.
+
+With a limit of 0, the flag is set as soon as a waiting communicator's age
+reaches one tick. The flag is sticky. Software clears it by writing 1 to
+``IRQ_STATUS`` bit 3, and if the wait is still above the limit in that cycle
+the set wins and the flag stays set, as for the other status bits. A step that
+completes or moves on clears nothing. A write to ``LATE_LIMIT`` applies to the
+compare from the cycle after the write takes effect in the core domain. If a
+step is then waiting longer than the new limit, the flag is set in the next
+cycle. A flag already set stays set when the limit is raised.
+
+The interrupt level is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE`` over bits
+3:0, and it reaches ``irq`` through the existing synchronizer into the fabric
+domain.
+
+A core reset clears the flag, the limit and the enable, together with the
+wait tracker, so the flag cannot be set again until a communicator has waited
+longer than the limit after the reset, no earlier than the first tick after
+its first accepted frame. A fabric reset does not touch them. It clears the
+``irq`` register, which follows the interrupt level again within three fabric
+cycles of the release, so a flag set before or during the fabric reset is
+seen on ``irq`` again. The identification register is the same in all three
+revisions. Software can tell revision B by writing ``LATE_LIMIT`` and reading
+it back, since the base revision reads the offset as zero.
