@@ -23,6 +23,7 @@ help:
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL

@@ -185,7 +185,7 @@ layout-picture: $(LAYOUT_PICTURE)
 # The sign-off configuration's feed points follow the routed grid; the
 # table in signoff/ is rewritten from it and committed
 feed-points: $(FLOW_BUILD)/final.odb flow/feed_points.py
-	$(PYTHON) flow/feed_points.py --def $(FLOW_BUILD)/final.def --write signoff/$(TOP).toml
+	$(PYTHON) flow/feed_points.py --def $(FLOW_BUILD)/final.def --write signoff/$(TOP).common.toml
 
 # Drawn from the final DEF, fill included, then reduced for the repository
 $(LAYOUT_PICTURE): $(FLOW_BUILD)/final.odb flow/picture.tcl
