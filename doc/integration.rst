@@ -164,11 +164,11 @@ Revision  Change                                           Condition for use
 ========  ===============================================  ==============================
 Base      Strict network priority in the arbiter           None
 A         3:1 weighted round-robin between network and     Approval of the DMA neighbor,
-          host frames (specification, section 13.1)        since host contributions can
+          host frames (specification, section 13.2)        since host contributions can
                                                            wait behind up to three
                                                            network frames under load
 B         Late-rank flag on ``irq``, ``LATE_LIMIT``        Next stepping
-          register (specification, section 13.2)
+          register (specification, section 13.3)
 ========  ===============================================  ==============================
 
 Every pin, its position and the port budgets are the same in all three

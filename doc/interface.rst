@@ -413,7 +413,7 @@ because the bus is held until it completes.
 ------------------------
 
 Revision B defines the reserved offset and bits below (specification, section
-13.2). The base revision and revision A keep them reserved, reading zero.
+13.3). The base revision and revision A keep them reserved, reading zero.
 
 ==============  =====  ==================  ====================================================
 Register        Bits   Field               Meaning
@@ -489,14 +489,14 @@ gives the outcome, or states that the order is free.
 | XBAR_MATRIX write during | The new matrix applies from the next output frame header.          |
 | traffic                  |                                                                    |
 +--------------------------+--------------------------------------------------------------------+
-| Network and host frames  | Base revision: a network frame eligible at a decision always goes  |
-| waiting at one decision  | first. Revision A: three network frames for each host frame, in    |
-|                          | the order given in the specification (section 13.1). Either way    |
-|                          | the grant is held to the frame's last beat.                        |
+| Network and host frames  | Base revision and revision B: a network frame eligible at a pick   |
+| waiting at one pick      | always goes first. Revision A: three network frames for each host  |
+|                          | frame, in the order given in the specification (section 13.2).     |
+|                          | Either way the grant is held to the frame's last beat.             |
 +--------------------------+--------------------------------------------------------------------+
-| Revision B: IRQ_STATUS   | The set wins while the wait is above the limit, and the bit stays  |
-| bit 3 clear while a step | set.                                                               |
-| waits above LATE_LIMIT   |                                                                    |
+| Revision B: IRQ_STATUS   | The set wins while the wait tracker's output is above the limit,   |
+| bit 3 clear while a step | and the bit stays set. Clearing IRQ_ENABLE bit 3 removes the       |
+| waits above LATE_LIMIT   | interrupt.                                                         |
 +--------------------------+--------------------------------------------------------------------+
 | Revision B: LATE_LIMIT   | The new limit applies from the cycle after the write takes effect. |
 | write while a step waits | A flag already set stays set.                                      |

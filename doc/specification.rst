@@ -785,9 +785,10 @@ host frames from starting. It is registered from the queued items plus the
 frame starts in PH and PC (a cycle with a context write-back counts as one in
 PH) and rises when these reach 3. Under strict priority, network and host get
 a grant only after a pick that saw an empty queue, so the flag never acts and
-at most three items are queued. The flag acts once the weighted round-robin of
-ECO A lets network and host go ahead of queued work, and it keeps the same
-bound. The pipeline model confirms both (section 2.11).
+at most three items are queued. Revision A keeps internal work above network
+and host, so there too the flag never acts. It would act only in an arbiter
+that let network and host go ahead of queued work, and it keeps the same bound
+there. The pipeline model confirms both (section 2.11).
 
 A frame start is decided in the cycle it leaves PC, which needs a free slot
 register in AR. While it waits, the decision is made again each cycle from a
@@ -1290,7 +1291,16 @@ instances. The tick is a core-domain pulse. ``IRQ_STATUS`` and ``IRQ_ENABLE``
 bit 3 and the ``LATE_LIMIT`` offset are reserved and read as zero, and
 low-density space is kept beside the register file.
 
-13.1 Revision A: weighted round-robin
+13.1 Revisions and their changes
+--------------------------------
+
+Revisions A and B are each built on the base revision alone, so revision B
+keeps the strict network priority of the base arbiter. In both, the base
+placement and clock tree are frozen. Each change is a script on the routed
+base database that adds or moves at most 300 instances, and each revision is
+proved equivalent to its changed RTL and signed off with the base targets.
+
+13.2 Revision A: weighted round-robin
 -------------------------------------
 
 Revision A changes only the choice between network and host frames in the
@@ -1298,11 +1308,16 @@ arbiter (section 6.2). Configuration accesses and internal work keep their
 strict priority above both, and the hold flag still stops both from
 starting.
 
+A source is eligible in a cycle when its beat is valid at the arbiter's input
+and the hold flag is clear. The arbiter picks a source in every cycle in which
+no frame is open, and the grant register takes the pick at the next edge, as
+in the base revision. A frame starts when the arbiter passes its header beat
+on to the header pipeline, whether the frame is later processed or dropped.
+
 A 2-bit count holds the number of network frames started since the last host
-frame started, and saturates at 3. A frame starts when the array takes its
-header beat. The count rises by one at each network frame start, returns to 0
-at each host frame start, and stays as it is at configuration and internal
-frame starts. At each decision, the table below gives the pick.
+frame started, and saturates at 3. It rises by one at each network frame start,
+returns to 0 at each host frame start, and stays as it is at configuration and
+internal frame starts. The table below gives the pick.
 
 =================  =================  ==============  ==========================
 Network eligible   Host eligible      Count           Pick
@@ -1314,25 +1329,30 @@ no                 yes                any             Host
 no                 no                 any             Network (parked)
 =================  =================  ==============  ==========================
 
-Decisions are made only between frames, and a grant is held from a frame's
-header to its last beat, as in the base revision. With both sources
-saturated, the frames therefore start in the repeating order network,
-network, network, host, exactly three network frames for each host frame. A
-host frame that becomes eligible waits behind at most three network frames,
-and a network frame behind at most one host frame. A source that is alone
-gets every frame start. The count is updated from the taken header beat, so a
-decision made in the same cycle as a frame start sees the count from before
-it. The next decision comes at that frame's last beat at the earliest, when
-the count is up to date.
+A grant is held from a frame's header to its last beat, as in the base
+revision. The count is updated at the edge that ends a frame's header cycle,
+and the next pick comes at that frame's last beat at the earliest, so every
+pick sees the starts of all earlier frames. A frame that finds the grant parked
+on its own source starts at once, as in the base revision, and is counted,
+even when the count is 3 and a host frame became eligible in the same cycle.
+While the hold flag is set, a parked grant starts nothing.
+
+With both sources saturated, the frames start in the repeating order network,
+network, network, host, exactly three network frames for each host frame. From
+the first pick at which a host frame is eligible, it waits behind at most
+three network frames, and four when a network frame starts on a parked grant
+in that same cycle. A network frame waits behind at most one host frame from
+the first pick at which it is eligible. A source that is alone gets every
+frame start.
 
 A core reset clears the count, so after a reset with both sources waiting the
 network gets the first three frames. A fabric reset does not touch it. The
-latency of a lone frame is the same as in the base revision, since a lone
-source is picked at once. The change alters the host-contribution latency
-under load seen by the DMA neighbor, so revision A is built only after that
-neighbor approves it (integration notes, section 7).
+latency of a lone frame is the same as in the base revision. The change
+alters the host-contribution latency under load that the DMA neighbor sees,
+so revision A is built only after that neighbor approves it (integration
+notes, section 7).
 
-13.2 Revision B: late-rank flag
+13.3 Revision B: late-rank flag
 -------------------------------
 
 Revision B adds the register ``LATE_LIMIT`` (bits 5:0, read and write, reset
@@ -1340,28 +1360,42 @@ Revision B adds the register ``LATE_LIMIT`` (bits 5:0, read and write, reset
 (write 1 to clear) and its enable at ``IRQ_ENABLE`` bit 3. The interface
 specification (section 4.5) gives the register fields.
 
-In each core cycle, the flag is set when the wait tracker reports a waiting
-communicator whose age is above the limit, that is when ``WAIT_STATUS`` would
-read ``VALID`` set and ``AGE`` greater than ``LATE_LIMIT``. The compare is
-strict: an age equal to the limit does not set the flag. The tracker reports
-the oldest waiter, so the flag rises when any communicator's current step has
-waited longer than the limit, within the tracker's lag (interface
-specification, section 4.3). The flag is registered, so it reads set one
-cycle after the tracker's output crosses the limit. Ages saturate at 255,
-above every limit, so a wait can never pass the limit unseen.
+The wait of a communicator's current step is the age that ``WAIT_STATUS``
+reports (interface specification, section 4.3): the ticks since the later of
+its first accepted frame and its last host store, host replay, combine or
+replay. The age belongs to the communicator, so its four segments count
+together, and a segment that stalls while another one still makes progress
+is not seen as waiting. Per-segment stamps would take several hundred flops,
+beyond the 300 instances of the change. The first tick after the cycle of the
+start makes the age 1. A tick in that cycle itself does not count.
 
-With a limit of 0, the flag is set as soon as a waiting communicator's age
-reaches one tick. The flag is sticky. Software clears it by writing 1 to
-``IRQ_STATUS`` bit 3, and if the wait is still above the limit in that cycle
-the set wins and the flag stays set, as for the other status bits. A step that
+In each core cycle, the flag is set when the wait tracker's output shows a
+waiting communicator whose age is above the limit, that is ``VALID`` set and
+``AGE`` greater than ``LATE_LIMIT``. The compare is strict, so an age equal to
+the limit does not set the flag. The flag is registered and reads set one
+cycle after the tracker's output passes the limit. Ages saturate at 255, above
+every limit.
+
+The flag sees only the tracker's output, which shows the oldest waiter and the
+runner-up at once but finds any other change within one scan of 64 cycles.
+A wait that stays above the limit for 64 cycles is always flagged, and a
+shorter one can be missed. With ``TICK_DIVIDER`` at 63 or more, every step
+that waits at least two ticks longer than the limit is flagged. With a limit
+of 0, the flag is set once a waiting communicator's age reaches one tick.
+
+The flag is sticky. Software clears it by writing 1 to ``IRQ_STATUS`` bit 3.
+If the tracker's output is above the limit in that cycle, the set wins and
+the flag stays set, as for the other status bits. A step that stays late (a
+failed rank, whose age saturates above any limit) keeps the flag set, so its
+interrupt is acknowledged by clearing ``IRQ_ENABLE`` bit 3. A step that
 completes or moves on clears nothing. A write to ``LATE_LIMIT`` applies to the
-compare from the cycle after the write takes effect in the core domain. If a
-step is then waiting longer than the new limit, the flag is set in the next
+compare from the cycle after the write takes effect in the core domain. If
+the tracker's output is then above the new limit, the flag is set in the next
 cycle. A flag already set stays set when the limit is raised.
 
-The interrupt level is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE`` over bits
-3:0, and it reaches ``irq`` through the existing synchronizer into the fabric
-domain.
+The interrupt level is set when, for any of bits 3:0, both the
+``IRQ_STATUS`` bit and the ``IRQ_ENABLE`` bit are set. It reaches ``irq``
+through the existing synchronizer into the fabric domain.
 
 A core reset clears the flag, the limit and the enable, together with the
 wait tracker, so the flag cannot be set again until a communicator has waited
@@ -1371,4 +1405,5 @@ its first accepted frame. A fabric reset does not touch them. It clears the
 cycles of the release, so a flag set before or during the fabric reset is
 seen on ``irq`` again. The identification register is the same in all three
 revisions. Software can tell revision B by writing ``LATE_LIMIT`` and reading
-it back, since the base revision reads the offset as zero.
+it back, since the other revisions read the offset as zero. Revision A cannot
+be told from the base by a register.
