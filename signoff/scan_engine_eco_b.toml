@@ -1,0 +1,38 @@
+# ==========================================================================
+# scan_engine_eco_b.toml
+# Sign-off configuration of revision B
+# ==========================================================================
+
+include = ["signoff/scan_engine.limits.toml", "signoff/scan_engine.common.toml"]
+design  = "build/eco_b/src/design.json"
+
+# --------------------------------------------------------------------------
+# Netlists and layout
+# --------------------------------------------------------------------------
+
+# The netlist of the patched RTL, and the layout that the ECO script made
+# from the routed base
+[files]
+synth = "build/eco_b/synth/scan_engine.v"
+def   = "build/eco_b/flow/final.def"
+gds   = "build/eco_b/flow/final.gds"
+
+# --------------------------------------------------------------------------
+# Frozen base
+# --------------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = []
+reason = "the change is logic only, so ports, pins, their order, the outline and the clock tree of the routed base stay"
+
+# --------------------------------------------------------------------------
+# Disturbance
+# --------------------------------------------------------------------------
+
+# Instances added plus instances moved, of at most 300 by the requirements
+[[goal]]
+figure = "eco_instances"
+value  = "cells_added + cells_moved"
+max    = 300
