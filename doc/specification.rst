@@ -1330,9 +1330,10 @@ no                 no                 any             Network (parked)
 =================  =================  ==============  ==========================
 
 A grant is held from a frame's header to its last beat, as in the base
-revision. The count is updated at the edge that ends a frame's header cycle,
-and the next pick comes at that frame's last beat at the earliest, so every
-pick sees the starts of all earlier frames. A frame that finds the grant parked
+revision. A pick made in the cycle of a frame start already counts that
+start, so a frame whose header is also its last beat is counted before the
+pick that follows it, and every pick sees the starts of all earlier frames.
+A frame that finds the grant parked
 on its own source starts at once, as in the base revision, and is counted,
 even when the count is 3 and a host frame became eligible in the same cycle.
 While the hold flag is set, a parked grant starts nothing.
@@ -1340,8 +1341,8 @@ While the hold flag is set, a parked grant starts nothing.
 With both sources saturated, the frames start in the repeating order network,
 network, network, host, exactly three network frames for each host frame. From
 the first pick at which a host frame is eligible, it waits behind at most
-three network frames, and four when a network frame starts on a parked grant
-in that same cycle. A network frame waits behind at most one host frame from
+three network frames, a network frame started on a parked grant in that
+cycle included. A network frame waits behind at most one host frame from
 the first pick at which it is eligible. A source that is alone gets every
 frame start.
 
