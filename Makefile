@@ -15,7 +15,7 @@ all: test
 test: ci
 
 help:
-	@echo "targets: test model synth floorplan place equivalence ci own-checks signoff clean"
+	@echo "targets: test model synth floorplan place equivalence ci own-checks eco signoff clean"
 
 # ----------------------------------------------------------------------------
 # Tool commands and flow stages
@@ -116,13 +116,20 @@ own-check-eco-readiness:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds the layout from the committed sources to GDS, runs the sign-off
-# command on it, then the project's own checks. Both run even when the first
-# fails, and the target fails if either does.
-signoff: final
+# Rebuilds the base layout from the committed sources to GDS, then each
+# ECO revision from it, and runs the sign-off command, the project's own
+# checks and, for the revisions, the equivalence of the final netlist with
+# the patched RTL. Every step runs even when an earlier one fails, and the
+# target fails if any does. Sign-off runs go one at a time.
+signoff: final eco
 	@status=0; \
 	$(PINNED) signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	for revision in $(ECO_REVISIONS); do \
+	  $(PINNED) signoff run signoff/$(TOP)_$$revision.toml --out $(BUILD)/signoff/$(TOP)_$$revision -j $(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory eco-own-checks-$$revision || status=1; \
+	  $(MAKE) --no-print-directory eco-equivalence-$$revision || status=1; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

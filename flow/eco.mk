@@ -4,9 +4,13 @@
 # ============================================================================
 
 ECO_REVISIONS := eco_a eco_b
+
+# Unit whose spare square takes each revision's new cells
+ECO_UNIT_eco_a := u_operand_arbiter
+ECO_UNIT_eco_b := u_register_file
 ECO_SOURCES   := rtl tb model tests design.json
 
-.PHONY: eco-sources eco-synth $(addprefix eco-sources-,$(ECO_REVISIONS)) $(addprefix eco-synth-,$(ECO_REVISIONS))
+.PHONY: eco-sources eco-synth eco $(addprefix eco-,$(ECO_REVISIONS)) $(addprefix eco-sources-,$(ECO_REVISIONS)) $(addprefix eco-synth-,$(ECO_REVISIONS))
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -42,6 +46,53 @@ $(BUILD)/$(1)/synth/$(TOP).v: $(BUILD)/$(1)/synth/inputs.sha
 	$(PYTHON) flow/cell_counts.py $$@ > $(BUILD)/$(1)/synth/cell_counts.txt
 
 eco-synth-$(1): $(BUILD)/$(1)/synth/$(TOP).v
+
+# ----------------------------------------------------------------------------
+# Layout of the revision, from the routed base
+# ----------------------------------------------------------------------------
+
+# The patched netlist with the base's scan flops and chains, and the new
+# flops spliced into the chain of their unit
+$(BUILD)/$(1)/flow/eco_netlist.v: $(BUILD)/$(1)/synth/$(TOP).v $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt flow/eco_netlist.py
+	@mkdir -p $$(@D)
+	$(PYTHON) flow/eco_netlist.py --netlist $(BUILD)/$(1)/synth/$(TOP).v --base $(FLOW_BUILD)/final.v \
+	  --chains $(FLOW_BUILD)/scan_chains.txt --output $$@ --chains-output $(BUILD)/$(1)/flow/scan_chains.txt
+
+$(BUILD)/$(1)/flow/eco.sha: $(FLOW_BUILD)/final.odb $(BUILD)/$(1)/flow/eco_netlist.v $(FLOW_BUILD)/global_place.spare \
+  flow/eco.tcl $(BACKEND_COMMON) $(FUNC_SDC) FORCE
+	$$(call stamp,$(1))
+
+$(BUILD)/$(1)/flow/eco.odb: $(BUILD)/$(1)/flow/eco.sha
+	@mkdir -p $(BUILD)/$(1)/backend/eco
+	IN_DB=$(FLOW_BUILD)/final.odb ECO_NETLIST=$(BUILD)/$(1)/flow/eco_netlist.v SPARE_FILE=$(FLOW_BUILD)/global_place.spare \
+	OUT_DB=$$@ OUT_DEF=$(BUILD)/$(1)/flow/eco.def REPORT_DIR=$(BUILD)/$(1)/backend/eco SDC_FILE=$(FUNC_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	$$(LAYOUT) flow/eco.tcl > $(BUILD)/$(1)/flow/eco.log 2>&1 || { tail -20 $(BUILD)/$(1)/flow/eco.log; exit 1; }
+
+# Final views as for the base
+$(BUILD)/$(1)/flow/final.sha: $(BUILD)/$(1)/flow/eco.odb flow/finish.tcl $(BACKEND_COMMON) $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$$(call stamp,$(1) final)
+
+$(BUILD)/$(1)/flow/final.odb: $(BUILD)/$(1)/flow/final.sha
+	@mkdir -p $(BUILD)/$(1)/backend/final
+	IN_DB=$(BUILD)/$(1)/flow/eco.odb OUT_DB=$$@ OUT_DEF=$(BUILD)/$(1)/flow/final.def OUT_NETLIST=$(BUILD)/$(1)/flow/final.v \
+	OUT_SPEF=$(BUILD)/$(1)/flow/final.spef REPORT_DIR=$(BUILD)/$(1)/backend/final SDC_FILE=$(FUNC_SDC) \
+	SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$$(LAYOUT) flow/finish.tcl > $(BUILD)/$(1)/flow/final.log 2>&1 || { tail -20 $(BUILD)/$(1)/flow/final.log; exit 1; }
+
+$(BUILD)/$(1)/flow/final.gds: $(BUILD)/$(1)/flow/final.odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd top=$(TOP) -rd def_file=$(BUILD)/$(1)/flow/final.def -rd out_file=$$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" \
+	  -rd allow_empty="$(EMPTY_GDS)" > $(BUILD)/$(1)/flow/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/flow/gds.log; exit 1; }
+
+# Picture of the spare square that took the change, from the final DEF
+runs/$(1)_region.png: $(BUILD)/$(1)/flow/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen IN_DEF=$(BUILD)/$(1)/flow/final.def OUT_IMAGE=$(BUILD)/$(1)/backend/region.png \
+	PICTURE_AREA="$$$$(grep $(ECO_UNIT_$(1)) $(FLOW_BUILD)/global_place.spare | cut -d' ' -f2-)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/$(1)/backend/picture.log 2>&1
+	convert $(BUILD)/$(1)/backend/region.png -resize 600x -colors 64 $$@
+
+eco-$(1): $(BUILD)/$(1)/flow/final.gds runs/$(1)_region.png
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
@@ -49,3 +100,25 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 eco-sources: $(addprefix eco-sources-,$(ECO_REVISIONS))
 
 eco-synth: $(addprefix eco-synth-,$(ECO_REVISIONS))
+
+eco: $(addprefix eco-,$(ECO_REVISIONS))
+
+# ----------------------------------------------------------------------------
+# Equivalence and own checks of a revision
+# ----------------------------------------------------------------------------
+
+# The revision's final netlist against its patched RTL
+$(addprefix eco-equivalence-,$(ECO_REVISIONS)): eco-equivalence-%: $(BUILD)/%/flow/final.odb
+	TOP=$(TOP) LANES=$(LANES) RTL_FILES="$$($(PYTHON) flow/eco_sources.py --root $(BUILD)/$*/src --list)" \
+	NETLIST=$(BUILD)/$*/flow/final.v STAGES=$(BUILD)/$*/synth/stages WORK_DIR=$(BUILD)/$*/equivalence \
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(EQUIVALENCE)
+
+# The base's own checks on the revision's layout, its patched RTL and its
+# chains. The spare squares were kept for the ECOs, so their check stays
+# with the base.
+ECO_OWN_CHECKS := $(filter-out eco-readiness,$(OWN_CHECKS))
+
+$(addprefix eco-own-checks-,$(ECO_REVISIONS)): eco-own-checks-%: $(BUILD)/%/flow/final.odb
+	@$(MAKE) --no-print-directory -k FLOW_BUILD=$(BUILD)/$*/flow SYNTH_BUILD=$(BUILD)/$*/synth \
+	  CHECKS_BUILD=$(BUILD)/$*/own_checks RTL_FILES="$$($(PYTHON) flow/eco_sources.py --root $(BUILD)/$*/src --list)" \
+	  $(addprefix own-check-,$(ECO_OWN_CHECKS))

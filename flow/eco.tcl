@@ -1,0 +1,178 @@
+# ============================================================================
+# eco.tcl
+# Functional ECO on the routed base database
+# ============================================================================
+
+source flow/settings.tcl
+source flow/corners.tcl
+source flow/clock_figures.tcl
+
+read_db $::env(IN_DB)
+
+set_mode func
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+
+set block   [ord::get_db_block]
+set dbu     [$block getDefUnits]
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Base state
+# ----------------------------------------------------------------------------
+
+# Name, master and place of every cell, to count what the ECO adds, removes,
+# resizes and moves
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+set route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]
+set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+
+set base_state [cell_state]
+extract_parasitics -for_timing {*}$extract_args
+proc worst_slack {delay} {
+  get_property [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0] slack
+}
+set base_setup [worst_slack max]
+set base_hold  [worst_slack min]
+
+# ----------------------------------------------------------------------------
+# New netlist
+# ----------------------------------------------------------------------------
+
+# The patched netlist carries the base's scan flops and chains, so only the
+# changed cones differ. Cells that still compute the same signal stay, with
+# their places and wires.
+# The router's session clears the fillers to make room. Those that overlap
+# no cell go back under their own names and places, and only the gaps that
+# the new cells leave get new fillers.
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+
+follow_edits
+update_netlist $::env(ECO_NETLIST)
+
+set new_cells {}
+dict for {name info} [cell_state] {
+  if {![dict exists $base_state $name] && ![string match FILLER* [lindex $info 0]]} {
+    lappend new_cells [$block findInst $name]
+  }
+}
+puts "eco: [llength $new_cells] new cells"
+
+# ----------------------------------------------------------------------------
+# Placement in the unit's spare square
+# ----------------------------------------------------------------------------
+
+# The new cells start at the middle of the spare square kept beside their
+# unit, and are legalized there with every base cell held in place
+set squares [dict create]
+set spare [open $::env(SPARE_FILE)]
+foreach line [split [string trim [read $spare]] "\n"] {
+  lassign $line unit x0 y0 x1 y1
+  dict set squares $unit [list $x0 $y0 $x1 $y1]
+}
+close $spare
+
+set unit [lindex [split [[lindex $new_cells 0] getName] .] 0]
+if {![dict exists $squares $unit]} {
+  puts "eco: cannot run: no spare square for $unit"
+  exit 1
+}
+lassign [dict get $squares $unit] x0 y0 x1 y1
+set middle_x [expr {round(($x0 + $x1) / 2.0 * $dbu)}]
+set middle_y [expr {round(($y0 + $y1) / 2.0 * $dbu)}]
+foreach inst $new_cells {
+  $inst setLocation $middle_x $middle_y
+  $inst setPlacementStatus PLACED
+}
+
+follow_edits -detailed -route_args $route_args -extract_args $extract_args
+
+set db [ord::get_db]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / round($row_height * $dbu)}]
+  dict lappend occupied $row [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master x y orient
+  if {[$block findInst $name] ne "NULL"} continue
+  set cell [$db findMaster $master]
+  set row  [expr {$y / round($row_height * $dbu)}]
+  set right [expr {$x + [$cell getWidth]}]
+  set free 1
+  foreach span [expr {[dict exists $occupied $row] ? [dict get $occupied $row] : {}}] {
+    if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
+      set free 0
+      break
+    }
+  }
+  if {!$free} continue
+  set inst [odb::dbInst_create $block $cell $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+puts "eco: [llength $fillers] fillers before, $restored restored"
+filler_placement -prefix ECO_FILLER_ {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+write_db  $::env(OUT_DB)
+write_def $::env(OUT_DEF)
+
+set added {}
+set moved {}
+set resized {}
+set eco_state [cell_state]
+dict for {name info} $eco_state {
+  if {![dict exists $base_state $name]} {
+    lappend added $name
+    continue
+  }
+  set before [dict get $base_state $name]
+  if {[lindex $before 0] ne [lindex $info 0]} { lappend resized $name }
+  if {[lrange $before 1 3] ne [lrange $info 1 3]} { lappend moved $name }
+}
+set removed {}
+foreach name [dict keys $base_state] {
+  if {![dict exists $eco_state $name]} { lappend removed $name }
+}
+
+set summary [open $reports/eco_summary.txt w]
+puts $summary [format "cells added %d removed %d resized %d moved %d" \
+  [llength $added] [llength $removed] [llength $resized] [llength $moved]]
+puts $summary [format "setup worst before %.1f after %.1f, hold worst before %.1f after %.1f" \
+  $base_setup [worst_slack max] $base_hold [worst_slack min]]
+foreach name $added {
+  lassign [dict get $eco_state $name] master x y
+  puts $summary [format "added   %-50s %-24s %8.3f %8.3f" $name $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+foreach name $removed { puts $summary "removed $name [lindex [dict get $base_state $name] 0]" }
+foreach name $resized { puts $summary "resized $name" }
+foreach name $moved   { puts $summary "moved   $name" }
+close $summary
+puts [exec head -2 $reports/eco_summary.txt]
