@@ -15,7 +15,7 @@ all: test
 test: ci
 
 help:
-	@echo "targets: test model synth floorplan place equivalence ci own-checks signoff clean"
+	@echo "targets: test model synth floorplan place equivalence ci own-checks signoff handoff handoff-REVISION clean"
 
 # ----------------------------------------------------------------------------
 # Tool commands and flow stages
@@ -23,6 +23,7 @@ help:
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
