@@ -174,3 +174,151 @@ B         Late-rank flag on ``irq``, ``LATE_LIMIT``        Next stepping
 Every pin, its position and the port budgets are the same in all three
 revisions. The driver software must check for revision B, as the
 specification describes, before it uses ``LATE_LIMIT``.
+
+8. Hand-off views
+=================
+
+8.1 Views
+---------
+
+Each revision is handed over as the views below, which ``make handoff``
+writes into ``build/handoff/REVISION/`` for the base, ``eco_a`` and
+``eco_b`` revisions, and ``make handoff-base`` (or ``handoff-eco_a``,
+``handoff-eco_b``) for one of them. The views are taken from the revision's
+routed layout as it stands, which the make target never rebuilds, and none
+of them is kept in the repository.
+
+=================  ==========================================  ==========================================
+View               File                                        Made by
+=================  ==========================================  ==========================================
+Layout             ``scan_engine.gds``                         Copy of the revision's final GDS
+Abstract           ``scan_engine.lef``                         Layout tool, from the final database
+Timing models      ``scan_engine_ss.lib``, ``_tt.lib``,        Layout tool, one session per corner, from
+                   ``_ff.lib``                                 the final database and SPEF
+Netlist            ``scan_engine.v``                           Copy of the final netlist
+Parasitics         ``scan_engine.spef``                        Copy of the final SPEF
+Constraints        ``scan_engine_func.sdc``,                   Timer, from the committed constraints on
+                   ``scan_engine_shift.sdc``                   the final layout at SS
+Pin order          ``scan_engine_pins.txt``                    ``flow/pin_table.py``, from the final DEF
+Timing reports     ``timing/MODE_CORNER_summary.txt``,         Timer, one session per mode and corner,
+                   ``_setup.txt``, ``_hold.txt``               func and shift at SS and FF
+IR drop            ``scan_engine_ir_drop.txt``                 The revision's own sign-off run
+=================  ==========================================  ==========================================
+
+The layout of each revision is read from the folders in the table below.
+The make target fails when one of them lacks a file.
+
+========  ==============================  ==================================
+Revision  Layout                          Sign-off run
+========  ==============================  ==================================
+Base      ``build/flow/final.*``          ``build/signoff/scan_engine``
+A         ``build/eco_a/flow/final.*``    ``build/signoff/scan_engine_eco_a``
+B         ``build/eco_b/flow/final.*``    ``build/signoff/scan_engine_eco_b``
+========  ==============================  ==================================
+
+8.2 How each view is made
+-------------------------
+
+The GDS is the final layout merged with the kit's cell layouts. The kit has
+no layout of the SRAM macros, so the GDS holds empty cells in their place,
+and the chip must merge the macros' own layouts there.
+
+The LEF abstract blocks every layer that the block uses, M1 to M9, over the
+whole outline, so no wire of the chip crosses the block. The pins stand on
+top of that blockage: signal pins on M4, M5 and M6 at the edges, and the
+``VDD`` and ``VSS`` pins as the block's M9 mesh straps.
+
+The timing models are written from a copy of the functional SDC without its
+``set_driving_cell`` lines, which make derives at build time. The model
+generator counts the clock port's driver into every arc, and on the base the
+driver of ``core_clk`` added 14.4 ps to the clock-to-output delay of
+``host_out_tdata[0]`` at SS. Each corner is written in a session that loads
+only that corner's cell views, because with several corners loaded the fast
+model takes the slow clock-to-output delays. The models cover the
+functional mode, with ``scan_en`` held low.
+
+The timing reports and the SDC views read the committed constraints of each
+mode, the final SPEF and one corner's cell views. A summary gives the worst
+slack and total negative slack of setup and hold, the count of failing
+endpoints, the worst path of each clock, the clock skew and the slew,
+capacitance and fanout violators. The setup and hold files list the 30 worst
+paths of each path group. The functional SDC places the stream ports' budgets
+at the register nearest the mean clock arrival, which it finds from the
+clock tree when it is read, so the SDC views are written out by the timer at
+SS with that register named. They read in any timer without the sign-off
+helper. At FF the timer picks another register for the same reference, and
+the FF reports use that one.
+
+The pin order lists every pin with its direction, side, layer, position
+along its side and the centre of its shape in um. West and east are counted
+from the south end, and north from the west end. The side is the die edge
+that the pin shape touches, and the supply straps are listed as ``area``.
+
+The IR drop report is taken from the sign-off run of the same revision and
+not computed anew. It holds the drop per rail at SS from the workload's power
+and the macro allowances, fed at the points of the sign-off configuration,
+and the analysis log of each rail. The make target fails unless the run read
+exactly the DEF that is handed over (compared by SHA-256), and it fails when
+the run or its IR drop check is missing.
+
+8.3 Checks on the base revision
+-------------------------------
+
+The LEF and the three models are read back by ``make handoff-base`` in a new
+session of the layout tool. Every one of the 1,350 signal pins of the LEF is
+found in each model, and the target fails otherwise.
+
+The SS and FF models were compared with the extracted timing of the same
+layout at one input and one output. The extracted figures come from the
+functional SDC without drivers, with the port delays set to 0 from the
+``core_clk`` pin and the clock uncertainty taken off. The models leave the
+uncertainty to the chip, as the comparison in the table below shows (figures
+in ps).
+
+=====================  ======  ========================  =======  =========
+Port                   Corner  Figure                    Model    Extracted
+=====================  ======  ========================  =======  =========
+``host_in_tdata[0]``   SS      Setup                     201.3    201.3
+``host_in_tdata[0]``   SS      Hold                      -40.2    -40.2
+``host_out_tdata[0]``  SS      Clock to output, late     414.5    434.8
+``host_out_tdata[0]``  SS      Clock to output, early    382.1    363.1
+``host_in_tdata[0]``   FF      Setup                     90.1     90.1
+``host_in_tdata[0]``   FF      Hold                      -16.1    -16.1
+``host_out_tdata[0]``  FF      Clock to output, late     225.8    237.0
+``host_out_tdata[0]``  FF      Clock to output, early    212.9    202.3
+=====================  ======  ========================  =======  =========
+
+The setup and hold checks at the inputs agree. The clock-to-output delays of
+the models carry no OCV derate, while the extracted ones carry the SDC's 5%
+(434.8 / 1.05 = 414.1 and 363.1 / 0.95 = 382.2), so the chip must derate the
+block's output arcs itself.
+
+The SS functional report of the base shows a worst setup slack of -0.1 ps
+(4 endpoints, -0.4 ps in total, at ``host_in_tdata[40]``), where the sign-off
+run of the same layout measured +3.7 ps. The sign-off command extracts its
+own parasitics and its run read the constraints from before the last change
+of the ``fabric_rst_n`` budget and the shift input minimum. The difference was
+not traced further, and the sign-off figure decides. Worst hold at FF is
++11.2 ps in the report against +10.6 ps at sign-off.
+
+8.4 Not checked
+---------------
+
+The points below were not checked or rest on estimates.
+
+* Every figure that involves the SRAM macros rests on their typical-only
+  views under the SDC's wider derate, at every corner, and is an estimate.
+  This holds for the models, the timing reports and the IR drop.
+* The model generator leaves out path exceptions written with ``-to`` or
+  ``-through``, such as the bound on ``scan_out``, so the models may read
+  tighter than the block. The TT model was read back but not compared with
+  any timing.
+* The LEF abstract was not compared with the GDS, and it carries no antenna
+  data. The SDC views were not compared line by line with the committed
+  constraints.
+* The SPEF comes from the flow's one set of extraction rules, which serves
+  every corner.
+* Revisions A and B have no layout yet, so their views have not been made.
+  The rules were run on a copy of the base layout in the ``eco_a`` folder,
+  and there they stopped at the IR drop report for want of a sign-off run,
+  as they should.
