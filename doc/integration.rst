@@ -114,15 +114,15 @@ The port budgets are listed below as the delay that the outside takes of the
 clock period. Each input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``
 and each output to see 4 fF.
 
-=================================  ============  ===========  ============  ==================
-Ports                              Clock         Input delay  Output delay  Reference
-=================================  ============  ===========  ============  ==================
-``rx_*``, ``tx_*``                 core_clk      500 ps       450 ps        Mean clock arrival
-``host_in_*``, ``host_out_*``      core_clk      600 ps       600 ps        Mean clock arrival
-``ahb_*``, ``irq``                 fabric_clk    1,000 ps     1,000 ps      Clock pin
-``fabric_rst_n``                   fabric_clk    1,000 ps                   Clock pin
-Every port, scan shift             both, 10 ns   500 to 3,000  3,000 ps      Clock pin
-=================================  ============  ===========  ============  ==================
+=================================  ============  ================  ============  ==================
+Ports                              Clock         Input delay       Output delay  Reference
+=================================  ============  ================  ============  ==================
+``rx_*``, ``tx_*``                 core_clk      500 ps            450 ps        Mean clock arrival
+``host_in_*``, ``host_out_*``      core_clk      600 ps            600 ps        Mean clock arrival
+``ahb_*``, ``irq``                 fabric_clk    1,000 ps          1,000 ps      Clock pin
+``fabric_rst_n``                   fabric_clk    1,000 ps                        Clock pin
+Every port, scan shift             both, 10 ns   500 to 3,000 ps   3,000 ps      Clock pin
+=================================  ============  ================  ============  ==================
 
 ``core_rst_n`` is asynchronous and has no budget. ``scan_en`` must be low in
 functional mode.
