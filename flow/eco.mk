@@ -116,7 +116,7 @@ $(addprefix eco-equivalence-,$(ECO_REVISIONS)): eco-equivalence-%: $(BUILD)/%/fl
 # The base's own checks on the revision's layout, its patched RTL and its
 # chains. The spare squares were kept for the ECOs, so their check stays
 # with the base.
-ECO_OWN_CHECKS := $(filter-out eco-readiness,$(OWN_CHECKS))
+ECO_OWN_CHECKS = $(filter-out eco-readiness,$(OWN_CHECKS))
 
 $(addprefix eco-own-checks-,$(ECO_REVISIONS)): eco-own-checks-%: $(BUILD)/%/flow/final.odb
 	@$(MAKE) --no-print-directory -k FLOW_BUILD=$(BUILD)/$*/flow SYNTH_BUILD=$(BUILD)/$*/synth \
