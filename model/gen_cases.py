@@ -481,6 +481,32 @@ def run_operations(seed):
             take_all(run, natural_order(item))
         run.check_event()
         run.check_drops()
+
+    # Lone frames whose payload beats come with gaps. Every beat leaves in
+    # the cycle that its own arrival and the slots ahead of it fix
+    # (specification, 6.1), and the bench checks each beat to the cycle. A
+    # first payload beat one cycle behind a network header, or two behind a
+    # host header, is in PH in the cycle in which its header's entry is
+    # written back, which must not hold it (6.4).
+    run.mark(0x2E1)
+    gap_patterns = [(0, 0), (1, 0), (2, 0), (3, 0), (0, 1), (1, 1), (2, 1), (1, 2), (2, 3)]
+    comms = []
+    for beats_log2 in (0, 1, 2):
+        for rank, dtype, op, exclusive in ((0, INT32, SUM, 0), (1, FP32, SUM, 1),
+                                           (1, INT32, MAX, 0)):
+            comms.append(Communicator(len(comms), 3, rank, SEQUENTIAL, dtype, op, exclusive,
+                                      beats_log2=beats_log2))
+    for batch in batches(run, comms):
+        for comm in batch:
+            for sequence, (first, rest) in enumerate(gap_patterns):
+                item = collective(run, comm, sequence)
+                gaps = [0, first] + [rest] * (comm.beats - 1)
+                for frame in natural_order(item):
+                    cause, _, _ = run.take(frame, timed=True, gaps=gaps)
+                    assert cause is None, "unexpected drop in %s: %s" % (run.name, frame)
+                    run.wait_idle(24)
+        run.check_event()
+        run.check_drops()
     run.read(IRQ_STATUS, 0x4, 0x7)
     return run
 
