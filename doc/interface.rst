@@ -83,7 +83,8 @@ scan_out            out    8      both          Scan chain outputs
 
 A beat moves on a stream in a cycle where its tvalid and tready are both high.
 The engine holds an output beat and its tvalid until the beat is taken, except
-when a core reset cuts it (section 6). The input streams must carry whole
+when a core reset cuts it (section 6). While tvalid is low, tdata carries no
+beat and its value is not defined. The input streams must carry whole
 beats (tkeep all ones). Output frames do not interleave on one stream. Every
 stream output other than the constant tkeep, ready included, comes from a
 register, and the ready inputs (``tx_tready``, ``host_out_tready``) reach
@@ -543,6 +544,11 @@ three fabric cycles later.
 | irq              | Falls once the cleared status is seen in the | Low                        |
 |                  | fabric domain.                               |                            |
 +------------------+----------------------------------------------+----------------------------+
+
+tdata of tx and host_out stays not defined after a core reset until the first
+beat on its stream. The output stage loads its data register in every cycle of
+the reset from whatever the pipeline holds, which depends on the work that the
+reset cut, and keeps the last value while tvalid is low.
 
 A frame cut by a core reset leaves the transmit pipeline and host DMA with a
 partial frame, and the engine's next beat on that stream is the header of a

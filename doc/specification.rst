@@ -769,6 +769,30 @@ empty pipeline, both outputs ready and the rank's contribution already stored.
 Each slot or half writes back five cycles after its bank read, so write-backs
 do not meet each other.
 
+Because the latency is fixed, the table also fixes every later beat of a frame
+that meets no other work. A payload beat that comes later than the table
+assumes moves through RX, PH and PC in one cycle each and issues in AR three
+cycles after its RX cycle, or as soon as the slot ahead of it has left AR if
+that is later. From AR on it keeps the table's spacing: a payload beat is on
+the output pins 8 cycles after its low half issues (7 at 8 lanes), and a
+header 7 cycles after its slot issues. A lone host frame starts one cycle
+later than a lone network frame, header and first payload beat in cycles 11
+and 13 at 4 lanes, because the grant parks on the network (section 6.2). A
+payload beat never waits in PH for a context write, which holds only a header
+(section 6.4), so a first payload beat that reaches PH in the cycle in which
+its header's entry is written back moves on at once. The testbench checks every
+beat of the lone frames of its runs to the cycle (``+test=operations`` adds
+payload beats that come up to three cycles apart).
+
+The cycles in which ``rx_tready`` and ``host_in_tready`` fall while the inputs
+offer beats faster than the array takes them are not fixed, and neither are
+the cycles and order in which frames that wait at the arbiter for that reason
+start. Only the rate is fixed (section 5.1, and interface specification,
+section 2). Which cycles ready falls in depends on how many beats the port
+skid buffers, PH and PC hold ahead of the array, and a beat that waits one
+cycle longer in PH, while the array is still busy with the beats ahead of it,
+moves those cycles without moving any output beat of a lone frame or the rate.
+
 6.2 Arbitration and frames
 --------------------------
 
