@@ -11,11 +11,15 @@ is a failing case worked through the plan step by step. The plan was changed
 for every finding, and no requirement was eased. Findings O1 to O5 concern
 ordinary operation, L1 to L5 limits, errors and mode changes, and B1 and B2
 budgets. R1 to R6 come from the second review. K1 is a known weakness of the
-built design that has no fix in the engine.
+built design that has no fix in the engine. M1 and M2 come from the mutants
+check of the built design: surviving mutants whose effect the ports show. A
+mutant is not a change to the design, so each of these rows gives why the
+bench let the mutant through and what was done about the bench or the
+specification.
 
 The table gives each finding with its severity, the fix and the test or run
 that covers it. Testbench runs are named by their ``+test`` argument. Each
-test named here exists and passes, and K1 has none.
+test named here exists and passes, and K1 and M2 have none.
 
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 | ID  | Failing case                             | Severity | Fix                                  | Covered by             |
@@ -142,6 +146,24 @@ test named here exists and passes, and K1 has none.
 |     | is still in flight after the new         |          | quiesce the senders before it        | the README             |
 |     | activation carries sequence 0 or 1 and   |          | activates again (integration notes,  |                        |
 |     | is taken by the restarted collective.    |          | 2.2).                                |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| M1  | Mutant 20 holds ph_needs_read at 1 after | Medium   | Every beat of a lone frame is        | +test=operations, lone |
+|     | reset, so a payload beat in PH also      |          | checked to the cycle, and lone       | frames with gaps of 0  |
+|     | waits a cycle for a context write-back.  |          | frames with gaps between their beats | to 3 cycles between    |
+|     | A lone network frame whose first payload |          | were added. The ready cycles under   | beats                  |
+|     | beat comes one cycle behind its header,  |          | over-rate input are free, and the    |                        |
+|     | or a host frame two cycles behind, sends |          | specification says so                |                        |
+|     | that beat a cycle late, and the input    |          | (specification, 6.1).                |                        |
+|     | ready falls in other cycles. The bench   |          |                                      |                        |
+|     | checked timed frames only against the    |          |                                      |                        |
+|     | 14-cycle limit.                          |          |                                      |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| M2  | Mutant 16 drops the reset term of the    | Low      | None in the engine. tdata is not     | No test: the value is  |
+|     | floating-point EX1 clock gate of lane 2. |          | defined while tvalid is low, nor     | not defined            |
+|     | After a core reset that cuts a           |          | after a core reset until the first   |                        |
+|     | floating-point sum, words 2 and 6 of     |          | beat, and the interface now says so  |                        |
+|     | tdata on both outputs differ while       |          | (interface, 2 and 6).                |                        |
+|     | tvalid is low, until the first beat.     |          |                                      |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
 
 2. Checked and found sound
