@@ -102,7 +102,21 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
+# Base cells are locked while the new ones are legalized, so that none of
+# them moves to make room
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
 follow_edits -detailed -route_args $route_args -extract_args $extract_args
+
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 set db [ord::get_db]
 set occupied [dict create]

@@ -22,10 +22,10 @@ gds   = "build/eco_a/flow/final.gds"
 # --------------------------------------------------------------------------
 
 [frozen]
-start  = "build/flow/final.odb"
+start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = []
-reason = "the change is logic only, so ports, pins, their order, the outline and the clock tree of the routed base stay"
+except = ["u_operand_arbiter.network_count*"]
+reason = "the change is logic only, so ports, pins, their order, the outline and the clock tree of the routed base stay; the new flops of the revision are the only new sinks, each on an existing leaf net of the core tree"
 
 # --------------------------------------------------------------------------
 # Disturbance
