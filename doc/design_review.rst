@@ -15,7 +15,8 @@ built design that has no fix in the engine. M1 and M2 come from the mutants
 check of the built design: surviving mutants whose effect the ports show. A
 mutant is not a change to the design, so each of these rows gives why the
 bench let the mutant through and what was done about the bench or the
-specification.
+specification. Section 4 holds two findings of the base closure (P1, P2) and
+section 5 the review of revisions A and B (E1 to E10).
 
 The table gives each finding with its severity, the fix and the test or run
 that covers it. Testbench runs are named by their ``+test`` argument. Each
@@ -270,3 +271,137 @@ fault found, its severity, what was done and the test or run that covers it.
      - The outline is fixed at 242.19 x 161.46 um: the height gives the core
        582 rows and the width is 1.5 times the height.
      - Floorplan check
+
+4. Findings of the base closure
+===============================
+
+Two findings came from the sign-off of the frozen base and the limits that
+followed it. The table gives each with its case and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - P1
+     - Shift tester timing taken with every input forced at the clock pin
+       (0 ns) made each stream input path outlast the tree's insertion delay
+       of about 280 ps at FF. The flow padded the inputs with 6,547 SLVT delay
+       cells, which the functional budget paid for at SS: 3.7 ps of setup was
+       left on the host inputs and 0.3 ps of shift hold.
+     - High
+     - The tester forces inputs 0.5 to 3 ns after the edge (specification,
+       section 12), the shift SDC's input minimum is 500 ps and the padding
+       stage is gone. Host input setup at SS is +82.4 ps and shift hold at FF
+       +391.5 ps or more on every stream input.
+     - Run 16
+   * - P2
+     - The limits gave fabric_rst_n no budget, so the functional SDC bounded
+       it with path delays (1.5 ns, 0) and a crossing entry, which a chip
+       could not budget against.
+     - Medium
+     - fabric_rst_n has the AHB-Lite input budget (0 to 1.0 ns from the
+       fabric_clk pin), timed by input delays, and the crossing entry is
+       gone. The first-cycle-after-release test stays.
+     - Run 16, +test=resets
+
+5. Review of revisions A and B
+==============================
+
+Before the RTL patches, sections 13.2 and 13.3 of the specification, the
+interface and the register map were reviewed in the same way, from the
+requirements alone, with concrete cases through both changes. The
+specification was changed for every finding. The table gives each finding,
+its severity, the fix and the test or run that covers it. The revision runs
+(+test=arbitration, +test=late) belong to the patched testbench of their
+revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - E1
+     - The count was said to move when the array takes a header, two or more
+       cycles after the pick that follows it, so with short frames the order
+       came out 4:2 or 5:3, not 3:1.
+     - High
+     - A frame starts when the arbiter passes its header on, and a pick in
+       that cycle already counts the start, so one-beat frames are counted
+       too (specification, 13.2).
+     - +test=arbitration, both sources saturated
+   * - E2
+     - Eligibility, the parked grant and the hold flag at a parked grant
+       were not defined, so a network frame on a parked grant at count 3
+       went ahead of the table.
+     - Medium
+     - Eligibility is the input's valid with the hold flag clear; a frame on
+       a parked grant starts at once and is counted; a parked grant starts
+       nothing under the hold flag; the waiting bounds count from the first
+       pick at which the frame is eligible.
+     - +test=arbitration, arrival sweeps from counts 0 to 3
+   * - E3
+     - Section 6.2 said revision A lets frames go ahead of queued work, and
+       section 13.2 kept internal work above them.
+     - Medium
+     - Section 6.2 now says revision A keeps internal work above network and
+       host.
+     - Specification, 6.2
+   * - E4
+     - The interrupt level read as an OR of status and enable, which would
+       raise irq on an enable alone.
+     - Medium
+     - The level is set when, for any bit, both the status and the enable bit
+       are set.
+     - +test=late, irq with bit 3 enabled and not
+   * - E5
+     - The flag follows the tracker's output, which finds any change but the
+       oldest and runner-up within a 64-cycle scan, so a short wait above the
+       limit can be missed.
+     - Medium
+     - The specification states the lag: a wait above the limit for 64 cycles
+       is always flagged, and with TICK_DIVIDER of 63 or more every step two
+       ticks over the limit.
+     - +test=late, runner-up case
+   * - E6
+     - A step that stays late (a failed rank, age saturated at 255) keeps the
+       flag set against every clear, so irq could not be acknowledged.
+     - Medium
+     - Software acknowledges by clearing IRQ_ENABLE bit 3 (specification,
+       13.3, and interface, section 5).
+     - +test=late, saturated age
+   * - E7
+     - The age belongs to the communicator, so a segment that stalls while
+       another one progresses is not seen as waiting.
+     - Medium
+     - None in the revision. Per-segment stamps would exceed the 300
+       instances. The specification states it, and the README lists it.
+     - No test: a known weakness
+   * - E8
+     - A tick in the start cycle could count or not, a whole tick period of
+       difference at a limit of 0.
+     - Low
+     - The first tick after the start cycle makes the age 1, as the base
+       tracker already does.
+     - +test=late, limit of 0
+   * - E9
+     - Whether revision B contains revision A was not stated, so its
+       testbench could not know the arbitration order.
+     - Medium
+     - Both revisions are built on the base alone (specification, 13.1).
+     - Revision B runs the base's ordering run
+   * - E10
+     - Section 13 left out that placement and clock tree stay frozen and that
+       each change is a script on the routed base, proved equivalent and
+       signed off with the base targets.
+     - Low
+     - Section 13.1 states it.
+     - Sign-off of each revision
