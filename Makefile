@@ -121,13 +121,16 @@ own-check-eco-readiness:
 # ECO revision from it, and runs the sign-off command, the project's own
 # checks and, for the revisions, the equivalence of the final netlist with
 # the patched RTL. Every step runs even when an earlier one fails, and the
-# target fails if any does. Sign-off runs go one at a time.
+# target fails if any does. Sign-off runs go one at a time. SIGNOFF_FLAGS
+# passes --record or --release to every run.
+SIGNOFF_FLAGS ?=
+
 signoff: final eco
 	@status=0; \
-	$(PINNED) signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) || status=1; \
+	$(PINNED) signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	for revision in $(ECO_REVISIONS); do \
-	  $(PINNED) signoff run signoff/$(TOP)_$$revision.toml --out $(BUILD)/signoff/$(TOP)_$$revision -j $(THREADS) || status=1; \
+	  $(PINNED) signoff run signoff/$(TOP)_$$revision.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_$$revision -j $(THREADS) || status=1; \
 	  $(MAKE) --no-print-directory eco-own-checks-$$revision || status=1; \
 	  $(MAKE) --no-print-directory eco-equivalence-$$revision || status=1; \
 	done; \
