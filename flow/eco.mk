@@ -107,8 +107,11 @@ eco: $(addprefix eco-,$(ECO_REVISIONS))
 # Equivalence and own checks of a revision
 # ----------------------------------------------------------------------------
 
-# The revision's final netlist against its patched RTL
-$(addprefix eco-equivalence-,$(ECO_REVISIONS)): eco-equivalence-%: $(BUILD)/%/flow/final.odb
+# The revision's final netlist against its patched RTL. Like the base's
+# checks, these take the layout as it stands and rebuild nothing.
+.PHONY: $(addprefix eco-equivalence-,$(ECO_REVISIONS)) $(addprefix eco-own-checks-,$(ECO_REVISIONS))
+
+$(addprefix eco-equivalence-,$(ECO_REVISIONS)): eco-equivalence-%:
 	TOP=$(TOP) LANES=$(LANES) RTL_FILES="$$($(PYTHON) flow/eco_sources.py --root $(BUILD)/$*/src --list)" \
 	NETLIST=$(BUILD)/$*/flow/final.v STAGES=$(BUILD)/$*/synth/stages WORK_DIR=$(BUILD)/$*/equivalence \
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(EQUIVALENCE)
@@ -118,7 +121,7 @@ $(addprefix eco-equivalence-,$(ECO_REVISIONS)): eco-equivalence-%: $(BUILD)/%/fl
 # with the base.
 ECO_OWN_CHECKS = $(filter-out eco-readiness,$(OWN_CHECKS))
 
-$(addprefix eco-own-checks-,$(ECO_REVISIONS)): eco-own-checks-%: $(BUILD)/%/flow/final.odb
+$(addprefix eco-own-checks-,$(ECO_REVISIONS)): eco-own-checks-%:
 	@$(MAKE) --no-print-directory -k FLOW_BUILD=$(BUILD)/$*/flow SYNTH_BUILD=$(BUILD)/$*/synth \
 	  CHECKS_BUILD=$(BUILD)/$*/own_checks RTL_FILES="$$($(PYTHON) flow/eco_sources.py --root $(BUILD)/$*/src --list)" \
 	  $(addprefix own-check-,$(ECO_OWN_CHECKS))
