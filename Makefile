@@ -66,11 +66,13 @@ ci:
 # Every check runs, each prints its figures against their limits, and the
 # target fails if one of them failed or could not run
 CHECKS_BUILD  := $(BUILD)/own_checks
+CHECK_FLOW    := $(FLOW_BUILD)
+CHECK_SYNTH   := $(SYNTH_BUILD)
 CHECK_SECONDS := 1800
 OWN_CHECKS    := scan-shift control-outputs clock-tree clock-slew-func clock-slew-shift slvt-share \
                  utilization eco-readiness
 
-FINAL_LAYOUT = IN_DB=$(FLOW_BUILD)/final.odb IN_SPEF=$(FLOW_BUILD)/final.spef PLATFORM_DIR=$(PLATFORM_DIR)
+FINAL_LAYOUT = IN_DB=$(CHECK_FLOW)/final.odb IN_SPEF=$(CHECK_FLOW)/final.spef PLATFORM_DIR=$(PLATFORM_DIR)
 
 # A layout check prints its figure lines, and its error if it stops
 define layout_check
@@ -86,7 +88,7 @@ own-checks:
 	@$(MAKE) --no-print-directory -k $(addprefix own-check-,$(OWN_CHECKS))
 
 own-check-scan-shift:
-	@$(PYTHON) signoff/checks/scan_shift.py --netlist $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/scan_chains.txt \
+	@$(PYTHON) signoff/checks/scan_shift.py --netlist $(CHECK_FLOW)/final.v --chains $(CHECK_FLOW)/scan_chains.txt \
 	  --platform $(PLATFORM_DIR) --models $(wildcard tb/models/fakeram*.sv) --simulate "$(SIMULATE_SCAN_SHIFT)" \
 	  --work $(CHECKS_BUILD)/scan_shift --timeout $(CHECK_SECONDS)
 
@@ -104,14 +106,14 @@ own-check-clock-slew-shift:
 	$(call layout_check,clock_slew,SDC_FILE=constraints/$(TOP)_shift.sdc MODE=shift,clock_slew_shift)
 
 own-check-slvt-share:
-	@$(PYTHON) signoff/checks/slvt_share.py --netlist $(FLOW_BUILD)/final.v
+	@$(PYTHON) signoff/checks/slvt_share.py --netlist $(CHECK_FLOW)/final.v
 
 own-check-utilization:
-	@$(PYTHON) signoff/checks/utilization.py --def $(FLOW_BUILD)/final.def --netlist $(SYNTH_BUILD)/$(TOP).v \
+	@$(PYTHON) signoff/checks/utilization.py --def $(CHECK_FLOW)/final.def --netlist $(CHECK_SYNTH)/$(TOP).v \
 	  --platform $(PLATFORM_DIR) --timeout $(CHECK_SECONDS)
 
 own-check-eco-readiness:
-	$(call layout_check,eco_readiness,SDC_FILE=$(FUNC_SDC) SPARE_FILE=$(FLOW_BUILD)/global_place.spare,eco_readiness)
+	$(call layout_check,eco_readiness,SDC_FILE=$(FUNC_SDC) SPARE_FILE=$(CHECK_FLOW)/global_place.spare,eco_readiness)
 
 # ----------------------------------------------------------------------------
 # Sign-off

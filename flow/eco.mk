@@ -122,6 +122,6 @@ $(addprefix eco-equivalence-,$(ECO_REVISIONS)): eco-equivalence-%:
 ECO_OWN_CHECKS = $(filter-out eco-readiness,$(OWN_CHECKS))
 
 $(addprefix eco-own-checks-,$(ECO_REVISIONS)): eco-own-checks-%:
-	@$(MAKE) --no-print-directory -k FLOW_BUILD=$(BUILD)/$*/flow SYNTH_BUILD=$(BUILD)/$*/synth \
+	@$(MAKE) --no-print-directory -k CHECK_FLOW=$(BUILD)/$*/flow CHECK_SYNTH=$(BUILD)/$*/synth \
 	  CHECKS_BUILD=$(BUILD)/$*/own_checks RTL_FILES="$$($(PYTHON) flow/eco_sources.py --root $(BUILD)/$*/src --list)" \
 	  $(addprefix own-check-,$(ECO_OWN_CHECKS))
