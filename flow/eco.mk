@@ -85,12 +85,18 @@ $(BUILD)/$(1)/flow/final.gds: $(BUILD)/$(1)/flow/final.odb flow/merge_gds.py
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" \
 	  -rd allow_empty="$(EMPTY_GDS)" > $(BUILD)/$(1)/flow/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/flow/gds.log; exit 1; }
 
-# Picture of the spare square that took the change, from the final DEF
-runs/$(1)_region.png: $(BUILD)/$(1)/flow/final.odb flow/picture.tcl
+# Picture of the spare square that took the change, from the final DEF,
+# with the new cells outlined
+$(1)_AREA = $$(shell grep $(ECO_UNIT_$(1)) $(FLOW_BUILD)/global_place.spare | cut -d' ' -f2-)
+
+runs/$(1)_region.png: $(BUILD)/$(1)/flow/final.odb flow/picture.tcl flow/mark_cells.py
+	grep "^added" $(BUILD)/$(1)/backend/eco/eco_summary.txt | grep -v FILLER | awk '{print $$$$2}' > $(BUILD)/$(1)/backend/new_cells.txt
 	QT_QPA_PLATFORM=offscreen IN_DEF=$(BUILD)/$(1)/flow/final.def OUT_IMAGE=$(BUILD)/$(1)/backend/region.png \
-	PICTURE_AREA="$$$$(grep $(ECO_UNIT_$(1)) $(FLOW_BUILD)/global_place.spare | cut -d' ' -f2-)" \
-	PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/$(1)/backend/picture.log 2>&1
-	convert $(BUILD)/$(1)/backend/region.png -resize 600x -colors 64 $$@
+	PICTURE_AREA="$$($(1)_AREA)" MARK_CELLS=$(BUILD)/$(1)/backend/new_cells.txt MARK_BOXES=$(BUILD)/$(1)/backend/new_cells.boxes \
+	PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/$(1)/backend/picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(1)/backend/picture.log; exit 1; }
+	$(PYTHON) flow/mark_cells.py --image $(BUILD)/$(1)/backend/region.png --boxes $(BUILD)/$(1)/backend/new_cells.boxes \
+	  --area "$$($(1)_AREA)" --output $$@
 
 eco-$(1): $(BUILD)/$(1)/flow/final.gds runs/$(1)_region.png
 endef
