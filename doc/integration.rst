@@ -175,6 +175,21 @@ Every pin, its position and the port budgets are the same in all three
 revisions. The driver software must check for revision B, as the
 specification describes, before it uses ``LATE_LIMIT``.
 
+Each revision is built by ``make eco`` from the routed base, which is frozen
+at the layout built from the sources of commit 351e49d (run 16). The RTL,
+testbench and model changes of a revision are patches in ``eco/``, applied to
+a copy of the sources, and the copy is synthesized as the base is. The patched
+netlist then gets the base's scan flops and chains, and each new flop is
+spliced into the chain of its unit (``flow/eco_netlist.py``). The ECO stage
+(``flow/eco.tcl``) has the routed base take on that netlist: cells and wires
+that still compute the same signal stay, the new cells are placed in the spare
+square beside their unit with every base cell locked, the new flops join the
+clock leaf net that their neighbors use, and only the changed nets are routed
+again. Fillers that overlap no new cell keep their names and places, and the
+gaps are filled. The final views, the GDS and the own checks follow as for the
+base, and the sign-off configuration of each revision freezes the base's
+ports, pins, pin order, outline and clock tree.
+
 8. Hand-off views
 =================
 
