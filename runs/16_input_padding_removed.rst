@@ -84,9 +84,17 @@ and the exceptions from 18 to 16 with the two path delays of
 worst hold paths at FF are scan paths, which the flow repairs in the
 functional scenes. Core insertion delay is 273.2 ps and skew 57.7 ps at SS.
 
-The layout picture is ``runs/layout.png``. The sign-off run from a clean
-checkout with ``--record``, which makes this layout the frozen base of both
-ECOs, is in section 4 of the README and in ``runs/16_signoff_excerpt.txt``.
+The layout picture is ``runs/layout.png``. ``make signoff`` with
+``SIGNOFF_FLAGS=--record`` was then run from a clean checkout of commit
+351e49d. It rebuilt the base to a final DEF identical to that of the run
+above, and the sign-off command ended with SIGNOFF PASS (28 checks passed,
+frozen, antenna, rebuilt, levels, faults and record not applicable, 20
+figures written to ``runs/signoff.csv``). The project's own checks passed on
+the same layout: eight chains shift 64 bits each, no control output is
+unknown after reset, insertion delay 273.2 ps and skew 57.7 ps, SLVT 0.0%,
+starting utilization 46.0%, grant cone slack 219.4 ps and the spare squares
+at 8.2% and 9.6%. This layout is the frozen base of both ECOs. The excerpt is
+``runs/16_signoff_excerpt.txt``.
 
 4. Not checked
 --------------

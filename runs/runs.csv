@@ -23,3 +23,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 15f_flavor_trim,final (flow report),4.1,0,3.7,,,
 15h_macro_delay_stage,final (flow report),4.2,0,1.1,,,
 15i_integrated,final (sign-off),3.7,0,0.3,286,0,11638
+16a_padding_removed,final (flow report),31.2,0,9.7,284,0,11112
+16b_clean_record,final (sign-off),41.6,0,8.8,284,0,11112
+17_eco_a,ECO final (sign-off),41.6,0,8.8,,0,11113
+18_eco_b,ECO final (sign-off),31.2,0,8.0,,0,11120
