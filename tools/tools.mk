@@ -25,6 +25,9 @@ SYNTHESIZE = $(PINNED) gatesyn tools/synthesis.tcl
 # laypnr runs the OpenROAD scripts of flow/, one stage a call
 LAYOUT = $(PINNED) laypnr -exit -no_init -no_splash -threads $(THREADS)
 
+# The ECO stage takes its netlist update and incremental routing from here
+ECO_HOOKS = tools/eco_hooks.tcl
+
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
