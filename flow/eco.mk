@@ -59,12 +59,12 @@ $(BUILD)/$(1)/flow/eco_netlist.v: $(BUILD)/$(1)/synth/$(TOP).v $(FLOW_BUILD)/fin
 	  --chains $(FLOW_BUILD)/scan_chains.txt --output $$@ --chains-output $(BUILD)/$(1)/flow/scan_chains.txt
 
 $(BUILD)/$(1)/flow/eco.sha: $(FLOW_BUILD)/final.odb $(BUILD)/$(1)/flow/eco_netlist.v $(FLOW_BUILD)/global_place.spare \
-  flow/eco.tcl $(BACKEND_COMMON) $(FUNC_SDC) FORCE
+  flow/eco.tcl $(ECO_HOOKS) $(BACKEND_COMMON) $(FUNC_SDC) FORCE
 	$$(call stamp,$(1))
 
 $(BUILD)/$(1)/flow/eco.odb: $(BUILD)/$(1)/flow/eco.sha
 	@mkdir -p $(BUILD)/$(1)/backend/eco
-	IN_DB=$(FLOW_BUILD)/final.odb ECO_NETLIST=$(BUILD)/$(1)/flow/eco_netlist.v SPARE_FILE=$(FLOW_BUILD)/global_place.spare \
+	IN_DB=$(FLOW_BUILD)/final.odb ECO_NETLIST=$(BUILD)/$(1)/flow/eco_netlist.v SPARE_FILE=$(FLOW_BUILD)/global_place.spare ECO_HOOKS=$(ECO_HOOKS) \
 	OUT_DB=$$@ OUT_DEF=$(BUILD)/$(1)/flow/eco.def REPORT_DIR=$(BUILD)/$(1)/backend/eco SDC_FILE=$(FUNC_SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	$$(LAYOUT) flow/eco.tcl > $(BUILD)/$(1)/flow/eco.log 2>&1 || { tail -20 $(BUILD)/$(1)/flow/eco.log; exit 1; }

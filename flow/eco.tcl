@@ -6,6 +6,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/clock_figures.tcl
+source $::env(ECO_HOOKS)
 
 read_db $::env(IN_DB)
 
@@ -51,12 +52,9 @@ set base_hold  [worst_slack min]
 # New netlist
 # ----------------------------------------------------------------------------
 
-# The patched netlist carries the base's scan flops and chains, so only the
-# changed cones differ. Cells that still compute the same signal stay, with
-# their places and wires.
-# The router's session clears the fillers to make room. Those that overlap
-# no cell go back under their own names and places, and only the gaps that
-# the new cells leave get new fillers.
+# The update may clear the fillers to make room. Those that overlap no cell
+# go back under their own names and places, and only the gaps that the new
+# cells leave get new fillers.
 set fillers {}
 foreach inst [$block getInsts] {
   if {[string match FILLER* [[$inst getMaster] getName]]} {
@@ -64,8 +62,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-follow_edits
-update_netlist $::env(ECO_NETLIST)
+# The patched netlist carries the base's scan flops and chains, so only the
+# changed cones differ. Cells that still compute the same signal stay, with
+# their places and wires.
+eco_take_netlist $::env(ECO_NETLIST)
 
 set new_cells {}
 dict for {name info} [cell_state] {
@@ -112,7 +112,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-follow_edits -detailed -route_args $route_args -extract_args $extract_args
+eco_place_and_route $route_args $extract_args
 
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -18,16 +18,11 @@ against the base, because synthesis optimizes across units, so the patched
 netlist is not copied as it stands. It first gets the base's scan flops and
 chains (``flow/eco_netlist.py``), and the new flops join chain 1 after
 ``u_operand_arbiter.grant[1]``. The routed base then takes on that netlist
-(``flow/eco.tcl``), and the layout tool's netlist update kept every cell that
-still computes the same signal:
-
-.. code-block:: text
-
-   [INFO ECO-0020] Of 67928 inputs of registers, blocks and output ports 9 get another signal.
-     6 gates of the new netlist come, 0 signals are mended by a few gates, 4 inputs of gates move.
-     The solver proved 4904 nets equal and gave up on 0.
-   [INFO ECO-0023] Of 75362 cells 1 go and 13 come; 5 pins of cells that stay change nets;
-     26 nets have other pins.
+(``flow/eco.tcl``). The layout tool's netlist update found that 9 inputs of
+registers, macros and ports needed another signal, proved 4,904 nets of the
+base equal to nets of the new netlist, and kept every cell that still
+computes the same signal: 13 cells came and 1 went (``tools/logs``, ECO
+runs).
 
 The 13 new cells (2 flops, 6 gates, 4 inverters and a tie cell) were placed in
 the spare square beside the arbiter, at x 46.5 to 47.7 um and y 113.4 to

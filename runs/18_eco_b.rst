@@ -16,15 +16,10 @@ Synthesis of the patched copy gave eight new registers in the register file:
 ungated core clock beside the other status registers. As for revision A, the
 patched netlist first gets the base's scan flops and chains, and the new
 flops join chain 0 after ``u_register_file.context_read[135]``. The routed
-base then takes on that netlist:
-
-.. code-block:: text
-
-   [INFO ECO-0020] Of 67952 inputs of registers, blocks and output ports 36 get another signal.
-     36 gates of the new netlist come, 4 signals are mended by a few gates, 8 inputs of gates move.
-     The solver proved 5089 nets equal and gave up on 0.
-   [INFO ECO-0023] Of 75362 cells 15 go and 80 come; 15 pins of cells that stay change nets;
-     182 nets have other pins.
+base then takes on that netlist. The layout tool's netlist update found that
+36 inputs of registers, macros and ports needed another signal, proved 5,089
+nets of the base equal to nets of the new netlist, and kept every other cell:
+80 cells came and 15 went (``tools/logs``, ECO runs).
 
 Most of the 80 cells (8 flops, 18 inverters, a tie cell and 53 gates) rebuild the read
 data of the changed offsets and the interrupt level. They were placed in the
