@@ -290,7 +290,7 @@ followed it. The table gives each with its case and the run that covers it.
    * - P1
      - Shift tester timing taken with every input forced at the clock pin
        (0 ns) made each stream input path outlast the tree's insertion delay
-       of about 280 ps at FF. The flow padded the inputs with 6,547 SLVT delay
+       of about 280 ps at SS. The flow padded the inputs with 6,547 SLVT delay
        cells, which the functional budget paid for at SS: 3.7 ps of setup was
        left on the host inputs and 0.3 ps of shift hold.
      - High

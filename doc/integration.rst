@@ -283,8 +283,10 @@ The LEF and the three models are read back by ``make handoff-base`` in a new
 session of the layout tool. Every one of the 1,350 signal pins of the LEF is
 found in each model, and the target fails otherwise.
 
-The SS and FF models were compared with the extracted timing of the same
-layout at one input and one output. The extracted figures come from the
+The SS and FF models of the run 15 layout, built before the re-closure of
+run 16, were compared once with the extracted timing of the same layout at
+one input and one output, in sessions outside the make targets, which were
+not repeated on the released layouts. The extracted figures come from the
 functional SDC without drivers, with the port delays set to 0 from the
 ``core_clk`` pin and the clock uncertainty taken off. The models leave the
 uncertainty to the chip, as the comparison in the table below shows (figures
@@ -308,13 +310,13 @@ the models carry no OCV derate, while the extracted ones carry the SDC's 5%
 (434.8 / 1.05 = 414.1 and 363.1 / 0.95 = 382.2), so the chip must derate the
 block's output arcs itself.
 
-The SS functional report of the base shows a worst setup slack of -0.1 ps
-(4 endpoints, -0.4 ps in total, at ``host_in_tdata[40]``), where the sign-off
-run of the same layout measured +3.7 ps. The sign-off command extracts its
-own parasitics and its run read the constraints from before the last change
-of the ``fabric_rst_n`` budget and the shift input minimum. The difference was
-not traced further, and the sign-off figure decides. Worst hold at FF is
-+11.2 ps in the report against +10.6 ps at sign-off.
+The timing reports read the flow's own SPEF, and the sign-off command its
+own extraction, so their figures differ a little. At SS the functional
+reports give worst setup slacks of +31.2 ps on the base and revision A and
++7.6 ps on revision B, where the sign-off runs of the same layouts (runs 16
+to 18) measured +41.6, +41.6 and +31.2 ps. At FF they give worst hold slacks
+of +9.7, +9.7 and +8.1 ps against +8.8, +8.8 and +8.0 ps at sign-off. The
+sign-off figures decide.
 
 8.4 Not checked
 ---------------
