@@ -27,3 +27,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 16b_clean_record,final (sign-off),41.6,0,8.8,284,0,11112
 17_eco_a,ECO final (sign-off),41.6,0,8.8,,0,11113
 18_eco_b,ECO final (sign-off),31.2,0,8.0,,0,11120
+19a_release_base,release (sign-off),41.6,0,8.8,284,0,11112
+19b_release_eco_a,release (sign-off),41.6,0,8.8,,0,11113
+19c_release_eco_b,release (sign-off),31.2,0,8.0,,0,11120
