@@ -786,8 +786,9 @@ payload beats that come up to three cycles apart).
 
 The cycles in which ``rx_tready`` and ``host_in_tready`` fall while the inputs
 offer beats faster than the array takes them are not fixed, and neither are
-the cycles and order in which frames that wait at the arbiter for that reason
-start. Only the rate is fixed (section 5.1, and interface specification,
+the cycles in which frames that wait at the arbiter for that reason start.
+Their order is the pick order of section 6.2, or of section 13.2 in
+revision A. Only the rate is fixed (section 5.1, and interface specification,
 section 2). Which cycles ready falls in depends on how many beats the port
 skid buffers, PH and PC hold ahead of the array, and a beat that waits one
 cycle longer in PH, while the array is still busy with the beats ahead of it,
