@@ -492,8 +492,10 @@ gives the outcome, or states that the order is free.
 +--------------------------+--------------------------------------------------------------------+
 | Network and host frames  | Base revision and revision B: a network frame eligible at a pick   |
 | waiting at one pick      | always goes first. Revision A: three network frames for each host  |
-|                          | frame, in the order given in the specification (section 13.2).     |
-|                          | Either way the grant is held to the frame's last beat.             |
+|                          | frame, in the order given in the specification (section 13.2). A   |
+|                          | core reset clears its count, so after it the network gets the      |
+|                          | first three frames; a fabric reset leaves the count. Either way    |
+|                          | the grant is held to the frame's last beat.                        |
 +--------------------------+--------------------------------------------------------------------+
 | Revision B: IRQ_STATUS   | The set wins while the wait tracker's output is above the limit,   |
 | bit 3 clear while a step | and the bit stays set. Clearing IRQ_ENABLE bit 3 removes the       |
