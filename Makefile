@@ -15,7 +15,7 @@ all: test
 test: ci
 
 help:
-	@echo "targets: test model synth floorplan place equivalence ci own-checks eco signoff handoff handoff-REVISION clean"
+	@echo "targets: test model synth floorplan place equivalence ci own-checks eco signoff handoff handoff-REVISION measure clean"
 
 # ----------------------------------------------------------------------------
 # Tool commands and flow stages
@@ -25,6 +25,7 @@ help:
 -include flow/flow.mk
 -include flow/eco.mk
 -include flow/handoff.mk
+-include flow/measure.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
