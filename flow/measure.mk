@@ -19,6 +19,10 @@ MEASURE_BUILD   ?= $(BUILD)/measure
 MEASURE_SHORT    ?= 30
 MEASURE_SHORT_SS ?= 60
 
+# Hold margins (ps) that the flow repairs to: clock tree stage on the
+# placement estimate, route stage on global routes, and after extraction
+MEASURE_MARGINS  ?= 10 5 2
+
 MEASURE_RAW    := $(MEASURE_BUILD)/raw
 MEASURE_LOGS   := $(MEASURE_BUILD)/logs
 MEASURE_TABLES := $(PYTHON) flow/measure_tables.py
@@ -105,4 +109,4 @@ measure-power: measure-raw-cells
 
 measure-estimates: measure-raw-estimates measure-raw-signoff measure-raw-flow
 	$(MEASURE_TABLES) estimates --dir $(MEASURE_RAW) --threshold $(MEASURE_SHORT) --threshold-ss $(MEASURE_SHORT_SS) \
-	  --out $(MEASURE_BUILD)/estimates.txt
+	  --stage-margins $(MEASURE_MARGINS) --out $(MEASURE_BUILD)/estimates.txt

@@ -460,6 +460,7 @@ def estimates(args):
         for frame in stages.values():
             if set(frame.index) != set(ext.index):
                 raise MeasureError(f"{corner}: endpoint sets differ between estimate and extraction")
+        stage_margins = dict(zip(stages, args.stage_margins))
         short = ext[ext.slack_ps < threshold]
         title = (f"{corner}: estimate minus extracted hold slack (ps) over the {len(short)} endpoints with sign-off "
                  f"extracted {corner} hold slack < {threshold:g} ps; positive = the estimate is optimistic")
@@ -475,10 +476,21 @@ def estimates(args):
                 if len(values) == 0:
                     continue
                 rows.append([f"{stage} / {cls}"] + distribution(values))
-            margins.append([stage, len(diff), quantile(diff, 0.999), float(diff.max()),
+            margin = stage_margins[stage]
+            margins.append([stage, len(diff), quantile(diff, 0.999), float(diff.max()), margin,
+                            100.0 * float((diff <= margin).mean()), int((diff > margin).sum()),
                             int((diff > 10).sum()), int((diff > 5).sum()), int((diff > 2).sum())])
         out.append(table(["estimate / endpoint class"] + DIST_HEADERS, rows, title))
-        out.append(table(["stage", "short paths", "margin for 99.9%", "margin for 100%", "optimism>10", ">5", ">2"],
+        worst = []
+        for stage, frame in stages.items():
+            diff = (frame.slack_ps.loc[short.index] - short.slack_ps).sort_values(ascending=False)
+            for endpoint, value in diff.head(4).items():
+                worst.append([stage.split(":")[0], endpoint, short.loc[endpoint, "class"],
+                              float(frame.slack_ps.loc[endpoint]), float(short.slack_ps.loc[endpoint]), float(value)])
+        out.append(table(["stage", "endpoint", "class", "estimate", "extracted", "optimism"], worst,
+                         f"{corner}: most optimistic short paths of each stage (< {threshold:g} ps)"))
+        out.append(table(["stage", "short paths", "margin for 99.9%", "margin for 100%", "stage margin",
+                          "covered %", "not covered", "optimism>10", ">5", ">2"],
                          margins, f"{corner}: margin that covers the estimate's optimism on short paths (< {threshold:g} ps)"))
 
     # The flow's SPEF against sign-off's, every endpoint
@@ -517,6 +529,8 @@ def main():
     p.add_argument("--dir", required=True)
     p.add_argument("--threshold", type=float, default=30.0)
     p.add_argument("--threshold-ss", type=float, default=60.0)
+    p.add_argument("--stage-margins", type=float, nargs=3, required=True,
+                   help="hold margins (ps) of the clock tree stage, the route stage and its extracted repair")
     for p in sub.choices.values():
         p.add_argument("--out", required=True)
     args = parser.parse_args()
