@@ -1,7 +1,6 @@
 # ============================================================================
 # measure.mk
-# Measurements of a layout's hold repair: hold buffers by class, scan chain
-# links before repair, power by group, stage estimates against extraction
+# Measurements of a layout's hold repair
 # ============================================================================
 
 # The layout's stage outputs (cts.odb, final.odb, final.spef,

@@ -1,11 +1,11 @@
 # ============================================================================
 # measure_common.tcl
-# Inputs, timing set-up and endpoint tables of the measurement scripts
+# Set-up and endpoint tables of the measurements
 # ============================================================================
 
 # Sourced at the top level of each measurement script. Any input that is
 # missing, and any figure that cannot be read, stops the script with an
-# error, so that laypnr exits non-zero and make fails.
+# error, so that the layout tool exits non-zero and make fails.
 
 source flow/settings.tcl
 

@@ -1,7 +1,6 @@
 # ============================================================================
 # measure_hold_cells.tcl
-# Hold buffers of a layout by the class of the pins they serve, and every
-# instance's kind and area (database only, no timing)
+# Hold buffers by the class of pins they serve
 # ============================================================================
 
 # IN_DB          layout database (the final one)

@@ -1,7 +1,6 @@
 # ============================================================================
 # measure_parasitics.tcl
-# Hold slack of every endpoint of one layout at FF and SS, on the stages'
-# estimates or on extracted parasitics
+# Endpoint hold slack on estimates or extraction
 # ============================================================================
 
 # IN_DB      layout database (the final one, so every estimate sees the
