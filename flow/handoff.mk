@@ -97,3 +97,41 @@ handoff-$(1): $$(addprefix $$($(1)_VIEWS)/$(TOP),.gds .lef .v .spef _func.sdc _s
 endef
 
 $(foreach revision,$(REVISIONS),$(eval $(call handoff_revision,$(revision))))
+
+# ----------------------------------------------------------------------------
+# Models against the extracted layout
+# ----------------------------------------------------------------------------
+
+COMPARE_CORNERS := ss ff
+
+.PHONY: handoff-compare $(addprefix handoff-compare-,$(REVISIONS))
+
+handoff-compare: $(addprefix handoff-compare-,$(REVISIONS))
+
+# Each corner of the model and of the layout is timed in a session of its own
+define handoff_compare
+$$($(1)_VIEWS)/compare/model_%.txt: $$($(1)_VIEWS)/$(TOP)_%.lib flow/handoff_compare.tcl flow/settings.tcl
+	@mkdir -p $$(@D) $$($(1)_VIEWS)/logs
+	VIEW=model CORNER=$$(call uppercase,$$*) IN_LIB=$$< OUT_FIGURES=$$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $$(LAYOUT) flow/handoff_compare.tcl > $$($(1)_VIEWS)/logs/compare_model_$$*.log 2>&1 \
+	  || { rm -f $$@; tail -20 $$($(1)_VIEWS)/logs/compare_model_$$*.log; exit 1; }
+	$$(call require_views,$$@)
+
+$$($(1)_VIEWS)/compare/layout_%.txt: $$($(1)_VIEWS)/layout.sha $$($(1)_VIEWS)/model_func.sdc flow/handoff_compare.tcl $(HANDOFF_TCL)
+	@mkdir -p $$(@D) $$($(1)_VIEWS)/logs
+	$$($(1)_SESSION) VIEW=layout CORNER=$$(call uppercase,$$*) SDC_FILE=$$($(1)_VIEWS)/model_func.sdc OUT_FIGURES=$$@ \
+	  $$(LAYOUT) flow/handoff_compare.tcl > $$($(1)_VIEWS)/logs/compare_layout_$$*.log 2>&1 \
+	  || { rm -f $$@; tail -20 $$($(1)_VIEWS)/logs/compare_layout_$$*.log; exit 1; }
+	$$(call require_views,$$@)
+
+$$($(1)_VIEWS)/model_compare.txt: $$(addprefix $$($(1)_VIEWS)/compare/,$(foreach corner,$(COMPARE_CORNERS),model_$(corner).txt layout_$(corner).txt)) \
+                                  flow/model_compare.py
+	$$(PINNED) $$(PYTHON) flow/model_compare.py --revision $(1) --corners $(call uppercase,$(COMPARE_CORNERS)) \
+	  --model $$(addprefix $$($(1)_VIEWS)/compare/model_,$(addsuffix .txt,$(COMPARE_CORNERS))) \
+	  --layout $$(addprefix $$($(1)_VIEWS)/compare/layout_,$(addsuffix .txt,$(COMPARE_CORNERS))) --output $$@
+	@cat $$@
+
+handoff-compare-$(1): $$($(1)_VIEWS)/model_compare.txt
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call handoff_compare,$(revision))))
