@@ -185,6 +185,12 @@ source flow/scan_timing.tcl
 source flow/repair_margins.tcl
 
 # ----------------------------------------------------------------------------
+# Scan chains by leaf
+# ----------------------------------------------------------------------------
+
+source flow/scan_restitch.tcl
+
+# ----------------------------------------------------------------------------
 # Scan input buffers
 # ----------------------------------------------------------------------------
 
@@ -203,6 +209,14 @@ foreach bterm [$block getBTerms] {
     insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
       -buffer_name ${name}_port -net_name ${name}_port
   }
+
+  # Setup repair would take out a buffer that carries no hold delay
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      set_dont_touch [get_cells [$buffer getName]]
+    }
+  }
 }
 
 estimate_parasitics -placement
@@ -214,22 +228,27 @@ report_worst_slack -min -digits 1
 # Repair
 # ----------------------------------------------------------------------------
 
-set hold_margin 10
-
 repair_design
 repair_timing -setup
+
+# The layout must end with the largest gap of the flow's extraction to the
+# sign-off extraction in hand, 7 ps at register inputs and 9 ps at macro
+# inputs (run 20). The placement estimate reads macro inputs another 2 ps
+# more kindly than the flow's extraction does, by the median.
+set_hold_margins 7 11
 
 # Ends short of the hold margin, by pin
 set short [dict create]
 foreach pin [sta::endpoints] {
   set slack [get_property $pin slack_min]
-  if {$slack eq "INF" || $slack >= $hold_margin} continue
+  if {$slack eq "INF" || $slack >= 0} continue
   set name [regsub {\[\d+\]$} [lindex [split [get_full_name $pin] /] end] {}]
-  dict incr short "$name [expr {$slack < 0 ? "failing" : "within margin"}]"
+  dict incr short $name
 }
 dict for {key count} $short { puts "hold short: $key $count" }
 
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_repair_target
+set_hold_margins 0 0
 
 detailed_placement
 

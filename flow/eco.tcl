@@ -67,9 +67,12 @@ foreach inst [$block getInsts] {
 # their places and wires.
 eco_take_netlist $::env(ECO_NETLIST)
 
+# A new gate can take the name of a base gate that the update removed, so a
+# name of the base with another master counts as new too
 set new_cells {}
 dict for {name info} [cell_state] {
-  if {![dict exists $base_state $name] && ![string match FILLER* [lindex $info 0]]} {
+  if {[string match FILLER* [lindex $info 0]]} continue
+  if {![dict exists $base_state $name] || [lindex [dict get $base_state $name] 0] ne [lindex $info 0]} {
     lappend new_cells [$block findInst $name]
   }
 }

@@ -60,7 +60,7 @@ $(FLOW_BUILD)/$(1).sha: $(2) $(3) flow/$(1).tcl $(FLOW_COMMON) FORCE
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sha
 	NETLIST=$(SYNTH_BUILD)/$(TOP).v IN_DB=$(2) OUT_DB=$$@ OUT_DEF=$(FLOW_BUILD)/$(1).def \
-	OUT_CHAINS=$(FLOW_BUILD)/scan_chains.txt SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	OUT_CHAINS=$(FLOW_BUILD)/scan_chains_placed.txt SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYOUT) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1).log; exit 1; }
 endef
 
@@ -159,11 +159,14 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sha
 	@mkdir -p $(BACKEND_BUILD)/$(1)
 	IN_DB=$(3) OUT_DB=$$@ OUT_DEF=$(FLOW_BUILD)/$(1).def OUT_NETLIST=$(FLOW_BUILD)/$(1).v \
 	OUT_SPEF=$(FLOW_BUILD)/$(1).spef REPORT_DIR=$(BACKEND_BUILD)/$(1) SDC_FILE=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	PLATFORM_DIR=$(PLATFORM_DIR) \
+	OUT_CHAINS=$(FLOW_BUILD)/scan_chains.txt PLATFORM_DIR=$(PLATFORM_DIR) \
 	$$(LAYOUT) flow/$(2).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1).log; exit 1; }
 endef
 
-$(eval $(call backend_stage,cts,cts,$(FLOW_BUILD)/detail_place.odb,$(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call backend_stage,cts,cts,$(FLOW_BUILD)/detail_place.odb,$(FUNC_SDC) $(SHIFT_SDC) flow/scan_restitch.tcl))
+
+# The clock tree stage stitches the chains again by leaf and writes them
+$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/cts.odb ;
 $(eval $(call backend_stage,route,route,$(FLOW_BUILD)/cts.odb,$(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call backend_stage,final,finish,$(FLOW_BUILD)/route.odb,$(FUNC_SDC) $(SHIFT_SDC)))
 

@@ -9,7 +9,7 @@ HANDOFF_TCL   := flow/settings.tcl flow/view_corner.tcl
 
 .PHONY: handoff $(addprefix handoff-,$(REVISIONS))
 
-handoff: $(addprefix handoff-,$(REVISIONS))
+handoff: $(addprefix handoff-,$(REVISIONS)) handoff-compare
 
 # Layout folder and sign-off run of a revision
 revision_layout  = $(if $(filter base,$(1)),$(BUILD)/flow,$(BUILD)/$(1)/flow)

@@ -39,7 +39,15 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
-set hold_margin 5
+# The largest gap of the flow's extraction to the sign-off extraction
+# (run 20). Global routes read short paths no more kindly than the flow's
+# extraction, by the median, so the margins are the same here.
+set register_hold_margin 7
+set macro_hold_margin    9
+
+# Global routes read setup some 25 ps worse than the sign-off extraction
+# (runs 16 and 21), so 15 ps kept here leaves about 40 at sign-off
+set setup_margin 15
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -50,8 +58,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+set_hold_margins $register_hold_margin $macro_hold_margin
+repair_timing -hold -hold_margin $hold_repair_target
+set_hold_margins 0 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt
@@ -73,7 +83,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin
+set_hold_margins $register_hold_margin $macro_hold_margin
+repair_timing -hold -hold_margin $hold_repair_target
+set_hold_margins 0 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_macro_clocks.rpt
@@ -129,11 +141,16 @@ proc cell_masters {} {
   lmap inst [[ord::get_db_block] getInsts] { list [$inst getName] [[$inst getMaster] getName] }
 }
 
-set extracted_hold_margin 2
 set cells_before [cell_masters]
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin $extracted_hold_margin
+
+# The flow's extraction is itself up to 6.5 ps kinder than sign-off's at
+# register inputs and 8.5 ps at macro inputs (run 20). Nothing repairs
+# after this, so the margins cover the largest gap.
+set_hold_margins $register_hold_margin $macro_hold_margin
+repair_timing -hold -hold_margin $hold_repair_target
+set_hold_margins 0 0
 
 # Routed once more around the new hold cells, since the extraction dropped
 # the router's patches

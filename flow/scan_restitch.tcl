@@ -1,0 +1,209 @@
+# ============================================================================
+# scan_restitch.tcl
+# Scan chains stitched again by clock leaf
+# ============================================================================
+
+# Sourced by the clock tree stage once the tree stands and its clocks are
+# propagated. The chains of the placement stage follow location alone, so a
+# link can join flops on two leaves whose arrivals differ by tens of ps, and
+# hold repair then pads it. Here each chain takes whole leaves, visits each
+# leaf once, and steps from later to earlier leaves, so that a link between
+# leaves never has its capture clock later than its launch clock by more
+# than one latency band.
+
+set restitch_band 5.0
+
+# ----------------------------------------------------------------------------
+# Chains as stitched
+# ----------------------------------------------------------------------------
+
+set chain_count [expr {$scan_chains_core + $scan_chains_fabric}]
+set chain_domain {}
+set domain_flops [dict create]
+set second_stage [dict create]
+for {set index 0} {$index < $chain_count} {incr index} {
+  set domain [expr {$index < $scan_chains_core ? "core_clk" : "fabric_clk"}]
+  lappend chain_domain $domain
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set previous {}
+  while {1} {
+    set inst {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq {}} break
+
+    # A synchronizer's second stage stays right behind its first
+    if {[string match $synchronizer_second [$inst getName]] && $previous ne {}} {
+      dict set second_stage [$previous getName] $inst
+    } else {
+      dict lappend domain_flops $domain $inst
+    }
+    set previous $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Leaves
+# ----------------------------------------------------------------------------
+
+# A leaf is the clock net at the flop's clock pin. Its latency is read at
+# the fast corner, where hold is tightest, from one of its flops.
+set leaf_flops [dict create]
+set leaf_latency [dict create]
+set leaf_x [dict create]
+set leaf_y [dict create]
+dict for {domain insts} $domain_flops {
+  foreach inst $insts {
+    dict lappend leaf_flops $domain,[[[$inst findITerm CLK] getNet] getName] $inst
+  }
+}
+dict for {leaf insts} $leaf_flops {
+  set domain [lindex [split $leaf ,] 0]
+  set pin [get_pins [[lindex $insts 0] getName]/CLK]
+  set latency [clock_pin_latency [get_full_name $pin] $domain fast]
+  if {$latency eq {}} {
+    error "no $domain arrival at [get_full_name $pin]"
+  }
+  dict set leaf_latency $leaf $latency
+  set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
+  set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
+  dict set leaf_x $leaf [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  dict set leaf_y $leaf [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# ----------------------------------------------------------------------------
+# Leaves to chains
+# ----------------------------------------------------------------------------
+
+# Each domain's leaves are dealt to its chains in strips across the core,
+# by the x of their centres, so that chain lengths differ by less than the
+# largest leaf
+set chain_leaves [dict create]
+set index 0
+foreach {domain count} [list core_clk $scan_chains_core fabric_clk $scan_chains_fabric] {
+  set pairs {}
+  foreach leaf [dict keys $leaf_flops] {
+    if {[lindex [split $leaf ,] 0] eq $domain} { lappend pairs [list [dict get $leaf_x $leaf] $leaf] }
+  }
+  set leaves [lmap pair [lsort -real -index 0 $pairs] { lindex $pair 1 }]
+  set total 0
+  foreach leaf $leaves {
+    incr total [llength [dict get $leaf_flops $leaf]]
+  }
+  set size [expr {double($total) / $count}]
+  set before 0
+  foreach leaf $leaves {
+    set length [llength [dict get $leaf_flops $leaf]]
+    set chain [expr {min($count - 1, int(($before + $length / 2.0) / $size))}]
+    dict lappend chain_leaves [expr {$index + $chain}] $leaf
+    incr before $length
+  }
+  incr index $count
+}
+
+# ----------------------------------------------------------------------------
+# Order within a chain
+# ----------------------------------------------------------------------------
+
+# Leaves go in bands of latency from the latest to the earliest; within a
+# band they run up and down the strip, and within a leaf the flops run in
+# rows of 2 um
+set row_step [expr {2 * [$block getDefUnits]}]
+set chains {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set bands [dict create]
+  foreach leaf [dict get $chain_leaves $index] {
+    dict lappend bands [expr {int(floor([dict get $leaf_latency $leaf] / $restitch_band))}] $leaf
+  }
+  set order {}
+  set upward 1
+  foreach band [lsort -integer -decreasing [dict keys $bands]] {
+    set pairs [lmap leaf [dict get $bands $band] { list [dict get $leaf_y $leaf] $leaf }]
+    set leaves [lmap pair [lsort -real -index 0 $pairs] { lindex $pair 1 }]
+    if {!$upward} { set leaves [lreverse $leaves] }
+    set upward [expr {!$upward}]
+    foreach leaf $leaves {
+      set rows [dict create]
+      foreach inst [dict get $leaf_flops $leaf] {
+        lassign [$inst getLocation] x y
+        dict lappend rows [expr {$y / $row_step}] [list $x $inst]
+      }
+      set flip 0
+      foreach key [lsort -integer [dict keys $rows]] {
+        set row [lsort -integer -index 0 [dict get $rows $key]]
+        if {$flip} { set row [lreverse $row] }
+        set flip [expr {!$flip}]
+        foreach pair $row {
+          set inst [lindex $pair 1]
+          lappend order $inst
+          if {[dict exists $second_stage [$inst getName]]} {
+            lappend order [dict get $second_stage [$inst getName]]
+          }
+        }
+      }
+    }
+  }
+  lappend chains [list [lindex $chain_domain $index] $order]
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+# Every scan input is taken off first, then each chain runs from its scan
+# input to the buffer of its scan output as before
+foreach chain $chains {
+  foreach inst [lindex $chain 1] {
+    [$inst findITerm SI] disconnect
+  }
+}
+
+set report [open $::env(OUT_CHAINS) w]
+set index 0
+set cross_leaf 0
+foreach chain $chains {
+  lassign $chain domain order
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set leaf {}
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $net
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$leaf ne {} && $clock_net ne $leaf} { incr cross_leaf }
+    set leaf $clock_net
+  }
+
+  set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set buffer {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+
+  puts $report "chain $index $domain [llength $order]"
+  foreach inst $order {
+    puts $report "  [$inst getName]"
+  }
+  puts "scan chain $index: $domain, [llength $order] flops, [llength [dict get $chain_leaves $index]] leaves"
+  incr index
+}
+close $report
+puts "scan links between leaves: $cross_leaf"
+
+set stitched [tcl::mathop::+ {*}[lmap chain $chains { llength [lindex $chain 1] }]]
+set flops 0
+foreach inst [$block getInsts] {
+  if {[string match "SDFH*" [[$inst getMaster] getName]]} { incr flops }
+}
+if {$stitched != $flops} {
+  error "$stitched of $flops scan flops are in chains"
+}
