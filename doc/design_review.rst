@@ -405,3 +405,105 @@ revision.
      - Low
      - Section 13.1 states it.
      - Sign-off of each revision
+
+6. Findings of release 1.0
+==========================
+
+Release 1.0 was reviewed in the same way once it had been signed off, with
+the measurements of run 20 on its base layout. Release 1.1 answers each
+finding. The table gives each finding, its severity, the fix and the test
+or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1
+     - The base carried 9,940 hold buffers among 69,741 cells. 6,603 of
+       them padded scan links between two leaf clock nets, because the
+       chains were stitched by location before the tree existed and half
+       of the links between leaves met a later capture clock.
+     - Medium
+     - The clock tree stage stitches each chain again by leaf, whole leaves
+       to a chain, from later to earlier leaves in bands of 5 ps, with the
+       scan pins, clock domains and synchronizer pairs kept.
+     - Runs 20 and 21, sign-off of release 1.1
+   * - R2
+     - Hold margins were round figures, and the repair padded ends that met
+       them narrowly, so most short paths kept about 10 ps. The flow's own
+       extraction reads macro inputs up to 8.5 ps more kindly than the
+       sign-off extraction, which that padding hid.
+     - Medium
+     - Margins by endpoint class from the measured gaps, given to the repair
+       as extra hold uncertainty in the layout session, with the repair
+       aimed just under zero so that it pads nothing beyond them.
+     - Runs 20 and 21
+   * - R3
+     - The flow still timed the scan inputs against an input minimum of 0,
+       which the shift constraints had given up for the tester's 500 ps, so
+       the eight chain heads were padded by about 130 ps each.
+     - Low
+     - The layout session uses the shift constraints' 500 ps.
+     - Run 21
+   * - R4
+     - Once hold no longer padded them, setup repair removed the buffers of
+       three scan inputs, and the sign-off command's port buffer check
+       failed on the first layout of release 1.1.
+     - Medium
+     - The scan input buffers are marked do-not-touch when they are
+       inserted.
+     - Run 21, sign-off electrical check
+   * - R5
+     - On the 1.1 base, revision B's script stopped in routing with a pin
+       that no access point could reach. A gate of the patched netlist had
+       taken the name of a base gate that the update removed, so the script
+       took it for a base cell and locked it where the update had put it,
+       off the rows and over other cells.
+     - Medium
+     - The script counts a cell as new when its name or its master is new,
+       so such a gate is legalized with the others.
+     - Run 22
+   * - R6
+     - The mutants check drew no mutant in the new logic of either revision.
+     - Medium
+     - Other draws were run until the new logic had been drawn: seeds 1 to
+       7 on revision A and 1 to 18 on revision B. Revision A drew four
+       mutants in its pick and count logic (a network pick stuck on, a frame
+       start stuck off, the count increment stuck off, the saturation test
+       inverted), revision B four on changed lines (a ``LATE_LIMIT`` write
+       that never loads, its address decode inverted, bit 3 of the enable
+       write stuck low, and the failed-collective term of the changed
+       interrupt line). The bench caught all eight, so neither bench patch
+       changed. No draw reached the compare of the age with the limit or
+       bit 3 of the status and level, which rest on +test=late alone.
+     - Mutants check of revision A, seeds 3, 6 and 7; of revision B, seeds
+       6, 10, 13 and 18
+   * - R9
+     - At most seeds other than the release draw the mutants check misses
+       its threshold in both revisions (20 of 25 runs, for example 23 of 30
+       at seed 7), on survivors in base logic that both share, such as the
+       write-buffer insert position of ``psum_bank``, lane clock-gate
+       enables and the runner-up of ``wait_tracker``.
+     - Medium
+     - None in release 1.1. The survivors lie in the frozen base and its
+       locked bench, which this release does not change. The README lists
+       it.
+     - Mutants check of revision A, seeds 1 to 7, and of revision B, seeds
+       1 to 18
+   * - R7
+     - The timing models were compared with the layout's timing once, by
+       hand, on the run 15 layout, so no released model was compared.
+     - Low
+     - ``make handoff`` runs the comparison on every revision's layout
+       (integration notes, section 8.3).
+     - Run 23, ``make handoff-compare``
+   * - R8
+     - The sign-off excerpts printed the build folder's absolute path.
+     - Low
+     - Excerpts give paths from the repository's root.
+     - ``runs/*_excerpt.txt``

@@ -1280,7 +1280,12 @@ chain 7 in the fabric domain. No chain crosses a domain, so no lockup latch is
 needed. ``scan_en`` drives the test enable of all clock gates, so gated
 registers shift, and it gets its own buffer tree. Both clocks shift at 100
 MHz. Scan flops are swapped in after the floorplan, and the chains are
-stitched by location after global placement and balanced in length. The macros
+stitched by location after global placement. Once the clock tree is built they
+are stitched again by clock leaf: each chain takes whole leaves, and its links
+between leaves step from later to earlier clock arrivals, so that no link
+needs hold padding for the tree's skew. Chain lengths in one domain differ by
+less than the largest leaf, about 30 flops in about 2,320. Each chain keeps
+its scan pins, and a synchronizer's second stage follows its first. The macros
 are not in the chains. The RTL ties ``scan_out`` low until stitching. A scan
 shift simulation passes a pattern through each chain.
 

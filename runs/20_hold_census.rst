@@ -38,14 +38,14 @@ one flop to SI of the next) is grouped by whether its two flops share the
 leaf clock net and the clock gate, as the following table shows (slack in
 ps).
 
-=================================  =====  =======  =========  ========  ======
-Group                              Links  Failing  0 to 10    Minimum   Median
-=================================  =====  =======  =========  ========  ======
-Same leaf net                      6,085  0        0          +14.0     +26.6
-Other leaf, same clock gate        930    2        24         -4.4      +23.2
-Other clock gate, or gated/free    9,342  464      2,323      -13.7     +13.0
-Data inputs (D), for comparison    16,351 995      213        -31.8     +54.9
-=================================  =====  =======  =========  ========  ======
+=================================  ======  =======  =======  =======  ======
+Group                              Links   Failing  0 to 10  Minimum  Median
+=================================  ======  =======  =======  =======  ======
+Same leaf net                      6,085   0        0        +14.0    +26.6
+Other leaf, same clock gate        930     2        24       -4.4     +23.2
+Other clock gate, or gated/free    9,342   464      2,323    -13.7    +13.0
+Data inputs (D), for comparison    16,351  995      213      -31.8    +54.9
+=================================  ======  =======  =======  =======  ======
 
 Every link short of the stage's 10 ps margin joins two leaves. On such
 links the capture clock's arrival differs from the launch clock's by -20.7
@@ -97,7 +97,7 @@ Flow's extraction, macro         +4.3   +4.2   +7.3   +8.1   +8.5
 ===============================  =====  =====  =====  =====  =====
 
 The stage margins were round figures (10 ps at the clock tree, 5 ps on
-global routes, 2 ps on extracted wires), and the router's repair pads ends
+global routes, 2 ps on extracted wires), and the repair pads ends
 that meet the margin narrowly as well, so every stage left about 10 ps on
 most short paths. The final repair, on the flow's own extraction, left up to
 8.5 ps of the sign-off extraction's gap uncovered at macro inputs, which that

@@ -30,3 +30,17 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 19a_release_base,release (sign-off),41.6,0,8.8,284,0,11112
 19b_release_eco_a,release (sign-off),41.6,0,8.8,,0,11113
 19c_release_eco_b,release (sign-off),31.2,0,8.0,,0,11120
+21a_chains_by_leaf,final (flow report),23.4,0,14.9,,,10701
+21a_chains_by_leaf,sign-off slack only,31.7,0,13.9,,,
+21b_margins_95th,final (flow report),49.7,0,8.6,,,10661
+21b_margins_95th,sign-off slack only,63.7,0,3.9,,,
+21c_margins_median,final (flow report),59.1,0,4.0,,,10610
+21c_margins_median,sign-off slack only,62.5,0,8.0,,,
+21d_scan_input_buffers,final (flow report),54.3,0,8.6,,,10611
+21d_scan_input_buffers,sign-off slack only,61.8,0,7.9,,,
+21e_links_nearest_leaf,sign-off slack and power only,43.1,0,7.1,,,
+21f_setup_margin_5,sign-off slack and power only,36.6,0,7.1,,,
+22b_eco_b_on_1_1,ECO final (sign-off slack only),19.1,0,6.7,,,
+23a_record_base_1_1,final (sign-off),61.8,0,7.9,,0,10611
+23b_record_eco_a_1_1,ECO final (sign-off),61.8,0,7.9,,0,10613
+23c_record_eco_b_1_1,ECO final (sign-off),19.1,0,6.7,,0,10620
