@@ -411,8 +411,8 @@ revision.
 
 Release 1.0 was reviewed in the same way once it had been signed off, with
 the measurements of run 20 on its base layout. Release 1.1 answers each
-finding. The table gives each finding, its severity, the fix and the test
-or run that covers it.
+finding or says why it stays open. The table gives each finding, its
+severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -507,3 +507,13 @@ or run that covers it.
      - Low
      - Excerpts give paths from the repository's root.
      - ``runs/*_excerpt.txt``
+   * - R10
+     - On the 1.1 base, revision B's hand-off timing reports, which read the
+       flow's own SPEF, give -7.9 ps of setup at SS on two endpoints of the
+       register read path (``response_rdata[3]`` and ``[4]``), where the
+       sign-off extraction gives +19.1 ps.
+     - Medium
+     - None in release 1.1. The ECO script places the new gates without
+       sizing the path around them. The README and the integration notes
+       state it.
+     - Run 23, ``make handoff-eco_b``

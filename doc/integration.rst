@@ -175,8 +175,10 @@ Every pin, its position and the port budgets are the same in all three
 revisions. The driver software must check for revision B, as the
 specification describes, before it uses ``LATE_LIMIT``.
 
-Each revision is built by ``make eco`` from the routed base, which is frozen
-at the layout built from the sources of commit 351e49d (run 16). The RTL,
+Each revision is built by ``make eco`` from the routed base. In release 1.1
+the base is the layout built from the sources of commit a3e53a0 (run 21d),
+whose clock tree and route stages differ from release 1.0's, and in release
+1.0 it was the layout of commit 351e49d (run 16). The RTL,
 testbench and model changes of a revision are patches in ``eco/``, applied to
 a copy of the sources, and the copy is synthesized as the base is. The patched
 netlist then gets the base's scan flops and chains, and each new flop is
@@ -218,6 +220,8 @@ Pin order          ``scan_engine_pins.txt``                    ``flow/pin_table.
 Timing reports     ``timing/MODE_CORNER_summary.txt``,         Timer, one session per mode and corner,
                    ``_setup.txt``, ``_hold.txt``               func and shift at SS and FF
 IR drop            ``scan_engine_ir_drop.txt``                 The revision's own sign-off run
+Model comparison   ``model_compare.txt``                       Layout tool and ``flow/model_compare.py``,
+                                                               models against the extracted layout
 =================  ==========================================  ==========================================
 
 The layout of each revision is read from the folders in the table below.
@@ -276,46 +280,63 @@ and the analysis log of each rail. The make target fails unless the run read
 exactly the DEF that is handed over (compared by SHA-256), and it fails when
 the run or its IR drop check is missing.
 
-8.3 Checks on the base revision
--------------------------------
+8.3 Checks of the views
+-----------------------
 
-The LEF and the three models are read back by ``make handoff-base`` in a new
-session of the layout tool. Every one of the 1,350 signal pins of the LEF is
-found in each model, and the target fails otherwise.
+The LEF and the three models of each revision are read back by
+``make handoff-REVISION`` in a new session of the layout tool. Every one of
+the 1,350 signal pins of the LEF is found in each model, and the target
+fails otherwise.
 
-The SS and FF models of the run 15 layout, built before the re-closure of
-run 16, were compared once with the extracted timing of the same layout at
-one input and one output, in sessions outside the make targets, which were
-not repeated on the released layouts. The extracted figures come from the
-functional SDC without drivers, with the port delays set to 0 from the
-``core_clk`` pin and the clock uncertainty taken off. The models leave the
-uncertainty to the chip, as the comparison in the table below shows (figures
-in ps).
+The SS and FF models are compared with the extracted timing of the same
+layout by ``make handoff-compare``, which ``make handoff`` runs for all three
+revisions, at one input (``host_in_tdata[0]``) and one output
+(``host_out_tdata[0]``). It writes ``model_compare.txt`` beside the views,
+and it fails when a model, the layout or its SPEF is missing or a figure
+cannot be read. Each corner of the model and of the layout is timed in a
+session of its own. The model is timed in a wrapper, with a propagated
+clock at its ``core_clk`` pin and the 4 fF load of the functional SDC. The
+layout is timed with its SPEF and the functional SDC without drivers, with
+the port delays set to 0 from the ``core_clk`` pin and the clock
+uncertainty taken off, once with the SDC's derates and once without. Setup
+and hold are the times before and after the clock edge at the pins between
+which the input must be stable.
 
-=====================  ======  ========================  =======  =========
-Port                   Corner  Figure                    Model    Extracted
-=====================  ======  ========================  =======  =========
-``host_in_tdata[0]``   SS      Setup                     201.3    201.3
-``host_in_tdata[0]``   SS      Hold                      -40.2    -40.2
-``host_out_tdata[0]``  SS      Clock to output, late     414.5    434.8
-``host_out_tdata[0]``  SS      Clock to output, early    382.1    363.1
-``host_in_tdata[0]``   FF      Setup                     90.1     90.1
-``host_in_tdata[0]``   FF      Hold                      -16.1    -16.1
-``host_out_tdata[0]``  FF      Clock to output, late     225.8    237.0
-``host_out_tdata[0]``  FF      Clock to output, early    212.9    202.3
-=====================  ======  ========================  =======  =========
+The table below gives the figures of the base revision of release 1.1 (in
+ps), from ``make handoff`` after the release run. Those of revisions A and B differ from them by 0.1 ps at
+most. The extracted clock-to-output delays without derate are those of the
+models within 0.2 ps (434.0 / 1.05 = 413.3).
 
-The setup and hold checks at the inputs agree. The clock-to-output delays of
-the models carry no OCV derate, while the extracted ones carry the SDC's 5%
-(434.8 / 1.05 = 414.1 and 363.1 / 0.95 = 382.2), so the chip must derate the
-block's output arcs itself.
+=====================  ======  ========================  =======  =========  =========
+Port                   Corner  Figure                    Model    Extracted  No derate
+=====================  ======  ========================  =======  =========  =========
+``host_in_tdata[0]``   SS      Setup                     12.3     12.3       -8.0
+``host_in_tdata[0]``   SS      Hold                      136.9    136.9      120.2
+``host_out_tdata[0]``  SS      Clock to output, late     413.4    434.0      413.4
+``host_out_tdata[0]``  SS      Clock to output, early    379.9    361.0      380.0
+``host_in_tdata[0]``   FF      Setup                     -15.9    -15.9      -26.7
+``host_in_tdata[0]``   FF      Hold                      91.7     91.6       82.7
+``host_out_tdata[0]``  FF      Clock to output, late     217.3    228.0      217.2
+``host_out_tdata[0]``  FF      Clock to output, early    204.1    194.0      204.2
+=====================  ======  ========================  =======  =========  =========
+
+The setup and hold checks of the models agree with the extracted figures
+as derated, while their clock-to-output delays agree with the extracted
+figures without derate. The input checks therefore already carry the
+block's OCV derate, and the chip must derate the block's output arcs
+itself. The input path of ``host_in_tdata[0]`` is shorter than the clock
+insertion delay at its register, so the input must be held well after the
+edge.
 
 The timing reports read the flow's own SPEF, and the sign-off command its
 own extraction, so their figures differ a little. At SS the functional
-reports give worst setup slacks of +31.2 ps on the base and revision A and
-+7.6 ps on revision B, where the sign-off runs of the same layouts (runs 16
-to 18) measured +41.6, +41.6 and +31.2 ps. At FF they give worst hold slacks
-of +9.7, +9.7 and +8.1 ps against +8.8, +8.8 and +8.0 ps at sign-off. The
+reports of the hand-off give worst setup slacks of +52.3 ps on the base and
+revision A and -7.9 ps on revision B, on two endpoints of the register read
+path (``u_register_file.response_rdata[3]`` and ``[4]``), where the sign-off
+runs of the same layouts measured +61.8, +61.8 and +19.1 ps. At FF they give
+worst hold slacks of +8.6, +8.6 and +7.8 ps against +7.9, +7.9 and +6.7 ps at
+sign-off. The handed-off SPEF is the flow's own, so a chip timed with it sees
+revision B's two endpoints fail by 7.9 ps at SS. The
 sign-off figures decide.
 
 8.4 Not checked
@@ -335,7 +356,5 @@ The points below were not checked or rest on estimates.
   constraints.
 * The SPEF comes from the flow's one set of extraction rules, which serves
   every corner.
-* Revisions A and B have no layout yet, so their views have not been made.
-  The rules were run on a copy of the base layout in the ``eco_a`` folder,
-  and there they stopped at the IR drop report for want of a sign-off run,
-  as they should.
+* The comparison of the models with the layout covers one input and one
+  output of each revision. The arcs of the other ports were not compared.

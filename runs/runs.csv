@@ -44,3 +44,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 23a_record_base_1_1,final (sign-off),61.8,0,7.9,,0,10611
 23b_record_eco_a_1_1,ECO final (sign-off),61.8,0,7.9,,0,10613
 23c_record_eco_b_1_1,ECO final (sign-off),19.1,0,6.7,,0,10620
+23d_release_base_1_1,release (sign-off),61.8,0,7.9,,0,10611
+23e_release_eco_a_1_1,release (sign-off),61.8,0,7.9,,0,10613
+23f_release_eco_b_1_1,release (sign-off),19.1,0,6.7,,0,10620
