@@ -17,3 +17,9 @@ proc eco_take_netlist {netlist} {
 proc eco_place_and_route {route_args extract_args} {
   follow_edits -detailed -route_args $route_args -extract_args $extract_args
 }
+
+# A second round of edits on the routed ECO, such as a timing repair, opens
+# a new session of incremental edits first
+proc eco_open_edits {} {
+  follow_edits
+}
