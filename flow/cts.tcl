@@ -231,11 +231,11 @@ report_worst_slack -min -digits 1
 repair_design
 repair_timing -setup
 
-# The layout must end with the largest gap of the flow's extraction to the
-# sign-off extraction in hand, 7 ps at register inputs and 9 ps at macro
-# inputs (run 20). The placement estimate reads macro inputs another 2 ps
-# more kindly than the flow's extraction does, by the median.
-set_hold_margins 7 11
+# The placement estimate reads short paths more kindly than the sign-off
+# extraction, by 1.0 ps at register data inputs and 6.2 ps at macro inputs
+# at the median (run 20). The tails are left to the repair on routed wires,
+# which times on the sign-off extraction itself.
+set_hold_margins 1 6
 
 # Ends short of the hold margin, by pin
 set short [dict create]

@@ -58,7 +58,7 @@ $(BUILD)/$(1)/flow/eco_netlist.v: $(BUILD)/$(1)/synth/$(TOP).v $(FLOW_BUILD)/fin
 	$(PYTHON) flow/eco_netlist.py --netlist $(BUILD)/$(1)/synth/$(TOP).v --base $(FLOW_BUILD)/final.v \
 	  --chains $(FLOW_BUILD)/scan_chains.txt --output $$@ --chains-output $(BUILD)/$(1)/flow/scan_chains.txt
 
-$(BUILD)/$(1)/flow/eco.sha: $(FLOW_BUILD)/final.odb $(BUILD)/$(1)/flow/eco_netlist.v $(FLOW_BUILD)/global_place.spare \
+$(BUILD)/$(1)/flow/eco.sha: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(BUILD)/$(1)/flow/eco_netlist.v $(FLOW_BUILD)/global_place.spare \
   flow/eco.tcl $(ECO_HOOKS) $(BACKEND_COMMON) $(FUNC_SDC) FORCE
 	$$(call stamp,$(1))
 
@@ -66,7 +66,7 @@ $(BUILD)/$(1)/flow/eco.odb: $(BUILD)/$(1)/flow/eco.sha
 	@mkdir -p $(BUILD)/$(1)/backend/eco
 	IN_DB=$(FLOW_BUILD)/final.odb ECO_NETLIST=$(BUILD)/$(1)/flow/eco_netlist.v SPARE_FILE=$(FLOW_BUILD)/global_place.spare ECO_HOOKS=$(ECO_HOOKS) \
 	OUT_DB=$$@ OUT_DEF=$(BUILD)/$(1)/flow/eco.def REPORT_DIR=$(BUILD)/$(1)/backend/eco SDC_FILE=$(FUNC_SDC) \
-	PLATFORM_DIR=$(PLATFORM_DIR) \
+	BASE_SPEF=$(FLOW_BUILD)/final.spef OUT_SPEF=$(BUILD)/$(1)/flow/eco.spef PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT="$(EXTRACT)" \
 	$$(LAYOUT) flow/eco.tcl > $(BUILD)/$(1)/flow/eco.log 2>&1 || { tail -20 $(BUILD)/$(1)/flow/eco.log; exit 1; }
 
 # Final views as for the base
@@ -77,7 +77,7 @@ $(BUILD)/$(1)/flow/final.odb: $(BUILD)/$(1)/flow/final.sha
 	@mkdir -p $(BUILD)/$(1)/backend/final
 	IN_DB=$(BUILD)/$(1)/flow/eco.odb OUT_DB=$$@ OUT_DEF=$(BUILD)/$(1)/flow/final.def OUT_NETLIST=$(BUILD)/$(1)/flow/final.v \
 	OUT_SPEF=$(BUILD)/$(1)/flow/final.spef REPORT_DIR=$(BUILD)/$(1)/backend/final SDC_FILE=$(FUNC_SDC) \
-	SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT="$(EXTRACT)" \
 	$$(LAYOUT) flow/finish.tcl > $(BUILD)/$(1)/flow/final.log 2>&1 || { tail -20 $(BUILD)/$(1)/flow/final.log; exit 1; }
 
 $(BUILD)/$(1)/flow/final.gds: $(BUILD)/$(1)/flow/final.odb flow/merge_gds.py

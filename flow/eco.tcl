@@ -6,6 +6,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/clock_figures.tcl
+source flow/parasitics.tcl
 source $::env(ECO_HOOKS)
 
 read_db $::env(IN_DB)
@@ -40,8 +41,9 @@ proc cell_state {} {
 set route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 
+# The base is timed on its hand-off SPEF, which is the sign-off extraction
 set base_state [cell_state]
-extract_parasitics -for_timing {*}$extract_args
+read_spef $::env(BASE_SPEF)
 proc worst_slack {delay} {
   get_property [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0] slack
 }
@@ -119,6 +121,46 @@ eco_place_and_route $route_args $extract_args
 
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Setup on the changed paths
+# ----------------------------------------------------------------------------
+
+# A change can lengthen a base path below the base's setup goal of 30 ps.
+# Such paths are repaired in place, by sizing and buffers, on the sign-off
+# extraction of the routed ECO; the 5 ps above the goal cover the wiring
+# that the router mends around the changed cells. Only those cells are
+# placed and routed again, and they count in the revision's figures.
+set eco_setup_target 35
+write_def $::env(OUT_DEF)
+extract_routed $::env(OUT_DEF) $::env(OUT_SPEF) $reports/extract.log
+read_spef $::env(OUT_SPEF)
+set routed_setup [worst_slack max]
+puts [format "eco: setup worst %.1f on the routed change" $routed_setup]
+if {$routed_setup < $eco_setup_target} {
+  report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/eco_setup_before.txt
+  set repair_state [cell_state]
+  eco_open_edits
+  repair_timing -setup -setup_margin $eco_setup_target
+  set repaired {}
+  dict for {name info} [cell_state] {
+    if {![dict exists $repair_state $name] || [lindex [dict get $repair_state $name] 0] ne [lindex $info 0]} {
+      lappend repaired $name
+    }
+  }
+  puts "eco: setup repair changed [llength $repaired] cells"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $repaired [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  eco_place_and_route $route_args $extract_args
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 set db [ord::get_db]

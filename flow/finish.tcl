@@ -6,6 +6,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/clock_figures.tcl
+source flow/parasitics.tcl
 
 read_db $::env(IN_DB)
 
@@ -44,9 +45,9 @@ write_verilog -remove_cells [list $tap_master {*}$fillers] $::env(OUT_NETLIST)
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The kit has one set of extraction rules, so one SPEF serves both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(OUT_SPEF)
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+# It is the hand-off SPEF, from the sign-off extraction of the final DEF.
+extract_routed $::env(OUT_DEF) $::env(OUT_SPEF) $reports/extract.log
 
 set_mode func
 set ::clock_tree_built 1
@@ -54,6 +55,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source flow/shift_mode.tcl
 read_spef $::env(OUT_SPEF)
+check_annotation $reports/annotation.txt
 
 # ----------------------------------------------------------------------------
 # Timing

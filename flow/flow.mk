@@ -132,8 +132,13 @@ BACKEND_BUILD  := $(BUILD)/backend
 SHIFT_SDC      := constraints/scan_engine_shift.sdc
 BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/clock_figures.tcl flow/scan_timing.tcl \
                   flow/macro_clocks.tcl flow/shift_mode.tcl \
-                  flow/repair_margins.tcl
+                  flow/repair_margins.tcl flow/parasitics.tcl flow/extract.tcl
 LAYOUT_PICTURE := runs/layout.png
+
+# Routed stages time on the SPEF of the open extractor that sign-off runs,
+# with its rules and via resistance (flow/extract.tcl), in place of the
+# layout tool's own extraction, which reads 3 to 5% more capacitance
+EXTRACT := openroad -exit -no_init -no_splash
 
 # The detailed router runs on a fixed number of threads, so that a rebuild
 # gives the same wires
@@ -159,7 +164,7 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sha
 	@mkdir -p $(BACKEND_BUILD)/$(1)
 	IN_DB=$(3) OUT_DB=$$@ OUT_DEF=$(FLOW_BUILD)/$(1).def OUT_NETLIST=$(FLOW_BUILD)/$(1).v \
 	OUT_SPEF=$(FLOW_BUILD)/$(1).spef REPORT_DIR=$(BACKEND_BUILD)/$(1) SDC_FILE=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	OUT_CHAINS=$(FLOW_BUILD)/scan_chains.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	OUT_CHAINS=$(FLOW_BUILD)/scan_chains.txt PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT="$(EXTRACT)" \
 	$$(LAYOUT) flow/$(2).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1).log; exit 1; }
 endef
 
@@ -171,6 +176,9 @@ $(eval $(call backend_stage,route,route,$(FLOW_BUILD)/cts.odb,$(FUNC_SDC) $(SHIF
 $(eval $(call backend_stage,final,finish,$(FLOW_BUILD)/route.odb,$(FUNC_SDC) $(SHIFT_SDC)))
 
 $(FLOW_BUILD)/route.odb: override THREADS := $(ROUTE_THREADS)
+
+# The final stage writes the hand-off SPEF beside its database
+$(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb ;
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/merge_gds.py
 	klayout -zz -r flow/merge_gds.py -rd top=$(TOP) -rd def_file=$(FLOW_BUILD)/final.def -rd out_file=$@ \

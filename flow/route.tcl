@@ -7,6 +7,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 source flow/clock_figures.tcl
 source flow/macro_clocks.tcl
+source flow/parasitics.tcl
 
 read_db $::env(IN_DB)
 
@@ -39,11 +40,11 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
-# The largest gap of the flow's extraction to the sign-off extraction
-# (run 20). Global routes read short paths no more kindly than the flow's
-# extraction, by the median, so the margins are the same here.
-set register_hold_margin 7
-set macro_hold_margin    9
+# Global routes read short paths more kindly than the sign-off extraction,
+# by 0.5 ps at register inputs and 3.6 ps at macro inputs at the median
+# (run 20). The repair on extracted wires below takes the rest.
+set register_hold_margin 1
+set macro_hold_margin    4
 
 # Global routes read setup some 25 ps worse than the sign-off extraction
 # (runs 16 and 21), so 15 ps kept here leaves about 40 at sign-off
@@ -133,22 +134,23 @@ write_def $::env(OUT_DEF)
 # Hold on extracted wires
 # ----------------------------------------------------------------------------
 
-# Global routes read some short input wires heavier than extraction does,
-# so a few ends at the fast corner miss hold only on the routed wires.
-# They are repaired there, and the router then mends the wiring around
-# the new cells.
+# Ends that global routes read more kindly than the routed wires miss hold
+# here. They are repaired on the sign-off extraction of the routed DEF, and
+# the router then mends the wiring around the new cells.
 proc cell_masters {} {
   lmap inst [[ord::get_db_block] getInsts] { list [$inst getName] [[$inst getMaster] getName] }
 }
 
 set cells_before [cell_masters]
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $::env(OUT_DEF) $::env(OUT_SPEF) $reports/extract.log
+read_spef $::env(OUT_SPEF)
+report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# The flow's extraction is itself up to 6.5 ps kinder than sign-off's at
-# register inputs and 8.5 ps at macro inputs (run 20). Nothing repairs
-# after this, so the margins cover the largest gap.
-set_hold_margins $register_hold_margin $macro_hold_margin
+# The wires that the router mends around new cells move their neighbours'
+# coupling by a fraction of a picosecond, so 2 ps is kept at every input
+set extracted_hold_margin 2
+set_hold_margins $extracted_hold_margin $extracted_hold_margin
 repair_timing -hold -hold_margin $hold_repair_target
 set_hold_margins 0 0
 

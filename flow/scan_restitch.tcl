@@ -109,9 +109,10 @@ foreach {domain count} [list core_clk $scan_chains_core fabric_clk $scan_chains_
 # Order within a chain
 # ----------------------------------------------------------------------------
 
-# Leaves go in bands of latency from the latest to the earliest; within a
-# band they run up and down the strip, and within a leaf the flops run in
-# rows of 2 um
+# Leaves go in bands of latency from the latest to the earliest. Within a
+# band the chain goes on to the nearest leaf each time, and within a leaf
+# its flops run in rows of 2 um from the side where the chain comes in, so
+# that the links stay short. The chain starts at its scan input pin.
 set row_step [expr {2 * [$block getDefUnits]}]
 set chains {}
 for {set index 0} {$index < $chain_count} {incr index} {
@@ -119,21 +120,32 @@ for {set index 0} {$index < $chain_count} {incr index} {
   foreach leaf [dict get $chain_leaves $index] {
     dict lappend bands [expr {int(floor([dict get $leaf_latency $leaf] / $restitch_band))}] $leaf
   }
+  set pin_box [[lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0] getBBox]
+  set point_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set point_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set order {}
-  set upward 1
   foreach band [lsort -integer -decreasing [dict keys $bands]] {
-    set pairs [lmap leaf [dict get $bands $band] { list [dict get $leaf_y $leaf] $leaf }]
-    set leaves [lmap pair [lsort -real -index 0 $pairs] { lindex $pair 1 }]
-    if {!$upward} { set leaves [lreverse $leaves] }
-    set upward [expr {!$upward}]
-    foreach leaf $leaves {
+    set pending [dict get $bands $band]
+    while {[llength $pending]} {
+      set nearest {}
+      foreach leaf $pending {
+        set distance [expr {abs([dict get $leaf_x $leaf] - $point_x) + abs([dict get $leaf_y $leaf] - $point_y)}]
+        if {$nearest eq {} || $distance < $best} {
+          set nearest $leaf
+          set best $distance
+        }
+      }
+      set pending [lsearch -all -inline -exact -not $pending $nearest]
+
       set rows [dict create]
-      foreach inst [dict get $leaf_flops $leaf] {
+      foreach inst [dict get $leaf_flops $nearest] {
         lassign [$inst getLocation] x y
         dict lappend rows [expr {$y / $row_step}] [list $x $inst]
       }
-      set flip 0
-      foreach key [lsort -integer [dict keys $rows]] {
+      set keys [lsort -integer [dict keys $rows]]
+      if {$point_y > [dict get $leaf_y $nearest]} { set keys [lreverse $keys] }
+      set flip [expr {$point_x > [dict get $leaf_x $nearest]}]
+      foreach key $keys {
         set row [lsort -integer -index 0 [dict get $rows $key]]
         if {$flip} { set row [lreverse $row] }
         set flip [expr {!$flip}]
@@ -145,6 +157,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
           }
         }
       }
+      lassign [[lindex $order end] getLocation] point_x point_y
     }
   }
   lappend chains [list [lindex $chain_domain $index] $order]
