@@ -161,6 +161,13 @@ if {$routed_setup < $eco_setup_target} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+
+  # Routing extracted the design again in the layout tool, so the figures
+  # below come from a new sign-off extraction
+  write_def $::env(OUT_DEF)
+  extract_routed $::env(OUT_DEF) $::env(OUT_SPEF) $reports/extract_repaired.log
+  read_spef $::env(OUT_SPEF)
+  puts [format "eco: setup worst %.1f after the repair" [worst_slack max]]
 }
 
 set db [ord::get_db]

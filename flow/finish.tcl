@@ -49,6 +49,10 @@ write_verilog -remove_cells [list $tap_master {*}$fillers] $::env(OUT_NETLIST)
 # It is the hand-off SPEF, from the sign-off extraction of the final DEF.
 extract_routed $::env(OUT_DEF) $::env(OUT_SPEF) $reports/extract.log
 
+# The SDC finds each stream port's reference register from the mean clock
+# arrival, so the parasitics come first, as in sign-off. They are read again
+# for the shift scenes and after the SDC's port loads.
+read_spef $::env(OUT_SPEF)
 set_mode func
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -82,8 +82,14 @@ $$($(1)_VIEWS)/$(TOP)_ir_drop.txt: $$($(1)_VIEWS)/layout.sha flow/ir_report.py F
 	  --def $$($(1)_LAYOUT)/final.def --output $$@
 
 $(1)_LIBS   := $$(addprefix $$($(1)_VIEWS)/$(TOP)_,ss.lib tt.lib ff.lib)
-$(1)_TIMING := $$(addprefix $$($(1)_VIEWS)/timing/,func_ss_summary.txt func_ff_summary.txt \
-               shift_ss_summary.txt shift_ff_summary.txt)
+$(1)_TIMING := $$(addprefix $$($(1)_VIEWS)/timing/,func_ss_summary.txt func_tt_summary.txt func_ff_summary.txt \
+               shift_ss_summary.txt shift_tt_summary.txt shift_ff_summary.txt)
+
+# The reports, which read the handed-off SPEF, against the sign-off run of
+# the same layout: no negative slack, and within 5 ps in every mode and corner
+$$($(1)_VIEWS)/signoff_slack.txt: $$($(1)_TIMING) flow/handoff_slack.py FORCE
+	$$(PINNED) $$(PYTHON) flow/handoff_slack.py --revision $(1) --signoff $(call revision_signoff,$(1))/report.json \
+	  --summaries $$($(1)_TIMING) --output $$@
 
 # Views read back in a fresh session
 $$($(1)_VIEWS)/logs/load.log: $$($(1)_VIEWS)/$(TOP).lef $$($(1)_LIBS) flow/handoff_load.tcl flow/settings.tcl
@@ -93,7 +99,7 @@ $$($(1)_VIEWS)/logs/load.log: $$($(1)_VIEWS)/$(TOP).lef $$($(1)_LIBS) flow/hando
 	@grep -E "^(lef|lib) " $$@
 
 handoff-$(1): $$(addprefix $$($(1)_VIEWS)/$(TOP),.gds .lef .v .spef _func.sdc _shift.sdc _pins.txt _ir_drop.txt) \
-              $$($(1)_LIBS) $$($(1)_TIMING) $$($(1)_VIEWS)/logs/load.log
+              $$($(1)_LIBS) $$($(1)_TIMING) $$($(1)_VIEWS)/signoff_slack.txt $$($(1)_VIEWS)/logs/load.log
 endef
 
 $(foreach revision,$(REVISIONS),$(eval $(call handoff_revision,$(revision))))

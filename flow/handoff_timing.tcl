@@ -8,6 +8,10 @@ source flow/settings.tcl
 read_db $::env(IN_DB)
 source flow/view_corner.tcl
 
+# The SDC finds each stream port's reference register from the mean clock
+# arrival, so the parasitics come first, as in sign-off, and are read
+# again after the SDC's port loads
+read_spef $::env(IN_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
