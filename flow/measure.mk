@@ -19,8 +19,10 @@ MEASURE_SHORT    ?= 30
 MEASURE_SHORT_SS ?= 60
 
 # Hold margins (ps) that the flow repairs to: clock tree stage on the
-# placement estimate, route stage on global routes, and after extraction
-MEASURE_MARGINS  ?= 10 5 2
+# placement estimate, route stage on global routes, and after extraction,
+# at register inputs and at macro inputs (run 20 measured 10 5 2 for both)
+MEASURE_MARGINS       ?= 1 1 2
+MEASURE_MACRO_MARGINS ?= 6 4 2
 
 MEASURE_RAW    := $(MEASURE_BUILD)/raw
 MEASURE_LOGS   := $(MEASURE_BUILD)/logs
@@ -42,10 +44,10 @@ $(LAYOUT) flow/$(2).tcl > $(MEASURE_LOGS)/$(3).log 2>&1 || { tail -20 $(MEASURE_
 @grep '^measure:' $(MEASURE_LOGS)/$(3).log
 endef
 
-.PHONY: measure measure-hold-cells measure-links measure-power measure-estimates \
+.PHONY: measure measure-hold-cells measure-links measure-chain-length measure-power measure-estimates \
         measure-raw-cells measure-raw-links measure-raw-estimates measure-raw-signoff measure-raw-flow
 
-measure: measure-hold-cells measure-links measure-power measure-estimates
+measure: measure-hold-cells measure-links measure-chain-length measure-power measure-estimates
 
 # ----------------------------------------------------------------------------
 # Raw tables from the layout tool
@@ -94,6 +96,13 @@ measure-hold-cells: measure-raw-cells measure-raw-links
 	$(MEASURE_TABLES) hold-cells --hold $(MEASURE_RAW)/hold_buffers.tsv --instances $(MEASURE_RAW)/instances.tsv \
 	  --cts-hold-names $(MEASURE_RAW)/cts_hold_names.txt --out $(MEASURE_BUILD)/hold_cells.txt
 
+# Distance between the flops of each scan link, on the final placement
+measure-chain-length:
+	$(call MEASURE_NEED,$(MEASURE_FLOW)/final.def $(MEASURE_FLOW)/scan_chains.txt)
+	@mkdir -p $(MEASURE_BUILD)
+	$(PYTHON) flow/measure_chain_length.py --def $(MEASURE_FLOW)/final.def --chains $(MEASURE_FLOW)/scan_chains.txt \
+	  --out $(MEASURE_BUILD)/chain_length.txt
+
 measure-links: measure-raw-links
 	$(call MEASURE_NEED,$(MEASURE_FLOW)/scan_chains.txt)
 	$(MEASURE_TABLES) links --links $(MEASURE_RAW)/links.tsv --endpoints $(MEASURE_RAW)/prerepair_endpoints_FF.tsv \
@@ -108,4 +117,4 @@ measure-power: measure-raw-cells
 
 measure-estimates: measure-raw-estimates measure-raw-signoff measure-raw-flow
 	$(MEASURE_TABLES) estimates --dir $(MEASURE_RAW) --threshold $(MEASURE_SHORT) --threshold-ss $(MEASURE_SHORT_SS) \
-	  --stage-margins $(MEASURE_MARGINS) --out $(MEASURE_BUILD)/estimates.txt
+	  --stage-margins $(MEASURE_MARGINS) --macro-margins $(MEASURE_MACRO_MARGINS) --out $(MEASURE_BUILD)/estimates.txt

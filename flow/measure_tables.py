@@ -461,6 +461,7 @@ def estimates(args):
             if set(frame.index) != set(ext.index):
                 raise MeasureError(f"{corner}: endpoint sets differ between estimate and extraction")
         stage_margins = dict(zip(stages, args.stage_margins))
+        macro_margins = dict(zip(stages, args.macro_margins if args.macro_margins else args.stage_margins))
         short = ext[ext.slack_ps < threshold]
         title = (f"{corner}: estimate minus extracted hold slack (ps) over the {len(short)} endpoints with sign-off "
                  f"extracted {corner} hold slack < {threshold:g} ps; positive = the estimate is optimistic")
@@ -476,9 +477,13 @@ def estimates(args):
                 if len(values) == 0:
                     continue
                 rows.append([f"{stage} / {cls}"] + distribution(values))
+            # Macro inputs get their own margin where the stage sets one
             margin = stage_margins[stage]
-            margins.append([stage, len(diff), quantile(diff, 0.999), float(diff.max()), margin,
-                            100.0 * float((diff <= margin).mean()), int((diff > margin).sum()),
+            allowed = diff * 0 + margin
+            allowed[short["class"] == "macro"] = macro_margins[stage]
+            label = f"{margin:g}" if macro_margins[stage] == margin else f"{margin:g}/{macro_margins[stage]:g}"
+            margins.append([stage, len(diff), quantile(diff, 0.999), float(diff.max()), label,
+                            100.0 * float((diff <= allowed).mean()), int((diff > allowed).sum()),
                             int((diff > 10).sum()), int((diff > 5).sum()), int((diff > 2).sum())])
         out.append(table(["estimate / endpoint class"] + DIST_HEADERS, rows, title))
         worst = []
@@ -531,6 +536,8 @@ def main():
     p.add_argument("--threshold-ss", type=float, default=60.0)
     p.add_argument("--stage-margins", type=float, nargs=3, required=True,
                    help="hold margins (ps) of the clock tree stage, the route stage and its extracted repair")
+    p.add_argument("--macro-margins", type=float, nargs=3,
+                   help="the same at macro inputs, where they differ")
     for p in sub.choices.values():
         p.add_argument("--out", required=True)
     args = parser.parse_args()
