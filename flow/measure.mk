@@ -1,6 +1,6 @@
 # ============================================================================
 # measure.mk
-# Measurements of a layout's hold repair
+# Measurements of a layout against sign-off
 # ============================================================================
 
 # The layout's stage outputs (cts.odb, final.odb, final.spef,
@@ -109,3 +109,89 @@ measure-power: measure-raw-cells
 measure-estimates: measure-raw-estimates measure-raw-signoff measure-raw-flow
 	$(MEASURE_TABLES) estimates --dir $(MEASURE_RAW) --threshold $(MEASURE_SHORT) --threshold-ss $(MEASURE_SHORT_SS) \
 	  --stage-margins $(MEASURE_MARGINS) --out $(MEASURE_BUILD)/estimates.txt
+
+# ============================================================================
+# Parasitics of the flow against sign-off's
+# ============================================================================
+
+# A flow folder (final.odb, .def, .v, .spef), the sign-off output of the
+# same layout and its hand-off folder, as in
+#   make measure-parasitics MEASURE_FLOW=/var/cache/clean11_build/eco_b/flow \
+#     MEASURE_SIGNOFF=/var/cache/clean11_build/signoff/scan_engine_eco_b \
+#     MEASURE_HANDOFF=/var/cache/clean11_build/handoff/eco_b MEASURE_LABEL=eco_b
+MEASURE_HANDOFF ?= $(BUILD)/handoff/base
+MEASURE_LABEL   ?= base
+MEASURE_GAP     ?= $(MEASURE_BUILD)/parasitics/$(MEASURE_LABEL)
+MEASURE_MODES   ?= func shift
+MEASURE_CORNERS ?= SS FF TT
+MEASURE_PATHS   ?= 20
+
+# Cut resistance (ohm) that sign-off's extraction sets in the database
+# before it extracts, since the technology LEF gives none
+MEASURE_CUT_OHMS ?= V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+
+OPENROAD ?= $(PINNED) openroad -exit -no_init -no_splash -threads $(THREADS)
+STA      ?= $(PINNED) sta -exit -no_init -no_splash -threads $(THREADS)
+MEASURE_SPEF_TABLES := $(PYTHON) flow/measure_spef.py
+
+# An extraction: tool, its inputs, the SPEF and the log name
+define measure_extract
+@mkdir -p $(MEASURE_GAP)/logs
+@rm -f $(3)
+$(2) OUT_SPEF=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+$(1) flow/measure_spef_extract.tcl > $(MEASURE_GAP)/logs/$(4).log 2>&1 || { tail -20 $(MEASURE_GAP)/logs/$(4).log; exit 1; }
+@grep '^measure: wrote' $(MEASURE_GAP)/logs/$(4).log
+endef
+
+.PHONY: measure-parasitics measure-spef-extract measure-spef-nets measure-spef-timing
+
+measure-parasitics: measure-spef-nets measure-spef-timing
+	$(MEASURE_SPEF_TABLES) report --dir $(MEASURE_GAP) --label $(MEASURE_LABEL) --modes $(MEASURE_MODES) \
+	  --corners $(MEASURE_CORNERS) --signoff $(MEASURE_SIGNOFF) --handoff $(MEASURE_HANDOFF) \
+	  --netlist $(MEASURE_FLOW)/final.v --out $(MEASURE_GAP)/report.txt
+
+# ----------------------------------------------------------------------------
+# Extractions
+# ----------------------------------------------------------------------------
+
+# The layout tool on its own database as the flow extracts, then with
+# sign-off's cut resistance and model; OpenROAD on the DEF as sign-off does
+measure-spef-extract:
+	$(call MEASURE_NEED,$(MEASURE_FLOW)/final.odb $(MEASURE_FLOW)/final.def)
+	$(call measure_extract,$(LAYOUT),IN_DB=$(MEASURE_FLOW)/final.odb CUT_OHMS= MODEL_INDEX=,$(MEASURE_GAP)/tool_plain.spef,tool_plain)
+	$(call measure_extract,$(LAYOUT),IN_DB=$(MEASURE_FLOW)/final.odb CUT_OHMS="$(MEASURE_CUT_OHMS)" MODEL_INDEX=0,$(MEASURE_GAP)/tool_signoff.spef,tool_signoff)
+	$(call measure_extract,$(OPENROAD),IN_DEF=$(MEASURE_FLOW)/final.def CUT_OHMS="$(MEASURE_CUT_OHMS)" MODEL_INDEX=0,$(MEASURE_GAP)/openroad_signoff.spef,openroad_signoff)
+	$(call measure_extract,$(OPENROAD),IN_DEF=$(MEASURE_FLOW)/final.def CUT_OHMS= MODEL_INDEX=0,$(MEASURE_GAP)/openroad_plain.spef,openroad_plain)
+
+# ----------------------------------------------------------------------------
+# Net by net
+# ----------------------------------------------------------------------------
+
+measure-spef-nets: measure-spef-extract
+	$(call MEASURE_NEED,$(MEASURE_FLOW)/final.spef $(MEASURE_SIGNOFF)/parasitics/SS.spef)
+	$(PINNED) $(MEASURE_SPEF_TABLES) nets --reference $(MEASURE_SIGNOFF)/parasitics/SS.spef \
+	  --spef flow=$(MEASURE_FLOW)/final.spef tool_plain=$(MEASURE_GAP)/tool_plain.spef \
+	  tool_signoff=$(MEASURE_GAP)/tool_signoff.spef openroad_signoff=$(MEASURE_GAP)/openroad_signoff.spef \
+	  openroad_plain=$(MEASURE_GAP)/openroad_plain.spef --out-dir $(MEASURE_GAP)
+
+# ----------------------------------------------------------------------------
+# Timing on both files
+# ----------------------------------------------------------------------------
+
+# One timer session for each mode and corner, on the final netlist as a
+# chip's timer reads it; sign-off has one SPEF for every corner
+MEASURE_SESSIONS := $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),$(mode)_$(corner)))
+
+measure-spef-timing: $(addprefix measure-spef-timing-,$(MEASURE_SESSIONS))
+
+measure-spef-timing-%:
+	$(call MEASURE_NEED,$(MEASURE_FLOW)/final.v $(MEASURE_FLOW)/final.spef $(MEASURE_SIGNOFF)/parasitics/$(word 2,$(subst _, ,$*)).spef)
+	@mkdir -p $(MEASURE_GAP)/timing $(MEASURE_GAP)/logs
+	@rm -f $(MEASURE_GAP)/timing/$*.*
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SDC_FILE=constraints/$(TOP)_$(word 1,$(subst _, ,$*)).sdc \
+	  IN_NETLIST=$(MEASURE_FLOW)/final.v FLOW_SPEF=$(MEASURE_FLOW)/final.spef \
+	  SIGNOFF_SPEF=$(MEASURE_SIGNOFF)/parasitics/$(word 2,$(subst _, ,$*)).spef PATHS=$(MEASURE_PATHS) \
+	  OUT_STEM=$(MEASURE_GAP)/timing/$* PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(STA) flow/measure_spef_timing.tcl > $(MEASURE_GAP)/logs/timing_$*.log 2>&1 \
+	  || { rm -f $(MEASURE_GAP)/timing/$*.*; tail -20 $(MEASURE_GAP)/logs/timing_$*.log; exit 1; }
+	@grep '^measure:' $(MEASURE_GAP)/logs/timing_$*.log
