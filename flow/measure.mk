@@ -143,9 +143,13 @@ $(1) flow/measure_spef_extract.tcl > $(MEASURE_GAP)/logs/$(4).log 2>&1 || { tail
 @grep '^measure: wrote' $(MEASURE_GAP)/logs/$(4).log
 endef
 
-.PHONY: measure-parasitics measure-spef-extract measure-spef-nets measure-spef-timing
+.PHONY: measure-parasitics measure-spef-extract measure-spef-nets measure-spef-timing measure-spef-report
 
 measure-parasitics: measure-spef-nets measure-spef-timing
+	$(MAKE) --no-print-directory measure-spef-report
+
+# Tables alone, from the files of the targets above
+measure-spef-report:
 	$(MEASURE_SPEF_TABLES) report --dir $(MEASURE_GAP) --label $(MEASURE_LABEL) --modes $(MEASURE_MODES) \
 	  --corners $(MEASURE_CORNERS) --signoff $(MEASURE_SIGNOFF) --handoff $(MEASURE_HANDOFF) \
 	  --netlist $(MEASURE_FLOW)/final.v --out $(MEASURE_GAP)/report.txt

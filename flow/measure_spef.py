@@ -17,7 +17,6 @@ with a non-zero exit.
 import argparse
 import gzip
 import json
-import math
 import os
 import re
 import sys
@@ -216,7 +215,7 @@ def compare_nets(args):
         out.append(table(["net class", "nets", "C sum ratio", "C median", "C p5", "C p95", "R sum ratio", "R median",
                           "coupling ratio"], rows, f"{label} against sign-off, by net class (ratio {label} / sign-off)",
                          digits=4))
-    out.insert(0, table(["SPEF", "nets", "nets sign-off", f"only here", "only sign-off", "total C pF", "sign-off C pF",
+    out.insert(0, table(["SPEF", "nets", "nets sign-off", "only here", "only sign-off", "total C pF", "sign-off C pF",
                          "total R Mohm", "sign-off R Mohm", "nets equal C", "nets equal R"], summary_rows,
                         "Extractions against sign-off's", digits=4))
     return "\n".join(out)
@@ -314,7 +313,7 @@ def worst_path_table(frame, nets, path, title):
                   "wire so ps", "wire flow ps", "difference follows"], rows, title, digits=2)
 
 
-def path_summary(frame, ends):
+def path_summary(frame):
     rows = []
     for path in sorted(frame.path.unique()):
         merged, flow_slack, signoff_slack, flow_required, signoff_required, delay = compare_path(frame, path)
@@ -466,7 +465,7 @@ def report(args):
                     unannotated.setdefault((scene, name), kind)
             annotation_rows.append(row)
             frame = load_paths(stem)
-            summary = path_summary(frame, None)
+            summary = path_summary(frame)
             for delay, word in (("max", "setup"), ("min", "hold")):
                 group = summary[summary.delay == delay]
                 if group.empty:
