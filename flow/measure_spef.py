@@ -241,8 +241,9 @@ def stages(frame, path, scene):
     if rows.empty:
         raise MeasureError(f"path {path} has no rows at {scene}")
     rows["increment"] = rows.arrival_ps.diff().fillna(rows.arrival_ps.iloc[0])
-    # An input pin ends a wire, an output pin a cell arc; the first pin is
-    # the launch (clock arrival at a register, or a port's input delay)
+    # An input pin ends a wire, an output pin a cell arc. The first pin is
+    # the launch: a register's output, whose arrival holds the clock tree
+    # and the clock to output, or an input port with its delay
     rows["kind"] = np.where(rows.direction == "input", "net", "cell")
     rows.loc[0, "kind"] = "launch"
     ports = rows.cell == "port"
@@ -282,7 +283,7 @@ def worst_path_table(frame, nets, path, title):
     merged, flow_slack, signoff_slack, flow_required, signoff_required, delay = compare_path(frame, path)
     rows = []
     launch = merged.iloc[0]
-    rows.append([launch.pin, "", "", "", "", "", launch.increment, launch.flow, "", "", "clock tree"])
+    rows.append([launch.pin, "", "", "", "", "", launch.increment, launch.flow, "", "", "launch"])
     # One stage: a cell arc to an output pin and the wire from it to the
     # next input pin
     index = 1
