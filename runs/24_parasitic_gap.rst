@@ -321,9 +321,10 @@ would hand the chip sign-off's parasitics.
   last one, revision B's shift mode at TT. That session stopped inside the
   timer's own path search (``can't read "ends"``) and ran once the script
   sorted the paths itself, which selects the same paths.
-* Each timing session reads a SPEF four times and takes 3 to 4 minutes on
-  two cores. Only the 20 worst paths of each file were compared stage by
-  stage.
+* Only the 20 worst paths of each file were compared stage by stage. Each
+  timing session reads a SPEF four times, and one revision takes 9 minutes
+  with ``make -j2 measure-parasitics`` on two cores. That call, run again on
+  revision B in one piece, gave the same tables.
 
 The scripts fail on a bad input, which was shown once for each kind: a
 missing flow folder stops ``make measure-spef-nets`` at its input check, a
