@@ -517,3 +517,79 @@ severity, the fix and the test or run that covers it.
        sizing the path around them. The README and the integration notes
        state it.
      - Run 23, ``make handoff-eco_b``
+
+7. Findings of release 1.1
+==========================
+
+Release 1.1 was taken as an integrator takes the hand-off, and its bench was
+drawn at other seeds. Release 1.2 answers each finding below or says why it
+stays open. The table gives each finding, its severity, the fix and the test
+or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R11
+     - Revision B timed with the handed-off SPEF fails setup at SS by
+       7.9 ps on ``u_register_file.response_rdata[3]`` and ``[4]``, where
+       sign-off reads +19.1 ps. The hand-off SPEF was the layout tool's own
+       extraction, not the parasitics that were signed off.
+     - High
+     - The final stage writes the hand-off SPEF with the sign-off extraction
+       of the final DEF (``flow/extract.tcl``), equal to sign-off's own, and
+       checks that every loaded net is annotated. ``make handoff`` fails on
+       a negative slack or a difference over 5 ps from the revision's
+       sign-off run in any mode and corner.
+     - Runs 24, 26, 28; ``make handoff``
+   * - R12
+     - The layout tool's extraction reads 8% more capacitance than the
+       sign-off extraction on the same wires. Setup reads worse in the flow,
+       single short paths either way by up to 16 ps, and hold repair needed
+       7 to 11 ps of margin to cover the gap.
+     - Medium
+     - The routed stages time on the sign-off extraction of their DEF. The
+       earlier stages repair to the median gap of their estimates, and the
+       last repair, on extracted wires, keeps 2 ps.
+     - Runs 24, 26
+   * - R13
+     - Macro inputs take 842 hold buffers on the 1.1 base against 466 in
+       release 1.0, put in at the clock tree stage's 11 ps macro margin.
+     - Low
+     - The margin is 6 ps, the median gap of the placement estimate at
+       macro inputs. The count is 656, still above release 1.0's, because
+       the placement estimate reads those inputs 12.8 ps too kindly at the
+       median on the 1.2 base.
+     - Run 26, ``make measure``
+   * - R14
+     - Revision B's script places its gates without sizing the register
+       read path that the change lengthens, which kept +19.1 ps of setup on
+       the 1.1 base against the base's goal of +30 ps.
+     - Medium
+     - The ECO stage times the routed change on a new sign-off extraction
+       and repairs any path under 35 ps by sizing and buffers, counted in
+       the revision's figures. On the 1.1 base it took that path from +17.9
+       to +35.6 ps by one cell. On the 1.2 base the path keeps +46.9 ps and
+       nothing is repaired.
+     - Run 27
+   * - R15
+     - The chains by leaf of release 1.1 tripled the flop-to-flop link
+       distance (22.2 to 66.5 mm).
+     - Low
+     - Within a latency band each chain goes to the nearest leaf: 57.3 mm.
+       The rest follows from visiting whole leaves in bands of latency,
+       which is what keeps links between leaves free of hold buffers.
+     - Runs 26, ``make measure``
+   * - R16
+     - The hand-off timing reports read the SDC before the SPEF, so the
+       SDC picked the stream ports' reference registers on bare wires, and
+       the revisions' FF figures read up to 5.5 ps off sign-off's.
+     - Low
+     - The hand-off sessions and the final stage read the SPEF first, as
+       sign-off does. All figures of run 26 then agree within 0.1 ps.
+     - Run 26, ``make handoff``

@@ -328,16 +328,23 @@ itself. The input path of ``host_in_tdata[0]`` is shorter than the clock
 insertion delay at its register, so the input must be held well after the
 edge.
 
-The timing reports read the flow's own SPEF, and the sign-off command its
-own extraction, so their figures differ a little. At SS the functional
-reports of the hand-off give worst setup slacks of +52.3 ps on the base and
-revision A and -7.9 ps on revision B, on two endpoints of the register read
-path (``u_register_file.response_rdata[3]`` and ``[4]``), where the sign-off
-runs of the same layouts measured +61.8, +61.8 and +19.1 ps. At FF they give
-worst hold slacks of +8.6, +8.6 and +7.8 ps against +7.9, +7.9 and +6.7 ps at
-sign-off. The handed-off SPEF is the flow's own, so a chip timed with it sees
-revision B's two endpoints fail by 7.9 ps at SS. The
-sign-off figures decide.
+The handed-off SPEF is the sign-off extraction of the final DEF, made by
+``flow/extract.tcl`` with the kit's rules file and via resistance, and the
+final stage fails unless every net with a load is annotated. The 26 drivers
+that have no net in it are unused input ports and unused carry outputs of
+adder cells, which drive nothing. The timing reports of each mode and
+corner read that SPEF before the SDC, as sign-off does, since the SDC picks
+each stream port's reference register by the mean clock arrival.
+``make handoff`` then compares the worst setup and hold slack of every
+report with the sign-off run of the same layout (``signoff_slack.txt``
+beside the views, written by ``flow/handoff_slack.py``) and fails on a
+negative slack or a difference of more than 5 ps. The figures of release
+1.2 are given in run 28.
+
+In release 1.1 the handed-off SPEF was the layout tool's own extraction,
+which reads 8% more capacitance, and revision B's reports read -7.9 ps
+at SS on ``u_register_file.response_rdata[3]`` and ``[4]``, where sign-off
+read +19.1 ps (design review, R11).
 
 8.4 Not checked
 ---------------
@@ -354,7 +361,7 @@ The points below were not checked or rest on estimates.
 * The LEF abstract was not compared with the GDS, and it carries no antenna
   data. The SDC views were not compared line by line with the committed
   constraints.
-* The SPEF comes from the flow's one set of extraction rules, which serves
-  every corner.
+* The SPEF comes from the kit's one set of extraction rules, as sign-off's
+  does, which serves every corner.
 * The comparison of the models with the layout covers one input and one
   output of each revision. The arcs of the other ports were not compared.

@@ -137,7 +137,7 @@ LAYOUT_PICTURE := runs/layout.png
 
 # Routed stages time on the SPEF of the open extractor that sign-off runs,
 # with its rules and via resistance (flow/extract.tcl), in place of the
-# layout tool's own extraction, which reads 3 to 5% more capacitance
+# layout tool's own extraction, which reads 8% more capacitance
 EXTRACT := openroad -exit -no_init -no_splash
 
 # The detailed router runs on a fixed number of threads, so that a rebuild

@@ -3,9 +3,9 @@
 # Routed parasitics by the sign-off extraction
 # ============================================================================
 
-# The layout tool's own extraction reads 3 to 5% more capacitance than the
-# sign-off extraction on the same wires (run 24): setup reads worse and
-# short paths kinder. Routed stages therefore time on the SPEF that
+# The layout tool's own extraction reads 8% more capacitance than the
+# sign-off extraction on the same wires (run 24): setup reads worse, and
+# short paths either way by up to 16 ps. Routed stages therefore time on the SPEF that
 # flow/extract.tcl writes from their DEF, in the open extractor that
 # sign-off runs, with the same rules and via resistance. EXTRACT holds its
 # command line.
