@@ -80,6 +80,7 @@ OP_BUSY           = 0x1A
 OP_BURST          = 0x1B
 OP_EVENT_ALLOW    = 0x1C
 OP_POLL_EVENT     = 0x1D
+OP_UNSELECTED     = 0x20
 
 # Reset flags
 RESET_AHB_AFTER   = 1
@@ -1455,6 +1456,82 @@ def run_registers(seed):
             run.wait_idle()
             run.read(WAIT_STATUS, 0, 1 << 31)
             run.check_event()
+    run.write(TICK_DIVIDER, 0)
+
+    # A runner-up that is stopped leaves the pair at its next visit, so it
+    # is not shown when the oldest completes. The read follows the oldest's
+    # output within one scan, and the rounds move the scan position.
+    run.mark(0x708)
+    run.write(TICK_DIVIDER, 3)
+    for number in range(8):
+        oldest = Communicator(8 + number, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+        runner = Communicator(40 + number, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+        for batch in batches(run, [oldest, runner]):
+            first = collective(run, oldest, 0)
+            second = collective(run, runner, 0)
+            take_all(run, first.host_in, timed=False)
+            run.wait(200)
+            take_all(run, second.host_in, timed=False)
+            run.wait(200 + 9 * number)
+            run.read(WAIT_STATUS, 1 << 31 | oldest.index << 16, 0x803F0000)
+            run.set_active([runner.index], False)
+            run.wait(150)
+            group = run.new_group()
+            run.take(first.rx[0], timed=False, group=group)
+            run.release()
+            run.command(OP_WAIT_GROUP, 0, group)
+            run.read(WAIT_STATUS, 0, 1 << 31)
+            run.wait_idle()
+            run.check_event()
+    run.write(TICK_DIVIDER, 0)
+
+    # A network frame that parks ahead of the host's contribution starts the
+    # wait, and the combine that completes the collective ends it
+    run.mark(0x709)
+    run.write(TICK_DIVIDER, 3)
+    for number in range(4):
+        comm = Communicator(20 + number, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+        for batch in batches(run, [comm]):
+            item = collective(run, comm, 0)
+            run.read(WAIT_STATUS, 0, 1 << 31)
+            take_all(run, item.rx, timed=False)
+            run.wait(120 + 5 * number)
+            run.read_range(WAIT_STATUS, 1 << 31 | comm.index << 16 | 1,
+                           1 << 31 | comm.index << 16 | 255)
+            take_all(run, item.host_in, timed=False)
+            run.read(WAIT_STATUS, 0, 1 << 31)
+            run.check_event()
+    run.write(TICK_DIVIDER, 0)
+
+    # A rank-map write leaves the staging registers as written, while the
+    # macro returns the entry's old value. Entries 44 and 300 share a row of
+    # the two macros, and a write to one must not reach the other.
+    run.mark(0x70B)
+    for first, second in ((300, 44), (44, 300)):
+        kept = random.getrandbits(64)
+        run.write_map(first, kept)
+        for _ in range(2):
+            value = random.getrandbits(64)
+            run.write_map(second, value)
+            run.read(MAP_DATA_LO, value & MASK)
+            run.read(MAP_DATA_HI, value >> 32)
+        run.write(MAP_INDEX, first)
+        run.write(MAP_CMD, 0)
+        run.read(MAP_DATA_LO, kept & MASK)
+        run.read(MAP_DATA_HI, kept >> 32)
+    for index in (44, 300):
+        run.write_map(index, node_header(index))
+
+    # Transfers for another slave on the bus change nothing
+    run.mark(0x70A)
+    run.write(TICK_DIVIDER, 0x1234)
+    run.write(MAP_INDEX, 5)
+    run.command(OP_UNSELECTED, 1, TICK_DIVIDER, 0x4321)
+    run.command(OP_UNSELECTED, 1, MAP_INDEX, 0x0AA)
+    run.command(OP_UNSELECTED, 0, CTX_CMD)
+    run.command(OP_UNSELECTED, 1, MAP_CMD, 1)
+    run.read(TICK_DIVIDER, 0x1234)
+    run.read(MAP_INDEX, 5)
     run.write(TICK_DIVIDER, 0)
     run.check_drops()
     return run
