@@ -1072,6 +1072,35 @@ def run_errors(seed):
         take_all(run, natural_order(collective(run, comm, 0)), timed=True)
         run.check_event()
     run.check_drops()
+
+    # One byte lane missing from a header, for every lane on both inputs
+    run.mark(0x512)
+    comm = Communicator(10, 8, 3, DOUBLING, INT32, SUM, 0, beats_log2=1)
+    for batch in batches(run, [comm]):
+        item = collective(run, comm, 0)
+        network = [frame for frame in item.rx if frame.tags["step"] == 0][0]
+        for lane in range(32):
+            for frame in (network, item.host_in[0]):
+                expect_drop(run, partial_keep(frame, 0, MASK & ~(1 << lane)), model.DROP_MALFORMED)
+
+    # One byte lane missing from the first payload beat of a frame whose
+    # header is sound poisons the collective
+    run.mark(0x513)
+    for number, lane in enumerate((0, 13, 31)):
+        comm = Communicator(11 + number, 8, 3, DOUBLING, INT32, SUM, 0, beats_log2=2)
+        for batch in batches(run, [comm]):
+            item = collective(run, comm, 0)
+            take_all(run, item.host_in, timed=False)
+            frame = [frame for frame in item.rx if frame.tags["step"] == 0][0]
+            run.take(partial_keep(frame, 1, MASK & ~(1 << lane)), timed=False)
+            run.wait_idle()
+            poisoned += 1
+            run.check_event()
+            run.read(POISON_COUNT, poisoned)
+            run.write(IRQ_STATUS, 0x7)
+            run.engine.irq_status = 0
+            run.read(ACTIVE_LO, 0, 1 << comm.index)
+    run.check_drops()
     return run
 
 # ----------------------------------------------------------------------------
