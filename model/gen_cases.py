@@ -1535,7 +1535,7 @@ def run_registers(seed):
     # A rank-map write leaves the staging registers as written, while the
     # macro returns the entry's old value. Entries 44 and 300 share a row of
     # the two macros, and a write to one must not reach the other.
-    run.mark(0x70B)
+    run.mark(0x70A)
     for first, second in ((300, 44), (44, 300)):
         kept = random.getrandbits(64)
         run.write_map(first, kept)
@@ -1551,8 +1551,16 @@ def run_registers(seed):
     for index in (44, 300):
         run.write_map(index, node_header(index))
 
+    # Dividers with the high count bits in use, over several tick periods
+    run.mark(0x70B)
+    run.write(TICK_DIVIDER, 2999)
+    run.command(OP_READ_DELTA, 0, TIMESTAMP, 30000, 9 | 11 << 16)
+    run.write(TICK_DIVIDER, 1499)
+    run.command(OP_READ_DELTA, 0, TIMESTAMP, 15000, 9 | 11 << 16)
+    run.write(TICK_DIVIDER, 0)
+
     # Transfers for another slave on the bus change nothing
-    run.mark(0x70A)
+    run.mark(0x70C)
     run.write(TICK_DIVIDER, 0x1234)
     run.write(MAP_INDEX, 5)
     run.command(OP_UNSELECTED, 1, TICK_DIVIDER, 0x4321)
