@@ -541,6 +541,19 @@ def run_doubling(seed):
                 run.random.shuffle(frames)
             take_all(run, frames, timed=False)
         run.check_drops()
+
+    # Every park bit of every segment record. The network frames of each
+    # segment come from the last step down, ahead of the host's
+    # contribution, in both parities, so each of the 10 steps parks once.
+    run.mark(0x2F1)
+    deep = Communicator(5, 512, 511, DOUBLING, INT32, SUM, 1, beats_log2=0, segments_log2=2)
+    for batch in batches(run, [deep]):
+        for sequence in (0, 1):
+            item = collective(run, deep, sequence)
+            network = sorted(item.rx, key=lambda frame: -frame.tags["step"])
+            take_all(run, network + item.host_in, timed=False)
+        run.check_event()
+    run.check_drops()
     return run
 
 # ----------------------------------------------------------------------------
@@ -1570,6 +1583,7 @@ def run_registers(seed):
     run.read(TICK_DIVIDER, 0x1234)
     run.read(MAP_INDEX, 5)
     run.write(TICK_DIVIDER, 0)
+
     run.check_drops()
     return run
 
