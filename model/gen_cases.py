@@ -1584,6 +1584,13 @@ def run_registers(seed):
     run.read(MAP_INDEX, 5)
     run.write(TICK_DIVIDER, 0)
 
+    # A write to EVENT is ignored, and only a read takes the event
+    run.mark(0x70D)
+    comm = Communicator(30, 2, 0, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    for batch in batches(run, [comm]):
+        take_all(run, natural_order(collective(run, comm, 0)), timed=False)
+        run.write(EVENT, MASK)
+        run.check_event()
     run.check_drops()
     return run
 
