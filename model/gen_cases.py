@@ -1591,6 +1591,20 @@ def run_registers(seed):
         take_all(run, natural_order(collective(run, comm, 0)), timed=False)
         run.write(EVENT, MASK)
         run.check_event()
+
+    # EVENT is polled while each collective completes. Each frame starts
+    # after a gap that moves by one cycle each round, so the reads fall in
+    # every cycle around the event, and each read must give either no event
+    # or the whole new one.
+    run.mark(0x70E)
+    comm = Communicator(35, 2, 0, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    for batch in batches(run, [comm]):
+        for sequence in range(92):
+            for frame in natural_order(collective(run, comm, sequence)):
+                run.take(frame, gap=8 + sequence % 23, timed=False)
+            run.release()
+            run.check_event()
+            run.wait_idle()
     run.check_drops()
     return run
 
