@@ -81,6 +81,7 @@ OP_BURST          = 0x1B
 OP_EVENT_ALLOW    = 0x1C
 OP_POLL_EVENT     = 0x1D
 OP_UNSELECTED     = 0x20
+OP_POLL_CHANGE    = 0x21
 
 # Reset flags
 RESET_AHB_AFTER   = 1
@@ -1113,6 +1114,32 @@ def run_errors(seed):
             run.write(IRQ_STATUS, 0x7)
             run.engine.irq_status = 0
             run.read(ACTIVE_LO, 0, 1 << comm.index)
+    run.check_drops()
+
+    # DROP_CAUSE is polled while drops of two causes on two communicators
+    # alternate. Each frame starts after a gap that moves by one cycle each
+    # round, so the reads fall in every cycle around the drop, and each read
+    # must give the old cause or the whole new one.
+    run.mark(0x514)
+    live = Communicator(20, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    stopped = Communicator(21, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    for batch in batches(run, [live]):
+        late = with_field(collective(run, live, 0).rx[0], 0, 10, 8, 100)
+        idle = collective(run, stopped, 0).rx[0]
+        previous = None
+        for number in range(92):
+            frame, cause, index = (late, model.DROP_SEQUENCE, live.index) if number % 2 else \
+                (idle, model.DROP_INACTIVE, stopped.index)
+            got, issued, _ = run.take(frame, gap=8 + number % 23, timed=False)
+            assert got == cause and not issued
+            run.release()
+            value = 1 << 31 | cause << 24 | index << 16
+            if previous is None:
+                run.command(OP_POLL, 0, DROP_CAUSE, value, 0x8F3F0000)
+            else:
+                run.command(OP_POLL_CHANGE, DROP_CAUSE, previous, value, 0x8F3F0000)
+            previous = value
+            run.wait_idle()
     run.check_drops()
     return run
 
