@@ -80,6 +80,8 @@ OP_BUSY           = 0x1A
 OP_BURST          = 0x1B
 OP_EVENT_ALLOW    = 0x1C
 OP_POLL_EVENT     = 0x1D
+OP_UNSELECTED     = 0x20
+OP_POLL_CHANGE    = 0x21
 
 # Reset flags
 RESET_AHB_AFTER   = 1
@@ -540,6 +542,19 @@ def run_doubling(seed):
                 run.random.shuffle(frames)
             take_all(run, frames, timed=False)
         run.check_drops()
+
+    # Every park bit of every segment record. The network frames of each
+    # segment come from the last step down, ahead of the host's
+    # contribution, in both parities, so each of the 10 steps parks once.
+    run.mark(0x2F1)
+    deep = Communicator(5, 512, 511, DOUBLING, INT32, SUM, 1, beats_log2=0, segments_log2=2)
+    for batch in batches(run, [deep]):
+        for sequence in (0, 1):
+            item = collective(run, deep, sequence)
+            network = sorted(item.rx, key=lambda frame: -frame.tags["step"])
+            take_all(run, network + item.host_in, timed=False)
+        run.check_event()
+    run.check_drops()
     return run
 
 # ----------------------------------------------------------------------------
@@ -1071,6 +1086,61 @@ def run_errors(seed):
         take_all(run, natural_order(collective(run, comm, 0)), timed=True)
         run.check_event()
     run.check_drops()
+
+    # One byte lane missing from a header, for every lane on both inputs
+    run.mark(0x512)
+    comm = Communicator(10, 8, 3, DOUBLING, INT32, SUM, 0, beats_log2=1)
+    for batch in batches(run, [comm]):
+        item = collective(run, comm, 0)
+        network = [frame for frame in item.rx if frame.tags["step"] == 0][0]
+        for lane in range(32):
+            for frame in (network, item.host_in[0]):
+                expect_drop(run, partial_keep(frame, 0, MASK & ~(1 << lane)), model.DROP_MALFORMED)
+
+    # One byte lane missing from the first payload beat of a frame whose
+    # header is sound poisons the collective
+    run.mark(0x513)
+    for number, lane in enumerate((0, 13, 31)):
+        comm = Communicator(11 + number, 8, 3, DOUBLING, INT32, SUM, 0, beats_log2=2)
+        for batch in batches(run, [comm]):
+            item = collective(run, comm, 0)
+            take_all(run, item.host_in, timed=False)
+            frame = [frame for frame in item.rx if frame.tags["step"] == 0][0]
+            run.take(partial_keep(frame, 1, MASK & ~(1 << lane)), timed=False)
+            run.wait_idle()
+            poisoned += 1
+            run.check_event()
+            run.read(POISON_COUNT, poisoned)
+            run.write(IRQ_STATUS, 0x7)
+            run.engine.irq_status = 0
+            run.read(ACTIVE_LO, 0, 1 << comm.index)
+    run.check_drops()
+
+    # DROP_CAUSE is polled while drops of two causes on two communicators
+    # alternate. Each frame starts after a gap that moves by one cycle each
+    # round, so the reads fall in every cycle around the drop, and each read
+    # must give the old cause or the whole new one.
+    run.mark(0x514)
+    live = Communicator(20, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    stopped = Communicator(21, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    for batch in batches(run, [live]):
+        late = with_field(collective(run, live, 0).rx[0], 0, 10, 8, 100)
+        idle = collective(run, stopped, 0).rx[0]
+        previous = None
+        for number in range(92):
+            frame, cause, index = (late, model.DROP_SEQUENCE, live.index) if number % 2 else \
+                (idle, model.DROP_INACTIVE, stopped.index)
+            got, issued, _ = run.take(frame, gap=8 + number % 23, timed=False)
+            assert got == cause and not issued
+            run.release()
+            value = 1 << 31 | cause << 24 | index << 16
+            if previous is None:
+                run.command(OP_POLL, 0, DROP_CAUSE, value, 0x8F3F0000)
+            else:
+                run.command(OP_POLL_CHANGE, DROP_CAUSE, previous, value, 0x8F3F0000)
+            previous = value
+            run.wait_idle()
+    run.check_drops()
     return run
 
 # ----------------------------------------------------------------------------
@@ -1456,6 +1526,112 @@ def run_registers(seed):
             run.read(WAIT_STATUS, 0, 1 << 31)
             run.check_event()
     run.write(TICK_DIVIDER, 0)
+
+    # A runner-up that is stopped leaves the pair at its next visit, so it
+    # is not shown when the oldest completes. The read follows the oldest's
+    # output within one scan, and the rounds move the scan position.
+    run.mark(0x708)
+    run.write(TICK_DIVIDER, 3)
+    for number in range(8):
+        oldest = Communicator(8 + number, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+        runner = Communicator(40 + number, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+        for batch in batches(run, [oldest, runner]):
+            first = collective(run, oldest, 0)
+            second = collective(run, runner, 0)
+            take_all(run, first.host_in, timed=False)
+            run.wait(200)
+            take_all(run, second.host_in, timed=False)
+            run.wait(200 + 9 * number)
+            run.read(WAIT_STATUS, 1 << 31 | oldest.index << 16, 0x803F0000)
+            run.set_active([runner.index], False)
+            run.wait(150)
+            group = run.new_group()
+            run.take(first.rx[0], timed=False, group=group)
+            run.release()
+            run.command(OP_WAIT_GROUP, 0, group)
+            run.read(WAIT_STATUS, 0, 1 << 31)
+            run.wait_idle()
+            run.check_event()
+    run.write(TICK_DIVIDER, 0)
+
+    # A network frame that parks ahead of the host's contribution starts the
+    # wait, and the combine that completes the collective ends it
+    run.mark(0x709)
+    run.write(TICK_DIVIDER, 3)
+    for number in range(4):
+        comm = Communicator(20 + number, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+        for batch in batches(run, [comm]):
+            item = collective(run, comm, 0)
+            run.read(WAIT_STATUS, 0, 1 << 31)
+            take_all(run, item.rx, timed=False)
+            run.wait(120 + 5 * number)
+            run.read_range(WAIT_STATUS, 1 << 31 | comm.index << 16 | 1,
+                           1 << 31 | comm.index << 16 | 255)
+            take_all(run, item.host_in, timed=False)
+            run.read(WAIT_STATUS, 0, 1 << 31)
+            run.check_event()
+    run.write(TICK_DIVIDER, 0)
+
+    # A rank-map write leaves the staging registers as written, while the
+    # macro returns the entry's old value. Entries 44 and 300 share a row of
+    # the two macros, and a write to one must not reach the other.
+    run.mark(0x70A)
+    for first, second in ((300, 44), (44, 300)):
+        kept = random.getrandbits(64)
+        run.write_map(first, kept)
+        for _ in range(2):
+            value = random.getrandbits(64)
+            run.write_map(second, value)
+            run.read(MAP_DATA_LO, value & MASK)
+            run.read(MAP_DATA_HI, value >> 32)
+        run.write(MAP_INDEX, first)
+        run.write(MAP_CMD, 0)
+        run.read(MAP_DATA_LO, kept & MASK)
+        run.read(MAP_DATA_HI, kept >> 32)
+    for index in (44, 300):
+        run.write_map(index, node_header(index))
+
+    # Dividers with the high count bits in use, over several tick periods
+    run.mark(0x70B)
+    run.write(TICK_DIVIDER, 2999)
+    run.command(OP_READ_DELTA, 0, TIMESTAMP, 30000, 9 | 11 << 16)
+    run.write(TICK_DIVIDER, 1499)
+    run.command(OP_READ_DELTA, 0, TIMESTAMP, 15000, 9 | 11 << 16)
+    run.write(TICK_DIVIDER, 0)
+
+    # Transfers for another slave on the bus change nothing
+    run.mark(0x70C)
+    run.write(TICK_DIVIDER, 0x1234)
+    run.write(MAP_INDEX, 5)
+    run.command(OP_UNSELECTED, 1, TICK_DIVIDER, 0x4321)
+    run.command(OP_UNSELECTED, 1, MAP_INDEX, 0x0AA)
+    run.command(OP_UNSELECTED, 0, CTX_CMD)
+    run.command(OP_UNSELECTED, 1, MAP_CMD, 1)
+    run.read(TICK_DIVIDER, 0x1234)
+    run.read(MAP_INDEX, 5)
+    run.write(TICK_DIVIDER, 0)
+
+    # A write to EVENT is ignored, and only a read takes the event
+    run.mark(0x70D)
+    comm = Communicator(30, 2, 0, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    for batch in batches(run, [comm]):
+        take_all(run, natural_order(collective(run, comm, 0)), timed=False)
+        run.write(EVENT, MASK)
+        run.check_event()
+
+    # EVENT is polled while each collective completes. Each frame starts
+    # after a gap that moves by one cycle each round, so the reads fall in
+    # every cycle around the event, and each read must give either no event
+    # or the whole new one.
+    run.mark(0x70E)
+    comm = Communicator(35, 2, 0, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    for batch in batches(run, [comm]):
+        for sequence in range(92):
+            for frame in natural_order(collective(run, comm, sequence)):
+                run.take(frame, gap=8 + sequence % 23, timed=False)
+            run.release()
+            run.check_event()
+            run.wait_idle()
     run.check_drops()
     return run
 
