@@ -6,19 +6,19 @@ scan_engine,bench_lanes,4
 scan_engine,bench_network_mbps_doubling,63734
 scan_engine,bench_network_mbps_sequential,53938
 scan_engine,bench_payload_mbps,106882
-scan_engine,cell_area_um2,10611.4
+scan_engine,cell_area_um2,10518.3
 scan_engine,core_area_um2,37378.9
 scan_engine,die_area_um2,39104
 scan_engine,excepted_endpoints,372
 scan_engine,exceptions,16
-scan_engine,hold_slack_ns,0.007913
+scan_engine,hold_slack_ns,0.005423
 scan_engine,max_delays_ns,1.111
 scan_engine,period_ns,1.111
-scan_engine,power_mw,82.6566
-scan_engine,setup_slack_ns,0.06178
+scan_engine,power_mw,82.5415
+scan_engine,setup_slack_ns,0.048809
 scan_engine,synth_cells,53168
 scan_engine,timed_endpoints,69888
-scan_engine,wire_length_um,801700
+scan_engine,wire_length_um,790160
 scan_engine_eco_a,array_mbps_at_8_lanes,230360
 scan_engine_eco_a,bench_array_mbps,115180
 scan_engine_eco_a,bench_cycles,16367
@@ -26,20 +26,20 @@ scan_engine_eco_a,bench_lanes,4
 scan_engine_eco_a,bench_network_mbps_doubling,63734
 scan_engine_eco_a,bench_network_mbps_sequential,53938
 scan_engine_eco_a,bench_payload_mbps,106819
-scan_engine_eco_a,cell_area_um2,10613
+scan_engine_eco_a,cell_area_um2,10519.9
 scan_engine_eco_a,core_area_um2,37378.9
 scan_engine_eco_a,die_area_um2,39104
 scan_engine_eco_a,eco_instances,13
 scan_engine_eco_a,excepted_endpoints,372
 scan_engine_eco_a,exceptions,16
-scan_engine_eco_a,hold_slack_ns,0.007913
+scan_engine_eco_a,hold_slack_ns,0.005423
 scan_engine_eco_a,max_delays_ns,1.111
 scan_engine_eco_a,period_ns,1.111
-scan_engine_eco_a,power_mw,82.6618
-scan_engine_eco_a,setup_slack_ns,0.061778
+scan_engine_eco_a,power_mw,82.5465
+scan_engine_eco_a,setup_slack_ns,0.048809
 scan_engine_eco_a,synth_cells,52609
 scan_engine_eco_a,timed_endpoints,69896
-scan_engine_eco_a,wire_length_um,801969
+scan_engine_eco_a,wire_length_um,790434
 scan_engine_eco_b,array_mbps_at_8_lanes,230550
 scan_engine_eco_b,bench_array_mbps,115275
 scan_engine_eco_b,bench_cycles,16367
@@ -47,17 +47,17 @@ scan_engine_eco_b,bench_lanes,4
 scan_engine_eco_b,bench_network_mbps_doubling,63734
 scan_engine_eco_b,bench_network_mbps_sequential,53938
 scan_engine_eco_b,bench_payload_mbps,106882
-scan_engine_eco_b,cell_area_um2,10619.7
+scan_engine_eco_b,cell_area_um2,10528.1
 scan_engine_eco_b,core_area_um2,37378.9
 scan_engine_eco_b,die_area_um2,39104
-scan_engine_eco_b,eco_instances,85
+scan_engine_eco_b,eco_instances,79
 scan_engine_eco_b,excepted_endpoints,372
 scan_engine_eco_b,exceptions,16
-scan_engine_eco_b,hold_slack_ns,0.006697
+scan_engine_eco_b,hold_slack_ns,0.005423
 scan_engine_eco_b,max_delays_ns,1.111
 scan_engine_eco_b,period_ns,1.111
-scan_engine_eco_b,power_mw,82.6716
-scan_engine_eco_b,setup_slack_ns,0.019092
+scan_engine_eco_b,power_mw,82.5606
+scan_engine_eco_b,setup_slack_ns,0.046945
 scan_engine_eco_b,synth_cells,52675
 scan_engine_eco_b,timed_endpoints,69920
-scan_engine_eco_b,wire_length_um,804997
+scan_engine_eco_b,wire_length_um,793771
