@@ -593,3 +593,15 @@ or run that covers it.
      - The hand-off sessions and the final stage read the SPEF first, as
        sign-off does. All figures of run 26 then agree within 0.1 ps.
      - Run 26, ``make handoff``
+   * - R17
+     - At most seeds other than the release draw the mutants check misses
+       its bar, on survivors in base logic such as the write-buffer insert
+       position of ``psum_bank``, lane clock-gate enables and the runner-up
+       of ``wait_tracker`` (169 survivors over seeds 1 to 20).
+     - Medium
+     - Open in part. The testbench gained eleven checks that catch 21 of
+       them, among them the runner-up, and arguments A1 to A8 cover 44 that
+       no input sequence at 4 lanes shows, the clock-gate enables and the
+       write-buffer insert position among them. 104 remain open and stand
+       in ``signoff/pending``.
+     - Run 25, the mutants check at each seed

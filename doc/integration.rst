@@ -175,10 +175,11 @@ Every pin, its position and the port budgets are the same in all three
 revisions. The driver software must check for revision B, as the
 specification describes, before it uses ``LATE_LIMIT``.
 
-Each revision is built by ``make eco`` from the routed base. In release 1.1
-the base is the layout built from the sources of commit a3e53a0 (run 21d),
-whose clock tree and route stages differ from release 1.0's, and in release
-1.0 it was the layout of commit 351e49d (run 16). The RTL,
+Each revision is built by ``make eco`` from the routed base. In release 1.2
+the base is the layout built from the sources of commit 4aa67aa (run 26b),
+whose clock tree, route and final stages time on the sign-off extraction.
+In release 1.1 it was the layout of commit a3e53a0 (run 21d), and in
+release 1.0 that of commit 351e49d (run 16). The RTL,
 testbench and model changes of a revision are patches in ``eco/``, applied to
 a copy of the sources, and the copy is synthesized as the base is. The patched
 netlist then gets the base's scan flops and chains, and each new flop is
@@ -302,22 +303,22 @@ uncertainty taken off, once with the SDC's derates and once without. Setup
 and hold are the times before and after the clock edge at the pins between
 which the input must be stable.
 
-The table below gives the figures of the base revision of release 1.1 (in
-ps), from ``make handoff`` after the release run. Those of revisions A and B differ from them by 0.1 ps at
-most. The extracted clock-to-output delays without derate are those of the
-models within 0.2 ps (434.0 / 1.05 = 413.3).
+The table below gives the figures of the base revision of release 1.2 (in
+ps), from ``make handoff`` after the release run. Those of revisions A and B
+differ from them by 0.1 ps at most. The extracted clock-to-output delays
+without derate are those of the models within 0.1 ps (435.7 / 1.05 = 415.0).
 
 =====================  ======  ========================  =======  =========  =========
 Port                   Corner  Figure                    Model    Extracted  No derate
 =====================  ======  ========================  =======  =========  =========
-``host_in_tdata[0]``   SS      Setup                     12.3     12.3       -8.0
-``host_in_tdata[0]``   SS      Hold                      136.9    136.9      120.2
-``host_out_tdata[0]``  SS      Clock to output, late     413.4    434.0      413.4
-``host_out_tdata[0]``  SS      Clock to output, early    379.9    361.0      380.0
-``host_in_tdata[0]``   FF      Setup                     -15.9    -15.9      -26.7
-``host_in_tdata[0]``   FF      Hold                      91.7     91.6       82.7
-``host_out_tdata[0]``  FF      Clock to output, late     217.3    228.0      217.2
-``host_out_tdata[0]``  FF      Clock to output, early    204.1    194.0      204.2
+``host_in_tdata[0]``   SS      Setup                     -3.8     -3.8       -23.3
+``host_in_tdata[0]``   SS      Hold                      144.3    144.3      128.7
+``host_out_tdata[0]``  SS      Clock to output, late     414.9    435.7      414.9
+``host_out_tdata[0]``  SS      Clock to output, early    380.7    361.8      380.8
+``host_in_tdata[0]``   FF      Setup                     -23.3    -23.3      -33.7
+``host_in_tdata[0]``   FF      Hold                      95.2     95.2       86.7
+``host_out_tdata[0]``  FF      Clock to output, late     217.8    228.7      217.8
+``host_out_tdata[0]``  FF      Clock to output, early    204.8    194.7      204.9
 =====================  ======  ========================  =======  =========  =========
 
 The setup and hold checks of the models agree with the extracted figures

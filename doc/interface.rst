@@ -550,7 +550,8 @@ three fabric cycles later.
 tdata of tx and host_out stays not defined after a core reset until the first
 beat on its stream. The output stage loads its data register in every cycle of
 the reset from whatever the pipeline holds, which depends on the work that the
-reset cut, and keeps the last value while tvalid is low.
+reset cut, and holds that value while tvalid is low. Users must not rely on
+it, since tdata is not defined then.
 
 A frame cut by a core reset leaves the transmit pipeline and host DMA with a
 partial frame, and the engine's next beat on that stream is the header of a

@@ -71,9 +71,9 @@ testbenches pass with their 12 runs. Revision A's patch applied unchanged.
 The table gives the caught mutants of each draw, over all modules and in
 control logic, against the bars of 26 and 14. The draws before the changes
 ran from a clean checkout of the release 1.1 testbench (commit b99a341).
-The draws after the changes ran on the testbench of the commit in the
-Bench column. The release draw and seeds 1 to 4 were run again before the
-last four sections (2F1, 70D, 70E and 514) were added. The last column
+The draws after the changes are runs of the mutants check on the
+testbench of release 1.2 (commit 4aa67aa, the record run's), each draw with
+its own seed. The last column
 gives how many of the draw's survivors the final testbench catches when
 each survivor is simulated again on its own with every run, as the check
 does. That column is not a run of the check. A mutant that a proof shows
@@ -83,37 +83,41 @@ not count.
 =======  ==========  ==========  =====  ==========  ==========  =====  =========  ==========
 Draw     All         Control     Bars   All         Control     Bars   Bench      Survivors
 =======  ==========  ==========  =====  ==========  ==========  =====  =========  ==========
-release  29/30       17/20       pass   29/30       17/20       pass   3bb3a56    0/4
-1        24/30       15/20       fail   25/30       17/20       fail   3bb3a56    4/11
-2        28/30       13/20       fail   29/30       14/20       pass   3bb3a56    2/9
-3        23/30       18/20       fail   23/30       18/20       fail   3bb3a56    1/9
-4        25/30       18/20       fail   25/30       18/20       fail   3bb3a56    0/7
-5        24/30       18/20       fail   25/30       18/20       fail   fbe44b1    1/8
-6        28/30       17/20       pass   not run                                   3/5
-7        23/30       20/20       fail   not run                                   1/7
-8        24/30       17/20       fail   not run                                   2/9
-9        26/30       19/20       pass   not run                                   1/5
-10       23/30       17/20       fail   not run                                   1/10
-11       28/30       16/20       pass   not run                                   1/6
-12       21/30       15/20       fail   not run                                   1/14
-13       24/30       15/20       fail   not run                                   2/11
-14       25/30       16/20       fail   not run                                   1/9
-15       26/30       16/20       pass   not run                                   0/8
-16       24/30       18/20       fail   not run                                   0/8
-17       26/30       12/20       fail   not run                                   0/12
-18       25/30       19/20       fail   not run                                   0/6
-19       25/30       16/20       fail   not run                                   0/9
-20       26/30       18/20       pass   not run                                   0/6
+release  29/30       17/20       pass   29/30       17/20       pass   4aa67aa    0/4
+1        24/30       15/20       fail   25/30       18/20       fail   4aa67aa    4/11
+2        28/30       13/20       fail   29/30       14/20       pass   4aa67aa    2/9
+3        23/30       18/20       fail   24/30       18/20       fail   4aa67aa    1/9
+4        25/30       18/20       fail   25/30       18/20       fail   4aa67aa    0/7
+5        24/30       18/20       fail   25/30       18/20       fail   4aa67aa    1/8
+6        28/30       17/20       pass   29/30       19/20       pass   4aa67aa    3/5
+7        23/30       20/20       fail   24/30       20/20       fail   4aa67aa    1/7
+8        24/30       17/20       fail   26/30       17/20       pass   4aa67aa    2/9
+9        26/30       19/20       pass   27/30       19/20       pass   4aa67aa    1/5
+10       23/30       17/20       fail   24/30       17/20       fail   4aa67aa    1/10
+11       28/30       16/20       pass   28/30       17/20       pass   4aa67aa    1/6
+12       21/30       15/20       fail   22/30       15/20       fail   4aa67aa    1/14
+13       24/30       15/20       fail   26/30       15/20       pass   4aa67aa    2/11
+14       25/30       16/20       fail   26/30       16/20       pass   4aa67aa    1/9
+15       26/30       16/20       pass   26/30       16/20       pass   4aa67aa    0/8
+16       24/30       18/20       fail   24/30       18/20       fail   4aa67aa    0/8
+17       26/30       12/20       fail   26/30       12/20       fail   4aa67aa    0/12
+18       25/30       19/20       fail   25/30       19/20       fail   4aa67aa    0/6
+19       25/30       16/20       fail   25/30       16/20       fail   4aa67aa    0/9
+20       26/30       18/20       pass   26/30       18/20       pass   4aa67aa    0/6
 =======  ==========  ==========  =====  ==========  ==========  =====  =========  ==========
 
 Before the changes, 6 of the 21 draws met both bars: the release draw and
-seeds 6, 9, 11, 15 and 20. On the changed testbench the release draw keeps
-29 of 30 and 17 of 20, because its four survivors are clock-gate enables
-and write-buffer terms that no port shows (A1, A2). Seed 2 now meets both
-bars. Seeds 1, 3, 4 and 5 still miss the bar over all modules, at 25, 23,
-25 and 25 of 30. Over seeds 1 to 20 the final testbench catches 21 of the 169
-survivors when they are simulated again, in the register file, the receive
-ports, the rank map, the wait tracker and the context macro.
+seeds 6, 9, 11, 15 and 20. On the testbench of release 1.2, 10 do: the
+release draw and seeds 2, 6, 8, 9, 11, 13, 14, 15 and 20. The release draw
+keeps 29 of 30 and 17 of 20, because its four survivors are clock-gate
+enables and write-buffer terms that no port shows (A1, A2). Seeds 1, 3, 4,
+5, 7, 10, 12, 16, 18 and 19 still miss the bar over all modules, at 22 to
+25 of 30, and seed 17 the bar in control logic, at 12 of 20. Over seeds 1
+to 20 the final testbench catches 21 of the 169 survivors when they are
+simulated again, in the register file, the receive ports, the rank map,
+the wait tracker and the context macro. Earlier runs of the release draw
+and seeds 1 to 5 on intermediate testbenches gave the same or one fewer
+caught mutant and are not listed.
 
 3. Survivors
 ------------
@@ -1072,26 +1076,30 @@ write, and ``+test=errors`` caught it:
    rtl/register_file.sv:176: u_register_file.write_irq_enable stuck at 1 as the
    condition of 'irq_enable <= request_wdata[3:0];'   caught, test=errors
 
-The compare of the age with the limit and bit 3 of the status and of the
-interrupt level were not drawn. After 19 seeds they still rest on
-``+test=late`` alone, and the revision's testbench patch gained no test.
+Seeds 20 to 40 were then drawn on the testbench of release 1.2 (commit
+4aa67aa), beside the record run. 15 of the 21 draws meet both bars. Three
+mutants fell on changed lines, and all three were caught:
+
+.. code-block:: text
+
+   seed 24  rtl/register_file.sv:176: write_irq_enable stuck at 0      caught, test=errors
+   seed 31  rtl/register_file.sv:182: write_late_limit inverted        caught, test=late
+   seed 37  rtl/register_file.sv:182: write_late_limit inverted        caught, test=late
+
+The compare of the age with the limit (``late_wait``) and bit 3 of the
+status and of the interrupt level were not drawn. After 40 seeds they still
+rest on ``+test=late`` alone, and the revision's testbench patch gained no
+test for them.
 
 6. Not checked
 --------------
 
 The items below were not run or not checked in this run.
 
-* The mutants check after the changes at seeds 6 to 20. For these
-  seeds the table of section 2 gives only the survivors simulated again on
-  the final testbench.
-* The release draw and seeds 1 to 4 on the final testbench. They were run
-  on the testbench of commit 3bb3a56, and their survivors were simulated
-  again on the final one.
 * Revision A's new logic, which was not drawn again.
-* The gate-level runs and the coverage check on the new testbench, and
-  ``make ci``. The new sections lengthen the gate-level runs of the
-  registers, errors and doubling cases in the same proportion as the RTL
-  runs.
+* The gate-level runs and the coverage check ran on the new testbench
+  only in one partial sign-off run of the base before the record run, and
+  in the record and release runs of release 1.2 (run 28).
 * The four-state simulator ran the registers, errors and doubling runs
   only, the three that changed.
 

@@ -144,7 +144,24 @@ there. The earlier stages leave 2,770 and 5,143 short paths above their
 margins, which the repair on extracted wires sees with their real slack.
 On run 26b only 4 ends failed there.
 
-6. Not checked
+6. Run 26a
+----------
+
+The first build, run 26a, read the SPEF once for each corner. The shift
+scenes, which the final stage defines as scenes of their own, then had no
+parasitics, and its report showed 15 failing shift hold ends at FF, down to
+-11.2 ps, on bare wires:
+
+.. code-block:: text
+
+   scene shift_fast min worst   -11.2 failing    15  u_reduction_array.gen_lane[0].u_lane.ex2_value[5]$_DFF_P_/SI
+
+The kit has one set of rules, so one SPEF serves every scene, and the
+stages read it once for all of them since run 26b. The functional figures
+of run 26a's final report equal run 26b's (+48.7 ps of setup at SS, +5.3 ps
+of hold at FF).
+
+7. Not checked
 --------------
 
 Run 26b was judged by the slack, electrical, power and frozen checks and

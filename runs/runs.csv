@@ -47,3 +47,12 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 23d_release_base_1_1,release (sign-off),61.8,0,7.9,,0,10611
 23e_release_eco_a_1_1,release (sign-off),61.8,0,7.9,,0,10613
 23f_release_eco_b_1_1,release (sign-off),19.1,0,6.7,,0,10620
+26a_signoff_parasitics,final (flow report; shift scenes on bare wires),48.7,0,-11.2,,,10518
+26b_signoff_parasitics,final (flow report),48.7,0,5.3,,,10518
+26b_signoff_parasitics,sign-off slack and power only,48.8,0,5.4,,,
+27a_eco_a_on_1_2,ECO final (sign-off slack and power only),48.8,0,5.4,,,
+27b_eco_b_on_1_2,ECO final (sign-off slack and power only),46.9,0,5.4,,,
+27t_eco_b_script_on_1_1,ECO routed (flow on sign-off extraction),35.6,0,4.7,,,
+28a_record_base_1_2,final (sign-off),48.8,0,5.4,,0,10518
+28b_record_eco_a_1_2,ECO final (sign-off),48.8,0,5.4,,0,10520
+28c_record_eco_b_1_2,ECO final (sign-off),46.9,0,5.4,,0,10528
