@@ -111,7 +111,7 @@ FABRIC_RESET_CYCLES = 3
 
 SCRIPT_DEPTH = 8192
 BEAT_DEPTH   = 32768
-FRAME_DEPTH  = 4096
+FRAME_DEPTH  = 8192
 EVENT_LIST   = 512
 
 # ----------------------------------------------------------------------------
@@ -1140,6 +1140,36 @@ def run_errors(seed):
                 run.command(OP_POLL_CHANGE, DROP_CAUSE, previous, value, 0x8F3F0000)
             previous = value
             run.wait_idle()
+    run.check_drops()
+
+    # Every reserved header bit alone, on frames that are sound otherwise
+    run.mark(0x515)
+    comm = Communicator(22, 8, 3, DOUBLING, INT32, SUM, 0, beats_log2=0)
+    reserved = [(0, 31)] + [(1, bit) for bit in range(12, 32)] \
+        + [(2, bit) for bit in range(9, 32)] \
+        + [(word, bit) for word in range(3, 8) for bit in range(32)]
+    for batch in batches(run, [comm]):
+        item = collective(run, comm, 0)
+        network = [frame for frame in item.rx if frame.tags["step"] == 0][0]
+        for word, bit in reserved:
+            for frame in (network, item.host_in[0]):
+                got, issued, _ = run.take(with_header(frame, word, set_bits=1 << bit),
+                                          timed=False, group=0)
+                assert got == model.DROP_MALFORMED and not issued
+        run.wait_idle()
+        run.check_drops()
+
+    # DROP_COUNT carries into bit 13. Header-only frames are the shortest
+    # drops, and both inputs share them, since one input's frame table
+    # cannot hold 8,192.
+    run.mark(0x516)
+    comm = Communicator(23, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    item = collective(run, comm, 0)
+    short = [truncated(item.rx[0], 0), truncated(item.host_in[0], 0)]
+    for number in range(0x2008 - run.engine.drop_count):
+        got, issued, _ = run.take(short[number % 2], timed=False, group=0)
+        assert got == model.DROP_MALFORMED and not issued
+    run.wait_idle()
     run.check_drops()
     return run
 
