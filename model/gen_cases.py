@@ -1663,6 +1663,16 @@ def run_registers(seed):
             run.check_event()
             run.wait_idle()
     run.check_drops()
+
+    # Reads of MAP_INDEX leave it as written, and the rank-map read that
+    # follows uses it
+    run.mark(0x70F)
+    run.write(MAP_INDEX, 300)
+    run.read(MAP_INDEX, 300)
+    run.read(MAP_INDEX, 300)
+    run.write(MAP_CMD, 0)
+    run.read(MAP_DATA_LO, node_header(300) & MASK)
+    run.read(MAP_DATA_HI, node_header(300) >> 32)
     return run
 
 # ----------------------------------------------------------------------------
