@@ -510,6 +510,22 @@ def run_operations(seed):
         run.check_event()
         run.check_drops()
     run.read(IRQ_STATUS, 0x4, 0x7)
+
+    # Lone 16-beat combines. Operand B is read in every issue cycle for 32
+    # cycles, and each unit takes four write-backs meanwhile, which must
+    # reach the macros without holding the issue for a cycle.
+    run.mark(0x2E2)
+    long_frames = random_module.Random(0x2E2)
+    comms = [Communicator(0, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=4),
+             Communicator(1, 3, 2, SEQUENTIAL, INT32, SUM, 1, beats_log2=4),
+             Communicator(2, 2, 1, SEQUENTIAL, FP32, MAX, 0, beats_log2=4)]
+    for batch in batches(run, comms):
+        for comm in batch:
+            contributions = model.make_contributions(long_frames, comm)
+            item = Collective(comm, 0, contributions, run.engine.rank_map)
+            take_all(run, natural_order(item))
+        run.check_event()
+        run.check_drops()
     return run
 
 # ----------------------------------------------------------------------------
