@@ -749,6 +749,47 @@ def run_hazards(seed):
             run.wait_idle()
             take_all(run, steps[2:], timed=False)
         run.check_drops()
+
+    # Two sets of communicators share the array: one set's host frames and
+    # the other set's network frames arrive together, then the roles swap.
+    # Write-backs of two- and four-beat frames meet reads of other rows in
+    # their unit, and ranks 0 and 1 read the same entries again for each
+    # resend.
+    run.mark(0x304)
+    mixed = random_module.Random(0x304)
+    shapes = [(DOUBLING, 16, 0), (DOUBLING, 16, 1), (DOUBLING, 8, 0), (DOUBLING, 8, 5),
+              (DOUBLING, 32, 1), (DOUBLING, 16, 3), (SEQUENTIAL, 5, 2)]
+    kinds = [(INT32, SUM), (INT32, SUM), (FP32, SUM), (BF16, MAX), (INT32, MIN)]
+    comms = []
+    for number in range(28):
+        schedule, size, rank = shapes[number % len(shapes)]
+        dtype, op = kinds[number % len(kinds)]
+        comms.append(Communicator(number, size, rank, schedule, dtype, op, number % 3 != 2,
+                                  beats_log2=mixed.choice((1, 2, 2)),
+                                  segments_log2=mixed.choice((0, 1))))
+    for batch in batches(run, comms):
+        items = {}
+        for comm in batch:
+            contributions = model.make_contributions(mixed, comm)
+            items[comm.index] = Collective(comm, 0, contributions, run.engine.rank_map)
+        first = [comm for comm in batch if comm.index % 2 == 0]
+        second = [comm for comm in batch if comm.index % 2 == 1]
+        for hosts, networks in ((first, second), (second, first)):
+            frames = [frame for comm in hosts for frame in items[comm.index].host_in]
+            mixed.shuffle(frames)
+            network = []
+            for comm in networks:
+                steps = list(items[comm.index].rx)
+                mixed.shuffle(steps)
+                network.append(steps)
+            while any(network):
+                choice = mixed.choice([steps for steps in network if steps])
+                frames.append(choice.pop(0))
+            for frame in frames:
+                run.take(frame, timed=False)
+            run.wait_idle()
+        run.check_event(any_order=True)
+        run.check_drops()
     return run
 
 # ----------------------------------------------------------------------------
