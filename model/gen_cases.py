@@ -950,6 +950,33 @@ def run_ordering(seed):
         run.wait_idle()
         run.check_event()
         run.check_drops()
+
+    # A frame parked at the bottom of the store waits while other
+    # communicators replay chains of parked frames, whose write-backs meet
+    # the reads of the next replay, and only then is it replayed.
+    run.mark(0x408)
+    parked = random_module.Random(0x408)
+    comms = [Communicator(0, 8, 7, DOUBLING, INT32, SUM, 0, beats_log2=0)]
+    for dtype, op, exclusive in [(INT32, SUM, 0), (INT32, SUM, 1), (FP32, SUM, 0),
+                                 (BF16, MAX, 0), (INT32, MIN, 1)]:
+        comms.append(Communicator(len(comms), 8, 7, DOUBLING, dtype, op, exclusive,
+                                  beats_log2=2))
+    for batch in batches(run, comms):
+        items = {}
+        for comm in batch:
+            contributions = model.make_contributions(parked, comm)
+            items[comm.index] = Collective(comm, 0, contributions, run.engine.rank_map)
+        by_step = {index: sorted(item.rx, key=lambda frame: frame.tags["step"])
+                   for index, item in items.items()}
+        take_all(run, items[0].host_in, timed=False)
+        take_all(run, [by_step[0][1]], timed=False)
+        for comm in batch[1:]:
+            steps = by_step[comm.index]
+            take_all(run, [steps[2], steps[1]] + items[comm.index].host_in + [steps[0]],
+                     timed=False)
+        take_all(run, [by_step[0][0]] + by_step[0][2:], timed=False)
+        run.check_event()
+        run.check_drops()
     return run
 
 # ----------------------------------------------------------------------------
