@@ -1717,6 +1717,30 @@ def run_registers(seed):
             run.check_event()
             run.wait_idle()
     run.check_drops()
+
+    # Rank-map reads of the high macro next to the map reads of output
+    # headers. Rank 0 sends to entries 257, 258 and 260 while software reads
+    # entry 300. The host frame starts one cycle later in each round, so the
+    # command passes every header of the round, and both the destination
+    # headers and MAP_DATA must hold their own entry.
+    run.mark(0x70F)
+    high = random_module.Random(0x70F)
+    comm = Communicator(36, 8, 0, DOUBLING, INT32, SUM, 0, beats_log2=0, map_base=256)
+    watched = high.getrandbits(64)
+    run.write_map(300, watched)
+    for batch in batches(run, [comm]):
+        run.write(MAP_INDEX, 300)
+        for sequence in range(48):
+            contributions = model.make_contributions(high, comm)
+            item = Collective(comm, sequence, contributions, run.engine.rank_map)
+            run.take(item.host_in[0], gap=sequence, timed=False)
+            run.release()
+            run.write(MAP_CMD, 0)
+            run.read(MAP_DATA_LO, watched & MASK)
+            run.read(MAP_DATA_HI, watched >> 32)
+            run.wait_idle()
+        run.check_event(any_order=True)
+    run.check_drops()
     return run
 
 # ----------------------------------------------------------------------------
