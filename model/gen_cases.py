@@ -510,6 +510,22 @@ def run_operations(seed):
         run.check_event()
         run.check_drops()
     run.read(IRQ_STATUS, 0x4, 0x7)
+
+    # Lone 16-beat combines. Operand B is read in every issue cycle for 32
+    # cycles, and each unit takes four write-backs meanwhile, which must
+    # reach the macros without holding the issue for a cycle.
+    run.mark(0x2E2)
+    long_frames = random_module.Random(0x2E2)
+    comms = [Communicator(0, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=4),
+             Communicator(1, 3, 2, SEQUENTIAL, INT32, SUM, 1, beats_log2=4),
+             Communicator(2, 2, 1, SEQUENTIAL, FP32, MAX, 0, beats_log2=4)]
+    for batch in batches(run, comms):
+        for comm in batch:
+            contributions = model.make_contributions(long_frames, comm)
+            item = Collective(comm, 0, contributions, run.engine.rank_map)
+            take_all(run, natural_order(item))
+        run.check_event()
+        run.check_drops()
     return run
 
 # ----------------------------------------------------------------------------
@@ -733,6 +749,47 @@ def run_hazards(seed):
             run.wait_idle()
             take_all(run, steps[2:], timed=False)
         run.check_drops()
+
+    # Two sets of communicators share the array: one set's host frames and
+    # the other set's network frames arrive together, then the roles swap.
+    # Write-backs of two- and four-beat frames meet reads of other rows in
+    # their unit, and ranks 0 and 1 read the same entries again for each
+    # resend.
+    run.mark(0x304)
+    mixed = random_module.Random(0x304)
+    shapes = [(DOUBLING, 16, 0), (DOUBLING, 16, 1), (DOUBLING, 8, 0), (DOUBLING, 8, 5),
+              (DOUBLING, 32, 1), (DOUBLING, 16, 3), (SEQUENTIAL, 5, 2)]
+    kinds = [(INT32, SUM), (INT32, SUM), (FP32, SUM), (BF16, MAX), (INT32, MIN)]
+    comms = []
+    for number in range(28):
+        schedule, size, rank = shapes[number % len(shapes)]
+        dtype, op = kinds[number % len(kinds)]
+        comms.append(Communicator(number, size, rank, schedule, dtype, op, number % 3 != 2,
+                                  beats_log2=mixed.choice((1, 2, 2)),
+                                  segments_log2=mixed.choice((0, 1))))
+    for batch in batches(run, comms):
+        items = {}
+        for comm in batch:
+            contributions = model.make_contributions(mixed, comm)
+            items[comm.index] = Collective(comm, 0, contributions, run.engine.rank_map)
+        first = [comm for comm in batch if comm.index % 2 == 0]
+        second = [comm for comm in batch if comm.index % 2 == 1]
+        for hosts, networks in ((first, second), (second, first)):
+            frames = [frame for comm in hosts for frame in items[comm.index].host_in]
+            mixed.shuffle(frames)
+            network = []
+            for comm in networks:
+                steps = list(items[comm.index].rx)
+                mixed.shuffle(steps)
+                network.append(steps)
+            while any(network):
+                choice = mixed.choice([steps for steps in network if steps])
+                frames.append(choice.pop(0))
+            for frame in frames:
+                run.take(frame, timed=False)
+            run.wait_idle()
+        run.check_event(any_order=True)
+        run.check_drops()
     return run
 
 # ----------------------------------------------------------------------------
@@ -891,6 +948,33 @@ def run_ordering(seed):
             if sequence % 2:
                 run.wait_idle(16)
         run.wait_idle()
+        run.check_event()
+        run.check_drops()
+
+    # A frame parked at the bottom of the store waits while other
+    # communicators replay chains of parked frames, whose write-backs meet
+    # the reads of the next replay, and only then is it replayed.
+    run.mark(0x408)
+    parked = random_module.Random(0x408)
+    comms = [Communicator(0, 8, 7, DOUBLING, INT32, SUM, 0, beats_log2=0)]
+    for dtype, op, exclusive in [(INT32, SUM, 0), (INT32, SUM, 1), (FP32, SUM, 0),
+                                 (BF16, MAX, 0), (INT32, MIN, 1)]:
+        comms.append(Communicator(len(comms), 8, 7, DOUBLING, dtype, op, exclusive,
+                                  beats_log2=2))
+    for batch in batches(run, comms):
+        items = {}
+        for comm in batch:
+            contributions = model.make_contributions(parked, comm)
+            items[comm.index] = Collective(comm, 0, contributions, run.engine.rank_map)
+        by_step = {index: sorted(item.rx, key=lambda frame: frame.tags["step"])
+                   for index, item in items.items()}
+        take_all(run, items[0].host_in, timed=False)
+        take_all(run, [by_step[0][1]], timed=False)
+        for comm in batch[1:]:
+            steps = by_step[comm.index]
+            take_all(run, [steps[2], steps[1]] + items[comm.index].host_in + [steps[0]],
+                     timed=False)
+        take_all(run, [by_step[0][0]] + by_step[0][2:], timed=False)
         run.check_event()
         run.check_drops()
     return run
@@ -1673,6 +1757,30 @@ def run_registers(seed):
     run.write(MAP_CMD, 0)
     run.read(MAP_DATA_LO, node_header(300) & MASK)
     run.read(MAP_DATA_HI, node_header(300) >> 32)
+
+    # Rank-map reads of the high macro next to the map reads of output
+    # headers. Rank 0 sends to entries 257, 258 and 260 while software reads
+    # entry 300. The host frame starts one cycle later in each round, so the
+    # command passes every header of the round, and both the destination
+    # headers and MAP_DATA must hold their own entry.
+    run.mark(0x710)
+    high = random_module.Random(0x710)
+    comm = Communicator(36, 8, 0, DOUBLING, INT32, SUM, 0, beats_log2=0, map_base=256)
+    watched = high.getrandbits(64)
+    run.write_map(300, watched)
+    for batch in batches(run, [comm]):
+        run.write(MAP_INDEX, 300)
+        for sequence in range(48):
+            contributions = model.make_contributions(high, comm)
+            item = Collective(comm, sequence, contributions, run.engine.rank_map)
+            run.take(item.host_in[0], gap=sequence, timed=False)
+            run.release()
+            run.write(MAP_CMD, 0)
+            run.read(MAP_DATA_LO, watched & MASK)
+            run.read(MAP_DATA_HI, watched >> 32)
+            run.wait_idle()
+        run.check_event(any_order=True)
+    run.check_drops()
     return run
 
 # ----------------------------------------------------------------------------
