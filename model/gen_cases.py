@@ -509,6 +509,41 @@ def run_operations(seed):
                     run.wait_idle(24)
         run.check_event()
         run.check_drops()
+
+    # Float operands chosen bit by bit, each pair in every word of a beat
+    # and in both orders
+    run.mark(0x2E2)
+    chosen = [
+        # 1.0 less a value 22 exponents down whose sticky part is bit 21
+        (FP32, SUM, 0x3F800000, 0xB4940000),
+        # 1.0 less a value 25 exponents down with fraction bit 21 alone
+        (FP32, SUM, 0x3F800000, 0xB3200000),
+        # Rounding up carries through 16 ones into a clear bit 16
+        (FP32, SUM, 0x3F80FFFF, 0x33C00000),
+        # Magnitudes equal down to bit 16 and first apart in bits 15:12
+        (FP32, SUM, 0x3F801000, 0xBF802000),
+        (FP32, MIN, 0x3F801000, 0x3F802000),
+        (FP32, MAX, 0x3F801000, 0x3F802000),
+        # Low BF16 halves equal down to bit 4, apart in bit 3 and bits 2:0
+        (BF16, MIN, 0x3F883F88, 0x3F873F87),
+        (BF16, MAX, 0x3F883F88, 0x3F873F87),
+    ]
+    comms = []
+    for dtype, op in ((FP32, SUM), (FP32, MIN), (FP32, MAX), (BF16, MIN), (BF16, MAX)):
+        pairs = [(a, b) for kind, operation, a, b in chosen if (kind, operation) == (dtype, op)]
+        pairs += [(b, a) for a, b in pairs]
+        comm = Communicator(len(comms), 2, 1, SEQUENTIAL, dtype, op, 0, beats_log2=3)
+        comm.pairs = pairs
+        comms.append(comm)
+    for batch in batches(run, comms):
+        for comm in batch:
+            contributions = [[[[comm.pairs[beat % len(comm.pairs)][rank]] * model.LANES
+                               for beat in range(comm.beats)] for rank in range(2)]]
+            item = Collective(comm, 0, contributions, run.engine.rank_map)
+            take_all(run, natural_order(item))
+        run.check_event()
+        run.check_drops()
+
     run.read(IRQ_STATUS, 0x4, 0x7)
     return run
 
