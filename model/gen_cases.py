@@ -1265,7 +1265,102 @@ def run_backpressure(seed):
         run.wait_idle()
         run.check_event(any_order=True)
         run.check_drops()
+
+    # Output FIFOs filled to their last entry
+    run.mark(0x603)
+    run.random = random_module.Random(0x6030 + seed)
+    stores = [Communicator(index, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=1)
+              for index in range(5)]
+    senders = [Communicator(5 + index, 4, 1, DOUBLING, INT32, SUM, 0, beats_log2=0)
+               for index in range(7)]
+    relays = [Communicator(12 + index, 3, 1, SEQUENTIAL, INT32, SUM, 1, beats_log2=0)
+              for index in range(10)]
+    chain = [Communicator(22 + index, 4, 1, DOUBLING, INT32, SUM, 0, beats_log2=0)
+             for index in range(8)]
+    for batch in batches(run, stores + senders + relays + chain):
+        # tx held low while step 0 frames arrive back to back on rx, each
+        # sending a 1-beat frame, so issue stops with the FIFO exactly full
+        items = [collective(run, comm, 0) for comm in chain]
+        for item in items:
+            take_all(run, item.host_in, timed=False)
+        run.command(OP_READY, 0, 2)
+        for item in items:
+            run.take([frame for frame in item.rx if frame.tags["step"] == 0][0], timed=False)
+        run.release()
+        run.wait(300)
+        run.command(OP_READY, 0, 0)
+        run.wait_idle()
+        for item in items:
+            take_all(run, [frame for frame in item.rx if frame.tags["step"] != 0], timed=False)
+        full_output(run, 1, stores[:4], senders[0])
+        full_output(run, 0, senders[1:], stores[4])
+        run.check_event(any_order=True)
+
+        # Eight beats wait in a FIFO while the crosspoints to its output are
+        # opened, so dropped beats return credits with the FIFO nearly full.
+        # The output is let go at a delay swept over that window, tx for a
+        # single cycle that pops one entry and host_out for good. Each round
+        # ends with the FIFO filled to its last entry again.
+        for stream, matrix, delays in ((0, 0x2, range(20, 36)), (1, 0x1, range(20, 32))):
+            for delay in delays:
+                run.command(OP_READY, stream, 2)
+                for comm in relays[:5]:
+                    sequence = run.engine.states[comm.index].sequence
+                    for frame in natural_order(collective(run, comm, sequence)):
+                        run.take(frame, timed=False)
+                run.release()
+                run.wait(120)
+                run.write(XBAR_MATRIX, matrix)
+                run.engine.crossbar = matrix
+                for comm in relays[5:]:
+                    sequence = run.engine.states[comm.index].sequence
+                    for frame in natural_order(collective(run, comm, sequence)):
+                        run.take(frame, timed=False)
+                run.release()
+                run.command(OP_READY, stream, 0, 0, delay)
+                if stream == 0:
+                    run.command(OP_READY, stream, 2, 0, delay + 1)
+                    run.wait(delay + 200)
+                    run.command(OP_READY, stream, 0)
+                run.wait_idle()
+                run.write(XBAR_MATRIX, 3)
+                run.engine.crossbar = 3
+                if stream:
+                    full_output(run, 1, stores[:4], senders[0])
+                else:
+                    full_output(run, 0, senders[1:], stores[4])
+            run.check_event(any_order=True)
+        run.check_drops()
     return run
+
+
+def full_output(run, stream, fillers, other):
+    """One output held low takes 12 beats, two in its output stage and ten in
+    its FIFO, and a frame issued behind them for the other output still leaves."""
+    run.command(OP_READY, stream, 2)
+    items = [collective(run, comm, run.engine.states[comm.index].sequence) for comm in fillers]
+    for item in items:
+        frames = item.host_in if stream == 0 else natural_order(item)
+        for frame in frames:
+            run.take(frame, timed=False)
+    run.release()
+    run.wait(200)
+    item = collective(run, other, run.engine.states[other.index].sequence)
+    group = run.new_group()
+    if stream == 0:
+        run.take(item.host_in[0], timed=False)
+        run.take(item.rx[0], timed=False, group=group)
+    else:
+        run.take(item.host_in[0], timed=False, group=group)
+    run.release()
+    run.command(OP_WAIT_GROUP, 0, group)
+    run.command(OP_READY, stream, 0)
+    run.wait_idle()
+    if stream == 0:
+        rest = [frame for filler in items for frame in filler.rx]
+    else:
+        rest = item.rx
+    take_all(run, sorted(rest, key=lambda frame: frame.tags["step"]), timed=False)
 
 
 def configure_again(self, comm):
