@@ -1633,7 +1633,117 @@ def run_registers(seed):
             run.check_event()
             run.wait_idle()
     run.check_drops()
+
+    # The sections below draw their contributions from a generator of their
+    # own, so the vectors of the sections above stay as they were.
+    run.random = random_module.Random(seed + 0x70F)
+    wait_ages(run)
     return run
+
+
+def wait_ages(run):
+    # Every communicator waits with no tick after its start, so all ages are
+    # 0 and the lowest number of the batch is shown. A stamp taken wrongly
+    # would give its communicator a nonzero age and show it instead.
+    run.mark(0x70F)
+    quiet = [Communicator(index, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+             for index in range(64)]
+    for batch in batches(run, quiet):
+        run.write(TICK_DIVIDER, 0)
+        run.write(TICK_DIVIDER, 0xFFFF)
+        items = [collective(run, comm, 0) for comm in batch]
+        for item in items:
+            take_all(run, item.host_in, timed=False)
+        run.wait(200)
+        run.read(WAIT_STATUS, 1 << 31 | batch[0].index << 16, 0x803F00FF)
+        for item in items:
+            take_all(run, item.rx, timed=False)
+        run.read(WAIT_STATUS, 0, 1 << 31)
+        run.check_event()
+
+    # The age holds at 255 long after the 9-bit stamp has wrapped
+    late = Communicator(30, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    for batch in batches(run, [late]):
+        run.write(TICK_DIVIDER, 0)
+        item = collective(run, late, 0)
+        take_all(run, item.host_in, timed=False)
+        run.wait(650)
+        run.read(WAIT_STATUS, 1 << 31 | late.index << 16 | 255, 0x803F00FF)
+        take_all(run, item.rx, timed=False)
+        run.read(WAIT_STATUS, 0, 1 << 31)
+        run.check_event()
+
+    # A network frame that parks while its communicator already waits
+    # neither ends the wait nor restarts the age
+    run.mark(0x710)
+    parked = Communicator(14, 4, 3, DOUBLING, INT32, SUM, 0, beats_log2=0)
+    run.write(TICK_DIVIDER, 3)
+    for batch in batches(run, [parked]):
+        item = collective(run, parked, 0)
+        steps = sorted(item.rx, key=lambda frame: frame.tags["step"])
+        take_all(run, item.host_in, timed=False)
+        run.wait(400)
+        take_all(run, steps[1:], timed=False)
+        run.wait(100)
+        run.read_range(WAIT_STATUS, 1 << 31 | parked.index << 16 | 120,
+                       1 << 31 | parked.index << 16 | 200)
+        take_all(run, steps[:1], timed=False)
+        run.read(WAIT_STATUS, 0, 1 << 31)
+        run.check_event()
+
+    # A saturated runner-up is shown when the oldest completes, ahead of a
+    # younger waiter that the scan visits just after it. With a tick every
+    # third cycle, most visits fall in a cycle without a tick.
+    run.mark(0x711)
+    oldest = Communicator(8, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    runner = Communicator(9, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    younger = Communicator(10, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    run.write(TICK_DIVIDER, 2)
+    for batch in batches(run, [oldest, runner, younger]):
+        for round_number in range(3):
+            items = [collective(run, comm, round_number) for comm in batch]
+            take_all(run, items[0].host_in + items[1].host_in, timed=False)
+            run.wait(300 + 40 * round_number)
+            take_all(run, items[2].host_in, timed=False)
+            run.wait(600)
+            run.read(WAIT_STATUS, 1 << 31 | oldest.index << 16 | 255, 0x803F00FF)
+            group = run.new_group()
+            run.take(items[0].rx[0], timed=False, group=group)
+            run.release()
+            run.command(OP_WAIT_GROUP, 0, group)
+            run.read(WAIT_STATUS, 1 << 31 | runner.index << 16 | 255, 0x803F00FF)
+            take_all(run, items[1].rx + items[2].rx, timed=False)
+            run.read(WAIT_STATUS, 0, 1 << 31)
+            run.check_event()
+
+    # The oldest stays shown while the runner-up, one tick younger, passes
+    # ages 60 to 210. Reads are packed around ages 64, 128 and 192, where the
+    # stamp difference borrows across bits 6 and 7, and the rounds start the
+    # runner-up at different stamps.
+    run.mark(0x712)
+    oldest = Communicator(48, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    runner = Communicator(49, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    period = 32
+    read_cycles = 22
+    run.write(TICK_DIVIDER, period - 1)
+    for batch in batches(run, [oldest, runner]):
+        for round_number in range(3):
+            items = [collective(run, comm, round_number) for comm in batch]
+            take_all(run, items[0].host_in, timed=False)
+            run.wait(2 * period)
+            take_all(run, items[1].host_in, timed=False)
+            age = 1
+            for low, high in ((60, 82), (124, 146), (188, 210)):
+                run.wait((low - age) * period)
+                for _ in range((high - low) * period // read_cycles):
+                    run.read(WAIT_STATUS, 1 << 31 | oldest.index << 16, 0x803F0000)
+                age = high
+            take_all(run, items[0].rx, timed=False)
+            run.read(WAIT_STATUS, 1 << 31 | runner.index << 16, 0x803F0000)
+            take_all(run, items[1].rx, timed=False)
+            run.read(WAIT_STATUS, 0, 1 << 31)
+            run.check_event()
+    run.write(TICK_DIVIDER, 0)
 
 # ----------------------------------------------------------------------------
 # Run: resets
