@@ -1692,26 +1692,29 @@ def wait_ages(run):
         run.check_event()
 
     # A saturated runner-up is shown when the oldest completes, ahead of a
-    # younger waiter that the scan visits just after it. With a tick every
-    # third cycle, most visits fall in a cycle without a tick.
+    # younger waiter that the scan visits just after it. The poll reads the
+    # oldest until the runner-up replaces it, and any other value fails. With
+    # a tick every third cycle, most visits fall in a cycle without a tick,
+    # and the rounds move the completion against the scan.
     run.mark(0x711)
     oldest = Communicator(8, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
     runner = Communicator(9, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
     younger = Communicator(10, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
     run.write(TICK_DIVIDER, 2)
     for batch in batches(run, [oldest, runner, younger]):
-        for round_number in range(3):
+        for round_number in range(6):
             items = [collective(run, comm, round_number) for comm in batch]
             take_all(run, items[0].host_in + items[1].host_in, timed=False)
-            run.wait(300 + 40 * round_number)
+            run.wait(300 + 23 * round_number)
             take_all(run, items[2].host_in, timed=False)
             run.wait(600)
             run.read(WAIT_STATUS, 1 << 31 | oldest.index << 16 | 255, 0x803F00FF)
-            group = run.new_group()
-            run.take(items[0].rx[0], timed=False, group=group)
+            run.take(items[0].rx[0], timed=False)
             run.release()
-            run.command(OP_WAIT_GROUP, 0, group)
+            run.command(OP_POLL_CHANGE, WAIT_STATUS, 1 << 31 | oldest.index << 16,
+                        1 << 31 | runner.index << 16, 0x803F0000)
             run.read(WAIT_STATUS, 1 << 31 | runner.index << 16 | 255, 0x803F00FF)
+            run.wait_idle()
             take_all(run, items[1].rx + items[2].rx, timed=False)
             run.read(WAIT_STATUS, 0, 1 << 31)
             run.check_event()
