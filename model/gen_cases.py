@@ -398,8 +398,8 @@ def start(run, irq_enable=0x7):
     run.enable()
 
 
-def collective(run, comm, sequence, style="mixed"):
-    contributions = model.make_contributions(run.random, comm, style)
+def collective(run, comm, sequence, style="mixed", random=None):
+    contributions = model.make_contributions(random or run.random, comm, style)
     return Collective(comm, sequence, contributions, run.engine.rank_map)
 
 
@@ -555,6 +555,31 @@ def run_doubling(seed):
             take_all(run, network + item.host_in, timed=False)
         run.check_event()
     run.check_drops()
+
+    # W-form sums that carry across rank bits 3 to 6. Rank 11 of 16 still
+    # receives at step 3, rank 0 resends from map base 30 to indices 32 and
+    # 34, and rank 33 of 100 sends to 35 at step 1. Rank 33 is final at
+    # step 5 with no send at step 7, so its completion is decided with the
+    # combine, and a host frame two collectives ahead that follows the
+    # combine at once is the next collective's and is stored early.
+    run.mark(0x2F2)
+    random = random_module.Random(0x2F2)
+    carries = [Communicator(6, 16, 11, DOUBLING, INT32, SUM, 0, beats_log2=0),
+               Communicator(7, 5, 0, DOUBLING, FP32, MAX, 0, beats_log2=0, map_base=30),
+               Communicator(8, 100, 33, DOUBLING, INT32, SUM, 0, beats_log2=0)]
+    for batch in batches(run, carries):
+        for comm in batch[:2]:
+            take_all(run, natural_order(collective(run, comm, 0, random=random)), timed=False)
+        comm = batch[2]
+        frames = natural_order(collective(run, comm, 0, random=random))
+        take_all(run, frames[:-1], timed=False)
+        final = run.take(frames[-1], timed=False)[2]
+        ahead = collective(run, comm, 2, random=random).host_in[0]
+        cause, issued, _ = run.take(ahead, timed=False, gate_other=final, other_mode=1)
+        assert cause is None and not issued
+        run.wait_idle()
+        run.check_event()
+        run.check_drops()
     return run
 
 # ----------------------------------------------------------------------------
