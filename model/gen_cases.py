@@ -510,6 +510,49 @@ def run_operations(seed):
         run.check_event()
         run.check_drops()
     run.read(IRQ_STATUS, 0x4, 0x7)
+
+    # A lone host frame of another communicator shortly after a completion
+    # that queues no work. Its start moves by one cycle each round across
+    # the cycles after the completing frame, and its output keeps the lone
+    # timing in every round.
+    run.mark(0x2E2)
+    random = random_module.Random(0x2E2)
+    finishing = Communicator(0, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0, segments_log2=2)
+    storing = Communicator(1, 4, 1, DOUBLING, INT32, SUM, 0, beats_log2=0)
+    for batch in batches(run, [finishing, storing]):
+        for sequence in range(18):
+            first = collective(run, finishing, sequence, random=random)
+            second = collective(run, storing, sequence, random=random)
+            take_all(run, first.host_in + first.rx[:3], timed=False)
+            last = run.take(first.rx[3], timed=False)[2]
+            cause, _, _ = run.take(second.host_in[0], gate_other=last, other_mode=1,
+                                   delay=3 + sequence)
+            assert cause is None
+            run.wait_idle()
+            take_all(run, second.rx, timed=False)
+        run.check_event(any_order=True)
+        run.check_drops()
+
+    # The same after a resend that ends its segment in the first of four
+    # segments. The resend queues no work, so a lone network frame behind it
+    # keeps its timing.
+    run.mark(0x2E3)
+    random = random_module.Random(0x2E3)
+    resending = Communicator(2, 3, 0, DOUBLING, INT32, SUM, 0, beats_log2=0, segments_log2=2)
+    combining = Communicator(3, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    for batch in batches(run, [resending, combining]):
+        for sequence in range(18):
+            first = collective(run, resending, sequence, random=random)
+            second = collective(run, combining, sequence, random=random)
+            take_all(run, second.host_in, timed=False)
+            store = run.take(first.host_in[0], timed=False)[2]
+            cause, _, _ = run.take(second.rx[0], gate_other=store, other_mode=1,
+                                   delay=8 + sequence)
+            assert cause is None
+            run.wait_idle()
+            take_all(run, first.host_in[1:], timed=False)
+        run.check_event(any_order=True)
+        run.check_drops()
     return run
 
 # ----------------------------------------------------------------------------
