@@ -1701,6 +1701,69 @@ def run_registers(seed):
             run.check_event()
             run.wait_idle()
     run.check_drops()
+
+    # Context reads while headers of another communicator stream past. The
+    # frames are dropped as inactive, and every read must return the entry
+    # that its command named.
+    run.mark(0x70F)
+    random = random_module.Random(0x70F)
+    run.free_regions()
+    target = Communicator(44, 37, 21, DOUBLING, FP32, MIN, 1, segments_log2=1, beats_log2=3,
+                          map_base=200)
+    passing = Communicator(45, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    for comm in (target, passing):
+        run.configure(comm)
+    frame = collective(run, passing, 0, random=random).rx[0]
+    for _ in range(480):
+        cause, _, _ = run.take(copy_frame(frame), timed=False)
+        assert cause == model.DROP_INACTIVE
+    run.release()
+    for _ in range(16):
+        run.write(CTX_CMD, target.index)
+        for offset, word in enumerate(target.static_words()):
+            run.read(CTX_READ0 + 4 * offset, word)
+    run.wait_idle()
+    run.check_drops()
+
+    # A frame of the next collective parked in the other parity, in the last
+    # of four segments, keeps the communicator waiting when the current
+    # collective completes, from either parity, until the next one completes
+    # too.
+    run.mark(0x710)
+    random = random_module.Random(0x710)
+    comm = Communicator(46, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0, segments_log2=2)
+    for batch in batches(run, [comm]):
+        for sequence in (0, 3):
+            if sequence == 3:
+                take_all(run, natural_order(collective(run, comm, 2, random=random)),
+                         timed=False)
+            current = collective(run, comm, sequence, random=random)
+            following = collective(run, comm, sequence + 1, random=random)
+            parked = following.rx[3:]
+            take_all(run, current.host_in + parked + current.rx, timed=False)
+            run.read(WAIT_STATUS, 1 << 31 | comm.index << 16, 0x803F0000)
+            take_all(run, following.host_in + following.rx[:3], timed=False)
+            run.read(WAIT_STATUS, 0, 1 << 31)
+            run.check_event()
+
+    # A payload beat that reads as a parking header of another active
+    # communicator stays in PC after its frame. Only a decided header may
+    # start a wait, so no communicator waits once the collective completes.
+    run.mark(0x711)
+    random = random_module.Random(0x711)
+    comm = Communicator(47, 4, 3, DOUBLING, INT32, SUM, 0, beats_log2=0)
+    idle = Communicator(48, 2, 0, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    for batch in batches(run, [comm, idle]):
+        contributions = model.make_contributions(random, comm)
+        contributions[0][2][0][:3] = model.network_header(comm, 0, 1, 1, 0, comm.rank)[:3]
+        contributions[0][2][0][0] = contributions[0][2][0][0] & ~(0x3F << 4) | idle.index << 4
+        item = Collective(comm, 0, contributions, run.engine.rank_map)
+        frames = natural_order(item)
+        take_all(run, frames[:2], timed=False)
+        run.wait(100)
+        take_all(run, frames[2:], timed=False)
+        run.read(WAIT_STATUS, 0, 1 << 31)
+        run.check_event()
     return run
 
 # ----------------------------------------------------------------------------
