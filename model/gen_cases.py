@@ -1764,6 +1764,44 @@ def run_registers(seed):
         take_all(run, frames[2:], timed=False)
         run.read(WAIT_STATUS, 0, 1 << 31)
         run.check_event()
+
+    # Host stores of communicators in both halves of the active vector wait
+    # behind a stalled transmit port, so a header stands in PC. The port is
+    # released a cycle later in each round while both halves are written
+    # again with their own values, which moves the release across the two
+    # writes. A rewrite changes no activity, so every active store goes out
+    # and the inactive communicators' frames are dropped. The eighth frame,
+    # which stands in PC, is in turn active in the low half, active in the
+    # high half, and inactive in each half.
+    run.mark(0x712)
+    random = random_module.Random(0x712)
+    active = [Communicator(index, 4, 1, DOUBLING, INT32, SUM, 0, beats_log2=0)
+              for index in (3, 40, 4, 41, 5, 42, 43, 6)]
+    inactive = [Communicator(index, 4, 1, DOUBLING, INT32, SUM, 0, beats_log2=0)
+                for index in (44, 7)]
+    sequences = {comm.index: 0 for comm in active + inactive}
+    for batch in batches(run, active + inactive):
+        run.set_active([comm.index for comm in inactive], False)
+        orders = [active[:6] + [active[6], active[7]], active[:6] + [active[7], active[6]],
+                  active[:7] + [inactive[0]], active[:6] + [active[7], inactive[1]]]
+        for order in orders:
+            for delay in list(range(1, 10)) + list(range(19, 30)):
+                items = []
+                for comm in order:
+                    items.append(collective(run, comm, sequences[comm.index], random=random))
+                    if comm in active:
+                        sequences[comm.index] += 1
+                run.command(OP_READY, 0, 2, 0)
+                for item in items:
+                    run.take(item.host_in[0], timed=False)
+                run.release()
+                run.wait(80)
+                run.command(OP_READY, 0, 0, 0, delay)
+                run.set_active([comm.index for comm in active])
+                run.wait_idle()
+                take_all(run, [item.rx[0] for item in items if item.comm in active], timed=False)
+            run.check_event(any_order=True)
+        run.check_drops()
     return run
 
 # ----------------------------------------------------------------------------
