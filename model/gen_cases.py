@@ -398,8 +398,8 @@ def start(run, irq_enable=0x7):
     run.enable()
 
 
-def collective(run, comm, sequence, style="mixed"):
-    contributions = model.make_contributions(run.random, comm, style)
+def collective(run, comm, sequence, style="mixed", random=None):
+    contributions = model.make_contributions(random or run.random, comm, style)
     return Collective(comm, sequence, contributions, run.engine.rank_map)
 
 
@@ -561,6 +561,49 @@ def run_operations(seed):
             take_all(run, natural_order(item))
         run.check_event()
         run.check_drops()
+
+    # A lone host frame of another communicator shortly after a completion
+    # that queues no work. Its start moves by one cycle each round across
+    # the cycles after the completing frame, and its output keeps the lone
+    # timing in every round.
+    run.mark(0x2E4)
+    random = random_module.Random(0x2E2)
+    finishing = Communicator(0, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0, segments_log2=2)
+    storing = Communicator(1, 4, 1, DOUBLING, INT32, SUM, 0, beats_log2=0)
+    for batch in batches(run, [finishing, storing]):
+        for sequence in range(18):
+            first = collective(run, finishing, sequence, random=random)
+            second = collective(run, storing, sequence, random=random)
+            take_all(run, first.host_in + first.rx[:3], timed=False)
+            last = run.take(first.rx[3], timed=False)[2]
+            cause, _, _ = run.take(second.host_in[0], gate_other=last, other_mode=1,
+                                   delay=3 + sequence)
+            assert cause is None
+            run.wait_idle()
+            take_all(run, second.rx, timed=False)
+        run.check_event(any_order=True)
+        run.check_drops()
+
+    # The same after a resend that ends its segment in the first of four
+    # segments. The resend queues no work, so a lone network frame behind it
+    # keeps its timing.
+    run.mark(0x2E5)
+    random = random_module.Random(0x2E3)
+    resending = Communicator(2, 3, 0, DOUBLING, INT32, SUM, 0, beats_log2=0, segments_log2=2)
+    combining = Communicator(3, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    for batch in batches(run, [resending, combining]):
+        for sequence in range(18):
+            first = collective(run, resending, sequence, random=random)
+            second = collective(run, combining, sequence, random=random)
+            take_all(run, second.host_in, timed=False)
+            store = run.take(first.host_in[0], timed=False)[2]
+            cause, _, _ = run.take(second.rx[0], gate_other=store, other_mode=1,
+                                   delay=8 + sequence)
+            assert cause is None
+            run.wait_idle()
+            take_all(run, first.host_in[1:], timed=False)
+        run.check_event(any_order=True)
+        run.check_drops()
     return run
 
 # ----------------------------------------------------------------------------
@@ -606,6 +649,31 @@ def run_doubling(seed):
             take_all(run, network + item.host_in, timed=False)
         run.check_event()
     run.check_drops()
+
+    # W-form sums that carry across rank bits 3 to 6. Rank 11 of 16 still
+    # receives at step 3, rank 0 resends from map base 30 to indices 32 and
+    # 34, and rank 33 of 100 sends to 35 at step 1. Rank 33 is final at
+    # step 5 with no send at step 7, so its completion is decided with the
+    # combine, and a host frame two collectives ahead that follows the
+    # combine at once is the next collective's and is stored early.
+    run.mark(0x2F2)
+    random = random_module.Random(0x2F2)
+    carries = [Communicator(6, 16, 11, DOUBLING, INT32, SUM, 0, beats_log2=0),
+               Communicator(7, 5, 0, DOUBLING, FP32, MAX, 0, beats_log2=0, map_base=30),
+               Communicator(8, 100, 33, DOUBLING, INT32, SUM, 0, beats_log2=0)]
+    for batch in batches(run, carries):
+        for comm in batch[:2]:
+            take_all(run, natural_order(collective(run, comm, 0, random=random)), timed=False)
+        comm = batch[2]
+        frames = natural_order(collective(run, comm, 0, random=random))
+        take_all(run, frames[:-1], timed=False)
+        final = run.take(frames[-1], timed=False)[2]
+        ahead = collective(run, comm, 2, random=random).host_in[0]
+        cause, issued, _ = run.take(ahead, timed=False, gate_other=final, other_mode=1)
+        assert cause is None and not issued
+        run.wait_idle()
+        run.check_event()
+        run.check_drops()
     return run
 
 # ----------------------------------------------------------------------------
@@ -1916,6 +1984,107 @@ def run_registers(seed):
     # own, so the vectors of the sections above stay as they were.
     run.random = random_module.Random(seed + 0x70F)
     wait_ages(run)
+
+    # Context reads while headers of another communicator stream past. The
+    # frames are dropped as inactive, and every read must return the entry
+    # that its command named.
+    run.mark(0x715)
+    random = random_module.Random(0x70F)
+    run.free_regions()
+    target = Communicator(44, 37, 21, DOUBLING, FP32, MIN, 1, segments_log2=1, beats_log2=3,
+                          map_base=200)
+    passing = Communicator(45, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    for comm in (target, passing):
+        run.configure(comm)
+    frame = collective(run, passing, 0, random=random).rx[0]
+    for _ in range(480):
+        cause, _, _ = run.take(copy_frame(frame), timed=False)
+        assert cause == model.DROP_INACTIVE
+    run.release()
+    for _ in range(16):
+        run.write(CTX_CMD, target.index)
+        for offset, word in enumerate(target.static_words()):
+            run.read(CTX_READ0 + 4 * offset, word)
+    run.wait_idle()
+    run.check_drops()
+
+    # A frame of the next collective parked in the other parity, in the last
+    # of four segments, keeps the communicator waiting when the current
+    # collective completes, from either parity, until the next one completes
+    # too.
+    run.mark(0x716)
+    random = random_module.Random(0x710)
+    comm = Communicator(46, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0, segments_log2=2)
+    for batch in batches(run, [comm]):
+        for sequence in (0, 3):
+            if sequence == 3:
+                take_all(run, natural_order(collective(run, comm, 2, random=random)),
+                         timed=False)
+            current = collective(run, comm, sequence, random=random)
+            following = collective(run, comm, sequence + 1, random=random)
+            parked = following.rx[3:]
+            take_all(run, current.host_in + parked + current.rx, timed=False)
+            run.read(WAIT_STATUS, 1 << 31 | comm.index << 16, 0x803F0000)
+            take_all(run, following.host_in + following.rx[:3], timed=False)
+            run.read(WAIT_STATUS, 0, 1 << 31)
+            run.check_event()
+
+    # A payload beat that reads as a parking header of another active
+    # communicator stays in PC after its frame. Only a decided header may
+    # start a wait, so no communicator waits once the collective completes.
+    run.mark(0x717)
+    random = random_module.Random(0x711)
+    comm = Communicator(47, 4, 3, DOUBLING, INT32, SUM, 0, beats_log2=0)
+    idle = Communicator(48, 2, 0, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    for batch in batches(run, [comm, idle]):
+        contributions = model.make_contributions(random, comm)
+        contributions[0][2][0][:3] = model.network_header(comm, 0, 1, 1, 0, comm.rank)[:3]
+        contributions[0][2][0][0] = contributions[0][2][0][0] & ~(0x3F << 4) | idle.index << 4
+        item = Collective(comm, 0, contributions, run.engine.rank_map)
+        frames = natural_order(item)
+        take_all(run, frames[:2], timed=False)
+        run.wait(100)
+        take_all(run, frames[2:], timed=False)
+        run.read(WAIT_STATUS, 0, 1 << 31)
+        run.check_event()
+
+    # Host stores of communicators in both halves of the active vector wait
+    # behind a stalled transmit port, so a header stands in PC. The port is
+    # released a cycle later in each round while both halves are written
+    # again with their own values, which moves the release across the two
+    # writes. A rewrite changes no activity, so every active store goes out
+    # and the inactive communicators' frames are dropped. The eighth frame,
+    # which stands in PC, is in turn active in the low half, active in the
+    # high half, and inactive in each half.
+    run.mark(0x718)
+    random = random_module.Random(0x712)
+    active = [Communicator(index, 4, 1, DOUBLING, INT32, SUM, 0, beats_log2=0)
+              for index in (3, 40, 4, 41, 5, 42, 43, 6)]
+    inactive = [Communicator(index, 4, 1, DOUBLING, INT32, SUM, 0, beats_log2=0)
+                for index in (44, 7)]
+    sequences = {comm.index: 0 for comm in active + inactive}
+    for batch in batches(run, active + inactive):
+        run.set_active([comm.index for comm in inactive], False)
+        orders = [active[:6] + [active[6], active[7]], active[:6] + [active[7], active[6]],
+                  active[:7] + [inactive[0]], active[:6] + [active[7], inactive[1]]]
+        for order in orders:
+            for delay in list(range(1, 10)) + list(range(19, 30)):
+                items = []
+                for comm in order:
+                    items.append(collective(run, comm, sequences[comm.index], random=random))
+                    if comm in active:
+                        sequences[comm.index] += 1
+                run.command(OP_READY, 0, 2, 0)
+                for item in items:
+                    run.take(item.host_in[0], timed=False)
+                run.release()
+                run.wait(80)
+                run.command(OP_READY, 0, 0, 0, delay)
+                run.set_active([comm.index for comm in active])
+                run.wait_idle()
+                take_all(run, [item.rx[0] for item in items if item.comm in active], timed=False)
+            run.check_event(any_order=True)
+        run.check_drops()
     return run
 
 
