@@ -602,6 +602,19 @@ or run that covers it.
      - Open in part. The testbench gained eleven checks that catch 21 of
        them, among them the runner-up, and arguments A1 to A8 cover 44 that
        no input sequence at 4 lanes shows, the clock-gate enables and the
-       write-buffer insert position among them. 104 remain open and stand
-       in ``signoff/pending``.
-     - Run 25, the mutants check at each seed
+       write-buffer insert position among them. Twenty more sections then
+       catch 42 of the 104 left, and arguments A9 to A31 cover 42. Twenty
+       remain open and stand in ``signoff/pending``. Sixteen of them show
+       only in values or cycles that the specification leaves free.
+     - Runs 25 and 29, the mutants check at each seed
+   * - R18
+     - Section 6.2 of the specification stated that the work queue's hold
+       flag never acts. In the cycle after the last queued item leaves while
+       frame starts sit in PH and PC, it holds a waiting host frame for one
+       cycle (8 times in the two backpressure runs).
+     - Low
+     - The specification now describes that case. The queue bound does not
+       rest on the flag, and the design is unchanged. The two mutants of the
+       flag's compare show only as that frame starting a cycle earlier and
+       stay open.
+     - Run 29, section 3

@@ -809,11 +809,15 @@ item per decision, and the queue holds 4 items. A hold flag keeps network and
 host frames from starting. It is registered from the queued items plus the
 frame starts in PH and PC (a cycle with a context write-back counts as one in
 PH) and rises when these reach 3. Under strict priority, network and host get
-a grant only after a pick that saw an empty queue, so the flag never acts and
-at most three items are queued. Revision A keeps internal work above network
-and host, so there too the flag never acts. It would act only in an arbiter
-that let network and host go ahead of queued work, and it keeps the same bound
-there. The pipeline model confirms both (section 2.11).
+a grant only after a pick that saw an empty queue, so at most three items are
+queued and the bound does not rest on the flag. The flag acts in one case
+only. In the cycle after the last queued item leaves while frame starts sit
+in PH and PC, the flag is still high with the queue empty, and a host frame
+that waits for that pick with the network idle starts one cycle later.
+Revision A keeps internal work above network and host, so the same holds
+there. In an arbiter that let network and host go ahead of queued work, the
+flag would keep the same bound. The pipeline model confirms the bound in both
+(section 2.11).
 
 A frame start is decided in the cycle it leaves PC, which needs a free slot
 register in AR. While it waits, the decision is made again each cycle from a
