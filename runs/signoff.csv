@@ -14,7 +14,7 @@ scan_engine,exceptions,16
 scan_engine,hold_slack_ns,0.005423
 scan_engine,max_delays_ns,1.111
 scan_engine,period_ns,1.111
-scan_engine,power_mw,82.5415
+scan_engine,power_mw,82.5418
 scan_engine,setup_slack_ns,0.048809
 scan_engine,synth_cells,53168
 scan_engine,timed_endpoints,69888
@@ -35,7 +35,7 @@ scan_engine_eco_a,exceptions,16
 scan_engine_eco_a,hold_slack_ns,0.005423
 scan_engine_eco_a,max_delays_ns,1.111
 scan_engine_eco_a,period_ns,1.111
-scan_engine_eco_a,power_mw,82.5465
+scan_engine_eco_a,power_mw,82.5468
 scan_engine_eco_a,setup_slack_ns,0.048809
 scan_engine_eco_a,synth_cells,52609
 scan_engine_eco_a,timed_endpoints,69896
@@ -56,7 +56,7 @@ scan_engine_eco_b,exceptions,16
 scan_engine_eco_b,hold_slack_ns,0.005423
 scan_engine_eco_b,max_delays_ns,1.111
 scan_engine_eco_b,period_ns,1.111
-scan_engine_eco_b,power_mw,82.5606
+scan_engine_eco_b,power_mw,82.5609
 scan_engine_eco_b,setup_slack_ns,0.046945
 scan_engine_eco_b,synth_cells,52675
 scan_engine_eco_b,timed_endpoints,69920
