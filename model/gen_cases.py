@@ -2085,6 +2085,9 @@ def run_registers(seed):
                 take_all(run, [item.rx[0] for item in items if item.comm in active], timed=False)
             run.check_event(any_order=True)
         run.check_drops()
+
+    # The sections below keep generators of their own as well
+    scan_visit(run)
     return run
 
 
@@ -2193,6 +2196,45 @@ def wait_ages(run):
             take_all(run, items[1].rx, timed=False)
             run.read(WAIT_STATUS, 0, 1 << 31)
             run.check_event()
+    run.write(TICK_DIVIDER, 0)
+
+# Scan positions between a frame's release and its touch of the wait tracker
+TOUCH_SCAN_OFFSET = 4
+VISIT_MARGIN      = 10
+
+
+def scan_visit(run):
+    # A waiter that ties with the oldest on age and has the lower number
+    # replaces it at its first visit after its start. The bench releases the
+    # start at a fixed scan position, so the edge of that visit follows from
+    # the scan order, and the read that follows is moved by one cycle each
+    # round across it. Before that edge the oldest must be shown, and from
+    # it on the new waiter.
+    run.mark(0x71D)
+    random = random_module.Random(0x71D)
+    oldest = Communicator(40, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    visited = Communicator(20, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    run.write(TICK_DIVIDER, 0)
+    run.write(TICK_DIVIDER, 0xFFFF)
+    for batch in batches(run, [oldest, visited]):
+        first = collective(run, oldest, 0, random=random)
+        take_all(run, first.host_in, timed=False)
+        for round_number in range(12):
+            item = collective(run, visited, round_number, random=random)
+            run.take(item.host_in[0], timed=False)
+            position = (visited.index - VISIT_MARGIN - TOUCH_SCAN_OFFSET) % 64
+            run.command(OP_WAIT, 1, 0, position)
+            run.release()
+            run.wait(5 + round_number)
+            run.command(OP_READ, 1 | oldest.index << 8, WAIT_STATUS,
+                        1 << 31 | visited.index << 16, 0x803F0000)
+            run.wait_idle()
+            run.read(WAIT_STATUS, 1 << 31 | visited.index << 16, 0x803F0000)
+            take_all(run, item.rx, timed=False)
+            run.read(WAIT_STATUS, 1 << 31 | oldest.index << 16, 0x803F0000)
+        take_all(run, first.rx, timed=False)
+        run.read(WAIT_STATUS, 0, 1 << 31)
+        run.check_event()
     run.write(TICK_DIVIDER, 0)
 
 # ----------------------------------------------------------------------------
