@@ -2086,7 +2086,7 @@ def run_registers(seed):
             run.check_event(any_order=True)
         run.check_drops()
 
-    # The sections below keep generators of their own as well
+    # The section below keeps a generator of its own as well
     scan_visit(run)
     return run
 
@@ -2198,42 +2198,44 @@ def wait_ages(run):
             run.check_event()
     run.write(TICK_DIVIDER, 0)
 
-# Scan positions between a frame's release and its touch of the wait tracker
-TOUCH_SCAN_OFFSET = 4
-VISIT_MARGIN      = 10
+# Scan positions between a host frame's release and its touch of the wait
+# tracker
+TOUCH_SCAN_OFFSET = 5
 
 
 def scan_visit(run):
     # A waiter that ties with the oldest on age and has the lower number
-    # replaces it at its first visit after its start. The bench releases the
-    # start at a fixed scan position, so the edge of that visit follows from
-    # the scan order, and the read that follows is moved by one cycle each
-    # round across it. Before that edge the oldest must be shown, and from
-    # it on the new waiter.
+    # replaces it at its first visit after its start. Both start with ticks
+    # held off, so they keep equal ages, and ticks run in every cycle from
+    # before the visit, so the visit compares equal ages in a tick cycle. The
+    # rounds give it different ages and count parities. The bench releases
+    # the start at a fixed scan position, so the edge of that visit follows
+    # from the scan order, and starts the read so that it shows WAIT_STATUS
+    # as it stands right after that edge.
     run.mark(0x71D)
     random = random_module.Random(0x71D)
     oldest = Communicator(40, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
     visited = Communicator(20, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
-    run.write(TICK_DIVIDER, 0)
-    run.write(TICK_DIVIDER, 0xFFFF)
+    margin = 40
     for batch in batches(run, [oldest, visited]):
-        first = collective(run, oldest, 0, random=random)
-        take_all(run, first.host_in, timed=False)
-        for round_number in range(12):
+        for round_number in range(16):
+            run.write(TICK_DIVIDER, 0)
+            run.write(TICK_DIVIDER, 0xFFFF)
+            first = collective(run, oldest, round_number, random=random)
             item = collective(run, visited, round_number, random=random)
+            take_all(run, first.host_in, timed=False)
             run.take(item.host_in[0], timed=False)
-            position = (visited.index - VISIT_MARGIN - TOUCH_SCAN_OFFSET) % 64
-            run.command(OP_WAIT, 1, 0, position)
+            position = (visited.index - margin - TOUCH_SCAN_OFFSET) % 64
+            run.command(OP_WAIT, 1, 0, position, margin + TOUCH_SCAN_OFFSET + 2)
             run.release()
-            run.wait(5 + round_number)
+            run.wait(round_number % 5)
+            run.write(TICK_DIVIDER, 0)
             run.command(OP_READ, 1 | oldest.index << 8, WAIT_STATUS,
                         1 << 31 | visited.index << 16, 0x803F0000)
             run.wait_idle()
             run.read(WAIT_STATUS, 1 << 31 | visited.index << 16, 0x803F0000)
-            take_all(run, item.rx, timed=False)
-            run.read(WAIT_STATUS, 1 << 31 | oldest.index << 16, 0x803F0000)
-        take_all(run, first.rx, timed=False)
-        run.read(WAIT_STATUS, 0, 1 << 31)
+            take_all(run, item.rx + first.rx, timed=False)
+            run.read(WAIT_STATUS, 0, 1 << 31)
         run.check_event()
     run.write(TICK_DIVIDER, 0)
 
