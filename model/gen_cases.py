@@ -94,6 +94,7 @@ TRANSFER_LEAD = 1 << 9
 INPUT_TIMED      = 1
 INPUT_DOUBLING   = 2
 INPUT_SEQUENTIAL = 4
+INPUT_HELD       = 8
 
 # Expected frame flags
 EXPECT_OPTIONAL = 1
@@ -604,7 +605,55 @@ def run_operations(seed):
             take_all(run, first.host_in[1:], timed=False)
         run.check_event(any_order=True)
         run.check_drops()
+
+    # A host frame that reaches the arbiter in the cycle after the work queue
+    # empties. The completing store queues the service walk of the next
+    # collective, whose second item does nothing. Two header-only frames,
+    # released behind another host frame, are picked between the two items
+    # and wait in PH and PC while the second one leaves the queue. The hold
+    # flag, registered from that item and the two frame starts, is still high
+    # at the next pick, so a host frame that arrives for it starts one cycle
+    # late. Frames that arrive one and two cycles later keep the lone timing.
+    run.mark(0x2EC)
+    random = random_module.Random(0x2EC)
+    walking = Communicator(0, 2, 0, SEQUENTIAL, INT32, SUM, 0, beats_log2=0, segments_log2=1)
+    waiting = Communicator(1, 2, 0, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    dropping = Communicator(2, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    arriving = Communicator(3, 2, 0, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    short = truncated(collective(run, dropping, 0, random=random).rx[0], 0)
+
+    # Gate delays after the second header-only frame is taken
+    held_delay = 6
+    for batch in batches(run, [walking, waiting, dropping, arriving]):
+        for number, delay in enumerate((held_delay, held_delay + 1, held_delay + 2)):
+            current = collective(run, walking, 2 * number, random=random)
+            following = collective(run, walking, 2 * number + 1, random=random)
+            second = collective(run, waiting, number, random=random)
+            third = collective(run, arriving, number, random=random)
+            take_all(run, [current.host_in[0], following.host_in[0]], timed=False)
+            run.take(current.host_in[1], timed=False)
+            before = run.take(second.host_in[0], timed=False)[2]
+            for _ in range(2):
+                cause, _, last = run.take(short, timed=False, gate_other=before, other_mode=1)
+                assert cause == model.DROP_MALFORMED
+            held_input(run, third.host_in[0], delay == held_delay, gate_other=last,
+                       other_mode=1, delay=delay)
+            run.wait_idle()
+            take_all(run, following.host_in[1:], timed=False)
+        run.check_event(any_order=True)
+        run.check_drops()
     return run
+
+
+def held_input(run, frame, held, **gates):
+    """A timed frame whose payload beat follows a cycle late, out of the
+    latency figures; held marks the one that waits out the hold flag."""
+    run.add_input(frame, gaps=[0, 1], flags=INPUT_TIMED | (INPUT_HELD if held else 0), **gates)
+    cause, issued = run.engine.take(frame)
+    assert cause is None
+    group = run.new_group()
+    for output in issued:
+        run.add_expected(output, group, EXPECT_TIMED)
 
 # ----------------------------------------------------------------------------
 # Run: doubling
