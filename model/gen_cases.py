@@ -101,6 +101,9 @@ EXPECT_OPTIONAL = 1
 EXPECT_INTERNAL = 2
 EXPECT_TIMED    = 4
 
+# Issued one empty slot behind the previous frame of its output
+EXPECT_AFTER_DISCARD = 128
+
 NONE = 0xFFFF
 
 CORE_RESET_CYCLES = 8
@@ -939,6 +942,62 @@ def run_hazards(seed):
                 frames.append(choice.pop(0))
             for frame in frames:
                 run.take(frame, timed=False)
+            run.wait_idle()
+        run.check_event(any_order=True)
+        run.check_drops()
+
+    # A resend queued by a host store waits while host_out is full, and its
+    # communicator is stopped and activated again before it leaves. The
+    # host store of the restarted collective, still waiting in PH, is
+    # decided after the restart and queues the same resend. The waiting one
+    # is discarded and takes an empty header slot, so the first resend on tx
+    # leaves one slot after the restarted store's frame. Four rounds put the
+    # discarded item in each queue entry.
+    run.mark(0x30B)
+    random = random_module.Random(0x30B)
+    stopped = Communicator(0, 5, 0, DOUBLING, INT32, SUM, 0, beats_log2=0)
+    fillers = [Communicator(1 + index, 2, 0, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+               for index in range(6)]
+    for batch in batches(run, [stopped] + fillers):
+        for _ in range(4):
+            run.set_active([stopped.index], False)
+            run.set_active([stopped.index], True)
+            old = collective(run, stopped, 0, random=random)
+            new = collective(run, stopped, 0, random=random)
+            run.command(OP_READY, 1, 2)
+            for comm in fillers:
+                sequence = run.engine.states[comm.index].sequence
+                run.take(collective(run, comm, sequence, random=random).host_in[0],
+                         timed=False)
+
+            # The model completes the old collective at once, and the engine
+            # issues only the store's own outputs
+            run.add_input(old.host_in[0])
+            events = len(run.engine.events)
+            cause, issued = run.engine.take(old.host_in[0])
+            assert cause is None
+            del run.engine.events[events:]
+            group = run.new_group()
+            for output in issued:
+                if output.tags.get("work") == "host_store":
+                    run.add_expected(output, group)
+            run.add_input(new.host_in[0])
+            run.release()
+            run.wait(100)
+
+            run.set_active([stopped.index], False)
+            run.set_active([stopped.index], True)
+            cause, issued = run.engine.take(new.host_in[0])
+            assert cause is None
+            group = run.new_group()
+            resends = 0
+            for output in issued:
+                flags = 0
+                if output.tags.get("work") != "host_store":
+                    flags = EXPECT_INTERNAL | (EXPECT_AFTER_DISCARD if resends == 0 else 0)
+                    resends += 1
+                run.add_expected(output, group, flags)
+            run.command(OP_READY, 1, 0)
             run.wait_idle()
         run.check_event(any_order=True)
         run.check_drops()
