@@ -94,11 +94,15 @@ TRANSFER_LEAD = 1 << 9
 INPUT_TIMED      = 1
 INPUT_DOUBLING   = 2
 INPUT_SEQUENTIAL = 4
+INPUT_HELD       = 8
 
 # Expected frame flags
 EXPECT_OPTIONAL = 1
 EXPECT_INTERNAL = 2
 EXPECT_TIMED    = 4
+
+# Issued one empty slot behind the previous frame of its output
+EXPECT_AFTER_DISCARD = 128
 
 NONE = 0xFFFF
 
@@ -604,7 +608,55 @@ def run_operations(seed):
             take_all(run, first.host_in[1:], timed=False)
         run.check_event(any_order=True)
         run.check_drops()
+
+    # A host frame that reaches the arbiter in the cycle after the work queue
+    # empties. The completing store queues the service walk of the next
+    # collective, whose second item does nothing. Two header-only frames,
+    # released behind another host frame, are picked between the two items
+    # and wait in PH and PC while the second one leaves the queue. The hold
+    # flag, registered from that item and the two frame starts, is still high
+    # at the next pick, so a host frame that arrives for it starts one cycle
+    # late. Frames that arrive one and two cycles later keep the lone timing.
+    run.mark(0x2EC)
+    random = random_module.Random(0x2EC)
+    walking = Communicator(0, 2, 0, SEQUENTIAL, INT32, SUM, 0, beats_log2=0, segments_log2=1)
+    waiting = Communicator(1, 2, 0, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    dropping = Communicator(2, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    arriving = Communicator(3, 2, 0, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+    short = truncated(collective(run, dropping, 0, random=random).rx[0], 0)
+
+    # Gate delays after the second header-only frame is taken
+    held_delay = 6
+    for batch in batches(run, [walking, waiting, dropping, arriving]):
+        for number, delay in enumerate((held_delay, held_delay + 1, held_delay + 2)):
+            current = collective(run, walking, 2 * number, random=random)
+            following = collective(run, walking, 2 * number + 1, random=random)
+            second = collective(run, waiting, number, random=random)
+            third = collective(run, arriving, number, random=random)
+            take_all(run, [current.host_in[0], following.host_in[0]], timed=False)
+            run.take(current.host_in[1], timed=False)
+            before = run.take(second.host_in[0], timed=False)[2]
+            for _ in range(2):
+                cause, _, last = run.take(short, timed=False, gate_other=before, other_mode=1)
+                assert cause == model.DROP_MALFORMED
+            held_input(run, third.host_in[0], delay == held_delay, gate_other=last,
+                       other_mode=1, delay=delay)
+            run.wait_idle()
+            take_all(run, following.host_in[1:], timed=False)
+        run.check_event(any_order=True)
+        run.check_drops()
     return run
+
+
+def held_input(run, frame, held, **gates):
+    """A timed frame whose payload beat follows a cycle late, out of the
+    latency figures; held marks the one that waits out the hold flag."""
+    run.add_input(frame, gaps=[0, 1], flags=INPUT_TIMED | (INPUT_HELD if held else 0), **gates)
+    cause, issued = run.engine.take(frame)
+    assert cause is None
+    group = run.new_group()
+    for output in issued:
+        run.add_expected(output, group, EXPECT_TIMED)
 
 # ----------------------------------------------------------------------------
 # Run: doubling
@@ -890,6 +942,62 @@ def run_hazards(seed):
                 frames.append(choice.pop(0))
             for frame in frames:
                 run.take(frame, timed=False)
+            run.wait_idle()
+        run.check_event(any_order=True)
+        run.check_drops()
+
+    # A resend queued by a host store waits while host_out is full, and its
+    # communicator is stopped and activated again before it leaves. The
+    # host store of the restarted collective, still waiting in PH, is
+    # decided after the restart and queues the same resend. The waiting one
+    # is discarded and takes an empty header slot, so the first resend on tx
+    # leaves one slot after the restarted store's frame. Four rounds put the
+    # discarded item in each queue entry.
+    run.mark(0x30B)
+    random = random_module.Random(0x30B)
+    stopped = Communicator(0, 5, 0, DOUBLING, INT32, SUM, 0, beats_log2=0)
+    fillers = [Communicator(1 + index, 2, 0, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
+               for index in range(6)]
+    for batch in batches(run, [stopped] + fillers):
+        for _ in range(4):
+            run.set_active([stopped.index], False)
+            run.set_active([stopped.index], True)
+            old = collective(run, stopped, 0, random=random)
+            new = collective(run, stopped, 0, random=random)
+            run.command(OP_READY, 1, 2)
+            for comm in fillers:
+                sequence = run.engine.states[comm.index].sequence
+                run.take(collective(run, comm, sequence, random=random).host_in[0],
+                         timed=False)
+
+            # The model completes the old collective at once, and the engine
+            # issues only the store's own outputs
+            run.add_input(old.host_in[0])
+            events = len(run.engine.events)
+            cause, issued = run.engine.take(old.host_in[0])
+            assert cause is None
+            del run.engine.events[events:]
+            group = run.new_group()
+            for output in issued:
+                if output.tags.get("work") == "host_store":
+                    run.add_expected(output, group)
+            run.add_input(new.host_in[0])
+            run.release()
+            run.wait(100)
+
+            run.set_active([stopped.index], False)
+            run.set_active([stopped.index], True)
+            cause, issued = run.engine.take(new.host_in[0])
+            assert cause is None
+            group = run.new_group()
+            resends = 0
+            for output in issued:
+                flags = 0
+                if output.tags.get("work") != "host_store":
+                    flags = EXPECT_INTERNAL | (EXPECT_AFTER_DISCARD if resends == 0 else 0)
+                    resends += 1
+                run.add_expected(output, group, flags)
+            run.command(OP_READY, 1, 0)
             run.wait_idle()
         run.check_event(any_order=True)
         run.check_drops()
