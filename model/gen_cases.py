@@ -2397,6 +2397,26 @@ def run_resets(seed):
         traffic(run, comms, 0)
         run.wait_idle()
         run.check_event(any_order=True)
+
+    # Core reset with irq high, at nine alignments of the two clocks
+    run.mark(0x80A)
+    alignment = random_module.Random(0x80A)
+    run.enable(False)
+    for delay in range(9):
+        run.write(IRQ_ENABLE, 1)
+        item = collective(run, comms[0], 0, random=alignment)
+        frame = item.rx[0] if item.rx else item.host_in[0]
+        cause, _, _ = run.take(frame, timed=False)
+        assert cause == model.DROP_DISABLED
+        run.wait_idle()
+        run.command(OP_IRQ, 0, 1)
+        run.wait(delay)
+        run.command(OP_CORE_RESET, 0, CORE_RESET_CYCLES, alignment.randrange(1000))
+        run.engine.core_reset()
+        run.command(OP_POLL, 0, ID, ID_VALUE, ID_MASK)
+        run.read(IRQ_STATUS, 0)
+    run.command(OP_IRQ, 0, 0)
+    recover(run, recover_comms)
     return run
 
 # ----------------------------------------------------------------------------
