@@ -2417,6 +2417,34 @@ def run_resets(seed):
         run.read(IRQ_STATUS, 0)
     run.command(OP_IRQ, 0, 0)
     recover(run, recover_comms)
+
+    # Core reset in each cycle of a rank-map write. With the pipeline idle the
+    # entry is written at the eleventh core edge after the bridge issues the
+    # request. A reset that starts up to five fabric cycles after the address
+    # phase resets the core logic by the tenth edge and drops the write, and
+    # from six cycles on the entry holds the new value. These are the design's
+    # own cycles, since the interface leaves a write answered ERROR open.
+    run.mark(0x80B)
+    for offset in range(TRANSFER_OFFSETS):
+        index = 0x180 + offset
+        old = node_header(index)
+        new = old ^ 0x0000_0FFF_FFFF_F000
+        kept = old if offset <= 5 else new
+        run.write_map(index, old)
+        run.write(MAP_DATA_LO, new & MASK)
+        run.write(MAP_DATA_HI, new >> 32)
+        run.command(OP_RESET_TRANSFER, 1 | 1 << 8, MAP_CMD, offset, 1)
+        run.engine.core_reset()
+        run.map_written[index] = kept
+        run.engine.rank_map[index] = kept
+        run.command(OP_POLL, 0, ID, ID_VALUE, ID_MASK)
+        run.write(MAP_INDEX, index)
+        run.write(MAP_CMD, 0)
+        run.read(MAP_DATA_LO, kept & MASK)
+        run.read(MAP_DATA_HI, kept >> 32)
+    run.command(OP_CORE_RESET, 0, CORE_RESET_CYCLES, 500)
+    run.engine.core_reset()
+    recover(run, recover_comms)
     return run
 
 # ----------------------------------------------------------------------------
