@@ -86,6 +86,7 @@ OP_POLL_CHANGE    = 0x21
 # Reset flags
 RESET_AHB_AFTER   = 1
 RESET_FRAME_AFTER = 2
+RESET_DRAIN_CHECK = 8
 
 # Reset in a transfer: the reset starts before the address phase
 TRANSFER_LEAD = 1 << 9
@@ -2205,6 +2206,8 @@ def wait_ages(run):
 # context access) and 6 (core reset in mid-frame on an output)
 
 TRANSFER_OFFSETS = 14
+DRAIN_ROUNDS = 9
+DRAIN_FILL = 200
 
 
 def traffic(run, comms, sequence=None, optional=False, style="mixed"):
@@ -2397,6 +2400,31 @@ def run_resets(seed):
         traffic(run, comms, 0)
         run.wait_idle()
         run.check_event(any_order=True)
+
+    # Core reset while tx drains a full FIFO. tx is held until the stage and
+    # the FIFO are full, then released a cycle later each round, so the FIFO
+    # head at the first reset edge steps through the entries.
+    run.mark(0x808)
+    run.random = random_module.Random(0x8080 + seed)
+    drain = Communicator(12, 8, 0, DOUBLING, INT32, SUM, 0, beats_log2=3, segments_log2=2)
+    for delay in range(DRAIN_ROUNDS):
+        run.free_regions()
+        run.configure(drain)
+        run.set_active([drain.index])
+        run.command(OP_READY, 0, 2)
+        traffic(run, [drain], 0, optional=True)
+        run.release()
+        run.wait(DRAIN_FILL)
+        run.command(OP_READY, 0, 0)
+        run.wait(delay)
+        run.command(OP_CORE_RESET, RESET_DRAIN_CHECK, CORE_RESET_CYCLES,
+                    run.random.randrange(100, 900))
+        run.engine.core_reset()
+        retire(run)
+        run.command(OP_POLL, 0, ID, ID_VALUE, ID_MASK)
+        run.wait_idle()
+        run.check_drops()
+        run.enable()
     return run
 
 # ----------------------------------------------------------------------------
