@@ -87,6 +87,7 @@ OP_POLL_CHANGE    = 0x21
 RESET_AHB_AFTER   = 1
 RESET_FRAME_AFTER = 2
 RESET_DRAIN_CHECK = 8
+RESET_PATTERN     = 16
 
 # Reset in a transfer: the reset starts before the address phase
 TRANSFER_LEAD = 1 << 9
@@ -2208,6 +2209,7 @@ def wait_ages(run):
 TRANSFER_OFFSETS = 14
 DRAIN_ROUNDS = 9
 DRAIN_FILL = 200
+PATTERN_RESET_CYCLES = 16
 
 
 def traffic(run, comms, sequence=None, optional=False, style="mixed"):
@@ -2423,6 +2425,15 @@ def run_resets(seed):
         retire(run)
         run.command(OP_POLL, 0, ID, ID_VALUE, ID_MASK)
         run.wait_idle()
+        run.check_drops()
+        run.enable()
+
+    # Long core resets with new receive data in every cycle
+    run.mark(0x809)
+    for phase in (150, 500, 850):
+        run.command(OP_CORE_RESET, RESET_PATTERN, PATTERN_RESET_CYCLES, phase)
+        run.engine.core_reset()
+        run.command(OP_POLL, 0, ID, ID_VALUE, ID_MASK)
         run.check_drops()
         run.enable()
     return run
