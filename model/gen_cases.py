@@ -2210,6 +2210,8 @@ TRANSFER_OFFSETS = 14
 DRAIN_ROUNDS = 9
 DRAIN_FILL = 200
 PATTERN_RESET_CYCLES = 16
+PATTERN_PATH_CYCLES = 11
+PATTERN_ROUNDS = 8
 
 
 def traffic(run, comms, sequence=None, optional=False, style="mixed"):
@@ -2434,6 +2436,26 @@ def run_resets(seed):
         run.command(OP_CORE_RESET, RESET_PATTERN, PATTERN_RESET_CYCLES, phase)
         run.engine.core_reset()
         run.command(OP_POLL, 0, ID, ID_VALUE, ID_MASK)
+        run.check_drops()
+        run.enable()
+
+    # The same at the shortest length that the check allows, with a host
+    # frame under way. The stages then hold the beat that PH took at the
+    # second reset edge.
+    run.random = random_module.Random(0x8090 + seed)
+    store = Communicator(14, 4, 0, SEQUENTIAL, INT32, SUM, 0, beats_log2=3)
+    for delay in range(PATTERN_ROUNDS):
+        run.free_regions()
+        run.configure(store)
+        run.set_active([store.index])
+        traffic(run, [store], 0, optional=True)
+        run.release()
+        run.wait(delay)
+        run.command(OP_CORE_RESET, RESET_PATTERN, PATTERN_PATH_CYCLES, run.random.randrange(100, 900))
+        run.engine.core_reset()
+        retire(run)
+        run.command(OP_POLL, 0, ID, ID_VALUE, ID_MASK)
+        run.wait_idle()
         run.check_drops()
         run.enable()
     return run
