@@ -2207,7 +2207,7 @@ def wait_ages(run):
 # context access) and 6 (core reset in mid-frame on an output)
 
 TRANSFER_OFFSETS = 14
-DRAIN_ROUNDS = 9
+DRAIN_DELAYS = (1, 2, 3, 4, 5, 6, 7, 8, 0)
 DRAIN_FILL = 200
 PATTERN_RESET_CYCLES = 16
 PATTERN_PATH_CYCLES = 11
@@ -2406,12 +2406,14 @@ def run_resets(seed):
         run.check_event(any_order=True)
 
     # Core reset while tx drains a full FIFO. tx is held until the stage and
-    # the FIFO are full, then released a cycle later each round, so the FIFO
-    # head at the first reset edge steps through the entries.
+    # the FIFO are full, then released for a few cycles before the reset, so
+    # the FIFO head at the first reset edge steps through the entries. Every
+    # round but the first starts from empty pointers, and the last round
+    # reaches the entry that the first one does.
     run.mark(0x808)
     run.random = random_module.Random(0x8080 + seed)
     drain = Communicator(12, 8, 0, DOUBLING, INT32, SUM, 0, beats_log2=3, segments_log2=2)
-    for delay in range(DRAIN_ROUNDS):
+    for delay in DRAIN_DELAYS:
         run.free_regions()
         run.configure(drain)
         run.set_active([drain.index])
