@@ -86,6 +86,8 @@ OP_POLL_CHANGE    = 0x21
 # Reset flags
 RESET_AHB_AFTER   = 1
 RESET_FRAME_AFTER = 2
+RESET_DRAIN_CHECK = 8
+RESET_PATTERN     = 16
 
 # Reset in a transfer: the reset starts before the address phase
 TRANSFER_LEAD = 1 << 9
@@ -2357,6 +2359,11 @@ def scan_visit(run):
 # context access) and 6 (core reset in mid-frame on an output)
 
 TRANSFER_OFFSETS = 14
+DRAIN_DELAYS = (1, 2, 3, 4, 5, 6, 7, 8, 0)
+DRAIN_FILL = 200
+PATTERN_RESET_CYCLES = 16
+PATTERN_PATH_CYCLES = 11
+PATTERN_ROUNDS = 8
 
 
 def traffic(run, comms, sequence=None, optional=False, style="mixed"):
@@ -2549,6 +2556,62 @@ def run_resets(seed):
         traffic(run, comms, 0)
         run.wait_idle()
         run.check_event(any_order=True)
+
+    # Core reset while tx drains a full FIFO. tx is held until the stage and
+    # the FIFO are full, then released for a few cycles before the reset, so
+    # the FIFO head at the first reset edge steps through the entries. Every
+    # round but the first starts from empty pointers, and the last round
+    # reaches the entry that the first one does.
+    run.mark(0x808)
+    run.random = random_module.Random(0x8080 + seed)
+    drain = Communicator(12, 8, 0, DOUBLING, INT32, SUM, 0, beats_log2=3, segments_log2=2)
+    for delay in DRAIN_DELAYS:
+        run.free_regions()
+        run.configure(drain)
+        run.set_active([drain.index])
+        run.command(OP_READY, 0, 2)
+        traffic(run, [drain], 0, optional=True)
+        run.release()
+        run.wait(DRAIN_FILL)
+        run.command(OP_READY, 0, 0)
+        run.wait(delay)
+        run.command(OP_CORE_RESET, RESET_DRAIN_CHECK, CORE_RESET_CYCLES,
+                    run.random.randrange(100, 900))
+        run.engine.core_reset()
+        retire(run)
+        run.command(OP_POLL, 0, ID, ID_VALUE, ID_MASK)
+        run.wait_idle()
+        run.check_drops()
+        run.enable()
+
+    # Long core resets with new receive data in every cycle
+    run.mark(0x809)
+    for phase in (150, 500, 850):
+        run.command(OP_CORE_RESET, RESET_PATTERN, PATTERN_RESET_CYCLES, phase)
+        run.engine.core_reset()
+        run.command(OP_POLL, 0, ID, ID_VALUE, ID_MASK)
+        run.check_drops()
+        run.enable()
+
+    # The same at the shortest length that the check allows, with a host
+    # frame under way. The stages then hold the beat that PH took at the
+    # second reset edge.
+    run.random = random_module.Random(0x8090 + seed)
+    store = Communicator(14, 4, 0, SEQUENTIAL, INT32, SUM, 0, beats_log2=3)
+    for delay in range(PATTERN_ROUNDS):
+        run.free_regions()
+        run.configure(store)
+        run.set_active([store.index])
+        traffic(run, [store], 0, optional=True)
+        run.release()
+        run.wait(delay)
+        run.command(OP_CORE_RESET, RESET_PATTERN, PATTERN_PATH_CYCLES, run.random.randrange(100, 900))
+        run.engine.core_reset()
+        retire(run)
+        run.command(OP_POLL, 0, ID, ID_VALUE, ID_MASK)
+        run.wait_idle()
+        run.check_drops()
+        run.enable()
 
     # Core reset with irq high, at nine alignments of the two clocks
     run.mark(0x80A)
