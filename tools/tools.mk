@@ -39,3 +39,4 @@ EQUIVALENCE = $(PINNED) bash tools/equivalence.sh
 # the check's file list last. The netlist runs without its cells' timing.
 SIMULATE_SCAN_SHIFT = $(SIMULATE) --timescale 1ns/1ps -nospecify --top scan_shift_tb -f
 SIMULATE_CONTROL    = $(SIMULATE) --timescale 1ns/1ps --top control_outputs_tb -f
+SIMULATE_COUNTERS   = $(SIMULATE) --timescale 1ns/1ps --top counters_tb -f
