@@ -7,7 +7,7 @@ SHELL  := /bin/bash
 BUILD  := build
 PYTHON ?= python3
 
-.PHONY: all test model signoff clean help ci equivalence
+.PHONY: all test model signoff clean help ci equivalence unit
 
 all: test
 
@@ -15,7 +15,7 @@ all: test
 test: ci
 
 help:
-	@echo "targets: test model synth floorplan place equivalence ci own-checks eco signoff handoff handoff-REVISION handoff-compare measure measure-parasitics clean"
+	@echo "targets: test model synth floorplan place equivalence unit ci own-checks eco signoff handoff handoff-REVISION handoff-compare measure measure-parasitics clean"
 
 # ----------------------------------------------------------------------------
 # Tool commands and flow stages
@@ -37,6 +37,21 @@ equivalence: $(FLOW_BUILD)/detail_place.v
 	$(EQUIVALENCE)
 
 # ----------------------------------------------------------------------------
+# Unit testbenches
+# ----------------------------------------------------------------------------
+
+# The saturating counters are preset by force, which the top-level testbench
+# cannot do, so their upper carries are tested here
+UNIT_BUILD := $(BUILD)/unit
+
+unit:
+	@mkdir -p $(UNIT_BUILD)
+	@$(SIMULATE_COUNTERS) tests/unit/counters.f > $(UNIT_BUILD)/counters.log 2>&1; \
+	status=$$?; grep -E "^ERROR|TEST (PASS|FAIL)" $(UNIT_BUILD)/counters.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^TEST PASS" $(UNIT_BUILD)/counters.log; then \
+	  echo "unit: counters failed, log in $(UNIT_BUILD)/counters.log"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -50,6 +65,8 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 ci:
 	@TIMEFORMAT="ci: function checks took %0R s"; \
 	time $(PINNED) signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_BUILD)/function -j $(THREADS)
+	@TIMEFORMAT="ci: unit testbenches took %0R s"; \
+	time $(MAKE) --no-print-directory UNIT_BUILD=$(CI_BUILD)/unit unit
 	@TIMEFORMAT="ci: placement and its checks took %0R s"; \
 	time $(MAKE) --no-print-directory $(CI_FLOW) place
 	@TIMEFORMAT="ci: equivalence took %0R s"; \
