@@ -603,10 +603,14 @@ or run that covers it.
        them, among them the runner-up, and arguments A1 to A8 cover 44 that
        no input sequence at 4 lanes shows, the clock-gate enables and the
        write-buffer insert position among them. Twenty more sections then
-       catch 42 of the 104 left, and arguments A9 to A31 cover 42. Twenty
-       remain open and stand in ``signoff/pending``. Sixteen of them show
-       only in values or cycles that the specification leaves free.
-     - Runs 25 and 29, the mutants check at each seed
+       catch 42 of the 104 left, and arguments A9 to A31 cover 42. Of the
+       last 20, seven further sections and two checks of this RTL's own
+       cycles and idle values, which the interface leaves free, catch 16,
+       and A32 to A34 cover three. Bit 29
+       of ``DROP_COUNT`` is caught by a unit testbench that presets the
+       counters, which the mutants check does not run. Seeds 3 and 12 still
+       miss the bar over all modules, on argued survivors.
+     - Runs 25, 29 and 31, the mutants check at each seed
    * - R18
      - Section 6.2 of the specification stated that the work queue's hold
        flag never acts. In the cycle after the last queued item leaves while
@@ -615,6 +619,25 @@ or run that covers it.
      - Low
      - The specification now describes that case. The queue bound does not
        rest on the flag, and the design is unchanged. The two mutants of the
-       flag's compare show only as that frame starting a cycle earlier and
-       stay open.
-     - Run 29, section 3
+       flag's compare show only as that frame starting a cycle earlier, and
+       section 2EC of the operations run now checks that cycle.
+     - Runs 29 and 31
+   * - R19
+     - Revision B's draw at seed 106 left a survivor on the revision's own
+       logic. A write decode of ``LATE_LIMIT`` with one address bit stuck
+       also answers ``ACTIVE_HI``, and no run read the limit after such a
+       write.
+     - Low
+     - The revision's late run now writes every word one address bit away
+       from ``LATE_LIMIT`` and reads the limit back (section B0A), which
+       catches it. The design is unchanged.
+     - Run 31, ``+test=late``
+   * - R20
+     - Sixteen survivors showed only in values or cycles that the interface
+       leaves free, such as tdata while tvalid is low and the number of
+       AHB wait states, and one only after 2^29 drops.
+     - Low
+     - The testbench checks what this RTL holds there, as checks of the
+       implementation that a legal change of its structure would have to
+       derive again. A unit testbench presets the counters by force.
+     - Run 31, ``make unit``
