@@ -59,3 +59,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 30a_second_record_base_1_2,final (sign-off),48.8,0,5.4,,0,10518
 30b_second_record_eco_a_1_2,ECO final (sign-off),48.8,0,5.4,,0,10520
 30c_second_record_eco_b_1_2,ECO final (sign-off),46.9,0,5.4,,0,10528
+32a_third_record_base_1_2,final (sign-off),48.8,0,5.4,,0,10518
+32b_third_record_eco_a_1_2,ECO final (sign-off),48.8,0,5.4,,0,10520
+32c_third_record_eco_b_1_2,ECO final (sign-off),46.9,0,5.4,,0,10528
