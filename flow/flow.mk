@@ -70,7 +70,8 @@ $(eval $(call layout_stage,taps,$(FLOW_BUILD)/pins.odb,))
 $(eval $(call layout_stage,pdn,$(FLOW_BUILD)/taps.odb,))
 $(eval $(call layout_stage,scan_swap,$(FLOW_BUILD)/pdn.odb,))
 $(eval $(call layout_stage,global_place,$(FLOW_BUILD)/scan_swap.odb,$(FUNC_SDC) flow/placement_checks.tcl))
-$(eval $(call layout_stage,scan_stitch,$(FLOW_BUILD)/global_place.odb,))
+$(eval $(call layout_stage,spares,$(FLOW_BUILD)/global_place.odb,))
+$(eval $(call layout_stage,scan_stitch,$(FLOW_BUILD)/spares.odb,))
 $(eval $(call layout_stage,detail_place,$(FLOW_BUILD)/scan_stitch.odb,$(FUNC_SDC)))
 
 # Netlist of a saved stage, for equivalence

@@ -108,6 +108,19 @@ set spare_size          20.0
 set spare_density       12
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters on a grid of at most 30 um, found by a search in 0.5 um steps
+# that stays 1 um inside the core. Each tie cell drives at most the
+# fanout bound of every other net.
+set spare_prefix        spare
+set spare_pitch         30.0
+set spare_search_step   0.5
+set spare_core_inset    1.0
+set spare_tie_loads     24
+
+# ----------------------------------------------------------------------------
 # Repair margins
 # ----------------------------------------------------------------------------
 
