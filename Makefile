@@ -89,7 +89,7 @@ CHECK_FLOW    := $(FLOW_BUILD)
 CHECK_SYNTH   := $(SYNTH_BUILD)
 CHECK_SECONDS := 1800
 OWN_CHECKS    := scan-shift control-outputs clock-tree clock-slew-func clock-slew-shift slvt-share \
-                 utilization eco-readiness
+                 utilization eco-readiness spare-cells
 
 FINAL_LAYOUT = IN_DB=$(CHECK_FLOW)/final.odb IN_SPEF=$(CHECK_FLOW)/final.spef PLATFORM_DIR=$(PLATFORM_DIR)
 
@@ -138,6 +138,15 @@ own-check-utilization:
 
 own-check-eco-readiness:
 	$(call layout_check,eco_readiness,SDC_FILE=$(FUNC_SDC) SPARE_FILE=$(CHECK_FLOW)/global_place.spare,eco_readiness)
+
+# Spares stay where the base's detailed placement put them, so a revision
+# is held to the base's plan and placed DEF. SPARE_USED names the spares
+# that a metal-only revision connected.
+SPARE_USED ?=
+
+own-check-spare-cells:
+	@$(PYTHON) signoff/checks/spare_cells.py --def $(CHECK_FLOW)/final.def --placed $(FLOW_BUILD)/detail_place.def \
+	  --plan $(FLOW_BUILD)/spares.txt $(if $(SPARE_USED),--used $(SPARE_USED)) --platform $(PLATFORM_DIR)
 
 # ----------------------------------------------------------------------------
 # Sign-off
