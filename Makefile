@@ -15,7 +15,7 @@ all: test
 test: ci
 
 help:
-	@echo "targets: test model synth floorplan place equivalence unit ci own-checks eco signoff handoff handoff-REVISION handoff-compare measure measure-parasitics clean"
+	@echo "targets: test model synth floorplan place equivalence unit ci own-checks eco eco-layers-REVISION signoff handoff handoff-REVISION handoff-compare measure measure-parasitics clean"
 
 # ----------------------------------------------------------------------------
 # Tool commands and flow stages

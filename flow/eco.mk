@@ -115,7 +115,8 @@ eco: $(addprefix eco-,$(ECO_REVISIONS))
 
 # The revision's final netlist against its patched RTL. Like the base's
 # checks, these take the layout as it stands and rebuild nothing.
-.PHONY: $(addprefix eco-equivalence-,$(ECO_REVISIONS)) $(addprefix eco-own-checks-,$(ECO_REVISIONS))
+.PHONY: $(addprefix eco-equivalence-,$(ECO_REVISIONS)) $(addprefix eco-own-checks-,$(ECO_REVISIONS)) \
+        $(addprefix eco-layers-,$(ECO_REVISIONS))
 
 $(addprefix eco-equivalence-,$(ECO_REVISIONS)): eco-equivalence-%:
 	TOP=$(TOP) LANES=$(LANES) RTL_FILES="$$($(PYTHON) flow/eco_sources.py --root $(BUILD)/$*/src --list)" \
@@ -131,3 +132,24 @@ $(addprefix eco-own-checks-,$(ECO_REVISIONS)): eco-own-checks-%:
 	@$(MAKE) --no-print-directory -k CHECK_FLOW=$(BUILD)/$*/flow CHECK_SYNTH=$(BUILD)/$*/synth \
 	  CHECKS_BUILD=$(BUILD)/$*/own_checks RTL_FILES="$$($(PYTHON) flow/eco_sources.py --root $(BUILD)/$*/src --list)" \
 	  $(addprefix own-check-,$(ECO_OWN_CHECKS))
+
+# ----------------------------------------------------------------------------
+# Layers that a revision changed
+# ----------------------------------------------------------------------------
+
+# Metal and via layers with their pin and label purposes. LIG, LISD and V0
+# are made with the transistors, so a metal-only change keeps them too.
+METAL_LAYERS := 19/0,19/2,19/251,20/0,20/2,20/251,30/0,30/2,30/251,40/0,40/2,40/251,50/0,50/2,50/251,60/0,60/2,60/251,\
+                70/0,70/2,70/251,80/0,80/2,80/251,90/0,90/2,90/251,21/0,25/0,35/0,45/0,55/0,65/0,75/0,85/0,95/0
+
+# Revision A is the metal-only change; revision B may change any layer
+ECO_LAYERS_eco_a := $(METAL_LAYERS)
+ECO_LAYERS_eco_b := all
+
+$(addprefix eco-layers-,$(ECO_REVISIONS)): eco-layers-%:
+	@mkdir -p $(BUILD)/$*/own_checks
+	@$(PINNED) klayout -zz -r flow/gds_layers.py -rd base=$(FLOW_BUILD)/final.gds -rd revised=$(BUILD)/$*/flow/final.gds \
+	  -rd top=$(TOP) -rd allowed="$(ECO_LAYERS_$*)" -rd report=$(BUILD)/$*/own_checks/gds_layers.txt \
+	  -rd platform=$(PLATFORM_DIR) -rd threads=$(THREADS) > $(BUILD)/$*/own_checks/gds_layers.log 2>&1; \
+	status=$$?; grep -E "limit +[0-9]|no limit|cannot run" $(BUILD)/$*/own_checks/gds_layers.log; \
+	if [ $$status -ne 0 ]; then echo "eco-layers-$*: exit $$status, report in $(BUILD)/$*/own_checks/gds_layers.txt"; fi; exit $$status
