@@ -82,6 +82,7 @@ OP_EVENT_ALLOW    = 0x1C
 OP_POLL_EVENT     = 0x1D
 OP_UNSELECTED     = 0x20
 OP_POLL_CHANGE    = 0x21
+OP_READ_EITHER    = 0x22
 
 # Reset flags
 RESET_AHB_AFTER   = 1
@@ -2633,30 +2634,26 @@ def run_resets(seed):
     run.command(OP_IRQ, 0, 0)
     recover(run, recover_comms)
 
-    # Core reset in each cycle of a rank-map write. With the pipeline idle the
-    # entry is written at the eleventh core edge after the bridge issues the
-    # request. A reset that starts up to five fabric cycles after the address
-    # phase resets the core logic by the tenth edge and drops the write, and
-    # from six cycles on the entry holds the new value. These are the design's
-    # own cycles, since the interface leaves a write answered ERROR open.
+    # Core reset in each cycle of a rank-map write. A write answered ERROR may
+    # or may not have been performed, so its entry must then read all old or
+    # all new, and one answered OKAY must read new. The testbench takes the
+    # response, and holds a write still waiting at the reset to ERROR.
     run.mark(0x80B)
     for offset in range(TRANSFER_OFFSETS):
         index = 0x180 + offset
         old = node_header(index)
         new = old ^ 0x0000_0FFF_FFFF_F000
-        kept = old if offset <= 5 else new
         run.write_map(index, old)
         run.write(MAP_DATA_LO, new & MASK)
         run.write(MAP_DATA_HI, new >> 32)
         run.command(OP_RESET_TRANSFER, 1 | 1 << 8, MAP_CMD, offset, 1)
         run.engine.core_reset()
-        run.map_written[index] = kept
-        run.engine.rank_map[index] = kept
+        del run.map_written[index]
         run.command(OP_POLL, 0, ID, ID_VALUE, ID_MASK)
         run.write(MAP_INDEX, index)
         run.write(MAP_CMD, 0)
-        run.read(MAP_DATA_LO, kept & MASK)
-        run.read(MAP_DATA_HI, kept >> 32)
+        run.command(OP_READ_EITHER, 0, MAP_DATA_LO, old & MASK, new & MASK)
+        run.command(OP_READ_EITHER, 1, MAP_DATA_HI, old >> 32, new >> 32)
     run.command(OP_CORE_RESET, 0, CORE_RESET_CYCLES, 500)
     run.engine.core_reset()
     recover(run, recover_comms)
