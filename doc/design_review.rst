@@ -720,10 +720,13 @@ finding, its severity, the fix and the test or run that covers it.
        where the vectors expect it dropped. The interface leaves that
        outcome open, so the check is at fault, not the design.
      - Low
-     - Open. The testbench is locked, and the seeds that sign-off runs
-       pass. Section 15 of the specification lists 80B as an
-       implementation check.
-     - Run 35, section 3
+     - Section 80B takes the outcome from the write's response. After
+       ERROR the entry must read all old or all new, after OKAY new, and a
+       write still waiting when the fabric side must have seen the reset
+       must get ERROR (specification, section 14.5). S081 of run 29, which
+       performs such a write, is legal under this rule and is no longer
+       caught.
+     - Resets runs at 40 seeds, both periods
    * - R21
      - Runs 29 and 31 made the testbench check values and cycles that the
        interface leaves free, so an integrator or a later RTL change cannot
