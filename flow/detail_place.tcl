@@ -32,5 +32,17 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Spares stay where they now stand, since a metal-only change counts on
+# their places. The later stages' legalization would shift them to make
+# room for clock and repair buffers.
+set fixed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+puts "spares held in place: $fixed"
+
 write_db  $::env(OUT_DB)
 write_def $::env(OUT_DEF)
