@@ -154,7 +154,7 @@ KIT_GDS   := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7
 # The kit ships no layout of the fakeram macros, so their cells stay empty
 EMPTY_GDS := fakeram.*
 
-.PHONY: cts route final layout-picture feed-points
+.PHONY: cts route final layout-picture spare-picture feed-points
 
 # As layout_stage, with a script of its own name and a folder for reports
 define backend_stage
@@ -198,6 +198,22 @@ layout-picture: $(LAYOUT_PICTURE)
 # table in signoff/ is rewritten from it and committed
 feed-points: $(FLOW_BUILD)/final.odb flow/feed_points.py
 	$(PYTHON) flow/feed_points.py --def $(FLOW_BUILD)/final.def --write signoff/$(TOP).common.toml
+
+# The die with each spare cluster outlined, wires left out
+SPARE_PICTURE := runs/spares.png
+
+spare-picture: $(SPARE_PICTURE)
+
+$(SPARE_PICTURE): $(FLOW_BUILD)/final.odb flow/picture.tcl flow/mark_cells.py
+	@mkdir -p $(BACKEND_BUILD)
+	grep "^cell" $(FLOW_BUILD)/spares.txt | cut -d' ' -f2 > $(BACKEND_BUILD)/spare_cells.txt
+	QT_QPA_PLATFORM=offscreen IN_DEF=$(FLOW_BUILD)/final.def OUT_IMAGE=$(BACKEND_BUILD)/spares.png \
+	MARK_CELLS=$(BACKEND_BUILD)/spare_cells.txt MARK_BOXES=$(BACKEND_BUILD)/spare_cells.boxes \
+	PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -no_splash flow/picture.tcl > $(BACKEND_BUILD)/spare_picture.log 2>&1 \
+	  || { tail -5 $(BACKEND_BUILD)/spare_picture.log; exit 1; }
+	$(PYTHON) flow/mark_cells.py --image $(BACKEND_BUILD)/spares.png --boxes $(BACKEND_BUILD)/spare_cells.boxes \
+	  --area "0 0 $$(grep DIEAREA $(FLOW_BUILD)/final.def | awk '{printf "%g %g", $$7 / 1000, $$8 / 1000}')" \
+	  --group 'spare_[0-9]+' --pad 1.0 --width 800 --output $@
 
 # Drawn from the final DEF, fill included, then reduced for the repository
 $(LAYOUT_PICTURE): $(FLOW_BUILD)/final.odb flow/picture.tcl

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import re
 import subprocess
 
 parser = argparse.ArgumentParser()
@@ -13,20 +14,38 @@ parser.add_argument("--boxes", required=True, help="cell boxes in um, one per li
 parser.add_argument("--area", required=True, help="the region in um: x0 y0 x1 y1")
 parser.add_argument("--output", required=True)
 parser.add_argument("--width", type=int, default=600)
+parser.add_argument("--group", help="pattern whose match in a cell name joins its box with the others of that match")
+parser.add_argument("--pad", type=float, default=0.0, help="um added around each drawn box")
 args = parser.parse_args()
 
 x0, y0, x1, y1 = (float(value) for value in args.area.split())
 size = subprocess.run(["identify", "-format", "%w %h", args.image], capture_output=True, text=True, check=True)
 width, height = (int(value) for value in size.stdout.split())
 
+# Cells of one group, such as a spare cluster, are drawn as one box
+boxes = {}
+with open(args.boxes) as handle:
+    for number, line in enumerate(handle):
+        fields = line.split()
+        key = number
+        if args.group:
+            found = re.search(args.group, fields[4])
+            if not found:
+                raise SystemExit(f"mark_cells: {fields[4]} is in no group")
+            key = found.group(0)
+        box = [float(value) for value in fields[:4]]
+        if key in boxes:
+            old = boxes[key]
+            box = [min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3])]
+        boxes[key] = box
+
 # The picture spans the region, with y growing downward
 draw = []
-with open(args.boxes) as handle:
-    for line in handle:
-        left, bottom, right, top = (float(value) for value in line.split())
-        column = lambda x: (x - x0) / (x1 - x0) * width
-        row = lambda y: (y1 - y) / (y1 - y0) * height
-        draw.append(f"rectangle {column(left):.0f},{row(top):.0f} {column(right):.0f},{row(bottom):.0f}")
+column = lambda x: (x - x0) / (x1 - x0) * width
+row = lambda y: (y1 - y) / (y1 - y0) * height
+for left, bottom, right, top in boxes.values():
+    left, bottom, right, top = left - args.pad, bottom - args.pad, right + args.pad, top + args.pad
+    draw.append(f"rectangle {column(left):.0f},{row(top):.0f} {column(right):.0f},{row(bottom):.0f}")
 if not draw:
     raise SystemExit("mark_cells: cannot run: no boxes")
 
@@ -35,4 +54,4 @@ for item in draw:
     command += ["-draw", item]
 command += ["-resize", f"{args.width}x", "-colors", "64", args.output]
 subprocess.run(command, check=True)
-print(f"mark_cells: {len(draw)} cells marked")
+print(f"mark_cells: {len(draw)} boxes marked")

@@ -33,7 +33,7 @@ if {[info exists ::env(MARK_CELLS)] && $::env(MARK_CELLS) ne ""} {
       exit 1
     }
     set box [$inst getBBox]
-    puts $boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+    puts $boxes "[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }] [$inst getName]"
   }
   close $names
   close $boxes
