@@ -432,6 +432,29 @@ def power(args):
         ["sequential here (flops)", int((merged.group == "sequential").sum())],
     ]
     out.append(table(["group membership", "instances"], rows, "Groups here against the sign-off's"))
+    # Spare cells by role. A spare flop's internal power is its clock's, as
+    # its data is tied; the wire and pin load that it adds to its leaf net
+    # is charged to the tree's buffer and is estimated from the pin.
+    spare = merged[merged.instance.str.startswith(args.spare_prefix + "_")]
+    if len(spare):
+        role = spare.instance.str.extract(r"_\d+_([a-z]+)", expand=False).fillna("other")
+        role = role.replace({"inv": "gates", "buf": "gates", "nand": "gates", "nor": "gates", "aoi": "gates",
+                             "oai": "gates", "xor": "gates", "xnor": "gates", "tie": "ties", "clock": "clock gate",
+                             "flop": "flops"})
+        rows = []
+        for name in ["flops", "clock gate", "ties", "gates", "other"]:
+            group = spare[role == name]
+            if len(group):
+                rows.append([name, len(group), 1e3 * group.internal_w.sum(), 1e3 * group.switching_w.sum(),
+                             1e3 * group.leakage_w.sum(), 1e3 * group.total_w.sum()])
+        rows.append(["all spares", len(spare), 1e3 * spare.internal_w.sum(), 1e3 * spare.switching_w.sum(),
+                     1e3 * spare.leakage_w.sum(), 1e3 * spare.total_w.sum()])
+        flops = int((role == "flops").sum())
+        pin_mw = flops * args.clock_pin_ff * 1e-15 * args.volts ** 2 / (args.period_ns * 1e-9) * 1e3
+        rows.append([f"clock pin load of the spare flops ({flops} x {args.clock_pin_ff} fF, estimate)", flops,
+                     "", pin_mw, "", pin_mw])
+        out.append(table(["spare cells (mW at SS, workload)", "instances", "internal", "switching", "leakage",
+                          "total"], rows, "Spare cells, from the sign-off's instance table", digits=4))
     out.append("internal, switching and leakage in report.json cover the instance table only; power_mw and\n"
                "macro_power_mw add each macro's power.macro_mw from the limits file "
                f"({config_mw:.2f} mW for {len(macro_cells)} macros).\n")
@@ -530,6 +553,10 @@ def main():
     p.add_argument("--instances", required=True)
     p.add_argument("--report", required=True)
     p.add_argument("--limits", required=True)
+    p.add_argument("--spare-prefix", default="spare")
+    p.add_argument("--clock-pin-ff", type=float, default=0.448, help="clock pin capacitance of a spare flop")
+    p.add_argument("--volts", type=float, default=0.63, help="supply of the power corner")
+    p.add_argument("--period-ns", type=float, default=1.111, help="core clock period")
     p = sub.add_parser("estimates")
     p.add_argument("--dir", required=True)
     p.add_argument("--threshold", type=float, default=30.0)
