@@ -7,9 +7,8 @@
 # Repair margins
 # ----------------------------------------------------------------------------
 
-# Hold margins from the grade's own estimate gap, measured on its first
-# layout against its sign-off extraction at FF (run 35). The placement
-# estimate reads register inputs 0.5 ps and macro inputs 9.0 ps too kindly
-# at the median, global routes 0.6 and 1.5 ps.
-set cts_hold_margins      {1 9}
-set route_hold_margins    {1 2}
+# The grade keeps the base's hold margins. Its own margins from the estimate
+# gap of its first layout (1 and 9 ps after the tree, 1 and 2 ps on global
+# routes) cost 650 hold buffers over the base's on run 35 for no gain at
+# sign-off, and the macro input gap read 9.0 ps on the first layout and
+# 5.3 ps on the second, either side of the base's 6 ps.
