@@ -228,11 +228,17 @@ foreach name [dict keys $base_state] {
   if {![dict exists $eco_state $name]} { lappend removed $name }
 }
 
+# Spares of the base, by name, before and after the change
+set spares_before [llength [lsearch -all [dict keys $base_state] ${spare_prefix}_*]]
+set spares_after  [llength [lsearch -all [dict keys $eco_state] ${spare_prefix}_*]]
+set spares_lost   [llength [lsearch -all $removed ${spare_prefix}_*]]
+
 set summary [open $reports/eco_summary.txt w]
 puts $summary [format "cells added %d removed %d resized %d moved %d" \
   [llength $added] [llength $removed] [llength $resized] [llength $moved]]
 puts $summary [format "setup worst before %.1f after %.1f, hold worst before %.1f after %.1f" \
   $base_setup [worst_slack max] $base_hold [worst_slack min]]
+puts $summary [format "spares before %d after %d, %d removed" $spares_before $spares_after $spares_lost]
 foreach name $added {
   lassign [dict get $eco_state $name] master x y
   puts $summary [format "added   %-50s %-24s %8.3f %8.3f" $name $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -241,4 +247,4 @@ foreach name $removed { puts $summary "removed $name [lindex [dict get $base_sta
 foreach name $resized { puts $summary "resized $name" }
 foreach name $moved   { puts $summary "moved   $name" }
 close $summary
-puts [exec head -2 $reports/eco_summary.txt]
+puts [exec head -3 $reports/eco_summary.txt]

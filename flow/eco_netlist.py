@@ -14,6 +14,7 @@ parser.add_argument("--base", required=True, help="final netlist of the routed b
 parser.add_argument("--chains", required=True, help="scan chains of the routed base")
 parser.add_argument("--output", required=True, help="netlist to write")
 parser.add_argument("--chains-output", required=True, help="scan chains with the new flops")
+parser.add_argument("--spare-prefix", default="spare", help="name prefix of the base's spare cells")
 args = parser.parse_args()
 
 INSTANCE = re.compile(r"^ *(\w+) +(\\\S+|\w+) +\((.*?)\);", re.S | re.M)
@@ -46,6 +47,18 @@ with open(args.base) as handle:
         if found:
             base_masters[plain(found.group(2))] = found.group(1)
 
+# Spare cells stand only in the base. They go into the patched netlist by
+# name, with their tie nets and open outputs, and the spare flops keep
+# their places in the chains.
+with open(args.base) as handle:
+    base_text = handle.read()
+spares = {}
+for match in INSTANCE.finditer(base_text):
+    name = plain(match.group(2))
+    if name.startswith(args.spare_prefix + "_"):
+        spares[name] = {"master": match.group(1), "pins": dict(PIN.findall(match.group(3)))}
+spare_flops = {name for name, spare in spares.items() if SCAN_FLOP.match(spare["master"])}
+
 chains = []
 with open(args.chains) as handle:
     for line in handle:
@@ -73,6 +86,13 @@ for match in INSTANCE.finditer(text):
         found = re.fullmatch(r"scan_out\[(\d)\]", net)
         if found and pin == "Y":
             scan_out_drivers[int(found.group(1))] = {"name": name, "span": match.span(), "master": master}
+
+for name in sorted(spare_flops):
+    if name in flops:
+        sys.exit(f"eco_netlist: the patched netlist has a flop named as the spare {name}")
+    pins = spares[name]["pins"]
+    flops[name] = {"master": "DFFHQNx1_ASAP7_75t_R", "span": None,
+                   "pins": {"CLK": "core_clk", "D": pins["D"], "QN": pins["QN"]}}
 
 missing = sorted(set(base_masters) - set(flops))
 new = sorted(set(flops) - set(base_masters))
@@ -119,6 +139,7 @@ for name in new:
 # ----------------------------------------------------------------------------
 
 edits = []
+additions = []
 for chain in chains:
     previous = f"scan_in[{chain['index']}]"
     for name in chain["flops"]:
@@ -129,7 +150,11 @@ for chain in chains:
         pins["SE"] = "scan_en"
         pins["SI"] = previous
         body = ",\n".join(f"    .{pin}({net_text(net)})" for pin, net in pins.items())
-        edits.append((flop["span"], f"  {master} {escaped(name)} (\n{body}\n  );"))
+        instance = f"  {master} {escaped(name)} (\n{body}\n  );"
+        if flop["span"] is None:
+            additions.append(instance)
+        else:
+            edits.append((flop["span"], instance))
         previous = pins["QN"]
 
     driver = scan_out_drivers[chain["index"]]
@@ -142,6 +167,21 @@ for chain in chains:
 for (start, end), replacement in sorted(edits, reverse=True):
     text = text[:start] + replacement + text[end:]
 
+# The spare gates and ties, and a wire for each net that only spares use
+for name, spare in sorted(spares.items()):
+    if name in spare_flops:
+        continue
+    pins = {pin: net for pin, net in spare["pins"].items() if net}
+    body = ",\n".join(f"    .{pin}({net_text(net)})" for pin, net in pins.items())
+    additions.append(f"  {spare['master']} {escaped(name)} (\n{body}\n  );")
+spare_nets = set()
+for spare in spares.values():
+    spare_nets.update(net for net in spare["pins"].values() if net)
+declared = set(plain(net) for net in re.findall(r"^ *(?:wire|input|output)\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)", text, re.M))
+wires = [f"  wire {net_text(net)};" for net in sorted(spare_nets) if plain(net) not in declared and "[" not in net]
+end = text.rindex("endmodule")
+text = text[:end] + "\n".join(wires + additions) + "\n" + text[end:]
+
 with open(args.output, "w") as handle:
     handle.write(text)
 
@@ -152,4 +192,4 @@ with open(args.chains_output, "w") as handle:
         for name in chain["flops"]:
             handle.write("  " + re.sub(r"([\[\]])", r"\\\1", name) + "\n")
 
-print(f"eco_netlist: {len(flops)} flops, {len(new)} new, {len(chains)} chains")
+print(f"eco_netlist: {len(flops)} flops, {len(new)} new, {len(chains)} chains, {len(spares)} spares carried")
