@@ -726,7 +726,8 @@ finding, its severity, the fix and the test or run that covers it.
        must get ERROR (specification, section 14.5). S081 of run 29, which
        performs such a write, is legal under this rule and is no longer
        caught.
-     - Resets runs at 40 seeds, both periods
+     - Resets runs at 40 seeds, both periods, and the planted fault of a
+       cut write that keeps only the entry's low word
    * - R21
      - Runs 29 and 31 made the testbench check values and cycles that the
        interface leaves free, so an integrator or a later RTL change cannot
@@ -743,3 +744,88 @@ finding, its severity, the fix and the test or run that covers it.
      - Low
      - The examples use paths relative to the checkout.
      - ``flow/measure.mk``
+
+9. Findings of the spare-cell plan
+==================================
+
+The plan's section on spare cells was reviewed before release 1.4, with the
+release 1.2 and 1.3 records, the revisions' records and the ECO and clock
+tree scripts. S1 to S5 come from that review and S6 from the release's own
+runs. The table gives each finding, its severity, the fix and the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - S1
+     - About 40 clusters placed after global placement change every later
+       stage of the signed-off base (tree, chains, hold repair, routing),
+       about three times the 300 instances that an ECO may add or move.
+       The revisions' frozen tables would then start from the new base
+       without saying so.
+     - High
+     - Release 1.4 is a new base stepping, as releases 1.1 and 1.2 were,
+       signed off in full with every base target. The revisions are ECOs on
+       it within the 300 instances, and releases 1.3 and earlier are built
+       from their own commits (specification, section 16).
+     - Run 37, the base's sign-off and its comparison with run 36
+   * - S2
+     - The ECO stage stops when a base flop is missing from the patched
+       netlist, and the spare flops are always missing from it. Past that
+       check, the netlist update keeps only the patched netlist's cells, so
+       it would delete every spare gate, tie and flop, break revision B's
+       kept clock tree and leave the next stepping without spares.
+     - High
+     - The spares, matched by name, are carried from the base's netlist
+       and scan chains into every patched netlist and through the update.
+       The ECO summary gives the spare count before and after the change.
+     - Run 40, revision B on the spare base, its spare count equal to the
+       base's less those it uses
+   * - S3
+     - A spare clock gate ahead of the spare flops adds about 40 to 50 ps
+       at SS. A cluster on a late leaf (270.2 ps insertion and 51.6 ps skew
+       on the base) would put its flops near 315 ps, about 97 ps of skew
+       against 80 ps, and launch revision A's count flops late into the
+       grant cone.
+     - Medium
+     - The spare flops are plain sinks of the core tree, created before it
+       is built and left free for the tree builder. The spare clock gate
+       stays off the clock with its inputs tied low.
+     - Run 37, the own clock tree check over every register, spare flops
+       included
+   * - S4
+     - The grant cone's 150 ps is a 900 MHz figure (264.2 ps on the base).
+       At 1.0 ns the cone reads about 153 ps before any change, and RVT
+       spares on longer wires spend part of that, with no threshold swap
+       possible in a metal-only change.
+     - Medium
+     - The grade's record gives its grant cone slack and whether revision
+       A's change would close on the grade's spares, without building it.
+     - Run 38, the grade's path report and the fit analysis
+   * - S5
+     - The plan took gated spare flops to cost no clock power, but the
+       clock pin of ICGx1 (2.06 fF) outweighs four flop clock pins
+       (1.79 fF), and about 40 clusters would draw about 50 uW before
+       internal power and leakage, against 0.06 mW of room on release
+       1.1's power goal.
+     - Low
+     - The claim is withdrawn, and the spare clock gate stays off the
+       clock. The spares' cost in cells, area, leakage and clock power is
+       reported, and a release 1.1 goal that they exceed stays listed with
+       that cause (specification, section 16.4).
+     - Run 37, the base's power and leakage against run 36
+   * - S6
+     - The dont_touch mark that keeps spares from repair does not keep
+       them in place. On the first build with spares, the legalization of
+       the clock tree and routing stages moved 65 spares by up to 1.3 um
+       and turned 9 of them, which the own spare cell check caught.
+     - Low
+     - Every spare is held in place (FIRM) once detailed placement ends,
+       so the later stages place their buffers around them.
+     - Run 37, the spare cell check

@@ -1339,6 +1339,8 @@ keeps the strict network priority of the base arbiter. In both, the base
 placement and clock tree are frozen. Each change is a script on the routed
 base database that adds or moves at most 300 instances, and each revision is
 proved equivalent to its changed RTL and signed off with the base targets.
+From release 1.4, revision A alters only the metal and via masks and uses
+the base's spare cells (section 16).
 
 13.2 Revision A: weighted round-robin
 -------------------------------------
@@ -1675,3 +1677,211 @@ A rank-map write cut by a core reset is held to the interface alone
 four fabric cycles after its address phase and performs it from six cycles
 on, and at five cycles the outcome depends on the clocks' phase. Another
 RTL that drops or performs it at other offsets passes as well.
+
+16. Spare cells and metal-only changes
+======================================
+
+From release 1.4 the base and the 1 GHz grade carry spare cells, so that a
+late change can be made in the metal and via masks alone after the base
+layers are committed. Revision A is the case in point, since it waits for
+the DMA neighbor's approval, which can come after the base layers are made.
+Release 1.4 is therefore a new base stepping, built and signed off in full
+with every base target. Revision A becomes a metal-only change on the
+spares, and revision B, which belongs to the next stepping, stays an
+all-layer change within the 300 instances of section 13 and keeps every
+spare that it does not use. The RTL, the constraints and the targets do not
+change, and releases 1.3 and earlier are built from their own commits.
+
+16.1 Clusters
+-------------
+
+The spares stand in clusters of 22 cells. The table gives the contents of
+one cluster and the connections of each cell.
+
+============  =====  ========================  ======================================
+Function      Count  Master                    Connections
+============  =====  ========================  ======================================
+Scan flop     2      ``SDFHx1_ASAP7_75t_R``    D low, CLK on the core tree, SE and
+                                               SI in a core scan chain
+Clock gate    1      ``ICGx1_ASAP7_75t_R``     CLK, ENA and SE low, output open
+Tie-high      1      ``TIEHIx1_ASAP7_75t_R``   Drives the cluster's high inputs
+Tie-low       1      ``TIELOx1_ASAP7_75t_R``   Drives the cluster's low inputs
+Inverter      3      ``INVx1_ASAP7_75t_R``     A high
+Buffer        2      ``BUFx2_ASAP7_75t_R``     A high
+NAND2         2      ``NAND2x1_ASAP7_75t_R``   A and B high
+NOR2          2      ``NOR2x1_ASAP7_75t_R``    A and B low
+AOI21         2      ``AOI21x1_ASAP7_75t_R``   A1 and A2 high, B low
+OAI21         2      ``OAI21x1_ASAP7_75t_R``   A1 and A2 low, B high
+AOI22         1      ``AOI22x1_ASAP7_75t_R``   A1 and A2 high, B1 and B2 low
+OAI22         1      ``OAI22x1_ASAP7_75t_R``   A1 and A2 low, B1 and B2 high
+XOR2          1      ``XOR2x1_ASAP7_75t_R``    A and B high
+XNOR2         1      ``XNOR2x1_ASAP7_75t_R``   A and B high
+============  =====  ========================  ======================================
+
+Every gate input sits on the tie of its non-controlling value, so a gate
+that a change takes with some pins unused keeps the function of the pins
+that it uses. Gate outputs are open. The high tie drives 23 inputs and the
+low tie 19, within the design's fanout bound of 24. The kit's Liberty gives
+its tie cells no load limit, so that bound is applied to them too.
+
+16.2 Choice of cells
+--------------------
+
+In release 1.3 both revisions were all-layer changes. The cells that they
+added (filler not counted) are listed below.
+
+==========  =====  ==========  ================================================
+Revision    Flops  Inverters   Other cells
+==========  =====  ==========  ================================================
+A           2      4           OA211x2, 2 AO32x1, AO331x1, OR2x2, OR3x1,
+                               TIEHIx1
+B           8      15          11 OA22x2, 8 AND2x2, 7 OA331x1, 6 OAI22x1,
+                               4 NOR3x1, 3 OA332x1, 3 NOR2x1, 3 AO32x1,
+                               3 AND5x1, 2 OR3x1, 2 AO21x1, OR4x1, AO33x2,
+                               AO331x1, TIEHIx1
+==========  =====  ==========  ================================================
+
+The complex AND-OR gates are not kept as spares, since each maps onto two
+levels of NAND2, NOR2, AOI and OAI gates. XOR2 and XNOR2 serve counters
+and compares, and buffers and inverters give delay and polarity. Each gate
+is of the smallest drive that repair may use. The flow bars the xp and x1p
+drives, so that is x1, and x2 for the buffer, since the kit has no BUFx1.
+The spares are RVT, because the cones that a late change touches
+keep room at 900 MHz (the grant cone at least 150 ps), and faster spares
+would only add leakage. A path that needs more than the spares give is an
+all-layer change.
+
+16.3 Grid and reach
+-------------------
+
+The clusters stand on a regular grid of at most 30 um in either direction.
+The core of 237.87 x 157.14 um gives 8 columns and 6 rows at a pitch of
+29.73 x 26.19 um. A grid point that falls on a macro or its halo moves to
+the nearest free spot within half the smaller pitch (13.1 um), at least
+1 um inside the core. It is dropped when there is no such spot, or when a
+cluster already stands within that distance. Of the 48 grid points, 20
+fall on a macro or its halo. Sixteen of them move into a pin channel or
+above the context macro, and 4 find no free spot within reach and are
+dropped, one on the context macro and three where the high halves of
+banks 1 and 2 abut.
+
+A grid point inside one of the two low-density squares kept for the
+revisions (section 9.4) moves to the square's middle, and a square that
+holds no grid point gets a cluster of its own there. In the base the
+square beside the operand arbiter takes a grid point and the one beside the
+register file gets its own cluster. The base and the grade both have 45
+clusters, 990 cells in all.
+
+Every logic cell must lie within 21.2 um of a cluster, half the diagonal of
+a 30 um square. The limit is checked on the final layout, because a moved
+or dropped grid point widens the gap beside the macros.
+
+16.4 Cost
+---------
+
+The area of the spares, from the kit's Liberty, is listed below.
+
+============  =====  ==========  ===========
+Group         Cells  Cluster     45 clusters
+============  =====  ==========  ===========
+Scan flops    2      0.729 um2   32.8 um2
+Clock gate    1      0.262 um2   11.8 um2
+Ties          2      0.087 um2   3.9 um2
+Gates         17     1.735 um2   78.1 um2
+All           22     2.814 um2   126.6 um2
+============  =====  ==========  ===========
+
+That is 1.2% of the 10,518 um2 of placed cells of the release 1.3 base.
+Starting utilization is taken from the synthesized netlist, so it stays at
+46.0%.
+
+The 90 spare flops add 90 clock pins of 0.448 fF to the core tree, 40.3 fF
+in all, or about 14 uW at 0.63 V and 900 MHz before their leaf wires and
+their internal power. The spare clock gate is off the clock and costs no
+clock power. On the clock, its pin alone would load 2.06 fF. Run 37
+gives the measured power, leakage and clock power of the spares against
+run 36 and the goals of release 1.1. A goal that the spares exceed stays
+listed with the spares as its cause.
+
+16.5 Flow
+---------
+
+The spares are created after global placement and before the clock tree.
+Their names take the prefix ``spare_`` and the cluster's number, in order
+of x and then y, followed by the role (``spare_07_nand2_1``,
+``spare_07_tie_low``, ``spare_07_flop_0``). The tie nets are
+``spare_NN_high`` and ``spare_NN_low``.
+
+The gates, the ties, the clock gate and their nets are marked dont_touch,
+so no repair sizes, buffers or removes them. The flops are left free for
+the tree builder, which balances them like every other register, and are
+stitched into the nearest core chain with the other scan flops. They count
+in insertion delay, skew, chain lengths and every shift check.
+
+Once detailed placement ends, every spare is held in place (FIRM), because
+a metal-only change counts on their places. The dont_touch mark does not
+stop legalization, and on the first build the clock tree and routing
+stages moved 65 spares by up to 1.3 um (run 37).
+
+The all-layer ECO stage carries the spares. Its netlist update takes them
+by name from the base's netlist and scan chains into the patched netlist,
+and its summary gives the number of spares before and after the change.
+
+16.6 Metal-only changes
+-----------------------
+
+A metal-only change starts from the routed base database. The changed cones
+come from synthesis of the patched RTL and are mapped onto the spare
+functions. Each new gate or flop takes a free spare of its function, chosen
+by an assignment that minimizes the wire length to the cone's fixed pins.
+Base gates that the change no longer uses keep their places, with their
+inputs tied and their outputs open. No cell is added, removed, moved or
+resized, tap and filler cells included, and only the nets that the change
+touches are routed again, incrementally. Timing is met by the choice of
+spares, by spare buffers or inverter pairs as delay, and by routing
+layers. The stage runs no repair that inserts or sizes a cell.
+
+A change that needs a register connects a spare flop's D and QN. The flop
+has no Q output, so the mapping takes the register's polarity. The new
+register then sits on a balanced leaf of the core tree and in a scan chain,
+as section 13 requires. Reset enters through spare gates into D, since
+the core reset is used synchronously. A gated register can use the spare clock
+gate, but its clock path is then not balanced and must be timed as such.
+
+The layers that a metal-only change may alter are listed below.
+
+===============================  =================================  ==========
+Layers                           GDS layer / datatype               Change
+===============================  =================================  ==========
+M1 to M9, drawing, pin, label    19, 20, 30 to 90 / 0, 251, 2       Allowed
+V1 to V9                         21, 25 to 95 / 0                   Allowed
+LIG, LISD, V0                    16, 17, 18 / every datatype        None
+Front-end layers                 All others                         None
+===============================  =================================  ==========
+
+LIG, LISD and V0 are made with the transistors, so they belong to the base
+layers.
+
+16.7 Own checks
+---------------
+
+The spares are covered by two of the project's own checks, listed below.
+
+==================  ===========================================================
+Check               Holds
+==================  ===========================================================
+Spare cells         Every planned spare in the final layout with its master,
+                    at its place and orientation from detailed placement, and
+                    unconnected (inputs on its own cluster's ties, outputs
+                    open, flop D low) unless a metal-only revision lists it as
+                    used. Each cluster complete by function, the largest
+                    distance from a logic cell to a cluster at most 21.2 um,
+                    and the spares used listed by function. Run in the own
+                    checks of the base, the grade and each revision.
+GDS layers          The revision's GDS against the base's, as a merged XOR of
+                    every layer and datatype of the flattened top cell and a
+                    comparison of labels by string and place. A difference
+                    is allowed only on the metal and via layers above for
+                    revision A, and on any layer for revision B. Run by
+                    ``make eco-layers-REVISION``.
+==================  ===========================================================
