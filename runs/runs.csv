@@ -70,3 +70,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 36b_release_1_3_eco_a,ECO final (sign-off),48.8,0,5.4,,0,10520
 36c_release_1_3_eco_b,ECO final (sign-off),46.9,0,5.4,,0,10528
 36d_release_1_3_grade_1ghz,final (sign-off),28.0,0,3.7,,0,10559
+37_spare_base,final (sign-off),75.7,0,4.6,761,0,10718
