@@ -18,6 +18,11 @@ PINNED        = $(if $(PIN_CPUS),taskset -c $(PIN_CPUS))
 # SYNTH_DIR, PLATFORM_DIR and THREADS in the environment
 SYNTHESIZE = $(PINNED) gatesyn tools/synthesis.tcl
 
+# gatesyn maps the cone of a metal-only change onto the spare masters
+# (tools/spare_mapping.tcl), with CONE, CONE_SDC, MAPPED, SPARE_MASTERS and
+# PLATFORM_DIR in the environment
+SPARE_MAP  = $(PINNED) gatesyn tools/spare_mapping.tcl
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
