@@ -7,7 +7,8 @@
 set -euo pipefail
 
 # Called from the Makefile with TOP, LANES, RTL_FILES, NETLIST, STAGES,
-# WORK_DIR, PLATFORM_DIR and THREADS in the environment
+# WORK_DIR, PLATFORM_DIR and THREADS in the environment, and REGISTER_MAP
+# for a revision on spare flops
 scan_enable=${SCAN_ENABLE:-scan_en}
 scan_outputs=${SCAN_OUTPUTS:-scan_out}
 wall_seconds=${WALL_SECONDS:-300}
@@ -55,12 +56,24 @@ gatesyn ref --top "$TOP" -G "LANES=$LANES" "${flags[@]}" \
   -o "$work/inputs/reference.v" --findings "$work/inputs/reference.findings" $RTL_FILES \
   > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; exit 1; }
 
-python3 - "$NETLIST" "$work/inputs/netlist.v" $scan_outputs <<'PYTHON'
+# A metal-only revision keeps new registers in spare flops. eqcheck pairs
+# registers by name, so each such flop takes its register's name in the
+# copy, from REGISTER_MAP (lines of spare flop and register).
+python3 - "$NETLIST" "$work/inputs/netlist.v" "${REGISTER_MAP:-}" $scan_outputs <<'PYTHON'
 import re
 import sys
 
-source, target, *ports = sys.argv[1:]
+source, target, register_map, *ports = sys.argv[1:]
 text = open(source).read()
+if register_map:
+    for line in open(register_map):
+        if not line.strip():
+            continue
+        flop, register = line.split()
+        text, count = re.subn(r"^(\s*\w+\s+)%s(\s*\()" % re.escape(flop), lambda found: f"{found.group(1)}\\{register} {found.group(2)}",
+                              text, count=1, flags=re.M)
+        if count != 1:
+            sys.exit(f"no flop {flop} in {source}")
 start = text.index("(")
 end = text.index(");", start)
 names = [name.strip() for name in text[start + 1:end].split(",")]
