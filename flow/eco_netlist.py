@@ -10,6 +10,7 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True, help="synthesized netlist of the patched RTL")
+parser.add_argument("--keep-chains", action="store_true", help="leave the new flops out of the chains, as plain flops")
 parser.add_argument("--base", required=True, help="final netlist of the routed base")
 parser.add_argument("--chains", required=True, help="scan chains of the routed base")
 parser.add_argument("--output", required=True, help="netlist to write")
@@ -116,7 +117,7 @@ def clock_of(name):
     return "fabric_clk" if "fabric" in flops[name]["pins"].get("CLK", "") else "core_clk"
 
 
-for name in new:
+for name in [] if args.keep_chains else new:
     best = None
     for chain in chains:
         if chain["clock"] != clock_of(name):
