@@ -10,8 +10,8 @@ design  = "build/eco_a/src/design.json"
 # Netlists and layout
 # --------------------------------------------------------------------------
 
-# The netlist of the patched RTL, and the layout that the ECO script made
-# from the routed base
+# The netlist of the patched RTL, and the layout that the metal-only ECO
+# script made from the routed base
 [files]
 synth = "build/eco_a/synth/scan_engine.v"
 def   = "build/eco_a/flow/final.def"
@@ -23,9 +23,8 @@ gds   = "build/eco_a/flow/final.gds"
 
 [frozen]
 start  = "build/flow/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_operand_arbiter.network_count*"]
-reason = "the change is logic only, so ports, pins, their order, the outline and the clock tree of the routed base stay; the new flops of the revision are the only new sinks, each on an existing leaf net of the core tree"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+reason = "the change is made in metal and via masks alone, on the spare cells of the routed base, so every cell keeps its master and place, taps and fillers included, and ports, pins, their order, the outline and the clock tree stay; the two new registers are spare flops, which are sinks of the base's tree already"
 
 # --------------------------------------------------------------------------
 # Disturbance
