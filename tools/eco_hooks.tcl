@@ -23,3 +23,13 @@ proc eco_place_and_route {route_args extract_args} {
 proc eco_open_edits {} {
   follow_edits
 }
+
+# A trial of edits that is taken back in full, wires and parasitics
+# included, so that several candidates can be routed in one session
+proc eco_begin_trial {} {
+  begin_trial
+}
+
+proc eco_undo_trial {} {
+  end_trial -undo
+}
