@@ -152,19 +152,21 @@ $$($(1)_METAL)/cone_mapped.v: $$($(1)_METAL)/cone.sdc tools/spare_mapping.tcl
 	CONE=$$(@D)/cone.v CONE_SDC=$$< MAPPED=$$@ SPARE_MASTERS="$(SPARE_MASTERS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	$$(SPARE_MAP) > $$(@D)/mapping.log 2>&1 || { tail -20 $$(@D)/mapping.log; exit 1; }
 
-# Each mapped gate and new flop takes a free spare
-$$($(1)_METAL)/edits.txt: $$($(1)_METAL)/cone_mapped.v $$($(1)_METAL)/change.json flow/metal_eco.py
+# Each mapped gate and new flop takes a free spare, in a few candidate
+# assignments, of which the stage makes the one that its trials route best
+$$($(1)_METAL)/candidates/list.txt: $$($(1)_METAL)/cone_mapped.v $$($(1)_METAL)/change.json flow/metal_eco.py
+	rm -rf $$(@D)
 	$(PYTHON) flow/metal_eco.py assign --change $$($(1)_METAL)/change.json --base $(FLOW_BUILD)/final.v --mapped $$< \
-	  --places $$(@D)/places.txt --plan $(FLOW_BUILD)/spares.txt --cone-sdc $$(@D)/cone.sdc --prefix $(1) \
-	  --edits $$@ --report $$(@D)/spares_used.txt --register-map $$(@D)/register_map.txt
+	  --places $$($(1)_METAL)/places.txt --plan $(FLOW_BUILD)/spares.txt --cone-sdc $$($(1)_METAL)/cone.sdc --prefix $(1) \
+	  --candidates $$(@D)
 
-$(BUILD)/$(1)/flow/eco.sha: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $$($(1)_METAL)/edits.txt \
+$(BUILD)/$(1)/flow/eco.sha: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $$($(1)_METAL)/candidates/list.txt \
   flow/eco_metal.tcl $(ECO_HOOKS) $(BACKEND_COMMON) $(FUNC_SDC) FORCE
 	$$(call stamp,$(1) metal)
 
 $(BUILD)/$(1)/flow/eco.odb: $(BUILD)/$(1)/flow/eco.sha
 	@mkdir -p $(BUILD)/$(1)/backend/eco
-	IN_DB=$(FLOW_BUILD)/final.odb EDITS=$$($(1)_METAL)/edits.txt SPARES_USED=$$($(1)_METAL)/spares_used.txt \
+	IN_DB=$(FLOW_BUILD)/final.odb CANDIDATES=$$($(1)_METAL)/candidates/list.txt \
 	CONE_REGISTERS='$(ECO_CONE_$(1))' ECO_HOOKS=$(ECO_HOOKS) OUT_DB=$$@ OUT_DEF=$(BUILD)/$(1)/flow/eco.def \
 	REPORT_DIR=$(BUILD)/$(1)/backend/eco SDC_FILE=$(FUNC_SDC) BASE_SPEF=$(FLOW_BUILD)/final.spef \
 	OUT_SPEF=$(BUILD)/$(1)/flow/eco.spef PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT="$(EXTRACT)" \
@@ -238,7 +240,7 @@ eco: $(addprefix eco-,$(ECO_REVISIONS))
 $(addprefix eco-equivalence-,$(ECO_REVISIONS)): eco-equivalence-%:
 	TOP=$(TOP) LANES=$(LANES) RTL_FILES="$$($(PYTHON) flow/eco_sources.py --root $(BUILD)/$*/src --list)" \
 	NETLIST=$(BUILD)/$*/flow/final.v STAGES=$(BUILD)/$*/synth/stages WORK_DIR=$(BUILD)/$*/equivalence \
-	REGISTER_MAP=$(if $(filter $*,$(ECO_METAL_REVISIONS)),$(BUILD)/$*/metal/register_map.txt) \
+	REGISTER_MAP=$(if $(filter $*,$(ECO_METAL_REVISIONS)),$(BUILD)/$*/backend/eco/register_map.txt) \
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(EQUIVALENCE)
 
 # The base's own checks on the revision's layout, its patched RTL and its

@@ -94,64 +94,118 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
 }
 
-eco_open_edits
-
 # Spares and their tie nets are kept from repair. They are freed for the
-# edits and kept again afterwards.
-proc editable {kind object} {
-  if {[$object isDoNotTouch]} {
-    dict set ::kept [$object getName] $kind
-    $object setDoNotTouch 0
+# edits and kept again once the change is routed. A net left without pins
+# goes, and every other touched net loses its wires, so that the router
+# takes it up again.
+proc apply_edits {file} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  set created {}
+  set edits [open $file]
+  foreach line [split [string trim [read $edits]] "\n"] {
+    lassign $line action name pin target
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco_metal: no instance $name" }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco_metal: no pin $pin on $name" }
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      $old setDoNotTouch 0
+      dict set touched [$old getName] 1
+      $iterm disconnect
+    }
+    if {$action eq "connect"} {
+      set net [$block findNet $target]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $target]
+        lappend created $target
+      }
+      $net setDoNotTouch 0
+      $iterm connect $net
+      dict set touched $target 1
+    } elseif {$action ne "disconnect"} {
+      error "eco_metal: unknown edit $line"
+    }
   }
+  close $edits
+
+  set removed {}
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      lappend removed $name
+      odb::dbNet_destroy $net
+      dict unset touched $name
+    } elseif {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [list [dict keys $touched] $created $removed]
 }
 
 set kept [dict create]
-set touched [dict create]
-set created {}
-set edits [open $::env(EDITS)]
-foreach line [split [string trim [read $edits]] "\n"] {
-  lassign $line action name pin target
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "eco_metal: no instance $name" }
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} { error "eco_metal: no pin $pin on $name" }
-  editable inst $inst
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    editable net $old
-    dict set touched [$old getName] 1
-    $iterm disconnect
-  }
-  if {$action eq "connect"} {
-    set net [$block findNet $target]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block $target]
-      lappend created $target
-    }
-    editable net $net
-    $iterm connect $net
-    dict set touched $target 1
-  } elseif {$action ne "disconnect"} {
-    error "eco_metal: unknown edit $line"
-  }
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { dict set kept [$inst getName] inst }
 }
-close $edits
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { dict set kept [$net getName] net }
+}
 
-# A net left without pins goes, and every other touched net loses its
-# wires, so that the router takes it up again
-set removed_nets {}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    lappend removed_nets $name
-    odb::dbNet_destroy $net
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+set route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]
+set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+
+# ----------------------------------------------------------------------------
+# Trials
+# ----------------------------------------------------------------------------
+
+# Each candidate assignment is routed in a trial that is taken back, and
+# the one whose cone keeps the most slack is made. The trials time on the
+# layout tool's own extraction, which reads the cone some 20 ps worse than
+# the sign-off extraction, alike for every candidate.
+set candidates {}
+set list [open $::env(CANDIDATES)]
+foreach line [split [string trim [read $list]] "\n"] {
+  lappend candidates [lindex $line 0]
 }
-foreach name $removed_nets { dict unset touched $name }
+close $list
+
+set trials [open $reports/trials.txt w]
+set best {}
+foreach folder $candidates {
+  eco_begin_trial
+  eco_open_edits
+  apply_edits $folder/edits.txt
+  set result [eco_place_and_route $route_args $extract_args]
+  set slack [worst_slack max $cone_pins]
+  puts $trials [format "%-40s cone %7.1f setup %7.1f hold %7.1f violations %s" $folder $slack \
+    [dict get $result setup] [dict get $result hold] [dict get $result violations]]
+  if {[dict get $result violations] == 0 && ($best eq {} || $slack > [lindex $best 1])} {
+    set best [list $folder $slack]
+  }
+  eco_undo_trial
+}
+close $trials
+if {$best eq {}} {
+  puts "eco_metal: no candidate routed without violations"
+  exit 1
+}
+set chosen [lindex $best 0]
+puts [format "eco_metal: %d candidates tried, %s chosen with cone %.1f on the layout tool's extraction" \
+  [llength $candidates] $chosen [lindex $best 1]]
+foreach name {edits.txt spares_used.txt register_map.txt} {
+  file copy -force $chosen/$name $reports/$name
+}
+
+# ----------------------------------------------------------------------------
+# Change
+# ----------------------------------------------------------------------------
+
+eco_open_edits
+lassign [apply_edits $reports/edits.txt] touched_nets created removed_nets
+set touched [dict create]
+foreach name $touched_nets { dict set touched $name 1 }
 puts "eco_metal: [dict size $touched] nets touched, [llength $created] new, [llength $removed_nets] removed"
 
 # No tie may drive more than the spare stage allows
@@ -170,8 +224,6 @@ foreach net [$block getNets] {
 # Routing
 # ----------------------------------------------------------------------------
 
-set route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]
-set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 set result [eco_place_and_route $route_args $extract_args]
 puts "eco_metal: routing $result"
 if {[dict exists $result violations] && [dict get $result violations] > 0} {
@@ -248,7 +300,7 @@ set lengths [lsort -real -decreasing -index 1 $lengths]
 set used {}
 set by_function [dict create]
 set by_cluster  [dict create]
-set assignment [open $::env(SPARES_USED)]
+set assignment [open $reports/spares_used.txt]
 set unused {}
 foreach line [split [string trim [read $assignment]] "\n"] {
   if {[lindex $line 0] eq "unused"} { lappend unused [lrange $line 1 2] }
@@ -280,7 +332,14 @@ puts $summary [format "setup worst before %.1f after %.1f, hold worst before %.1
 puts $summary [format "cone %s before %.1f after %.1f" $::env(CONE_REGISTERS) $base_cone $cone]
 puts $summary [format "nets touched %d new %d removed %d, rerouted %d of which %d untouched" \
   [dict size $touched] [llength $created] [llength $removed_nets] [llength $rerouted] [llength $untouched]]
-puts $summary [format "longest touched net %s %.1f um" {*}[lindex $lengths 0]]
+set longest_new {none 0.0}
+foreach entry $lengths {
+  if {[lsearch -exact $created [lindex $entry 0]] >= 0} {
+    set longest_new $entry
+    break
+  }
+}
+puts $summary [format "longest new net %s %.1f um, longest touched net %s %.1f um" {*}$longest_new {*}[lindex $lengths 0]]
 puts $summary "antenna violations $antennas"
 puts $summary "tie loads at most $tie_most of $spare_tie_loads"
 puts $summary "spares used [llength $used], by function [lsort -stride 2 $by_function], by cluster [lsort -stride 2 $by_cluster]"

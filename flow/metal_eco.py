@@ -6,7 +6,9 @@
 
 import argparse
 import gzip
+import hashlib
 import json
+import os
 import re
 import sys
 from collections import defaultdict
@@ -409,7 +411,7 @@ class Assignment:
                 else:
                     self.cone_readers[net].append(name)
         self.port_timing = read_port_timing(args.cone_sdc)
-        self.weights = self.timing_weights(args.gate_delay, args.critical_slack)
+        self.weights = self.timing_weights(args.gate_delay, args.critical_slack[0])
         self.margin = args.cone_slack
         self.delays = (args.intrinsic_delay, args.load_delay, args.wire_delay, args.stand_in_delay)
 
@@ -421,7 +423,7 @@ class Assignment:
             readers = [cell for cell, pin in self.record["pins"].get(net, []) if cell not in self.record["gates"]]
             if port.startswith("out_") and any(cell not in self.record["flops"] for cell in readers):
                 self.base_outputs.append(port)
-        self.stand_in_cost = args.stand_in_cost
+        self.stand_in_cost = args.stand_in_cost[0]
 
         # Items with nothing fixed on their nets go near the change's middle
         points = [point for pins in self.fixed.values() for point in pins]
@@ -675,22 +677,40 @@ class Assignment:
         return lines
 
 
+# Candidates from a range of criticality weights and stand-in costs, each
+# distinct set of edits in a folder of its own with the spares it takes
+# and the spare flop of each new register
 def assign(args):
     assignment = Assignment(args)
-    assignment.assign()
-    edits = assignment.edits()
-    with open(args.edits, "w") as handle:
-        handle.write("\n".join(edits) + "\n")
-    report = assignment.report()
-    with open(args.report, "w") as handle:
-        handle.write("\n".join(report) + "\n")
-    with open(args.register_map, "w") as handle:
-        for key, spare in sorted(assignment.assignment.items()):
-            if key[0] == "flop":
-                handle.write(f"{spare} {key[1]}\n")
-    clusters = sorted({line.split()[3] for line in report if line.startswith("spare ")})
-    print(f"metal_eco: {len(assignment.items)} spares in {len(clusters)} clusters ({' '.join(clusters)}), "
-          f"wire estimate {assignment.total:.1f} um, {len(edits)} edits")
+    tie_loads = dict(assignment.tie_loads)
+    folders = {}
+    for critical in args.critical_slack:
+        for stand_in in args.stand_in_cost:
+            assignment.weights = assignment.timing_weights(args.gate_delay, critical)
+            assignment.stand_in_cost = stand_in
+            assignment.tie_loads = defaultdict(int, tie_loads)
+            assignment.assign()
+            edits = "\n".join(assignment.edits()) + "\n"
+            if edits in folders:
+                continue
+            folder = os.path.join(args.candidates, str(len(folders)))
+            os.makedirs(folder, exist_ok=True)
+            folders[edits] = folder
+            with open(os.path.join(folder, "edits.txt"), "w") as handle:
+                handle.write(edits)
+            with open(os.path.join(folder, "spares_used.txt"), "w") as handle:
+                handle.write(f"weights critical {critical:.0f} stand_in {stand_in:.0f}\n")
+                handle.write("\n".join(assignment.report()) + "\n")
+            with open(os.path.join(folder, "register_map.txt"), "w") as handle:
+                for key, spare in sorted(assignment.assignment.items()):
+                    if key[0] == "flop":
+                        handle.write(f"{spare} {key[1]}\n")
+            clusters = sorted({assignment.spares[name]["cluster"] for name in assignment.assignment.values()})
+            print(f"metal_eco: candidate {folder}: {len(assignment.items)} spares in {' '.join(clusters)}, "
+                  f"cost {assignment.total:.1f}, critical slack {critical:.0f} ps, stand-in cost {stand_in:.0f} um")
+    with open(os.path.join(args.candidates, "list.txt"), "w") as handle:
+        for edits, folder in folders.items():
+            handle.write(f"{folder} {hashlib.sha256(edits.encode()).hexdigest()}\n")
 
 
 # ----------------------------------------------------------------------------
@@ -785,9 +805,10 @@ def assignment_options(command):
     command.add_argument("--cone-sdc", required=True, help="port timing of the cone")
     command.add_argument("--cone-slack", type=float, default=0.0, help="slack in ps that the port timing keeps in hand")
     command.add_argument("--gate-delay", type=float, default=25.0, help="delay in ps of one gate, for the weights")
-    command.add_argument("--critical-slack", type=float, default=100.0, help="slack in ps under which a net weighs more")
-    command.add_argument("--stand-in-cost", type=float, default=5.0,
-                         help="cost in um of wire of a spare that stands in for a gate of another function")
+    command.add_argument("--critical-slack", type=float, nargs="+", default=[100.0, 0.0, 60.0, 150.0, 250.0],
+                         help="slacks in ps under which a net weighs more; the analysis takes the first")
+    command.add_argument("--stand-in-cost", type=float, nargs="+", default=[5.0, 2.0, 20.0],
+                         help="costs in um of wire of a spare that stands in for a gate of another function")
     command.add_argument("--intrinsic-delay", type=float, default=10.0, help="delay in ps of a spare gate without load")
     command.add_argument("--load-delay", type=float, default=4.0, help="delay in ps of each load")
     command.add_argument("--wire-delay", type=float, default=1.0, help="delay in ps of each um of wire")
@@ -813,9 +834,7 @@ def main():
     command = commands.add_parser("assign", help="spares for the mapped cone and the new flops, and the edits")
     assignment_options(command)
     command.add_argument("--prefix", required=True, help="prefix of the new nets")
-    command.add_argument("--edits", required=True, help="edits of the database to write")
-    command.add_argument("--report", required=True, help="spares taken, to write")
-    command.add_argument("--register-map", required=True, help="spare flop and register of each new flop, to write")
+    command.add_argument("--candidates", required=True, help="folder of the candidate assignments, to write")
     command.set_defaults(run=assign)
 
     command = commands.add_parser("analyse", help="the spares that a change needs against the free spares within reach")
