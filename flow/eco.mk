@@ -164,8 +164,11 @@ $(BUILD)/$(1)/flow/eco.sha: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $$(
   flow/eco_metal.tcl $(ECO_HOOKS) $(BACKEND_COMMON) $(FUNC_SDC) FORCE
 	$$(call stamp,$(1) metal)
 
+# The spare flops keep their places in the chains, so the revision's
+# chains are the base's
 $(BUILD)/$(1)/flow/eco.odb: $(BUILD)/$(1)/flow/eco.sha
 	@mkdir -p $(BUILD)/$(1)/backend/eco
+	cp $(FLOW_BUILD)/scan_chains.txt $(BUILD)/$(1)/flow/scan_chains.txt
 	IN_DB=$(FLOW_BUILD)/final.odb CANDIDATES=$$($(1)_METAL)/candidates/list.txt \
 	CONE_REGISTERS='$(ECO_CONE_$(1))' ECO_HOOKS=$(ECO_HOOKS) OUT_DB=$$@ OUT_DEF=$(BUILD)/$(1)/flow/eco.def \
 	REPORT_DIR=$(BUILD)/$(1)/backend/eco SDC_FILE=$(FUNC_SDC) BASE_SPEF=$(FLOW_BUILD)/final.spef \
