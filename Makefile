@@ -155,7 +155,8 @@ own-check-spare-cells:
 # Rebuilds the base layout from the committed sources to GDS, then each
 # ECO revision from it and each speed grade, and runs the sign-off command,
 # the project's own checks and, for the revisions, the equivalence of the
-# final netlist with the patched RTL. Every step runs even when an earlier
+# final netlist with the patched RTL and the comparison of their GDS layers
+# with the base's. Every step runs even when an earlier
 # one fails, and the target fails if any does. Sign-off runs go one at a
 # time. SIGNOFF_FLAGS passes --record or --release to every run.
 SIGNOFF_FLAGS ?=
@@ -168,6 +169,7 @@ signoff: final eco grades
 	  $(PINNED) signoff run signoff/$(TOP)_$$revision.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_$$revision -j $(THREADS) || status=1; \
 	  $(MAKE) --no-print-directory eco-own-checks-$$revision || status=1; \
 	  $(MAKE) --no-print-directory eco-equivalence-$$revision || status=1; \
+	  $(MAKE) --no-print-directory eco-layers-$$revision || status=1; \
 	done; \
 	for grade in $(GRADES); do \
 	  $(PINNED) signoff run signoff/$(TOP)_$$grade.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_$$grade -j $(THREADS) || status=1; \

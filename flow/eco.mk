@@ -64,17 +64,21 @@ $(BUILD)/$(1)/flow/final.gds: $(BUILD)/$(1)/flow/final.odb flow/merge_gds.py
 	  -rd allow_empty="$(EMPTY_GDS)" > $(BUILD)/$(1)/flow/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/flow/gds.log; exit 1; }
 
 # Picture of the spare square that took the change, from the final DEF,
-# with the new cells outlined
-$(1)_AREA = $$(shell grep $(ECO_UNIT_$(1)) $(FLOW_BUILD)/global_place.spare | cut -d' ' -f2-)
+# with the new cells outlined. A metal-only change is drawn around the
+# spares and base gates that it took or left, with its touched nets' wires.
+$(1)_AREA = $(if $(filter $(1),$(ECO_METAL_REVISIONS)),marked,$$(shell grep $(ECO_UNIT_$(1)) $(FLOW_BUILD)/global_place.spare | cut -d' ' -f2-))
+$(1)_NETS = $(if $(filter $(1),$(ECO_METAL_REVISIONS)),--def $(BUILD)/$(1)/flow/final.def --nets $(BUILD)/$(1)/backend/new_nets.txt)
 
 runs/$(1)_region.png: $(BUILD)/$(1)/flow/final.odb flow/picture.tcl flow/mark_cells.py
-	grep -E "^(added|used) " $(BUILD)/$(1)/backend/eco/eco_summary.txt | grep -v FILLER | awk '{print $$$$2}' > $(BUILD)/$(1)/backend/new_cells.txt
+	grep -E "^(added|used|unused) " $(BUILD)/$(1)/backend/eco/eco_summary.txt | grep -v FILLER | awk '{print $$$$2}' > $(BUILD)/$(1)/backend/new_cells.txt
+	grep "^touched " $(BUILD)/$(1)/backend/eco/eco_summary.txt | awk '{print $$$$2}' > $(BUILD)/$(1)/backend/new_nets.txt || true
 	QT_QPA_PLATFORM=offscreen IN_DEF=$(BUILD)/$(1)/flow/final.def OUT_IMAGE=$(BUILD)/$(1)/backend/region.png \
 	PICTURE_AREA="$$($(1)_AREA)" MARK_CELLS=$(BUILD)/$(1)/backend/new_cells.txt MARK_BOXES=$(BUILD)/$(1)/backend/new_cells.boxes \
 	PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/$(1)/backend/picture.log 2>&1 \
 	  || { tail -5 $(BUILD)/$(1)/backend/picture.log; exit 1; }
 	$(PYTHON) flow/mark_cells.py --image $(BUILD)/$(1)/backend/region.png --boxes $(BUILD)/$(1)/backend/new_cells.boxes \
-	  --area "$$($(1)_AREA)" --output $$@
+	  --area "$$$$(if [ "$$($(1)_AREA)" = marked ]; then cat $(BUILD)/$(1)/backend/new_cells.boxes.area; else echo "$$($(1)_AREA)"; fi)" \
+	  $$($(1)_NETS) --output $$@
 
 eco-$(1): $(BUILD)/$(1)/flow/final.gds runs/$(1)_region.png
 endef
@@ -251,9 +255,17 @@ $(addprefix eco-equivalence-,$(ECO_REVISIONS)): eco-equivalence-%:
 # with the base.
 ECO_OWN_CHECKS = $(filter-out eco-readiness,$(OWN_CHECKS))
 
+# A metal-only revision's spare check exempts the spares that it took,
+# and the ties that now hold base pins, such as a gate that it left unused
+SPARE_TIES_TAKEN = awk '$$1 == "connect" && $$2 !~ /^[{]spare_/ && $$4 ~ /^[{]spare_[0-9]+_(high|low)[}]$$/ \
+  { net = $$4; gsub(/[{}]/, "", net); sub(/_high$$/, "_tie_high", net); sub(/_low$$/, "_tie_low", net); print net }'
+
 $(addprefix eco-own-checks-,$(ECO_REVISIONS)): eco-own-checks-%:
+	@$(if $(filter $*,$(ECO_METAL_REVISIONS)),{ grep "^used " $(BUILD)/$*/backend/eco/eco_summary.txt | awk '{print $$2}'; \
+	  $(SPARE_TIES_TAKEN) $(BUILD)/$*/backend/eco/edits.txt | sort -u; } > $(BUILD)/$*/backend/eco/spare_names.txt;)
 	@$(MAKE) --no-print-directory -k CHECK_FLOW=$(BUILD)/$*/flow CHECK_SYNTH=$(BUILD)/$*/synth \
 	  CHECKS_BUILD=$(BUILD)/$*/own_checks RTL_FILES="$$($(PYTHON) flow/eco_sources.py --root $(BUILD)/$*/src --list)" \
+	  $(if $(filter $*,$(ECO_METAL_REVISIONS)),SPARE_USED=$(BUILD)/$*/backend/eco/spare_names.txt) \
 	  $(addprefix own-check-,$(ECO_OWN_CHECKS))
 
 # ----------------------------------------------------------------------------

@@ -40,6 +40,28 @@ if {[info exists ::env(MARK_CELLS)] && $::env(MARK_CELLS) ne ""} {
   set wires {-display_option {Nets/Signal false} -display_option {Nets/Clock false}}
 }
 
+# An area of "marked" is the box around the marked cells, with a margin
+if {$area eq {-area marked}} {
+  set boxes [open $::env(MARK_BOXES)]
+  set box {}
+  foreach line [split [string trim [read $boxes]] "\n"] {
+    lassign $line x0 y0 x1 y1
+    if {$box eq {}} {
+      set box [list $x0 $y0 $x1 $y1]
+    } else {
+      set box [list [expr {min([lindex $box 0], $x0)}] [expr {min([lindex $box 1], $y0)}] \
+                    [expr {max([lindex $box 2], $x1)}] [expr {max([lindex $box 3], $y1)}]]
+    }
+  }
+  close $boxes
+  set margin 8.0
+  set area [list -area [list [expr {[lindex $box 0] - $margin}] [expr {[lindex $box 1] - $margin}] \
+                             [expr {[lindex $box 2] + $margin}] [expr {[lindex $box 3] + $margin}]]]
+  set out [open $::env(MARK_BOXES).area w]
+  puts $out [lindex $area 1]
+  close $out
+}
+
 # The supply mesh would hide the cells
 save_image -width 1200 {*}$area {*}$wires \
   -display_option {Nets/Power false} \
