@@ -182,8 +182,17 @@ Every pin, its position and the port budgets are the same in all three
 revisions. The driver software must check for revision B, as the
 specification describes, before it uses ``LATE_LIMIT``.
 
-Each revision is built by ``make eco`` from the routed base. In release 1.2
-the base is the layout built from the sources of commit 4aa67aa (run 26b),
+From release 1.4 the base carries 45 clusters of spare cells
+(specification, section 16), and revision A is a metal-only change on them:
+it takes 20 spare gates and flops and two spare ties, reroutes 36 nets and
+changes only the M2 to M7 and V1 to V6 masks of the base (run 39), so it
+can follow the base layers once the DMA neighbor approves it. Revision B
+stays an all-layer change and keeps every spare (run 40). The spare cells
+carry no signal, so they are invisible at the ports.
+
+Each revision is built by ``make eco`` from the routed base. In release 1.4
+the base is the layout with spares of run 37. In release 1.2
+it was the layout built from the sources of commit 4aa67aa (run 26b),
 whose clock tree, route and final stages time on the sign-off extraction.
 In release 1.1 it was the layout of commit a3e53a0 (run 21d), and in
 release 1.0 that of commit 351e49d (run 16). The RTL,
@@ -198,7 +207,10 @@ clock leaf net that their neighbors use, and only the changed nets are routed
 again. Fillers that overlap no new cell keep their names and places, and the
 gaps are filled. The final views, the GDS and the own checks follow as for the
 base, and the sign-off configuration of each revision freezes the base's
-ports, pins, pin order, outline and clock tree.
+ports, pins, pin order, outline and clock tree. Revision A's stage
+(``flow/eco_metal.tcl``) instead maps the changed cones onto free spares
+with every cell locked and routes only the touched nets, and its sign-off
+configuration also freezes the placement and the base layers.
 
 8. Hand-off views
 =================

@@ -71,3 +71,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 36c_release_1_3_eco_b,ECO final (sign-off),46.9,0,5.4,,0,10528
 36d_release_1_3_grade_1ghz,final (sign-off),28.0,0,3.7,,0,10559
 37_spare_base,final (sign-off),75.7,0,4.6,761,0,10718
+39_metal_only_revision_a,metal-only ECO (stage),74.1,0,4.8,,0,10718
+40_revision_b_on_spares,ECO final (sign-off),49.0,0,4.8,,0,10728
