@@ -73,3 +73,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 37_spare_base,final (sign-off),75.7,0,4.6,761,0,10718
 39_metal_only_revision_a,metal-only ECO (stage),74.1,0,4.8,,0,10718
 40_revision_b_on_spares,ECO final (sign-off),49.0,0,4.8,,0,10728
+38_grade_with_spares,final (sign-off),39.8,0,3.8,,0,10698
