@@ -750,8 +750,8 @@ finding, its severity, the fix and the test or run that covers it.
 
 The plan's section on spare cells was reviewed before release 1.4, with the
 release 1.2 and 1.3 records, the revisions' records and the ECO and clock
-tree scripts. S1 to S5 come from that review and S6 from the release's own
-runs. The table gives each finding, its severity, the fix and the test or
+tree scripts. S1 to S5 come from that review and S6 to S9 from the
+release's own runs. The table gives each finding, its severity, the fix and the test or
 run that covers it.
 
 .. list-table::
@@ -829,3 +829,33 @@ run that covers it.
      - Every spare is held in place (FIRM) once detailed placement ends,
        so the later stages place their buffers around them.
      - Run 37, the spare cell check
+   * - S7
+     - A single assignment of revision A's cone to the spares, by wire
+       length to the cone's fixed pins, is a poor guide to timing. Three
+       such assignments kept 110.6, 142.9 and 155.7 ps in the grant cone
+       once routed, against the base's 150 ps.
+     - Medium
+     - The stage makes 13 assignments over a range of criticality weights,
+       routes each in a trial that is taken back with its wires and keeps
+       the one whose grant cone keeps the most slack (181.9 ps). The
+       ranking does not look at the design's other paths, and one
+       candidate cut the design's setup slack to 9.6 ps.
+     - Run 39
+   * - S8
+     - The project's own equivalence proof ended without an answer on
+       revision A, whose new registers sit in spare flops under the
+       spares' names.
+     - Low
+     - The proof renames each spare flop to the register that it holds,
+       from the stage's register map. The sign-off command's equivalence
+       pairs them without the map.
+     - Run 39
+   * - S9
+     - The base with spares draws 82.98 mW on the workload, 0.38 mW over
+       release 1.1's goal. The spares' own cells take 0.08 mW, and the tree
+       grew by 98 buffers for their 90 sinks (0.27 mW) and hold repair by
+       653 buffers (0.14 mW), 347 of them at macro inputs.
+     - Low
+     - None in this release. The goal stays listed with the spares' cost
+       as its cause (``signoff/pending``).
+     - Run 37
