@@ -1294,8 +1294,9 @@ stitched by location after global placement. Once the clock tree is built they
 are stitched again by clock leaf: each chain takes whole leaves, and its links
 between leaves step from later to earlier clock arrivals, so that no link
 needs hold padding for the tree's skew. Chain lengths in one domain differ by
-less than the largest leaf, about 30 flops in about 2,320. Each chain keeps
-its scan pins, and a synchronizer's second stage follows its first. The macros
+less than the largest leaf, about 30 flops in about 2,320, or about 2,340
+with the 90 spare flops of release 1.4 (section 16). Each chain keeps its
+scan pins, and a synchronizer's second stage follows its first. The macros
 are not in the chains. The RTL ties ``scan_out`` low until stitching. A scan
 shift simulation passes a pattern through each chain.
 
@@ -1798,10 +1799,16 @@ Starting utilization is taken from the synthesized netlist, so it stays at
 The 90 spare flops add 90 clock pins of 0.448 fF to the core tree, 40.3 fF
 in all, or about 14 uW at 0.63 V and 900 MHz before their leaf wires and
 their internal power. The spare clock gate is off the clock and costs no
-clock power. On the clock, its pin alone would load 2.06 fF. Run 37
-gives the measured power, leakage and clock power of the spares against
-run 36 and the goals of release 1.1. A goal that the spares exceed stays
-listed with the spares as its cause.
+clock power. On the clock, its pin alone would load 2.06 fF.
+
+On the base of run 37 the spares' own cells draw 0.08 mW on the workload
+at SS, nearly all of it the spare flops' clock power, and 2 uW of leakage.
+The whole base draws 0.44 mW and 200 um2 more than the base of run 36,
+because the tree took 98 more buffers to reach the 90 spare flops and hold
+repair 653 more buffers. That exceeds the 0.06 mW of room that run 36 left
+under release 1.1's power goal of 82.60 mW, so that goal is missed by
+0.38 mW and stays listed with the spares as its cause. The goals on hold
+buffers and cell area hold.
 
 16.5 Flow
 ---------
