@@ -184,7 +184,7 @@ specification describes, before it uses ``LATE_LIMIT``.
 
 From release 1.4 the base carries 45 clusters of spare cells
 (specification, section 16), and revision A is a metal-only change on them:
-it takes 20 spare gates and flops and two spare ties, reroutes 36 nets and
+it takes 20 spare gates and flops and two spare ties, reroutes 37 nets and
 changes only the M2 to M7 and V1 to V6 masks of the base (run 39), so it
 can follow the base layers once the DMA neighbor approves it. Revision B
 stays an all-layer change and keeps every spare (run 40). The spare cells

@@ -28,6 +28,16 @@ them in place. The detailed placement stage now holds every spare in place
 the first build was stopped before its end, since its layout was replaced.
 The figures below are those of the second build.
 
+The spare check was also run on a copy of the placed DEF with four faults
+planted by a script outside the project: one spare moved by a site, one
+given another master, one spare's output joined to a base net and one
+flop's data moved to another cluster's tie. It failed on each of the four,
+and it stops with "cannot run" on a DEF cut short and on a bad line of the
+spare plan. Nothing of those inputs is kept. On the second build it passed:
+45 clusters complete, 990 spares in place and unconnected, and the
+farthest logic cell 19.7 um from a cluster against its limit of 21.2 um,
+half the diagonal of a 30 um square.
+
 2. Sign-off
 -----------
 

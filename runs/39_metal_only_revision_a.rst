@@ -86,11 +86,27 @@ The spares used are 2 flops, 5 inverters, 3 NOR2, 3 OAI21, 2 AOI21,
 2 NAND2 and an OAI22, with an AOI22 and an XOR2 standing in as inverters,
 and two ties that now hold base pins. Sixteen of them lie in the cluster
 spare_11 in the square beside the operand arbiter, three in spare_09 and
-one in spare_03. The two new registers are spare_11_flop_0 and
+one in spare_03. The touched nets are the 18 new nets ``eco_a_net_0`` to
+``eco_a_net_17``, the base nets ``net2134``, ``net7742``, ``net5853``,
+``net5843``, ``net6725``, ``net6682``, ``_3334_``, ``_4320_``, ``_4324_``
+and ``u_operand_arbiter._010_``, the two spare flops' scan links, and the
+tie nets of spare_03, spare_09 and spare_11 that lost or gained pins. The
+two new registers are spare_11_flop_0 and
 spare_11_flop_1, which keep their clock leaf and their places in the
 chains. The unused base gate is u_operand_arbiter._026_. The picture
 ``runs/eco_a_region.png`` outlines the spares taken and draws the touched
 nets' wires.
+
+The sign-off run of the release record (run 41) timed the revision at
+every corner in both modes, as listed below (setup and hold slack, ps).
+
+==============  ====================  ====================
+Corner          Functional            Scan shift
+==============  ====================  ====================
+SS              +74.9 / +20.4         +729.9 / +34.1
+TT              +223.3 / +10.2        +854.6 / +20.3
+FF              +287.8 / +4.7         +922.3 / +5.5
+==============  ====================  ====================
 
 3. Checks
 ---------
@@ -107,7 +123,11 @@ own checks passed, among them the scan shift through all eight chains and
 the spare check, which exempts the 20 spares and two ties that the change
 took. The GDS layer comparison with the base found 12 of 45 layers
 changed, M2 to M7 and V1 to V6, and every base layer (M1, V0, LIG, LISD and
-all front-end layers) the same.
+all front-end layers) the same. That comparison was seen to fail on a copy
+of the base's GDS with one NAND2 moved by a site, made by a script outside
+the project, where 16 layers differ and 14 of them are base layers, and on
+release 1.3's all-layer revision A, where 9 of its 24 changed layers are
+not metal or via layers. It took about 140 s on two threads.
 
 4. Weaknesses
 -------------

@@ -15,21 +15,21 @@ update keeps them where they are.
 The table compares the revision with release 1.3's revision B (run 36) and
 with its own base.
 
-=====================================  ==============  ==============  ==============
-Figure                                 Revision B (36) Base (37)       Revision B (40)
-=====================================  ==============  ==============  ==============
-Cells added plus moved (limit 300)     79 + 0          (base)          81 + 0
-Cells removed / resized                6 / 0           (base)          5 / 4
-Nets rerouted                          202             (base)          186
-Spares before / after                  (none)          990             990 / 990
-Setup at SS, ps                        +46.9           +75.7           +49.0
-Hold at FF / TT / SS, ps               +5.4 / +13.5 /  +4.6 / +10.2 /  +4.8 / +10.2 /
-                                       +28.0           +20.4           +20.4
-Insertion delay / skew, ps             279.2 / 60.6    272.2 / 44.5    272.2 / 44.5
-Standard-cell area, um2                10,528.1        10,718.4        10,728.1
-Power on the workload at SS, mW        82.56           82.98           83.00
-Static IR drop, worst rail             1.15%           1.20%           1.20%
-=====================================  ==============  ==============  ==============
+=====================================  ================  ================  ================
+Figure                                 Revision B (36)   Base (37)         Revision B (40)
+=====================================  ================  ================  ================
+Cells added plus moved (limit 300)     79 + 0            (base)            81 + 0
+Cells removed / resized                6 / 0             (base)            5 / 4
+Nets rerouted                          202               (base)            186
+Spares before / after                  (none)            990               990 / 990
+Setup at SS, ps                        +46.9             +75.7             +49.0
+Hold at FF / TT / SS, ps               +5.4 / +13.5 /    +4.6 / +10.2 /    +4.8 / +10.2 /
+                                       +28.0             +20.4             +20.4
+Insertion delay / skew, ps             279.2 / 60.6      272.2 / 44.5      272.2 / 44.5
+Standard-cell area, um2                10,528.1          10,718.4          10,728.1
+Power on the workload at SS, mW        82.56             82.98             83.00
+Static IR drop, worst rail             1.15%             1.20%             1.20%
+=====================================  ================  ================  ================
 
 The four resized cells are base gate names that the update gave to new
 gates of another master. ``signoff run signoff/scan_engine_eco_b.toml``
