@@ -74,3 +74,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 39_metal_only_revision_a,metal-only ECO (stage),74.1,0,4.8,,0,10718
 40_revision_b_on_spares,ECO final (sign-off),49.0,0,4.8,,0,10728
 38_grade_with_spares,final (sign-off),39.8,0,3.8,,0,10698
+41a_release_1_4_base,final (sign-off),75.7,0,4.6,,0,10718
+41b_release_1_4_eco_a,metal-only ECO final (sign-off),74.9,0,4.7,,0,10718
+41c_release_1_4_eco_b,ECO final (sign-off),49.0,0,4.8,,0,10728
+41d_release_1_4_grade_1ghz,final (sign-off),39.8,0,3.8,,0,10698
