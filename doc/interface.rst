@@ -308,7 +308,7 @@ Offset  Name            Access  Reset       Content
 0x024   POISON_COUNT    RO      0x00000000  Poisoned frames, saturating
 0x028   TIMESTAMP       RO      0x00000000  Tick count
 0x02C   TICK_DIVIDER    RW      0x00000000  Core cycles per tick, minus 1
-0x030   WAIT_STATUS     RO      0x00000000  Longest waiting communicator
+0x030   WAIT_STATUS     RO      0x00000000  Longest waiting segment
 0x034   LATE_LIMIT      RO      0x00000000  Reserved, reads zero
 0x038   XBAR_MATRIX     RW      0x00000003  Crossbar connection matrix
 0x040   CTX_DATA0       RW      0x00000000  Context static bits 31:0 to write
@@ -353,8 +353,8 @@ DROP_CAUSE      31     VALID               A drop has been recorded, set until t
 DROP_CAUSE      27:24  CAUSE               Cause code of the last drop (section 3.5)
 DROP_CAUSE      21:16  COMMUNICATOR        Communicator field of the last dropped header
 TICK_DIVIDER    15:0   DIVIDER             A tick every DIVIDER + 1 core cycles
-WAIT_STATUS     31     VALID               A communicator is waiting
-WAIT_STATUS     21:16  COMMUNICATOR        The communicator that has waited longest
+WAIT_STATUS     31     VALID               A segment is waiting
+WAIT_STATUS     21:16  COMMUNICATOR        Communicator of the segment that has waited longest
 WAIT_STATUS     7:0    AGE                 Its wait in ticks, saturating at 255
 XBAR_MATRIX     0      TX_INCLUSIVE        Inclusive value to tx (direct crosspoint)
 XBAR_MATRIX     1      HOST_OUT_HOST       Host value to host_out (direct crosspoint)
@@ -380,19 +380,21 @@ communicator at sequence 0 with clean step state (specification, section 2.3).
 Reads return the active vector, in which a poisoned collective also clears its
 bit.
 
-A communicator is waiting, for ``WAIT_STATUS``, from the first accepted frame
-of its current collective (a host store, a combine or a park of a network
-frame of that collective) until the collective completes, fails or the
-communicator is stopped. A completion that finds frames of the next
-collective already stored early or parked keeps it waiting. Its age counts
-ticks from the later of that start and the last host store, host replay,
-combine or replay issued for it, and saturates at 255. Each communicator keeps
-a 9-bit start stamp and a saturation flag. A scan visits one communicator per
-cycle and keeps the oldest waiter and the runner-up, so the runner-up is shown
-at once when the oldest steps or completes, and any other change is seen
-within 64 cycles. When two have the same age, the lower communicator number is
-shown. Ages lag the decisions by one cycle, and the age read through the bus
-can be one tick behind.
+Each segment of a communicator waits, for ``WAIT_STATUS``, from its first
+accepted frame of the current collective (a host store, a combine or a park
+of a network frame of that segment and collective) until the segment is done,
+the collective completes or fails, or the communicator is stopped. A
+completion that finds frames of the next collective already stored early or
+parked keeps those frames' segments waiting. A segment's age counts ticks
+from the later of its start and its last host store, host replay, combine or
+replay, and saturates at 255. ``WAIT_STATUS`` shows the oldest waiting
+segment by its communicator and age. Each segment keeps a 9-bit start stamp,
+a waiting flag and a saturation flag. A scan visits the four segments of one
+communicator per cycle and keeps the oldest waiter and the runner-up, so the
+runner-up is shown at once when the oldest steps or completes, and any other
+change is seen within 64 cycles. When two have the same age, the lower
+communicator number is shown. Ages lag the decisions by one cycle, and the
+age read through the bus can be one tick behind.
 
 The crossbar has a direct and a mirror crosspoint for each output. The reset
 value 0x3 sends the inclusive value to tx and the host value to host_out. When
@@ -437,7 +439,8 @@ IRQ_STATUS      3      LATE                A waiting step has waited longer than
                                            ticks, sticky, write 1 to clear
 IRQ_ENABLE      3      LATE_ENABLE         Enable of IRQ_STATUS bit 3
 LATE_LIMIT      5:0    LIMIT               Read and write, 0 after a core reset. The flag is
-                                           set while WAIT_STATUS shows VALID and AGE > LIMIT
+                                           set while WAIT_STATUS shows VALID and AGE > LIMIT,
+                                           and when a wait ends with an age above LIMIT
 ==============  =====  ==================  ====================================================
 
 5. Requests that meet

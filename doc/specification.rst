@@ -1319,18 +1319,22 @@ about 60 gates and 2 flops, lands in the small grant cone and not in the
 256-bit select fan-out. That cone keeps at least 150 ps of setup slack, and
 the placement keeps low-density space beside the arbiter.
 
-ECO B adds a sticky late-rank flag, set when a communicator's current step
+ECO B adds a sticky late-rank flag, set when the current step of a segment
 waits longer than a 6-bit limit counted in timestamp ticks. The base already
 holds the wait-tracking state, and ``WAIT_STATUS`` reads it, so synthesis
-keeps it in the base netlist. Each communicator has a 9-bit start stamp, taken
-from a tick count, and a saturation flag, so that an age of up to 255 ticks
-never wraps. A scan visits one communicator per cycle and keeps the oldest
-waiter and the runner-up, so that the runner-up takes over at once when the
-oldest steps or completes. Without a reader this state would be removed, and
-rebuilding 64 start stamps (several hundred flops) would exceed the ECO's 300
-instances. The tick is a core-domain pulse. ``IRQ_STATUS`` and ``IRQ_ENABLE``
-bit 3 and the ``LATE_LIMIT`` offset are reserved and read as zero, and
-low-density space is kept beside the register file.
+keeps it in the base netlist. Each of the 256 segments (64 communicators of
+up to 4 segments) has a 9-bit start stamp, taken from a tick count, a
+waiting flag and a saturation flag, so that an age of up to 255 ticks never
+wraps. A scan visits the four segments of one communicator per cycle and
+keeps the oldest waiter and the runner-up, so that the runner-up takes over
+at once when the oldest steps or completes. The tracker also registers the
+age of every wait as it ends, which no base register reads. Synthesis is told
+to keep that register, because the flag must also catch a wait that ends
+before the scan reaches it. Rebuilding the stamps (over 2,000 flops) would
+exceed the ECO's 300 instances. The tick is a core-domain pulse.
+``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3 and the ``LATE_LIMIT`` offset are
+reserved and read as zero, and low-density space is kept beside the register
+file.
 
 13.1 Revisions and their changes
 --------------------------------
@@ -1404,28 +1408,36 @@ Revision B adds the register ``LATE_LIMIT`` (bits 5:0, read and write, reset
 (write 1 to clear) and its enable at ``IRQ_ENABLE`` bit 3. The interface
 specification (section 4.5) gives the register fields.
 
-The wait of a communicator's current step is the age that ``WAIT_STATUS``
-reports (interface specification, section 4.3): the ticks since the later of
-its first accepted frame and its last host store, host replay, combine or
-replay. The age belongs to the communicator, so its four segments count
-together, and a segment that stalls while another one still makes progress
-is not seen as waiting. Per-segment stamps would take several hundred flops,
-beyond the 300 instances of the change. The first tick after the cycle of the
-start makes the age 1. A tick in that cycle itself does not count.
+A segment's current step waits from the segment's first accepted frame of the
+current collective until the segment is done, and its age counts ticks from
+the later of that start and the segment's last host store, host replay,
+combine or replay (interface specification, section 4.3). The first tick
+after the cycle of the start makes the age 1. A tick in that cycle itself
+does not count. Each segment has a wait of its own, so a segment that stalls
+is seen while the other segments of its communicator make progress.
 
-In each core cycle, the flag is set when the wait tracker's output shows a
-waiting communicator whose age is above the limit, that is ``VALID`` set and
-``AGE`` greater than ``LATE_LIMIT``. The compare is strict, so an age equal to
-the limit does not set the flag. The flag is registered and reads set one
-cycle after the tracker's output passes the limit. Ages saturate at 255, above
-every limit.
+The flag is set in two ways, each registered, so that it reads set one cycle
+later.
 
-The flag sees only the tracker's output, which shows the oldest waiter and the
-runner-up at once but finds any other change within one scan of 64 cycles.
-A wait that stays above the limit for 64 cycles is always flagged, and a
-shorter one can be missed. With ``TICK_DIVIDER`` at 63 or more, every step
-that waits at least two ticks longer than the limit is flagged. With a limit
-of 0, the flag is set once a waiting communicator's age reaches one tick.
+* While a step waits. In each core cycle, the flag is set when the wait
+  tracker's output shows a waiting segment whose age is above the limit, that
+  is ``VALID`` set and ``AGE`` greater than ``LATE_LIMIT``.
+* When a wait ends. A host store, host replay, combine or replay of a waiting
+  segment ends the wait of its step, as do the segment's completion and the
+  collective's completion or failure. The flag is set when the age of an
+  ended wait, with the ticks up to and including the cycle in which the
+  tracker takes the change, is greater than ``LATE_LIMIT``. When several
+  segments stop at once, the oldest counts.
+
+The compare is strict in both, so an age equal to the limit does not set the
+flag. Ages saturate at 255, above every limit. The tracker's output shows the
+oldest waiter and the runner-up at once and finds any other change within one
+scan of 64 cycles. Every wait that grows longer than the limit therefore sets
+the flag, no later than 64 cycles after its age passes the limit or, if it
+ends first, when it ends. With a limit of 0, the flag is set once a waiting
+segment's age reaches one tick. Software that stops a communicator (clears
+its active bit) ends its waits without the compare at the end, so a wait that
+passed the limit less than 64 cycles before the stop can go unflagged.
 
 The flag is sticky. Software clears it by writing 1 to ``IRQ_STATUS`` bit 3.
 If the tracker's output is above the limit in that cycle, the set wins and
@@ -1442,7 +1454,7 @@ The interrupt level is set when, for any of bits 3:0, both the
 through the existing synchronizer into the fabric domain.
 
 A core reset clears the flag, the limit and the enable, together with the
-wait tracker, so the flag cannot be set again until a communicator has waited
+wait tracker, so the flag cannot be set again until a segment has waited
 longer than the limit after the reset, no earlier than the first tick after
 its first accepted frame. A fabric reset does not touch them. It clears the
 ``irq`` register, which follows the interrupt level again within three fabric
