@@ -1327,10 +1327,11 @@ up to 4 segments) has a 9-bit start stamp, taken from a tick count, a
 waiting flag and a saturation flag, so that an age of up to 255 ticks never
 wraps. A scan visits the four segments of one communicator per cycle and
 keeps the oldest waiter and the runner-up, so that the runner-up takes over
-at once when the oldest steps or completes. The tracker also registers the
-age of every wait as it ends, which no base register reads. Synthesis is told
-to keep that register, because the flag must also catch a wait that ends
-before the scan reaches it. Rebuilding the stamps (over 2,000 flops) would
+at once when the oldest steps or completes. The scan's read address is a
+register of its own, so that revision B can point the read at the
+communicator that a change touches and compare the ages of the waits that
+the change ends. Without a reader this state would be removed, and
+rebuilding the stamps (over 2,000 flops) would
 exceed the ECO's 300 instances. The tick is a core-domain pulse.
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3 and the ``LATE_LIMIT`` offset are
 reserved and read as zero, and low-density space is kept beside the register
@@ -1430,14 +1431,16 @@ later.
   segments stop at once, the oldest counts.
 
 The compare is strict in both, so an age equal to the limit does not set the
-flag. Ages saturate at 255, above every limit. The tracker's output shows the
-oldest waiter and the runner-up at once and finds any other change within one
-scan of 64 cycles. Every wait that grows longer than the limit therefore sets
-the flag, no later than 64 cycles after its age passes the limit or, if it
-ends first, when it ends. With a limit of 0, the flag is set once a waiting
+flag. Ages saturate at 255, above every limit. For the second compare the
+scan reads the touched communicator's segments in the cycle in which the
+tracker takes the change, and pauses for that cycle. The tracker's output
+shows the oldest waiter and the runner-up at once and finds any other change
+within one scan, 64 cycles plus one for each change taken meanwhile. Every
+wait that grows longer than the limit therefore sets the flag, no later than
+one scan after its age passes the limit or, if it ends first, when it ends. With a limit of 0, the flag is set once a waiting
 segment's age reaches one tick. Software that stops a communicator (clears
 its active bit) ends its waits without the compare at the end, so a wait that
-passed the limit less than 64 cycles before the stop can go unflagged.
+passed the limit less than one scan before the stop can go unflagged.
 
 The flag is sticky. Software clears it by writing 1 to ``IRQ_STATUS`` bit 3.
 If the tracker's output is above the limit in that cycle, the set wins and
