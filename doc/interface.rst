@@ -74,7 +74,10 @@ ahb_hreadyout       out    1      fabric_clk    Transfer complete
 ahb_hrdata          out    32     fabric_clk    Read data
 ahb_hresp           out    1      fabric_clk    Response, 0 OKAY, 1 ERROR
 irq                 out    1      fabric_clk    Interrupt, high while any bit of IRQ_STATUS
-                                                is set with its IRQ_ENABLE bit
+                                                is set with its IRQ_ENABLE bit. It follows a
+                                                change of IRQ_STATUS or IRQ_ENABLE in the
+                                                core domain after one core cycle and no later
+                                                than the fourth rising edge of fabric_clk.
 scan_en             in     1      both          Scan shift enable and clock-gate test enable,
                                                 low in functional mode
 scan_in             in     8      both          Scan chain inputs, chains 0 to 6 on core_clk,
@@ -244,9 +247,10 @@ the network must keep both rules.
 A frame that passed its header checks can still fail later. It is then
 poisoned at the first of these beats:
 
-* the beat with ``tlast`` when it comes before payload beat ``LEN``
-  (truncated frame),
-* payload beat ``LEN`` when it does not carry ``tlast`` (over-long frame),
+* the beat with ``tlast`` when it comes before the last payload beat (beat
+  ``LEN - 1``) (truncated frame),
+* the last payload beat (beat ``LEN - 1``), when it does not carry ``tlast``
+  (over-long frame),
 * a payload beat whose tkeep is not all ones,
 * the last beat when its ``tuser[0]`` is set.
 
@@ -354,7 +358,8 @@ DROP_CAUSE      27:24  CAUSE               Cause code of the last drop (section 
 DROP_CAUSE      21:16  COMMUNICATOR        Communicator field of the last dropped header
 TICK_DIVIDER    15:0   DIVIDER             A tick every DIVIDER + 1 core cycles
 WAIT_STATUS     31     VALID               A segment is waiting
-WAIT_STATUS     21:16  COMMUNICATOR        Communicator of the segment that has waited longest
+WAIT_STATUS     21:16  COMMUNICATOR        Communicator of the segment that has waited longest.
+                                           COMMUNICATOR and AGE are not defined while VALID is 0.
 WAIT_STATUS     7:0    AGE                 Its wait in ticks, saturating at 255
 XBAR_MATRIX     0      TX_INCLUSIVE        Inclusive value to tx (direct crosspoint)
 XBAR_MATRIX     1      HOST_OUT_HOST       Host value to host_out (direct crosspoint)

@@ -404,8 +404,9 @@ the park bit of its step for a replay).
 -----------------------------------
 
 Each lane produces two values per beat, the transmit value ``C`` and the host
-value, and the crossbar sends each to its output. The host value depends on
-the operation as the table shows.
+value, and the crossbar sends each to its output. A beat that does not go to
+host_out has no defined host value, so what TX_HOST passes to tx for it is
+not defined. The host value depends on the operation as the table shows.
 
 =======================  =============  ========================================================
 dtype and op             Inclusive      Exclusive
