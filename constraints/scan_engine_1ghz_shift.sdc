@@ -19,13 +19,6 @@ set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
 set_clock_uncertainty -hold  8  [get_clocks {core_clk fabric_clk}]
 
 # ----------------------------------------------------------------------------
-# Mode
-# ----------------------------------------------------------------------------
-
-# Every scan flop takes its scan input and every clock gate is held open
-set_case_analysis 1 [get_ports scan_en]
-
-# ----------------------------------------------------------------------------
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
 
@@ -46,7 +39,7 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram*]
 # The tester forces inputs 0.5 to 3 ns after the clock edge at the pin and
 # strobes outputs 3 ns before the next one
 set core_inputs [get_ports {rx_t* tx_tready host_in_t* host_out_tready} -filter "direction == input"]
-set core_inputs [concat $core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]]
+set core_inputs [concat $core_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]]
 set core_outputs [get_ports {tx_t* rx_tready host_out_t* host_in_tready} -filter "direction == output"]
 set core_outputs [concat $core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]]
 
@@ -64,8 +57,19 @@ set fabric_outputs [get_ports {ahb_* irq scan_out[7]} -filter "direction == outp
 
 set_input_delay  -clock fabric_clk -max 3000 $fabric_inputs
 set_input_delay  -clock fabric_clk -min 500  $fabric_inputs
+
 set_output_delay -clock fabric_clk -max 3000 $fabric_outputs
 set_output_delay -clock fabric_clk -min 0    $fabric_outputs
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# The tester moves scan_en between shift and capture in the same window
+# after an edge of either clock, and the enable reaches the scan flops and
+# clock gates of both domains, so it is timed against both
+set_input_delay  -clock fabric_clk -max 3000 -add_delay [get_ports scan_en]
+set_input_delay  -clock fabric_clk -min 500  -add_delay [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Clock crossings and asynchronous inputs
@@ -83,6 +87,13 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # under the same bound
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+
+# Each domain's scan flops and clock gates are timed against their own
+# clock's window for scan_en. The enable's pairs across the two clocks keep
+# a bound of one shift period from the tester's edge, in place of the core
+# period above, which the input window alone exceeds.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # core_rst_n is asynchronous at the pin and feeds only the reset
 # synchronizer, so its wire is bounded instead of timed to a clock

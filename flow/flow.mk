@@ -8,6 +8,7 @@ LANES        ?= 4
 SYNTH_BUILD  := $(BUILD)/synth
 FLOW_BUILD   := $(BUILD)/flow
 FUNC_SDC     := constraints/scan_engine_func.sdc
+SHIFT_SDC    := constraints/scan_engine_shift.sdc
 FLOW_COMMON  := flow/settings.tcl flow/libraries.tcl
 PICTURE      := runs/placement.png
 
@@ -60,7 +61,7 @@ $(FLOW_BUILD)/$(1).sha: $(2) $(3) flow/$(1).tcl $(FLOW_COMMON) FORCE
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sha
 	NETLIST=$(SYNTH_BUILD)/$(TOP).v IN_DB=$(2) OUT_DB=$$@ OUT_DEF=$(FLOW_BUILD)/$(1).def \
-	OUT_CHAINS=$(FLOW_BUILD)/scan_chains_placed.txt SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	OUT_CHAINS=$(FLOW_BUILD)/scan_chains_placed.txt SDC_FILE=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYOUT) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1).log; exit 1; }
 endef
 
@@ -69,7 +70,7 @@ $(eval $(call layout_stage,pins,$(FLOW_BUILD)/floorplan.odb,flow/pin_order.cfg))
 $(eval $(call layout_stage,taps,$(FLOW_BUILD)/pins.odb,))
 $(eval $(call layout_stage,pdn,$(FLOW_BUILD)/taps.odb,))
 $(eval $(call layout_stage,scan_swap,$(FLOW_BUILD)/pdn.odb,))
-$(eval $(call layout_stage,global_place,$(FLOW_BUILD)/scan_swap.odb,$(FUNC_SDC) flow/placement_checks.tcl))
+$(eval $(call layout_stage,global_place,$(FLOW_BUILD)/scan_swap.odb,$(FUNC_SDC) $(SHIFT_SDC) flow/placement_checks.tcl))
 $(eval $(call layout_stage,spares,$(FLOW_BUILD)/global_place.odb,))
 $(eval $(call layout_stage,scan_stitch,$(FLOW_BUILD)/spares.odb,))
 $(eval $(call layout_stage,detail_place,$(FLOW_BUILD)/scan_stitch.odb,$(FUNC_SDC)))
@@ -130,7 +131,6 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 BACKEND_BUILD  := $(BUILD)/backend
-SHIFT_SDC      := constraints/scan_engine_shift.sdc
 BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/clock_figures.tcl flow/scan_timing.tcl \
                   flow/macro_clocks.tcl flow/shift_mode.tcl \
                   flow/repair_margins.tcl flow/parasitics.tcl flow/extract.tcl

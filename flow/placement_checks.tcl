@@ -49,36 +49,42 @@ if {[llength $unclocked]} {
   lappend faults "timing: registers without a clock: [llength $unclocked], such as [lrange $unclocked 0 3]"
 }
 
-# Every port that moves must start or end a timed path. Clock ports,
-# ports held by case analysis or tied off, and inputs that drive nothing
-# yet (scan inputs before stitching) are passed over.
+# Every port that moves must start or end a timed path. Clock ports, tied
+# off ports and inputs that drive nothing yet (scan inputs before
+# stitching) are passed over. A port that case analysis holds here is timed
+# in the shift mode at the end of the checks.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_ports [get_full_name $source]
   }
 }
+proc port_timed {port} {
+  if {[get_property $port direction] eq "input"} {
+    return [llength [find_timing_paths -from $port -path_delay max]]
+  }
+  return [llength [find_timing_paths -to $port -path_delay max]]
+}
+
 set untimed {}
+set held    {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name in $clock_ports} continue
-  if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] ne "X"} continue
   set bterm [$block findBTerm $name]
   set net   [$bterm getNet]
   if {[$bterm getSigType] in {POWER GROUND}} continue
   if {$net eq "NULL" || ![llength [$net getITerms]]} continue
-  if {[get_property $port direction] eq "input"} {
-    set paths [find_timing_paths -from $port -path_delay max]
-  } else {
-    set paths [find_timing_paths -to $port -path_delay max]
-  }
-  if {![llength $paths]} {
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] ne "X"} {
+    lappend held $name
+  } elseif {![port_timed $port]} {
     lappend untimed $name
   }
 }
 if {[llength $untimed]} {
   lappend faults "timing: ports on no timed path: [llength $untimed], such as [lrange $untimed 0 3]"
 }
+set endpoint_count [llength [sta::endpoints]]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -238,6 +244,33 @@ foreach net {VDD VSS} {
 }
 
 # ----------------------------------------------------------------------------
+# Ports held in the functional mode
+# ----------------------------------------------------------------------------
+
+# Reading a second mode drops the functional constraints, so this comes
+# last. Only case analysis holds an input, so a held input must be free and
+# on a timed path in shift. An output that stays constant there is tied off.
+set shift_timed 0
+if {[llength $held]} {
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_mode shift
+  set untimed_shift {}
+  foreach name $held {
+    set port  [get_ports $name]
+    set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+    if {$value ne "X" && [get_property $port direction] ne "input"} continue
+    if {$value ne "X" || ![port_timed $port]} {
+      lappend untimed_shift $name
+    } else {
+      incr shift_timed
+    }
+  }
+  if {[llength $untimed_shift]} {
+    lappend faults "timing: ports held by case analysis and not timed in shift: [llength $untimed_shift], such as [lrange $untimed_shift 0 3]"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
@@ -247,4 +280,4 @@ foreach fault $faults {
 if {[llength $faults]} {
   error "placement checks failed, faults found: [llength $faults]"
 }
-puts "placement checks passed: [llength $macros] macros, [llength [sta::endpoints]] endpoints"
+puts "placement checks passed: [llength $macros] macros, $endpoint_count endpoints, $shift_timed ports timed in shift only"

@@ -38,4 +38,15 @@ proc report_scene_slacks {channel} {
       puts $channel [format "input hold %-10s %-16s %7s failing %5d" $scene $pattern $worst [llength $paths]]
     }
   }
+  foreach scene {shift_slow shift_fast} {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay $delay -scene $scene -sort_by_slack] 0]
+      if {$path eq ""} {
+        puts $channel [format "scan enable %-10s %s no timed path" $scene $delay]
+        continue
+      }
+      puts $channel [format "scan enable %-10s %s worst %7.1f  %s" $scene $delay \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+  }
 }
