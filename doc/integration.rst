@@ -126,7 +126,9 @@ Every port, scan shift             both, 10 ns   500 to 3,000 ps   3,000 ps     
 =================================  ============  ================  ============  ==================
 
 ``core_rst_n`` is asynchronous and has no budget. ``scan_en`` must be low in
-functional mode.
+functional mode. In scan shift it is timed against both clocks, since it
+reaches the scan flops and clock gates of both domains, so a change between
+shift and capture may come anywhere in the window after an edge of either.
 
 The 1 GHz grade takes the same delays in picoseconds from a 1.0 ns core
 period, so a stream port keeps less of the period inside the block: 467 ps
@@ -231,7 +233,9 @@ View               File                                        Made by
 Layout             ``scan_engine.gds``                         Copy of the revision's final GDS
 Abstract           ``scan_engine.lef``                         Layout tool, from the final database
 Timing models      ``scan_engine_ss.lib``, ``_tt.lib``,        Layout tool, one session per corner, from
-                   ``_ff.lib``                                 the final database and SPEF
+                   ``_ff.lib``, and for scan shift             the final database and SPEF
+                   ``scan_engine_shift_ss.lib``, ``_tt.lib``,
+                   ``_ff.lib``
 Netlist            ``scan_engine.v``                           Copy of the final netlist
 Parasitics         ``scan_engine.spef``                        Copy of the final SPEF
 Constraints        ``scan_engine_func.sdc``,                   Timer, from the committed constraints on
@@ -273,8 +277,10 @@ generator counts the clock port's driver into every arc, and on the base the
 driver of ``core_clk`` added 14.4 ps to the clock-to-output delay of
 ``host_out_tdata[0]`` at SS. Each corner is written in a session that loads
 only that corner's cell views, because with several corners loaded the fast
-model takes the slow clock-to-output delays. The models cover the
-functional mode, with ``scan_en`` held low.
+model takes the slow clock-to-output delays. The first three models cover
+the functional mode, with ``scan_en`` held low, and the shift models are
+written the same way from the shift SDC, so that they alone carry the
+``scan_en`` arcs.
 
 The timing reports and the SDC views read the committed constraints of each
 mode, the final SPEF and one corner's cell views. A summary gives the worst
@@ -303,7 +309,7 @@ the run or its IR drop check is missing.
 8.3 Checks of the views
 -----------------------
 
-The LEF and the three models of each revision are read back by
+The LEF and the three functional models of each revision are read back by
 ``make handoff-REVISION`` in a new session of the layout tool. Every one of
 the 1,350 signal pins of the LEF is found in each model, and the target
 fails otherwise.
