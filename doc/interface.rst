@@ -388,18 +388,23 @@ bit.
 Each segment of a communicator waits, for ``WAIT_STATUS``, from its first
 accepted frame of the current collective (a host store, a combine or a park
 of a network frame of that segment and collective) until the segment is done,
-the collective completes or fails, or the communicator is stopped. A
-completion that finds frames of the next collective already stored early or
-parked keeps those frames' segments waiting. A segment's age counts ticks
-from the later of its start and its last host store, host replay, combine or
-replay, and saturates at 255. ``WAIT_STATUS`` shows the oldest waiting
-segment by its communicator and age. Each segment keeps a 9-bit start stamp,
-a waiting flag and a saturation flag. A scan visits the four segments of one
-communicator per cycle and keeps the oldest waiter and the runner-up, so the
-runner-up is shown at once when the oldest steps or completes, and any other
-change is seen within 64 cycles. When two have the same age, the lower
-communicator number is shown. Ages lag the decisions by one cycle, and the
-age read through the bus can be one tick behind.
+the collective completes or fails, or the communicator is stopped. A frame of
+the next collective starts no wait. A completion that finds frames of the next
+collective already stored early or parked starts the waits of those frames'
+segments. A segment's age counts ticks from the later of its start and its
+last host store, host replay, combine or replay, and saturates at 255.
+``WAIT_STATUS`` shows the oldest waiting segment by its communicator and age.
+Each segment keeps a 9-bit start stamp, a waiting flag and a saturation flag.
+The tracker takes each change one cycle after its decision. A stop wins over a
+change of the same communicator in the same cycle, and the tracker ignores a
+change of a communicator that is not active. A scan visits the four segments
+of one communicator per cycle and keeps the oldest waiter and the runner-up,
+so the runner-up is shown at once when the oldest steps or completes, and any
+other change is seen within 64 cycles. A visit that falls in the cycle of a
+change to the same communicator, or in the cycle after it, is skipped. When
+two have the same age, the lower communicator number is shown. Ages lag the
+decisions by one cycle, and the age read through the bus can be one tick
+behind.
 
 The crossbar has a direct and a mirror crosspoint for each output. The reset
 value 0x3 sends the inclusive value to tx and the host value to host_out. When
@@ -444,8 +449,9 @@ IRQ_STATUS      3      LATE                A waiting step has waited longer than
                                            ticks, sticky, write 1 to clear
 IRQ_ENABLE      3      LATE_ENABLE         Enable of IRQ_STATUS bit 3
 LATE_LIMIT      5:0    LIMIT               Read and write, 0 after a core reset. The flag is
-                                           set while WAIT_STATUS shows VALID and AGE > LIMIT,
-                                           and when a wait ends with an age above LIMIT
+                                           set while the wait tracker's output behind
+                                           WAIT_STATUS is VALID with AGE > LIMIT, and when a
+                                           decision ends a wait with an age above LIMIT
 ==============  =====  ==================  ====================================================
 
 5. Requests that meet

@@ -1410,38 +1410,44 @@ Revision B adds the register ``LATE_LIMIT`` (bits 5:0, read and write, reset
 (write 1 to clear) and its enable at ``IRQ_ENABLE`` bit 3. The interface
 specification (section 4.5) gives the register fields.
 
-A segment's current step waits from the segment's first accepted frame of the
-current collective until the segment is done, and its age counts ticks from
-the later of that start and the segment's last host store, host replay,
-combine or replay (interface specification, section 4.3). The first tick
-after the cycle of the start makes the age 1. A tick in that cycle itself
-does not count. Each segment has a wait of its own, so a segment that stalls
-is seen while the other segments of its communicator make progress.
+A segment's current step waits as the interface specification (section 4.3)
+defines for ``WAIT_STATUS``. Each segment has a wait of its own, so a segment
+that stalls is seen while the other segments of its communicator make
+progress. Every change to a wait is taken by the tracker one cycle after its
+decision, and the first tick after the cycle in which the tracker takes a
+start or restart makes the age 1, so each tick counts toward exactly one
+step.
 
 The flag is set in two ways, each registered, so that it reads set one cycle
 later.
 
 * While a step waits. In each core cycle, the flag is set when the wait
   tracker's output shows a waiting segment whose age is above the limit, that
-  is ``VALID`` set and ``AGE`` greater than ``LATE_LIMIT``.
-* When a wait ends. A host store, host replay, combine or replay of a waiting
-  segment ends the wait of its step, as do the segment's completion and the
-  collective's completion or failure. The flag is set when the age of an
-  ended wait, with the ticks up to and including the cycle in which the
-  tracker takes the change, is greater than ``LATE_LIMIT``. When several
+  is the output behind ``WAIT_STATUS`` with ``VALID`` set and ``AGE``
+  greater than ``LATE_LIMIT``.
+* When a wait ends by a decision. A host store, host replay, combine or
+  replay of a waiting segment ends the wait of its step, as do the segment's
+  completion and the collective's completion. The flag is set when the age
+  of an ended wait, with the ticks up to and including the cycle in which
+  the tracker takes the change, is greater than ``LATE_LIMIT``. When several
   segments stop at once, the oldest counts.
 
 The compare is strict in both, so an age equal to the limit does not set the
 flag. Ages saturate at 255, above every limit. For the second compare the
-scan reads the touched communicator's segments in the cycle in which the
-tracker takes the change, and pauses for that cycle. The tracker's output
-shows the oldest waiter and the runner-up at once and finds any other change
-within one scan, 64 cycles plus one for each change taken meanwhile. Every
-wait that grows longer than the limit therefore sets the flag, no later than
-one scan after its age passes the limit or, if it ends first, when it ends. With a limit of 0, the flag is set once a waiting
-segment's age reaches one tick. Software that stops a communicator (clears
-its active bit) ends its waits without the compare at the end, so a wait that
-passed the limit less than one scan before the stop can go unflagged.
+scan reads the decided communicator's segments in the cycle in which the
+tracker takes the change and pauses for that cycle, and that read feeds only
+the compare. Decisions come at most one every two cycles (8 lanes) or three
+(4 lanes), so one scan takes at most 128 or 96 cycles in revision B, against
+64 in the base. The tracker's output shows the oldest waiter and the runner-up
+at once and finds any other change within one scan. Every wait that grows
+longer than the limit therefore sets the flag, no later than one scan after
+its age passes the limit or, if a decision ends it first, when it ends. With
+a limit of 0, the flag is set once a waiting segment's age reaches one tick.
+
+A failed collective and a communicator that software stops end their waits
+without the compare, because the failure is already reported by its error
+event and the stop by software itself. A wait that passed the limit less than
+one scan before such an end can therefore go unflagged.
 
 The flag is sticky. Software clears it by writing 1 to ``IRQ_STATUS`` bit 3.
 If the tracker's output is above the limit in that cycle, the set wins and
