@@ -1229,8 +1229,8 @@ the run record *Float adder stages and 10-entry output FIFOs* ended with 229
 gcell edges over capacity, against 17 for the 8-lane placement of the run
 record *Placement with the port bands, current RTL*. The AHB bridge and the
 register file lie at the north-east. About 20 x 20 um of low-density space is
-kept beside the arbiter and beside the register file for the ECOs (section
-13). Signals route up to M7, and M8 and M9 carry power.
+kept beside the arbiter, beside the register file and beside the wait tracker
+for the ECOs (section 13). Signals route up to M7, and M8 and M9 carry power.
 
 10. Power grid
 ==============
@@ -1332,11 +1332,11 @@ at once when the oldest steps or completes. The scan's read address is a
 register of its own, so that revision B can point the read at the
 communicator that a change touches and compare the ages of the waits that
 the change ends. Without a reader this state would be removed, and
-rebuilding the stamps (over 2,000 flops) would
-exceed the ECO's 300 instances. The tick is a core-domain pulse.
-``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3 and the ``LATE_LIMIT`` offset are
-reserved and read as zero, and low-density space is kept beside the register
-file.
+rebuilding the stamps (over 2,000 flops) would exceed the ECO's 300
+instances. The tick is a core-domain pulse. ``IRQ_STATUS`` and
+``IRQ_ENABLE`` bit 3 and the ``LATE_LIMIT`` offset are reserved and read as
+zero, and low-density space is kept beside the register file and beside the
+wait tracker.
 
 13.1 Revisions and their changes
 --------------------------------
@@ -1788,7 +1788,7 @@ above the context macro, and 4 find no free spot within reach and are
 dropped, one on the context macro and three where the high halves of
 banks 1 and 2 abut.
 
-A grid point inside one of the two low-density squares kept for the
+A grid point inside one of the three low-density squares kept for the
 revisions (section 9.4) moves to the square's middle, and a square that
 holds no grid point gets a cluster of its own there. In the base the
 square beside the operand arbiter takes a grid point and the one beside the

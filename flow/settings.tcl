@@ -103,7 +103,7 @@ set edge_band_width     20.0
 set edge_groups         {west {u_rx_port.* u_send_unit.u_tx_stage.main_*} east {u_host_port.* u_send_unit.u_host_stage.main_*}}
 
 # Low-density space kept for the ECOs, beside these units
-set spare_units         {u_operand_arbiter u_register_file}
+set spare_units         {u_operand_arbiter u_register_file u_schedule_unit.u_wait_tracker}
 set spare_size          20.0
 set spare_density       12
 
