@@ -43,9 +43,9 @@ module schedule_decision
   output logic                     context_result,
   output logic                     complete,
   output logic [SEQUENCE_BITS-1:0] frame_sequence,
-  output logic                     wait_restart,
-  output logic                     wait_start,
-  output logic                     wait_stop,
+  output logic [3:0]               wait_restart,
+  output logic [3:0]               wait_start,
+  output logic [3:0]               wait_stop,
 
   // Follow-up work
   output logic                     push,
@@ -793,23 +793,39 @@ module schedule_decision
   assign context_write  = issue | (action == ACTION_CONTEXT_WRITE);
   assign context_result = is_config;
 
-  // A communicator waits from the first frame of its current collective
-  // until completion. Its age restarts on every host store, combine and
-  // replay, and when stored or parked frames of the next collective become
-  // current.
+  // Each segment waits from its first frame of the current collective
+  // until it is done. Its age restarts on every host store, host replay,
+  // combine and replay. A completion stops every segment, and restarts
+  // those with stored or parked frames of the next collective.
+  logic [3:0] segment_select;
+  logic       segment_done;
+  logic       segment_restart;
+
+  assign segment_select = 4'(1) << segment;
+  assign segment_done   = continue_valid & !continue_exists;
+
   always_comb begin
     case (action)
       ACTION_HOST_STORE, ACTION_HOST_REPLAY, ACTION_COMBINE, ACTION_REPLAY: begin
-        wait_restart = !complete | next_pending;
+        segment_restart = !segment_done;
       end
       default: begin
-        wait_restart = complete & next_pending;
+        segment_restart = 1'b0;
       end
     endcase
   end
 
-  assign wait_start = (action == ACTION_PARK) & is_network & in_current;
-  assign wait_stop  = complete & !next_pending;
+  always_comb begin
+    if (complete) begin
+      wait_restart = segments_pending;
+      wait_stop    = segments_present & ~segments_pending;
+    end else begin
+      wait_restart = segment_restart ? segment_select : 4'b0000;
+      wait_stop    = segment_done ? segment_select : 4'b0000;
+    end
+  end
+
+  assign wait_start = ((action == ACTION_PARK) & is_network & in_current) ? segment_select : 4'b0000;
 
   // --------------------------------------------------------------------------
   // Output header

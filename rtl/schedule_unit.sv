@@ -272,9 +272,9 @@ module schedule_unit
   logic                     decision_result;
   logic                     decision_complete;
   logic [SEQUENCE_BITS-1:0] decision_sequence;
-  logic                     decision_wait_restart;
-  logic                     decision_wait_start;
-  logic                     decision_wait_stop;
+  logic [3:0]               decision_wait_restart;
+  logic [3:0]               decision_wait_start;
+  logic [3:0]               decision_wait_stop;
   logic                     decision_push;
   logic [ITEM_BITS-1:0]     decision_item;
   logic [95:0]              decision_header;
@@ -810,23 +810,23 @@ module schedule_unit
   // Wait tracker
   // --------------------------------------------------------------------------
 
-  logic                 wait_restart;
-  logic                 wait_start;
-  logic                 wait_stop;
+  logic [3:0]           wait_restart;
+  logic [3:0]           wait_start;
+  logic [3:0]           wait_stop;
   logic [COMM_BITS-1:0] wait_touch_communicator;
 
-  // A poisoned collective stops waiting at once. Touches are registered to
-  // keep the decision away from the 64 stamps, so ages lag by one cycle.
+  // A poisoned collective stops all its segments. Touches are registered to
+  // keep the decision away from the 256 stamps.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wait_restart            <= 1'b0;
-      wait_start              <= 1'b0;
-      wait_stop               <= 1'b0;
+      wait_restart            <= '0;
+      wait_start              <= '0;
+      wait_stop               <= '0;
       wait_touch_communicator <= '0;
     end else begin
-      wait_restart            <= header_commit & decision_wait_restart;
-      wait_start              <= header_commit & decision_wait_start;
-      wait_stop               <= poison | (header_commit & decision_wait_stop);
+      wait_restart            <= header_commit ? decision_wait_restart : 4'b0000;
+      wait_start              <= header_commit ? decision_wait_start : 4'b0000;
+      wait_stop               <= poison ? 4'b1111 : (header_commit ? decision_wait_stop : 4'b0000);
       wait_touch_communicator <= poison ? frame_communicator : pc_communicator;
     end
   end
