@@ -1,8 +1,17 @@
 diff --git a/rtl/register_file.sv b/rtl/register_file.sv
-index 59ab5fb..1daf2f9 100644
+index 59ab5fb..bffbb66 100644
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
-@@ -117,6 +117,7 @@ module register_file
+@@ -48,6 +48,8 @@ module register_file
+   input  logic                     wait_valid,
+   input  logic [COMM_BITS-1:0]     wait_communicator,
+   input  logic [7:0]               wait_age,
++  input  logic                     wait_ended_late,
++  output logic [5:0]               late_limit,
+   output logic [3:0]               crossbar_matrix,
+   output logic                     irq_level
+ );
+@@ -117,6 +119,7 @@ module register_file
    logic write_irq_enable;
    logic write_active;
    logic write_tick_divider;
@@ -10,7 +19,7 @@ index 59ab5fb..1daf2f9 100644
    logic write_xbar_matrix;
    logic write_ctx_data;
    logic write_ctx_cmd;
-@@ -130,6 +131,7 @@ module register_file
+@@ -130,6 +133,7 @@ module register_file
    assign write_irq_enable   = write_access & (word == WORD_IRQ_ENABLE);
    assign write_active       = write_access & ((word == WORD_ACTIVE_LO) | (word == WORD_ACTIVE_HI));
    assign write_tick_divider = write_access & (word == WORD_TICK_DIVIDER);
@@ -18,7 +27,7 @@ index 59ab5fb..1daf2f9 100644
    assign write_xbar_matrix  = write_access & (word == WORD_XBAR_MATRIX);
    assign write_ctx_data     = write_access & ((word == WORD_CTX_DATA0) | (word == WORD_CTX_DATA1) | (word == WORD_CTX_DATA2));
    assign write_ctx_cmd      = write_access & (word == WORD_CTX_CMD);
-@@ -142,15 +144,20 @@ module register_file
+@@ -142,15 +146,19 @@ module register_file
    // Control registers
    // --------------------------------------------------------------------------
  
@@ -31,14 +40,13 @@ index 59ab5fb..1daf2f9 100644
 +  logic [3:0]  irq_set;
 +  logic [3:0]  irq_clear;
    logic [15:0] tick_divider;
-+  logic [5:0]  late_limit;
 +  logic        late_wait;
  
 -  // Status bits: 0 drop, 1 failed collective, 2 completed collective
 -  assign irq_set   = {done_event & ~done_error, done_event & done_error, drop_event};
 -  assign irq_clear = write_irq_status ? request_wdata[2:0] : 3'b000;
-+  // Late-rank compare
-+  assign late_wait = wait_valid & (wait_age > {2'b00, late_limit});
++  // Late-rank compare of the oldest wait, and of the waits that end
++  assign late_wait = (wait_valid & (wait_age > {2'b00, late_limit})) | wait_ended_late;
 +
 +  // Status bits: 0 drop, 1 failed collective, 2 completed collective, 3 late step
 +  assign irq_set   = {late_wait, done_event & ~done_error, done_event & done_error, drop_event};
@@ -46,7 +54,7 @@ index 59ab5fb..1daf2f9 100644
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -158,6 +165,7 @@ module register_file
+@@ -158,6 +166,7 @@ module register_file
        irq_status      <= '0;
        irq_enable      <= '0;
        tick_divider    <= '0;
@@ -54,7 +62,7 @@ index 59ab5fb..1daf2f9 100644
        crossbar_matrix <= 4'b0011;
        irq_level       <= 1'b0;
      end else begin
-@@ -165,11 +173,14 @@ module register_file
+@@ -165,11 +174,14 @@ module register_file
          engine_enable <= request_wdata[0];
        end
        if (write_irq_enable) begin
@@ -70,7 +78,7 @@ index 59ab5fb..1daf2f9 100644
        if (write_xbar_matrix) begin
          crossbar_matrix <= request_wdata[3:0];
        end
-@@ -447,8 +458,8 @@ module register_file
+@@ -447,8 +459,8 @@ module register_file
      case (word)
        WORD_ID:           read_data = ID_VALUE;
        WORD_CONTROL:      read_data = {31'd0, engine_enable};
@@ -81,7 +89,7 @@ index 59ab5fb..1daf2f9 100644
        WORD_ACTIVE_LO:    read_data = active_vector[31:0];
        WORD_ACTIVE_HI:    read_data = active_vector[63:32];
        WORD_EVENT:        read_data = {event_valid, event_error, 8'd0, event_communicator, 8'd0, event_sequence};
-@@ -458,7 +469,7 @@ module register_file
+@@ -458,7 +470,7 @@ module register_file
        WORD_TIMESTAMP:    read_data = timestamp;
        WORD_TICK_DIVIDER: read_data = {16'd0, tick_divider};
        WORD_WAIT_STATUS:  read_data = {wait_valid, 9'd0, wait_communicator, 8'd0, wait_age};
@@ -90,3 +98,146 @@ index 59ab5fb..1daf2f9 100644
        WORD_XBAR_MATRIX:  read_data = {28'd0, crossbar_matrix};
        WORD_CTX_DATA0:    read_data = context_data[0];
        WORD_CTX_DATA1:    read_data = context_data[1];
+diff --git a/rtl/scan_engine.sv b/rtl/scan_engine.sv
+index ae8bfb4..51bda0a 100644
+--- a/rtl/scan_engine.sv
++++ b/rtl/scan_engine.sv
+@@ -188,6 +188,8 @@ module scan_engine
+   logic                     wait_valid;
+   logic [COMM_BITS-1:0]     wait_communicator;
+   logic [7:0]               wait_age;
++  logic                     wait_ended_late;
++  logic [5:0]               late_limit;
+   logic [3:0]               crossbar_matrix;
+ 
+   register_file #(
+@@ -227,6 +229,8 @@ module scan_engine
+     .wait_valid           (wait_valid),
+     .wait_communicator    (wait_communicator),
+     .wait_age             (wait_age),
++    .wait_ended_late      (wait_ended_late),
++    .late_limit           (late_limit),
+     .crossbar_matrix      (crossbar_matrix),
+     .irq_level            (irq_level)
+   );
+@@ -353,7 +357,9 @@ module scan_engine
+     .tick                 (tick),
+     .wait_valid           (wait_valid),
+     .wait_communicator    (wait_communicator),
+-    .wait_age             (wait_age)
++    .wait_age             (wait_age),
++    .wait_ended_late      (wait_ended_late),
++    .late_limit           (late_limit)
+   );
+ 
+   // --------------------------------------------------------------------------
+diff --git a/rtl/schedule_unit.sv b/rtl/schedule_unit.sv
+index 5247e21..069bd13 100644
+--- a/rtl/schedule_unit.sv
++++ b/rtl/schedule_unit.sv
+@@ -51,7 +51,9 @@ module schedule_unit
+   input  logic                     tick,
+   output logic                     wait_valid,
+   output logic [COMM_BITS-1:0]     wait_communicator,
+-  output logic [7:0]               wait_age
++  output logic [7:0]               wait_age,
++  output logic                     wait_ended_late,
++  input  logic [5:0]               late_limit
+ );
+ 
+   localparam int ITEM_BITS   = 18;
+@@ -842,7 +844,9 @@ module schedule_unit
+     .active             (active),
+     .wait_valid         (wait_valid),
+     .wait_communicator  (wait_communicator),
+-    .wait_age           (wait_age)
++    .wait_age           (wait_age),
++    .late_limit         (late_limit),
++    .ended_late         (wait_ended_late)
+   );
+ 
+ endmodule
+diff --git a/rtl/wait_tracker.sv b/rtl/wait_tracker.sv
+index 50cfec9..d9d3bc7 100644
+--- a/rtl/wait_tracker.sv
++++ b/rtl/wait_tracker.sv
+@@ -18,7 +18,10 @@ module wait_tracker
+ 
+   output logic                     wait_valid,
+   output logic [COMM_BITS-1:0]     wait_communicator,
+-  output logic [7:0]               wait_age
++  output logic [7:0]               wait_age,
++
++  input  logic [5:0]               late_limit,
++  output logic                     ended_late
+ );
+ 
+   localparam int SEGMENTS   = 4;
+@@ -154,21 +157,34 @@ module wait_tracker
+ 
+   // The read address is a register of its own. The scan reads the four
+   // segments of one communicator per cycle, picks the oldest in the next
+-  // and compares it with the kept pair in the one after.
++  // and compares it with the kept pair in the one after. A change that
++  // restarts or stops segments points the read at its communicator in the
++  // cycle that takes it, so that the sample holds the stamps from before
++  // the change, and the scan waits at its saved position for that cycle.
++  logic                  read_change;
++  logic [COMM_BITS-1:0]  scan_position;
+   logic [COMM_BITS-1:0]  read_index;
+   logic [COMM_BITS-1:0]  sample_index;
+   logic [STAMP_BITS-1:0] sample_start [SEGMENTS];
+   logic [SEGMENTS-1:0]   sample_saturated;
+   logic [SEGMENTS-1:0]   sample_waiting;
+ 
++  assign read_change = |(touch_restart | touch_stop);
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       read_index       <= '0;
++      scan_position    <= COMM_BITS'(1);
+       sample_index     <= '0;
+       sample_saturated <= '0;
+       sample_waiting   <= '0;
+     end else begin
+-      read_index       <= read_index + COMM_BITS'(1);
++      if (read_change) begin
++        read_index <= touch_communicator;
++      end else begin
++        read_index    <= scan_position;
++        scan_position <= scan_position + COMM_BITS'(1);
++      end
+       sample_index     <= read_index;
+       sample_saturated <= saturated[read_index];
+       sample_waiting   <= waiting[read_index];
+@@ -253,6 +269,30 @@ module wait_tracker
+     end
+   end
+ 
++  // --------------------------------------------------------------------------
++  // Waits that end
++  // --------------------------------------------------------------------------
++
++  // The sample after a change's own read holds the stamps of the waits that
++  // it ends, and their ages count the ticks up to the change. A segment
++  // that was not waiting has no age to compare.
++  logic [SEGMENTS-1:0] ended;
++  logic [SEGMENTS-1:0] ended_over;
++
++  for (genvar s = 0; s < SEGMENTS; s++) begin : gen_ended
++    assign ended_over[s] = ended[s] & sample_waiting[s] & (sample_age[0][s] > {2'b00, late_limit});
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      ended      <= '0;
++      ended_late <= 1'b0;
++    end else begin
++      ended      <= change_restart | change_stop;
++      ended_late <= |ended_over;
++    end
++  end
++
+   // --------------------------------------------------------------------------
+   // Oldest waiter scan
+   // --------------------------------------------------------------------------
