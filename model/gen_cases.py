@@ -2309,6 +2309,57 @@ def wait_ages(run):
             run.check_event()
     run.write(TICK_DIVIDER, 0)
 
+    # Segment 0 stalls after its host store while segment 1 of the same
+    # communicator combines a step every 192 cycles and then is done. Each
+    # read comes 60 cycles after a combine and must show segment 0's age,
+    # which a restart at the other segment's combines would cut to a few
+    # ticks.
+    run.mark(0x719)
+    random = random_module.Random(0x719)
+    period = 16
+    stalled = Communicator(50, 8, 7, DOUBLING, INT32, SUM, 0, segments_log2=1, beats_log2=0)
+    run.write(TICK_DIVIDER, period - 1)
+    for batch in batches(run, [stalled]):
+        item = collective(run, stalled, 0, random=random)
+        held = [frame for frame in natural_order(item)[2:] if frame.fields["segment"] == 0]
+        moving = [frame for frame in natural_order(item)[2:] if frame.fields["segment"] == 1]
+        grid_wait(run, 1)
+        for frame in item.host_in:
+            run.take(frame, timed=False)
+        run.release()
+        for number, frame in enumerate(moving):
+            grid_wait(run, 3 if number == 0 else 2)
+            run.take(frame, timed=False)
+            run.release()
+            run.wait(60)
+            read_start = 192 * (number + 1) + 60
+            low, high = tick_age_range((0, 16), (read_start, read_start + 64), period)
+            run.read_range(WAIT_STATUS, 1 << 31 | stalled.index << 16 | low,
+                           1 << 31 | stalled.index << 16 | high)
+        run.wait_idle()
+        take_all(run, held, timed=False)
+        run.read(WAIT_STATUS, 0, 1 << 31)
+        run.check_event()
+    run.write(TICK_DIVIDER, 0)
+
+
+def grid_wait(run, laps):
+    """Waits for scan position 0 the given number of times, 64 cycles apart."""
+    for _ in range(laps):
+        run.command(OP_WAIT, 1, 0, 0, 0)
+
+
+def tick_age_range(start, read, period):
+    """Ages that a read can show, from the cycle windows of the start and the read.
+
+    The low end takes one tick off, since the age read through the bus can
+    be one tick behind.
+    """
+    (start_low, start_high), (read_low, read_high) = start, read
+    low = max(0, (read_low - start_high) // period - 1)
+    high = -(-(read_high - start_low) // period)
+    return low, high
+
 # Scan positions between a host frame's release and its touch of the wait
 # tracker
 TOUCH_SCAN_OFFSET = 5
