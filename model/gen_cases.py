@@ -2321,13 +2321,11 @@ def wait_ages(run):
     run.write(TICK_DIVIDER, period - 1)
     for batch in batches(run, [stalled]):
         item = collective(run, stalled, 0, random=random)
-        held = [frame for frame in natural_order(item)[2:] if frame.fields["segment"] == 0]
-        moving = [frame for frame in natural_order(item)[2:] if frame.fields["segment"] == 1]
         grid_wait(run, 1)
         for frame in item.host_in:
             run.take(frame, timed=False)
         run.release()
-        for number, frame in enumerate(moving):
+        for number, frame in enumerate(segment_frames(item, 1)):
             grid_wait(run, 3 if number == 0 else 2)
             run.take(frame, timed=False)
             run.release()
@@ -2337,10 +2335,15 @@ def wait_ages(run):
             run.read_range(WAIT_STATUS, 1 << 31 | stalled.index << 16 | low,
                            1 << 31 | stalled.index << 16 | high)
         run.wait_idle()
-        take_all(run, held, timed=False)
+        take_all(run, segment_frames(item, 0), timed=False)
         run.read(WAIT_STATUS, 0, 1 << 31)
         run.check_event()
     run.write(TICK_DIVIDER, 0)
+
+
+def segment_frames(item, segment):
+    return sorted((frame for frame in item.rx if frame.fields["segment"] == segment),
+                  key=lambda frame: frame.tags["step"])
 
 
 def grid_wait(run, laps):
