@@ -395,15 +395,17 @@ segments. A segment's age counts ticks from the later of its start and its
 last host store, host replay, combine or replay, and saturates at 255.
 ``WAIT_STATUS`` shows the oldest waiting segment by its communicator and age.
 Each segment keeps a 9-bit start stamp, a waiting flag and a saturation flag.
-The tracker takes each change one cycle after its decision. A stop wins over a
-change of the same communicator in the same cycle, and the tracker ignores a
-change of a communicator that is not active. A scan visits the four segments
+The tracker takes each change two cycles after its decision, and
+``WAIT_STATUS`` shows it from the fourth cycle after the decision. The
+tracker ignores a change of a communicator that is not active when the change
+reaches it, and a stop wins over a change in the same cycle. A stopped
+communicator leaves ``WAIT_STATUS`` at once. A scan visits the four segments
 of one communicator per cycle and keeps the oldest waiter and the runner-up,
 so the runner-up is shown at once when the oldest steps or completes, and any
-other change is seen within 64 cycles. A visit that falls in the cycle of a
-change to the same communicator, or in the cycle after it, is skipped. When
-two have the same age, the lower communicator number is shown. Ages lag the
-decisions by one cycle, and the age read through the bus can be one tick
+other change is seen within 67 cycles (a scan of 64 cycles and the three
+cycles from a read to the kept pair). A segment changed between its read and
+the visit is left out of that visit. When two have the same age, the lower
+communicator number is shown. The age read through the bus can be one tick
 behind.
 
 The crossbar has a direct and a mirror crosspoint for each output. The reset

@@ -1413,33 +1413,36 @@ specification (section 4.5) gives the register fields.
 A segment's current step waits as the interface specification (section 4.3)
 defines for ``WAIT_STATUS``. Each segment has a wait of its own, so a segment
 that stalls is seen while the other segments of its communicator make
-progress. Every change to a wait is taken by the tracker one cycle after its
+progress. Every change to a wait is taken by the tracker two cycles after its
 decision, and the first tick after the cycle in which the tracker takes a
 start or restart makes the age 1, so each tick counts toward exactly one
 step.
 
-The flag is set in two ways, each registered, so that it reads set one cycle
-later.
+The flag is set in two ways.
 
 * While a step waits. In each core cycle, the flag is set when the wait
   tracker's output shows a waiting segment whose age is above the limit, that
   is the output behind ``WAIT_STATUS`` with ``VALID`` set and ``AGE``
-  greater than ``LATE_LIMIT``.
+  greater than ``LATE_LIMIT``. The flag reads set one cycle later.
 * When a wait ends by a decision. A host store, host replay, combine or
   replay of a waiting segment ends the wait of its step, as do the segment's
   completion and the collective's completion. The flag is set when the age
   of an ended wait, with the ticks up to and including the cycle in which
   the tracker takes the change, is greater than ``LATE_LIMIT``. When several
-  segments stop at once, the oldest counts.
+  segments stop at once, the oldest counts. The compare is made in the cycle
+  after the tracker takes the change and registered, so the flag reads set
+  from the third cycle after the change is taken.
 
 The compare is strict in both, so an age equal to the limit does not set the
 flag. Ages saturate at 255, above every limit. For the second compare the
 scan reads the decided communicator's segments in the cycle in which the
-tracker takes the change and pauses for that cycle, and that read feeds only
-the compare. Decisions come at most one every two cycles (8 lanes) or three
-(4 lanes), so one scan takes at most 128 or 96 cycles in revision B, against
-64 in the base. The tracker's output shows the oldest waiter and the runner-up
-at once and finds any other change within one scan. Every wait that grows
+tracker takes a change that restarts or stops a segment, and pauses for that
+cycle. Decisions that change a wait take a header slot and at least one
+payload slot each, so they come at most one every two cycles (8 lanes) or
+three (4 lanes), and one scan takes at most 128 or 96 cycles in revision B,
+against 64 in the base. The tracker's output shows the oldest waiter and the
+runner-up at once and finds any other change within one scan and the three
+cycles from a read to the kept pair. Every wait that grows
 longer than the limit therefore sets the flag, no later than one scan after
 its age passes the limit or, if a decision ends it first, when it ends. With
 a limit of 0, the flag is set once a waiting segment's age reaches one tick.

@@ -815,8 +815,9 @@ module schedule_unit
   logic [3:0]           wait_stop;
   logic [COMM_BITS-1:0] wait_touch_communicator;
 
-  // A poisoned collective stops all its segments. Touches are registered to
-  // keep the decision away from the 256 stamps.
+  // A poisoned collective clears its active bit, which ends its waits in
+  // the tracker. Touches are registered to keep the decision away from the
+  // 256 stamps.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_restart            <= '0;
@@ -826,8 +827,8 @@ module schedule_unit
     end else begin
       wait_restart            <= header_commit ? decision_wait_restart : 4'b0000;
       wait_start              <= header_commit ? decision_wait_start : 4'b0000;
-      wait_stop               <= poison ? 4'b1111 : (header_commit ? decision_wait_stop : 4'b0000);
-      wait_touch_communicator <= poison ? frame_communicator : pc_communicator;
+      wait_stop               <= header_commit ? decision_wait_stop : 4'b0000;
+      wait_touch_communicator <= pc_communicator;
     end
   end
 

@@ -93,10 +93,11 @@ module wait_tracker
   // finds which starts count, and the touched communicator is known a cycle
   // before its stamps change. A start only counts for a segment that is
   // not waiting yet. The lookup sees the waiting flags as they stand after
-  // the change of the same cycle.
+  // the change of the same cycle. A touch of a communicator that is not
+  // active is dropped.
   logic [SEGMENTS-1:0]  touch_waiting;
   logic [SEGMENTS-1:0]  touch_counted;
-  logic                 touch_any;
+  logic [SEGMENTS-1:0]  touch_live;
   logic                 change_same;
 
   logic [SEGMENTS-1:0]  change_restart;
@@ -107,7 +108,7 @@ module wait_tracker
   logic [COMM_BITS-1:0] change_communicator;
   logic                 change_any;
 
-  assign touch_any   = |(touch_restart | touch_start | touch_stop);
+  assign touch_live  = {SEGMENTS{active[touch_communicator]}};
   assign change_same = (change_communicator == touch_communicator);
 
   assign touch_waiting = change_same ? ((waiting[touch_communicator] | change_begin) & ~change_stop)
@@ -121,9 +122,9 @@ module wait_tracker
       change_stop         <= '0;
       change_communicator <= '0;
     end else begin
-      change_restart      <= touch_restart;
-      change_start        <= touch_counted;
-      change_stop         <= touch_stop;
+      change_restart      <= touch_restart & touch_live;
+      change_start        <= touch_counted & touch_live;
+      change_stop         <= touch_stop & touch_live;
       change_communicator <= touch_communicator;
     end
   end
@@ -316,17 +317,20 @@ module wait_tracker
                                                         : older(visit_age, visit.communicator, runner_age, runner.communicator);
   end
 
-  // Changes of the kept waiters' own segments
+  // Changes of the kept waiters' own segments. A kept waiter whose
+  // communicator is stopped leaves the pair at once.
   always_comb begin
-    best_touched   = best;
-    runner_touched = runner;
+    best_touched         = best;
+    runner_touched       = runner;
+    best_touched.valid   = best.valid & active[best.communicator];
+    runner_touched.valid = runner.valid & active[runner.communicator];
     if (best_hit) begin
-      best_touched.valid     = best.valid & change_begin[best.segment];
+      best_touched.valid     = best_touched.valid & change_begin[best.segment];
       best_touched.start     = now_next;
       best_touched.saturated = 1'b0;
     end
     if (runner_hit) begin
-      runner_touched.valid     = runner.valid & change_begin[runner.segment];
+      runner_touched.valid     = runner_touched.valid & change_begin[runner.segment];
       runner_touched.start     = now_next;
       runner_touched.saturated = 1'b0;
     end
@@ -431,17 +435,13 @@ module wait_tracker
   // Per-segment state
   // --------------------------------------------------------------------------
 
-  // A stopped communicator stops waiting, but not while a touch of it is on
-  // its way, so that the change still finds the waits that it ends. A
-  // poisoned frame clears the active bit in the cycle before its stop
-  // arrives.
+  // A stopped communicator stops waiting at once, and a stop wins over a
+  // change in the same cycle.
   for (genvar c = 0; c < COMMUNICATORS; c++) begin : gen_communicator
     logic changed;
-    logic touched;
     logic visited;
 
     assign changed = (change_communicator == COMM_BITS'(c));
-    assign touched = touch_any & (touch_communicator == COMM_BITS'(c));
     assign visited = (sample_index == COMM_BITS'(c));
 
     always_ff @(posedge clk) begin
@@ -449,18 +449,15 @@ module wait_tracker
         if (!rst_n) begin
           waiting[c][s]   <= 1'b0;
           saturated[c][s] <= 1'b0;
+        end else if (!active[c]) begin
+          waiting[c][s] <= 1'b0;
         end else if (changed & change_begin[s]) begin
           waiting[c][s]   <= 1'b1;
           saturated[c][s] <= 1'b0;
         end else if (changed & change_stop[s]) begin
           waiting[c][s] <= 1'b0;
-        end else begin
-          if (!active[c] & !touched) begin
-            waiting[c][s] <= 1'b0;
-          end
-          if (visited & !sample_stale[s]) begin
-            saturated[c][s] <= sample_marked[s];
-          end
+        end else if (visited & !sample_stale[s]) begin
+          saturated[c][s] <= sample_marked[s];
         end
       end
     end
