@@ -367,10 +367,8 @@ revision.
        oldest and runner-up within a 64-cycle scan, so a short wait above the
        limit can be missed.
      - Medium
-     - The specification states the lag: a wait above the limit for 64 cycles
-       is always flagged, and with TICK_DIVIDER of 63 or more every step two
-       ticks over the limit.
-     - +test=late, runner-up case
+     - Revision B compares every wait that a decision ends (W2).
+     - +test=late, runner-up case and section B0C
    * - E6
      - A step that stays late (a failed rank, age saturated at 255) keeps the
        flag set against every clear, so irq could not be acknowledged.
@@ -382,9 +380,8 @@ revision.
      - The age belongs to the communicator, so a segment that stalls while
        another one progresses is not seen as waiting.
      - Medium
-     - None in the revision. Per-segment stamps would exceed the 300
-       instances. The specification states it, and the README lists it.
-     - No test: a known weakness
+     - Each segment has a wait of its own in the base (W1).
+     - +test=late section B0B
    * - E8
      - A tick in the start cycle could count or not, a whole tick period of
        difference at a limit of 0.
@@ -859,3 +856,102 @@ run that covers it.
      - None in this release. The goal stays listed with the spares' cost
        as its cause (``signoff/pending``).
      - Run 37
+
+10. Findings of the per-segment waits
+=====================================
+
+Revision B's late flag missed two kinds of late steps. W1 and W2 are those
+failures. The plan that mends them gives each segment a wait of its own in
+the base and lets revision B compare every wait that a decision ends. It was
+reviewed before the RTL change with the requirements and the plan alone, and
+W3 to W9 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - W1
+     - TICK_DIVIDER 63, LATE_LIMIT 2, a two-segment communicator of 512
+       ranks: segment 1 combines steps 0 to 8 one a tick while segment 0's
+       step-0 frame is withheld. The age belonged to the communicator and
+       restarted at every combine of segment 1, so LATE stayed clear after
+       segment 0 had waited 9 ticks. This was E7.
+     - High
+     - Each segment keeps its own start stamp, waiting flag and saturation
+       flag in the base (specification, 13), and ``WAIT_STATUS`` shows the
+       oldest waiting segment.
+     - +test=late section B0B, +test=registers section 719
+   * - W2
+     - TICK_DIVIDER 0, a one-segment wait 16 to 48 cycles over the limit
+       that ended before the tracker's scan reached the communicator left
+       LATE clear, depending on the scan's phase. This was E5.
+     - High
+     - Revision B points the scan's read at the decided communicator in
+       the cycle that takes the change and compares the age of every wait
+       that the decision ends (specification, 13.3).
+     - +test=late section B0C, 288 waits at every scan phase
+   * - W3
+     - The per-segment state takes about 2,100 more flops and a four times
+       wider scan read in the base, which the frozen base and its outline
+       were not sized for, and revision A's metal-only change rests on the
+       base's spares.
+     - High
+     - The base is laid out again on the same outline and its cell count
+       and utilization are measured there. Revision A's change is made
+       again on the new base's spares by its own stage.
+     - The base, revision A and grade runs of this change
+   * - W4
+     - A poisoned frame was to end its waits through the change path, so a
+       run of poisoned one-beat frames could change the tracker every cycle
+       and hold revision B's scan still.
+     - Medium
+     - A failure ends its waits through its cleared active bit, without a
+       change and without the compare, as a software stop does. Decisions
+       that change a wait come at most one every three cycles at 4 lanes,
+       so a scan of revision B takes at most 96 cycles. A poison and a
+       decision cannot fall in one cycle, since both come from the PC
+       register's one beat.
+     - Specification, 13.3
+   * - W5
+     - A frame of the next collective stored early or parked was read as
+       starting a wait, so its host replay after the completion could end a
+       wait of 9 ticks that no step had waited, and set LATE.
+     - Medium
+     - A frame of the next collective starts no wait, and the completion
+       starts the waits of its segments (interface, 4.3).
+     - Model self-test of a parked frame of the next collective
+   * - W6
+     - A stop of a communicator in the cycle of a decision that starts one
+       of its waits left a waiter that nothing ends, shown for good and
+       setting LATE after every clear.
+     - Medium
+     - The tracker drops a change of a communicator that is not active
+       when the change reaches it, a stop clears the waiting flags at
+       once, and a stopped communicator leaves the kept pair at once.
+     - Interface, 4.3
+   * - W7
+     - The cycle that starts a wait was not pinned, so a tick in the cycle
+       after a decision could count toward both the old and the new step.
+     - Low
+     - The start is the cycle in which the tracker takes the change, and
+       each tick counts toward exactly one step (specification, 13.3).
+     - +test=late section B0C, waits at the limit and one tick over
+   * - W8
+     - A read in the cycle of a change sees the old stamps and could bring
+       an ended wait back into the kept pair.
+     - Low
+     - A segment changed between its read and the visit is left out of
+       that visit, and revision B's pointed read feeds only the compare.
+     - Interface, 4.3
+   * - W9
+     - Revision B's instance budget was not worked out, and the low-density
+       space was beside the register file, far from the tracker.
+     - Low
+     - A low-density square is kept beside the wait tracker too, and the
+       ECO stage starts each new cell in the square of its own unit.
+     - The revision B run of this change

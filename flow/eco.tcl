@@ -84,27 +84,51 @@ puts "eco: [llength $new_cells] new cells"
 # Placement in the unit's spare square
 # ----------------------------------------------------------------------------
 
-# The new cells start at the middle of the spare square kept beside their
-# unit, and are legalized there with every base cell held in place
+# Each new cell starts at the middle of the spare square kept beside the
+# innermost unit that holds it, and the cells are legalized there with every
+# base cell held in place. A cell outside every such unit goes with the
+# first cell that has one.
 set squares [dict create]
 set spare [open $::env(SPARE_FILE)]
 foreach line [split [string trim [read $spare]] "\n"] {
   lassign $line unit x0 y0 x1 y1
-  dict set squares $unit [list $x0 $y0 $x1 $y1]
+  dict set squares $unit [list [expr {round(($x0 + $x1) / 2.0 * $dbu)}] [expr {round(($y0 + $y1) / 2.0 * $dbu)}]]
 }
 close $spare
 
-set unit [lindex [split [[lindex $new_cells 0] getName] .] 0]
-if {![dict exists $squares $unit]} {
-  puts "eco: cannot run: no spare square for $unit"
+set middles    [dict create]
+set unit_cells [dict create]
+set default_middle {}
+foreach inst $new_cells {
+  set name [string map {\\ {}} [$inst getName]]
+  set found {}
+  dict for {unit middle} $squares {
+    if {[string match "$unit.*" $name] && [string length $unit] > [string length [lindex $found 0]]} {
+      set found [list $unit $middle]
+    }
+  }
+  if {[llength $found]} {
+    dict set middles $inst [lindex $found 1]
+    dict incr unit_cells [lindex $found 0]
+    if {![llength $default_middle]} {
+      set default_middle [lindex $found 1]
+    }
+  }
+}
+if {![llength $default_middle]} {
+  puts "eco: cannot run: no new cell lies in a unit with a spare square"
   exit 1
 }
-lassign [dict get $squares $unit] x0 y0 x1 y1
-set middle_x [expr {round(($x0 + $x1) / 2.0 * $dbu)}]
-set middle_y [expr {round(($y0 + $y1) / 2.0 * $dbu)}]
 foreach inst $new_cells {
-  $inst setLocation $middle_x $middle_y
+  set middle $default_middle
+  if {[dict exists $middles $inst]} {
+    set middle [dict get $middles $inst]
+  }
+  $inst setLocation {*}$middle
   $inst setPlacementStatus PLACED
+}
+dict for {unit count} $unit_cells {
+  puts "eco: $count new cells start in the square beside $unit"
 }
 
 # Base cells are locked while the new ones are legalized, so that none of
