@@ -1437,7 +1437,10 @@ The compare is strict in both, so an age equal to the limit does not set the
 flag. Ages saturate at 255, above every limit. For the second compare the
 scan reads the decided communicator's segments in the cycle in which the
 tracker takes a change that restarts or stops a segment, and pauses for that
-cycle. Decisions that change a wait take a header slot and at least one
+cycle. A host store, host replay, combine or replay restarts its segment
+even where it starts the wait, a decision that makes a segment done stops
+it, and a completion stops or restarts every segment, so each of these
+pauses the scan. Only a park that starts a wait does not. Decisions that change a wait take a header slot and at least one
 payload slot each, so they come at most one every two cycles (8 lanes) or
 three (4 lanes), and one scan takes at most 128 or 96 cycles in revision B,
 against 64 in the base. The tracker's output shows the oldest waiter and the
@@ -1668,7 +1671,7 @@ or not. These implementation checks are listed below with the run section
 | before a frame for the other output  |                        |                                                    |
 | is held up                           |                        |                                                    |
 +--------------------------------------+------------------------+----------------------------------------------------+
-| ``WAIT_STATUS`` shows a new oldest   | Registers 71D          | The interface allows 64 cycles. The edge follows   |
+| ``WAIT_STATUS`` shows a new oldest   | Registers 71D          | The interface allows 67 cycles. The edge follows   |
 | waiter from exactly the core edge    | (``scan_read``)        | from the scan order, the request synchronizer and  |
 | that ends its visit, and the earlier |                        | the cycle in which the bridge issues a read.       |
 | one before that edge                 |                        |                                                    |
