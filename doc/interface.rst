@@ -387,8 +387,10 @@ bit.
 
 Each segment of a communicator waits, for ``WAIT_STATUS``, from its first
 accepted frame of the current collective (a host store, a combine or a park
-of a network frame of that segment and collective) until the segment is done,
-the collective completes or fails, or the communicator is stopped. A frame of
+of a network frame of that segment and collective) until the segment is done
+after its last send (specification, section 2.8), the collective completes or
+fails, or the communicator is stopped. Resends before the last do not
+restart the age. A frame of
 the next collective starts no wait. A completion that finds frames of the next
 collective already stored early or parked starts the waits of those frames'
 segments. A segment's age counts ticks from the later of its start and its
