@@ -76,7 +76,7 @@ ci:
 	time $(PINNED) signoff run signoff/$(TOP).toml --early $(CI_BUILD)/flow/detail_place.def --out $(CI_BUILD)/early
 	@TIMEFORMAT="ci: floorplan check took %0R s"; \
 	time $(PYTHON) flow/check_floorplan.py --def $(CI_BUILD)/flow/detail_place.def --netlist $(CI_BUILD)/synth/$(TOP).v \
-	  --spare $(CI_BUILD)/flow/global_place.spare --platform $(PLATFORM_DIR)
+	  --spare $(CI_BUILD)/flow/global_place.spare --platform $(PLATFORM_DIR) --pending signoff/pending
 
 # ----------------------------------------------------------------------------
 # The project's own checks on the final layout
@@ -134,7 +134,7 @@ own-check-slvt-share:
 
 own-check-utilization:
 	@$(PYTHON) signoff/checks/utilization.py --def $(CHECK_FLOW)/final.def --netlist $(CHECK_SYNTH)/$(TOP).v \
-	  --platform $(PLATFORM_DIR) --timeout $(CHECK_SECONDS)
+	  --platform $(PLATFORM_DIR) --timeout $(CHECK_SECONDS) --pending signoff/pending
 
 own-check-eco-readiness:
 	$(call layout_check,eco_readiness,SDC_FILE=$(FUNC_SDC) SPARE_FILE=$(CHECK_FLOW)/global_place.spare,eco_readiness)

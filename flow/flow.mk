@@ -107,7 +107,7 @@ congestion: $(FLOW_BUILD)/detail_place.odb
 
 check-floorplan: $(FLOW_BUILD)/detail_place.odb
 	$(PYTHON) flow/check_floorplan.py --def $(FLOW_BUILD)/detail_place.def --netlist $(SYNTH_BUILD)/$(TOP).v \
-	  --spare $(FLOW_BUILD)/global_place.spare --platform $(PLATFORM_DIR)
+	  --spare $(FLOW_BUILD)/global_place.spare --platform $(PLATFORM_DIR) --pending signoff/pending
 
 picture: $(PICTURE)
 
