@@ -2364,8 +2364,9 @@ def tick_age_range(start, read, period):
     return low, high
 
 # Scan positions between a host frame's release and its touch of the wait
-# tracker
-TOUCH_SCAN_OFFSET = 5
+# tracker, and from a visit's read to the kept pair
+TOUCH_SCAN_OFFSET = 6
+PAIR_SCAN_OFFSET = 3
 
 
 def scan_visit(run):
@@ -2376,14 +2377,16 @@ def scan_visit(run):
     # rounds give it different ages and count parities. The bench releases
     # the start at a fixed scan position, so the edge of that visit follows
     # from the scan order, and starts the read so that it shows WAIT_STATUS
-    # as it stands right after that edge.
+    # as it stands right after that edge. Every second round reads it one
+    # edge earlier, where the oldest must still be shown.
     run.mark(0x71D)
     random = random_module.Random(0x71D)
     oldest = Communicator(40, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
     visited = Communicator(20, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0)
     margin = 40
     for batch in batches(run, [oldest, visited]):
-        for round_number in range(16):
+        for round_number in range(32):
+            early = round_number & 1
             run.write(TICK_DIVIDER, 0)
             run.write(TICK_DIVIDER, 0xFFFF)
             first = collective(run, oldest, round_number, random=random)
@@ -2391,11 +2394,12 @@ def scan_visit(run):
             take_all(run, first.host_in, timed=False)
             run.take(item.host_in[0], timed=False)
             position = (visited.index - margin - TOUCH_SCAN_OFFSET) % 64
-            run.command(OP_WAIT, 1, 0, position, margin + TOUCH_SCAN_OFFSET + 2)
+            run.command(OP_WAIT, 1, 0, position,
+                        margin + TOUCH_SCAN_OFFSET + PAIR_SCAN_OFFSET - early)
             run.release()
             run.wait(round_number % 5)
             run.write(TICK_DIVIDER, 0)
-            run.command(OP_READ, 1 | oldest.index << 8, WAIT_STATUS,
+            run.command(OP_READ, 1 | early << 1 | oldest.index << 8, WAIT_STATUS,
                         1 << 31 | visited.index << 16, 0x803F0000)
             run.wait_idle()
             run.read(WAIT_STATUS, 1 << 31 | visited.index << 16, 0x803F0000)
