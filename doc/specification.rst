@@ -1159,9 +1159,12 @@ The outline was sized from these equations and fixed at RTL freeze. The die
 is 242.19 x 161.46 um (39,104 um2), exactly 1.5:1, and the core, 2.16 um
 inside it on every side, is 237.87 x 157.14 um (37,379 um2): 582 rows of
 0.27 um and 4,405 sites of 0.054 um. The channels are 9.0 um wide and the
-blocked area is 18,959 um2. The frozen 4-lane netlist has 8,469 um2 of cells
-(53,168 cells), a starting utilization of 46.0%. The placed density of the
-lane band above the macros is checked against it.
+blocked area is 18,959 um2. The 4-lane netlist frozen with the outline had
+8,469 um2 of cells (53,168 cells), a starting utilization of 46.0%. The
+per-segment waits of section 13 came after that freeze and take the netlist
+to 9,807 um2 (62,652 cells), a starting utilization of 53.3% in the same
+outline, against the 46% target. The placed density of the lane band above
+the macros is checked against it.
 
 9.2 Macro row
 -------------
@@ -1797,9 +1800,10 @@ banks 1 and 2 abut.
 A grid point inside one of the three low-density squares kept for the
 revisions (section 9.4) moves to the square's middle, and a square that
 holds no grid point gets a cluster of its own there. In the base the
-square beside the operand arbiter takes a grid point and the one beside the
-register file gets its own cluster. The base and the grade both have 45
-clusters, 990 cells in all.
+squares beside the operand arbiter and the register file each take a grid
+point and the one beside the wait tracker gets its own cluster, 45 clusters
+and 990 cells in all. In the grade only the arbiter's square takes a grid
+point, so it has 46 clusters and 1,012 cells.
 
 Every logic cell must lie within 21.2 um of a cluster, half the diagonal of
 a 30 um square. The limit is checked on the final layout, because a moved
@@ -1821,8 +1825,8 @@ All           22     2.814 um2   126.6 um2
 ============  =====  ==========  ===========
 
 That is 1.2% of the 10,518 um2 of placed cells of the release 1.3 base.
-Starting utilization is taken from the synthesized netlist, so it stays at
-46.0%.
+Starting utilization is taken from the synthesized netlist, so the spares
+leave it unchanged.
 
 The 90 spare flops add 90 clock pins of 0.448 fF to the core tree, 40.3 fF
 in all, or about 14 uW at 0.63 V and 900 MHz before their leaf wires and

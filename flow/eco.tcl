@@ -84,10 +84,13 @@ puts "eco: [llength $new_cells] new cells"
 # Placement in the unit's spare square
 # ----------------------------------------------------------------------------
 
-# Each new cell starts at the middle of the spare square kept beside the
-# innermost unit that holds it, and the cells are legalized there with every
-# base cell held in place. A cell outside every such unit goes with the
-# first cell that has one.
+# A new flop starts at the middle of the spare square kept beside the
+# innermost unit that holds it, so that a register that feeds two units
+# stays with its own. A new gate starts at the middle of the base cells
+# that share its nets, so that a change into a wide unit lands next to the
+# logic that it joins. A cell without either starts with the first cell
+# that has a square. The cells are then legalized with every base cell held
+# in place.
 set squares [dict create]
 set spare [open $::env(SPARE_FILE)]
 foreach line [split [string trim [read $spare]] "\n"] {
@@ -119,16 +122,46 @@ if {![llength $default_middle]} {
   puts "eco: cannot run: no new cell lies in a unit with a spare square"
   exit 1
 }
+
+# Nets of more than 24 pins (clock, scan enable, ties) say nothing of place
+set eco_neighbour_pins 24
+set new_names [dict create]
 foreach inst $new_cells {
-  set middle $default_middle
-  if {[dict exists $middles $inst]} {
+  dict set new_names [$inst getName] 1
+}
+set beside 0
+foreach inst $new_cells {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $eco_neighbour_pins} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {[dict exists $new_names [$neighbour getName]]} continue
+      if {[string match FILLER* [[$neighbour getMaster] getName]]} continue
+      lassign [$neighbour getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[string match *DF* [[$inst getMaster] getName]] && [dict exists $middles $inst]} {
     set middle [dict get $middles $inst]
+  } elseif {[llength $xs]} {
+    set middle [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    incr beside
+  } elseif {[dict exists $middles $inst]} {
+    set middle [dict get $middles $inst]
+  } else {
+    set middle $default_middle
   }
   $inst setLocation {*}$middle
   $inst setPlacementStatus PLACED
 }
+puts "eco: [expr {[llength $new_cells] - $beside}] new cells start in a spare square, $beside beside their neighbours"
 dict for {unit count} $unit_cells {
-  puts "eco: $count new cells start in the square beside $unit"
+  puts "eco: $count new cells in $unit"
 }
 
 # Base cells are locked while the new ones are legalized, so that none of

@@ -132,7 +132,7 @@ index ae8bfb4..51bda0a 100644
  
    // --------------------------------------------------------------------------
 diff --git a/rtl/schedule_unit.sv b/rtl/schedule_unit.sv
-index 5247e21..069bd13 100644
+index 7ee36e8..d77b49a 100644
 --- a/rtl/schedule_unit.sv
 +++ b/rtl/schedule_unit.sv
 @@ -51,7 +51,9 @@ module schedule_unit
@@ -146,7 +146,7 @@ index 5247e21..069bd13 100644
  );
  
    localparam int ITEM_BITS   = 18;
-@@ -842,7 +844,9 @@ module schedule_unit
+@@ -843,7 +845,9 @@ module schedule_unit
      .active             (active),
      .wait_valid         (wait_valid),
      .wait_communicator  (wait_communicator),
@@ -158,7 +158,7 @@ index 5247e21..069bd13 100644
  
  endmodule
 diff --git a/rtl/wait_tracker.sv b/rtl/wait_tracker.sv
-index 50cfec9..d9d3bc7 100644
+index 93faf3e..f0104ca 100644
 --- a/rtl/wait_tracker.sv
 +++ b/rtl/wait_tracker.sv
 @@ -18,7 +18,10 @@ module wait_tracker
@@ -173,7 +173,7 @@ index 50cfec9..d9d3bc7 100644
  );
  
    localparam int SEGMENTS   = 4;
-@@ -154,21 +157,34 @@ module wait_tracker
+@@ -155,21 +158,34 @@ module wait_tracker
  
    // The read address is a register of its own. The scan reads the four
    // segments of one communicator per cycle, picks the oldest in the next
@@ -210,7 +210,7 @@ index 50cfec9..d9d3bc7 100644
        sample_index     <= read_index;
        sample_saturated <= saturated[read_index];
        sample_waiting   <= waiting[read_index];
-@@ -253,6 +269,30 @@ module wait_tracker
+@@ -254,6 +270,42 @@ module wait_tracker
      end
    end
  
@@ -221,20 +221,32 @@ index 50cfec9..d9d3bc7 100644
 +  // The sample after a change's own read holds the stamps of the waits that
 +  // it ends, and their ages count the ticks up to the change. A segment
 +  // that was not waiting has no age to compare.
-+  logic [SEGMENTS-1:0] ended;
-+  logic [SEGMENTS-1:0] ended_over;
++  //
++  // The compare starts from registers alone, away from the scan's age
++  // arithmetic: a threshold taken a cycle ahead, the count less the limit
++  // and one, against each stamp. An unsaturated stamp lies less than 386
++  // ticks back, since the scan marks saturation at least every 131 cycles,
++  // so the difference falls below 448 exactly when the age is above the
++  // limit, and at 448 or more when it is not.
++  logic [SEGMENTS-1:0]   ended;
++  logic [SEGMENTS-1:0]   ended_over;
++  logic [STAMP_BITS-1:0] threshold;
++  logic [STAMP_BITS-1:0] behind [SEGMENTS];
 +
 +  for (genvar s = 0; s < SEGMENTS; s++) begin : gen_ended
-+    assign ended_over[s] = ended[s] & sample_waiting[s] & (sample_age[0][s] > {2'b00, late_limit});
++    assign behind[s]     = threshold - sample_start[s];
++    assign ended_over[s] = ended[s] & sample_waiting[s] & (sample_saturated[s] | !(&behind[s][8:6]));
 +  end
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      ended      <= '0;
 +      ended_late <= 1'b0;
++      threshold  <= '0;
 +    end else begin
 +      ended      <= change_restart | change_stop;
 +      ended_late <= |ended_over;
++      threshold  <= now_next - STAMP_BITS'(late_limit) - STAMP_BITS'(1);
 +    end
 +  end
 +
