@@ -1433,8 +1433,9 @@ The flag is set in two ways.
   of an ended wait, with the ticks up to and including the cycle in which
   the tracker takes the change, is greater than ``LATE_LIMIT``. When several
   segments stop at once, the oldest counts. The compare is made in the cycle
-  after the tracker takes the change and registered, so the flag reads set
-  from the third cycle after the change is taken.
+  after the tracker takes the change, against the limit in effect in the
+  cycle that takes it, and registered, so the flag reads set from the third
+  cycle after the change is taken.
 
 The compare is strict in both, so an age equal to the limit does not set the
 flag. Ages saturate at 255, above every limit. For the second compare the
