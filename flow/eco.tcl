@@ -84,13 +84,12 @@ puts "eco: [llength $new_cells] new cells"
 # Placement in the unit's spare square
 # ----------------------------------------------------------------------------
 
-# A new flop starts at the middle of the spare square kept beside the
-# innermost unit that holds it, so that a register that feeds two units
-# stays with its own. A new gate starts at the middle of the base cells
-# that share its nets, so that a change into a wide unit lands next to the
-# logic that it joins. A cell without either starts with the first cell
-# that has a square. The cells are then legalized with every base cell held
-# in place.
+# A new cell starts at the middle of the spare square kept beside the
+# innermost unit that holds it, where the low density leaves room close to
+# the unit. A cell of no such unit, such as a buffer that the netlist
+# update puts between units, starts at the middle of the base cells that
+# share its nets, or else with the first cell that has a square. The cells
+# are then legalized with every base cell held in place.
 set squares [dict create]
 set spare [open $::env(SPARE_FILE)]
 foreach line [split [string trim [read $spare]] "\n"] {
@@ -145,14 +144,12 @@ foreach inst $new_cells {
       lappend ys $y
     }
   }
-  if {[string match *DF* [[$inst getMaster] getName]] && [dict exists $middles $inst]} {
+  if {[dict exists $middles $inst]} {
     set middle [dict get $middles $inst]
   } elseif {[llength $xs]} {
     set middle [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
                      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
     incr beside
-  } elseif {[dict exists $middles $inst]} {
-    set middle [dict get $middles $inst]
   } else {
     set middle $default_middle
   }

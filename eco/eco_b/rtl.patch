@@ -158,7 +158,7 @@ index 7ee36e8..d77b49a 100644
  
  endmodule
 diff --git a/rtl/wait_tracker.sv b/rtl/wait_tracker.sv
-index 93faf3e..f0104ca 100644
+index 93faf3e..1f862b5 100644
 --- a/rtl/wait_tracker.sv
 +++ b/rtl/wait_tracker.sv
 @@ -18,7 +18,10 @@ module wait_tracker
@@ -210,7 +210,7 @@ index 93faf3e..f0104ca 100644
        sample_index     <= read_index;
        sample_saturated <= saturated[read_index];
        sample_waiting   <= waiting[read_index];
-@@ -254,6 +270,42 @@ module wait_tracker
+@@ -254,6 +270,48 @@ module wait_tracker
      end
    end
  
@@ -223,19 +223,23 @@ index 93faf3e..f0104ca 100644
 +  // that was not waiting has no age to compare.
 +  //
 +  // The compare starts from registers alone, away from the scan's age
-+  // arithmetic: a threshold taken a cycle ahead, the count less the limit
-+  // and one, against each stamp. An unsaturated stamp lies less than 386
-+  // ticks back, since the scan marks saturation at least every 131 cycles,
-+  // so the difference falls below 448 exactly when the age is above the
-+  // limit, and at 448 or more when it is not.
++  // arithmetic and the tick's long path: a threshold registered a cycle
++  // ahead from the count of that cycle, less the limit and one, against
++  // each stamp, and whether that cycle ticked. An unsaturated stamp lies
++  // less than 386 ticks back, since the scan marks saturation at least
++  // every 131 cycles, so without the tick the difference falls below 448
++  // exactly when the age is above the limit. With the tick a difference of
++  // 511, an age of the limit before it, is above the limit too.
 +  logic [SEGMENTS-1:0]   ended;
 +  logic [SEGMENTS-1:0]   ended_over;
 +  logic [STAMP_BITS-1:0] threshold;
++  logic                  ticked;
 +  logic [STAMP_BITS-1:0] behind [SEGMENTS];
 +
 +  for (genvar s = 0; s < SEGMENTS; s++) begin : gen_ended
 +    assign behind[s]     = threshold - sample_start[s];
-+    assign ended_over[s] = ended[s] & sample_waiting[s] & (sample_saturated[s] | !(&behind[s][8:6]));
++    assign ended_over[s] = ended[s] & sample_waiting[s]
++                         & (sample_saturated[s] | !(&behind[s][8:6]) | (ticked & (&behind[s])));
 +  end
 +
 +  always_ff @(posedge clk) begin
@@ -243,10 +247,12 @@ index 93faf3e..f0104ca 100644
 +      ended      <= '0;
 +      ended_late <= 1'b0;
 +      threshold  <= '0;
++      ticked     <= 1'b0;
 +    end else begin
 +      ended      <= change_restart | change_stop;
 +      ended_late <= |ended_over;
-+      threshold  <= now_next - STAMP_BITS'(late_limit) - STAMP_BITS'(1);
++      threshold  <= now - STAMP_BITS'(late_limit) - STAMP_BITS'(1);
++      ticked     <= tick;
 +    end
 +  end
 +
