@@ -122,39 +122,64 @@ if {![llength $default_middle]} {
   exit 1
 }
 
-# Nets of more than 24 pins (clock, scan enable, ties) say nothing of place
+# Cells of a unit go first. The others follow in rounds, each placed once
+# a neighbour of it has a place, so that a chain of new cells between units
+# follows its ends. Nets of more than 24 pins (clock, scan enable, ties)
+# say nothing of place.
 set eco_neighbour_pins 24
+set placed [dict create]
+foreach inst $new_cells {
+  if {[dict exists $middles $inst]} {
+    $inst setLocation {*}[dict get $middles $inst]
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] 1
+  }
+}
 set new_names [dict create]
 foreach inst $new_cells {
   dict set new_names [$inst getName] 1
 }
+set waiting [lmap inst $new_cells {expr {[dict exists $placed [$inst getName]] ? [continue] : $inst}}]
 set beside 0
-foreach inst $new_cells {
-  set xs {}
-  set ys {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $eco_neighbour_pins} continue
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {[dict exists $new_names [$neighbour getName]]} continue
-      if {[string match FILLER* [[$neighbour getMaster] getName]]} continue
-      lassign [$neighbour getLocation] x y
-      lappend xs $x
-      lappend ys $y
+while {[llength $waiting]} {
+  set later {}
+  foreach inst $waiting {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $eco_neighbour_pins} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        set name [$neighbour getName]
+        if {$name eq [$inst getName]} continue
+        if {[dict exists $new_names $name] && ![dict exists $placed $name]} continue
+        if {[string match FILLER* [[$neighbour getMaster] getName]]} continue
+        lassign [$neighbour getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
     }
-  }
-  if {[dict exists $middles $inst]} {
-    set middle [dict get $middles $inst]
-  } elseif {[llength $xs]} {
-    set middle [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-                     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    if {![llength $xs]} {
+      lappend later $inst
+      continue
+    }
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] 1
     incr beside
-  } else {
-    set middle $default_middle
   }
-  $inst setLocation {*}$middle
-  $inst setPlacementStatus PLACED
+
+  # A round that places nothing leaves the rest with the first square
+  if {[llength $later] == [llength $waiting]} {
+    foreach inst $later {
+      $inst setLocation {*}$default_middle
+      $inst setPlacementStatus PLACED
+    }
+    break
+  }
+  set waiting $later
 }
 puts "eco: [expr {[llength $new_cells] - $beside}] new cells start in a spare square, $beside beside their neighbours"
 dict for {unit count} $unit_cells {
