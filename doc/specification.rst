@@ -32,8 +32,9 @@ proportion. Trial synthesis gave 66,349 cells at 8 lanes (run record
 top level builds 4 lanes, the count nearest the planned 50,000, unless
 ``LANES`` is set. With output FIFOs of 10 entries the counts are 49,743 at 4
 lanes and 63,471 at 8 lanes (run record *Float adder stages and 10-entry
-output FIFOs*, which also gives the 53,331). The RTL supports 4 and 8 lanes
-only.
+output FIFOs*, which also gives the 53,331). The per-segment waits of
+section 13 raise the 4-lane count to 62,652, and the 8-lane count was not
+synthesized again. The RTL supports 4 and 8 lanes only.
 
 At 4 lanes a payload slot issues as two halves in consecutive cycles. Phase 0
 carries words 0 to 3 on the low macros and phase 1 words 4 to 7 on the high
@@ -112,9 +113,9 @@ Payload rate                        106.9 Gb/s measured,                      5
                                     115.2 Gb/s at most
                                     (230.4 Gb/s at 8 lanes)
 Output FIFO depth                   10 entries                  9 entries     6.5
-Cells                               53,168 (63,471 at 8 lanes)  About 50,000  1.1
-Die outline                         242.19 x 161.46 um, fixed   1.5:1, 46%    9.1
-                                                                utilization
+Cells                               62,652 (4 lanes)            About 50,000  1.1
+Die outline                         242.19 x 161.46 um, fixed,  1.5:1, 46%    9.1
+                                    53.3% utilization           utilization
 core_rst_n minimum length           8 core cycles                             8.4
 fabric_rst_n minimum length         3 fabric cycles                           8.4
 ==================================  ==========================  ============  =========
