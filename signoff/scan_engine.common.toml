@@ -59,6 +59,14 @@ from   = ["core_rst_n"]
 modes  = ["func"]
 reason = "asynchronous at the pin, released through the reset synchronizer"
 
+# With scan_en free in shift, the synchronizer's first stage takes the pin
+# as data in capture
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["shift"]
+reason = "the tester holds core_rst_n steady through shift and capture, and the synchronizer's first stage takes it as data only in capture"
+
 # --------------------------------------------------------------------------
 # Netlist structure
 # --------------------------------------------------------------------------

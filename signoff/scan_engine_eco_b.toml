@@ -25,7 +25,8 @@ gds   = "build/eco_b/flow/final.gds"
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_register_file.irq_status[3]*", "u_register_file.irq_enable[3]*", "u_register_file.late_limit*",
-          "u_schedule_unit.u_wait_tracker.scan_position*", "u_schedule_unit.u_wait_tracker.ended*"]
+          "u_schedule_unit.u_wait_tracker.scan_position*", "u_schedule_unit.u_wait_tracker.ended*",
+          "u_schedule_unit.u_wait_tracker.threshold*", "u_schedule_unit.u_wait_tracker.ticked*"]
 reason = "the change is logic only, so ports, pins, their order, the outline and the clock tree of the routed base stay; the new flops of the revision are the only new sinks, each on an existing leaf net of the core tree"
 
 # --------------------------------------------------------------------------
