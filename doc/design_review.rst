@@ -864,7 +864,8 @@ Revision B's late flag missed two kinds of late steps. W1 and W2 are those
 failures. The plan that mends them gives each segment a wait of its own in
 the base and lets revision B compare every wait that a decision ends. It was
 reviewed before the RTL change with the requirements and the plan alone, and
-W3 to W9 come from that review.
+W3 to W9 come from that review. W10 to W12 come from the layout runs of the
+change (run 42).
 
 .. list-table::
    :header-rows: 1
@@ -955,3 +956,36 @@ W3 to W9 come from that review.
      - A low-density square is kept beside the wait tracker too, and the
        ECO stage starts each new cell in the square of its own unit.
      - The revision B run of this change
+   * - W10
+     - Revision B's compare of the ended ages sat behind the scan's age
+       arithmetic and missed setup by 367 ps once placed, and its repair
+       took the revision to 505 instances. A threshold taken from the
+       count's next value came over the tick's long path from the register
+       file and missed by 1.1 ns.
+     - High
+     - The compare takes a threshold registered from the present count,
+       less the limit and one, and whether that cycle ticked, against each
+       sampled stamp, so it starts from registers alone (specification,
+       13.3).
+     - +test=late sections B0B and B0C; run 42
+   * - W11
+     - The ECO stage started every new cell in the square of the first
+       cell's unit, so a chain of inverters that the netlist update put
+       between units started 50 um from the tracker that it serves.
+     - Medium
+     - Each new cell of a unit starts in that unit's square, and the cells
+       between units start among their placed neighbours.
+     - Run 42
+   * - W12
+     - With scan_en free in shift, its pairs across the two clocks fell
+       under the one-period crossing bound, which the input window alone
+       exceeds. A false path left them without a bound, and a bound of a
+       whole shift period governed no path. The core reset's first
+       synchronizer stage takes the pin as data in capture, a crossing
+       that had no entry in shift.
+     - Medium
+     - Every path from scan_en keeps a bound of half a shift period from
+       the tester's edge, named from the port, since the sign-off audit
+       found no path for a bound named through it and the timer crashed on
+       one. The reset's crossing has an entry for shift of its own.
+     - Run 42
