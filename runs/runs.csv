@@ -78,3 +78,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 41b_release_1_4_eco_a,metal-only ECO final (sign-off),74.9,0,4.7,,0,10718
 41c_release_1_4_eco_b,ECO final (sign-off),49.0,0,4.8,,0,10728
 41d_release_1_4_grade_1ghz,final (sign-off),39.8,0,3.8,,0,10698
+42a_release_1_5_base,final (sign-off),62.7,0,1.5,,0,12255
+42b_release_1_5_eco_a,metal-only ECO final (sign-off),21.7,0,1.9,,0,12255
+42c_release_1_5_eco_b,ECO final (sign-off),25.4,0,2.3,,0,12286
+42d_release_1_5_grade_1ghz,final (sign-off),36.3,0,3.7,,0,12403
