@@ -15,8 +15,9 @@ parser.add_argument("--output", required=True)
 args = parser.parse_args()
 
 # Verdicts and check lines of the sign-off command, figure lines of the own
-# checks, equivalence verdicts and the GDS layer comparison
-KEEP = re.compile(r"^(SIGNOFF |PASS  |FAIL  |N/A   |OPEN  )|limit +[0-9]|no limit|equivalence: eqcheck|Verdict: "
+# checks and the GDS layer comparison. The equivalence tool's own lines
+# stay out, since its logs are kept with the tool commands.
+KEEP = re.compile(r"^(SIGNOFF |PASS  |FAIL  |N/A   |OPEN  )|limit +[0-9]|no limit"
                   r"|GDS layers|spare cells: |cannot run|^make.*Error")
 CLUSTER_ROW = re.compile(r"^spare_\d\d ")
 STAMP = re.compile(r"\[\d{4}-\d\d-\d\d [\d:.]+\] \[info\] \[\w+\] ")
