@@ -41,7 +41,7 @@ active bit, without a change. The plan was reviewed before the RTL (design
 review, W3 to W9). With the change the three tests pass, and so does the
 rest of the testbench on all four configurations.
 
-The state costs 2,112 flops and about 9,200 cells: synthesis gives 62,652
+The state costs 2,112 flops and 9,484 cells: synthesis gives 62,652
 cells (18,564 registers) against 53,168, and 9,807 um2 of cells against
 8,469. In the outline fixed at RTL freeze that is a starting utilization of
 53.3%, against 46%, listed in ``signoff/pending``. The floorplan and
