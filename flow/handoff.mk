@@ -52,19 +52,24 @@ $$($(1)_VIEWS)/$(TOP).lef: $$($(1)_VIEWS)/layout.sha flow/handoff_abstract.tcl f
 	  || { tail -20 $$(@D)/logs/abstract.log; exit 1; }
 	$$(call require_views,$$@)
 
-# Timing models from each mode's SDC without its input drivers, since the
-# model would count the clock port's driver into every arc. Only the shift
-# model gives scan_en arcs, as the functional mode holds it low.
+# Timing models by mode and corner. The rules below are static patterns on
+# these lists, since a shift model's name also fits the functional pattern.
+$(1)_LIBS       := $$(addprefix $$($(1)_VIEWS)/$(TOP)_,ss.lib tt.lib ff.lib)
+$(1)_SHIFT_LIBS := $$(addprefix $$($(1)_VIEWS)/$(TOP)_shift_,ss.lib tt.lib ff.lib)
+
+# Each mode's SDC without its input drivers, since a model would count the
+# clock port's driver into every arc. Only the shift model gives scan_en
+# arcs, as the functional mode holds it low.
 $$($(1)_VIEWS)/model_%.sdc: $(call revision_sdc,$(1),%)
 	@mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' $$< > $$@
 
-$$($(1)_VIEWS)/$(TOP)_%.lib: $$($(1)_VIEWS)/layout.sha $$($(1)_VIEWS)/model_func.sdc flow/handoff_model.tcl $(HANDOFF_TCL)
+$$($(1)_LIBS): $$($(1)_VIEWS)/$(TOP)_%.lib: $$($(1)_VIEWS)/layout.sha $$($(1)_VIEWS)/model_func.sdc flow/handoff_model.tcl $(HANDOFF_TCL)
 	$$($(1)_SESSION) CORNER=$$(call uppercase,$$*) SDC_FILE=$$($(1)_VIEWS)/model_func.sdc OUT_LIB=$$@ \
 	  $$(LAYOUT) flow/handoff_model.tcl > $$(@D)/logs/model_$$*.log 2>&1 || { tail -20 $$(@D)/logs/model_$$*.log; exit 1; }
 	$$(call require_views,$$@)
 
-$$($(1)_VIEWS)/$(TOP)_shift_%.lib: $$($(1)_VIEWS)/layout.sha $$($(1)_VIEWS)/model_shift.sdc flow/handoff_model.tcl $(HANDOFF_TCL)
+$$($(1)_SHIFT_LIBS): $$($(1)_VIEWS)/$(TOP)_shift_%.lib: $$($(1)_VIEWS)/layout.sha $$($(1)_VIEWS)/model_shift.sdc flow/handoff_model.tcl $(HANDOFF_TCL)
 	$$($(1)_SESSION) CORNER=$$(call uppercase,$$*) SDC_FILE=$$($(1)_VIEWS)/model_shift.sdc OUT_LIB=$$@ \
 	  $$(LAYOUT) flow/handoff_model.tcl > $$(@D)/logs/model_shift_$$*.log 2>&1 || { tail -20 $$(@D)/logs/model_shift_$$*.log; exit 1; }
 	$$(call require_views,$$@)
@@ -91,8 +96,6 @@ $$($(1)_VIEWS)/$(TOP)_ir_drop.txt: $$($(1)_VIEWS)/layout.sha flow/ir_report.py F
 	$$(PINNED) $$(PYTHON) flow/ir_report.py --signoff $(call revision_signoff,$(1)) \
 	  --def $$($(1)_LAYOUT)/final.def --output $$@
 
-$(1)_LIBS   := $$(addprefix $$($(1)_VIEWS)/$(TOP)_,ss.lib tt.lib ff.lib)
-$(1)_SHIFT_LIBS := $$(addprefix $$($(1)_VIEWS)/$(TOP)_shift_,ss.lib tt.lib ff.lib)
 $(1)_TIMING := $$(addprefix $$($(1)_VIEWS)/timing/,func_ss_summary.txt func_tt_summary.txt func_ff_summary.txt \
                shift_ss_summary.txt shift_tt_summary.txt shift_ff_summary.txt)
 
