@@ -941,7 +941,8 @@ change (run 42).
      - Low
      - The start is the cycle in which the tracker takes the change, and
        each tick counts toward exactly one step (specification, 13.3).
-     - +test=late section B0C, waits at the limit and one tick over
+     - +test=late sections B0C (a tick every cycle) and B0D (ticks slower
+       than the clock), waits at the limit and one tick over
    * - W8
      - A read in the cycle of a change sees the old stamps and could bring
        an ended wait back into the kept pair.
@@ -967,7 +968,7 @@ change (run 42).
        less the limit and one, and whether that cycle ticked, against each
        sampled stamp, so it starts from registers alone (specification,
        13.3).
-     - +test=late sections B0B and B0C; run 42
+     - +test=late sections B0B, B0C and B0D; run 42
    * - W11
      - The ECO stage started every new cell in the square of the first
        cell's unit, so a chain of inverters that the netlist update put
