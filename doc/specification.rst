@@ -33,8 +33,8 @@ top level builds 4 lanes, the count nearest the planned 50,000, unless
 ``LANES`` is set. With output FIFOs of 10 entries the counts are 49,743 at 4
 lanes and 63,471 at 8 lanes (run record *Float adder stages and 10-entry
 output FIFOs*, which also gives the 53,331). The per-segment waits of
-section 13 raise the 4-lane count to 62,652, and the 8-lane count was not
-synthesized again. The RTL supports 4 and 8 lanes only.
+section 13 raise the counts to 62,652 at 4 lanes and 76,108 at 8 lanes (run
+record *Release 1.5 sign-off runs*). The RTL supports 4 and 8 lanes only.
 
 At 4 lanes a payload slot issues as two halves in consecutive cycles. Phase 0
 carries words 0 to 3 on the low macros and phase 1 words 4 to 7 on the high

@@ -82,3 +82,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 42b_release_1_5_eco_a,metal-only ECO final (sign-off),21.7,0,1.9,,0,12255
 42c_release_1_5_eco_b,ECO final (sign-off),25.4,0,2.3,,0,12286
 42d_release_1_5_grade_1ghz,final (sign-off),36.3,0,3.7,,0,12403
+43a_release_1_5_base_record,final (sign-off),62.7,0,1.5,,0,12255
+43b_release_1_5_eco_a_record,metal-only ECO final (sign-off),21.7,0,1.9,,0,12255
+43c_release_1_5_eco_b_record,ECO final (sign-off),25.4,0,2.3,,0,12286
+43d_release_1_5_grade_1ghz_record,final (sign-off),36.3,0,3.7,,0,12403

@@ -9,7 +9,7 @@ scan_engine,bench_payload_mbps,106882
 scan_engine,cell_area_um2,12255.1
 scan_engine,core_area_um2,37378.9
 scan_engine,die_area_um2,39104
-scan_engine,excepted_endpoints,37842
+scan_engine,excepted_endpoints,56577
 scan_engine,exceptions,17
 scan_engine,hold_slack_ns,0.001531
 scan_engine,max_delays_ns,6.111
@@ -29,7 +29,7 @@ scan_engine_1ghz,bench_payload_mbps,118746
 scan_engine_1ghz,cell_area_um2,12402.8
 scan_engine_1ghz,core_area_um2,37378.9
 scan_engine_1ghz,die_area_um2,39104
-scan_engine_1ghz,excepted_endpoints,37846
+scan_engine_1ghz,excepted_endpoints,56583
 scan_engine_1ghz,exceptions,17
 scan_engine_1ghz,hold_slack_ns,0.003711
 scan_engine_1ghz,max_delays_ns,6
@@ -50,7 +50,7 @@ scan_engine_eco_a,cell_area_um2,12255.1
 scan_engine_eco_a,core_area_um2,37378.9
 scan_engine_eco_a,die_area_um2,39104
 scan_engine_eco_a,eco_instances,0
-scan_engine_eco_a,excepted_endpoints,37842
+scan_engine_eco_a,excepted_endpoints,56577
 scan_engine_eco_a,exceptions,17
 scan_engine_eco_a,hold_slack_ns,0.001901
 scan_engine_eco_a,max_delays_ns,6.111
@@ -71,7 +71,7 @@ scan_engine_eco_b,cell_area_um2,12285.7
 scan_engine_eco_b,core_area_um2,37378.9
 scan_engine_eco_b,die_area_um2,39104
 scan_engine_eco_b,eco_instances,212
-scan_engine_eco_b,excepted_endpoints,37900
+scan_engine_eco_b,excepted_endpoints,56664
 scan_engine_eco_b,exceptions,17
 scan_engine_eco_b,hold_slack_ns,0.002273
 scan_engine_eco_b,max_delays_ns,6.111
