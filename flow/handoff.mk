@@ -106,8 +106,8 @@ $$($(1)_VIEWS)/signoff_slack.txt: $$($(1)_TIMING) flow/handoff_slack.py FORCE
 	  --summaries $$($(1)_TIMING) --output $$@
 
 # Views read back in a fresh session
-$$($(1)_VIEWS)/logs/load.log: $$($(1)_VIEWS)/$(TOP).lef $$($(1)_LIBS) flow/handoff_load.tcl flow/settings.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) IN_LEF=$$< IN_LIBS="$$($(1)_LIBS)" \
+$$($(1)_VIEWS)/logs/load.log: $$($(1)_VIEWS)/$(TOP).lef $$($(1)_LIBS) $$($(1)_SHIFT_LIBS) flow/handoff_load.tcl flow/settings.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) IN_LEF=$$< IN_LIBS="$$($(1)_LIBS) $$($(1)_SHIFT_LIBS)" \
 	  $$(LAYOUT) flow/handoff_load.tcl > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@grep -E "^(lef|lib) " $$@
