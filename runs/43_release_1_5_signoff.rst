@@ -2,7 +2,8 @@ Release 1.5 sign-off runs
 =========================
 
 Release 1.5 was recorded as a whole at the commit that names the shift
-bounds from the ``scan_en`` port, and released from it. This run also
+bounds from the ``scan_en`` port, and released at a later commit that adds
+one test and changes the hand-off rules and documents. This run also
 tests revision B's end compare with ticks slower than the clock, traces
 revision A's grant cone on the new base, mends the hand-off's shift-mode
 models and measures the base.
@@ -152,9 +153,55 @@ Of the 1.5 base's hold buffers, 2,960 come from the clock tree stage and
 ``LANES`` set to 8 gives 76,108 cells and 20,802 registers, against 62,652
 and 18,564 at 4 lanes. The 8-lane build was not laid out.
 
-5. Not run
+5. Hand-off
+-----------
+
+The hand-off rules wrote each shift-mode model from the functional
+constraints, since the functional model's pattern also matched the shift
+models' file names and make took it. The model rules are now static
+patterns on their own lists. The base's shift model at SS then has setup
+and hold arcs on ``scan_en`` against ``core_clk`` and ``fabric_clk``, and
+its functional model none, as the functional mode holds the port low. The
+views read back in a fresh session now include the shift models.
+
+``make handoff`` ran on a copy of the record's build folder, from a
+checkout of commit 593cc54, with the views read back again after the
+second change (``runs/43_handoff_excerpt.txt``). Each revision's timing
+reports, read with the handed-off SPEF in one session a mode and corner,
+agree with the record's sign-off run within 1.9 ps with no negative slack,
+in all 48 comparisons. The LEF and all six models of each revision name
+every one of the 1,350 signal pins. The shift models were not compared
+with the extracted layout, since ``make handoff-compare`` compares the
+functional models alone.
+
+6. Release
 ----------
 
-At this commit the release run and ``make handoff`` have not run, and
-section 2's late section B0D was added after the record's commit, so the
-record's revision B bench did not run it.
+``make signoff SIGNOFF_FLAGS=--release THREADS=8 PIN_CPUS=0-7`` then ran
+in the same checkout, brought to commit 593cc54, whose figures file is the
+record's. Revision B's late section B0D made the revision's flow run again
+from synthesis, which gave the same netlist, so no layout stage ran again.
+Each configuration ended SIGNOFF PASS with the release bars, ``record``
+among them, which compares the main figures with the record's within 2%
+(``runs/43_release_excerpt.txt``). Revision B's bench ran section B0D and
+passed.
+
+==========================  ============  =======  ==================================
+Configuration               Verdict       Passed   Not applicable
+==========================  ============  =======  ==================================
+scan_engine                 SIGNOFF PASS  30       frozen, antenna, rebuilt, levels
+scan_engine_eco_a           SIGNOFF PASS  30       antenna, rebuilt, levels, faults
+scan_engine_eco_b           SIGNOFF PASS  30       antenna, rebuilt, levels, faults
+scan_engine_1ghz            SIGNOFF PASS  29       frozen, antenna, rebuilt, levels,
+                                                   faults
+==========================  ============  =======  ==================================
+
+7. Integration and what was not run
+-----------------------------------
+
+``.ci/run`` with an empty home folder passed at commit 593cc54 in 16
+minutes. It was started on three cores beside the release run, but it pins
+its tools to the first cores of the machine (0 to 2 here), so it shared
+those with the release for its whole length. The shift-mode models were not
+compared with the extracted layout, the 8-lane build was not laid out, and
+``make measure`` ran on the base alone.
