@@ -202,6 +202,8 @@ scan_engine_1ghz            SIGNOFF PASS  29       frozen, antenna, rebuilt, lev
 ``.ci/run`` with an empty home folder passed at commit 593cc54 in 16
 minutes. It was started on three cores beside the release run, but it pins
 its tools to the first cores of the machine (0 to 2 here), so it shared
-those with the release for its whole length. The shift-mode models were not
+those with the release for its whole length. With the machine free,
+``.ci/run`` passed again at commit 12cae6e in 7 minutes on eight cores. The
+shift-mode models were not
 compared with the extracted layout, the 8-lane build was not laid out, and
 ``make measure`` ran on the base alone.
