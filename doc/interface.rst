@@ -405,7 +405,9 @@ communicator leaves ``WAIT_STATUS`` at once. A scan visits the four segments
 of one communicator per cycle and keeps the oldest waiter and the runner-up,
 so the runner-up is shown at once when the oldest steps or completes, and any
 other change is seen within 67 cycles (a scan of 64 cycles and the three
-cycles from a read to the kept pair). A segment changed between its read and
+cycles from a read to the kept pair), and in revision B, whose scan pauses
+for decisions and failures, within 99 cycles at 4 lanes and 131 at 8 lanes,
+one more for each failure meanwhile. A segment changed between its read and
 the visit is left out of that visit. When two have the same age, the lower
 communicator number is shown. The age read through the bus can be one tick
 behind.
@@ -455,8 +457,17 @@ IRQ_ENABLE      3      LATE_ENABLE         Enable of IRQ_STATUS bit 3
 LATE_LIMIT      5:0    LIMIT               Read and write, 0 after a core reset. The flag is
                                            set while the wait tracker's output behind
                                            WAIT_STATUS is VALID with AGE > LIMIT, and when a
-                                           decision ends a wait with an age above LIMIT
+                                           wait with an age above LIMIT ends by a decision,
+                                           a failure or a stop
 ==============  =====  ==================  ====================================================
+
+In revision B a write of ``ACTIVE_LO`` or ``ACTIVE_HI`` stops the
+communicators that it clears one at a time, in the order of the wait
+tracker's scan, and then takes effect as a whole and is answered, up to 144
+core cycles (4 lanes) or 192 (8 lanes) after it reaches the core domain and
+one more for each failure meanwhile (specification, section 13.3). A communicator whose bit it clears takes
+frames until its own bit clears, and the activations that it makes take
+effect at its end.
 
 5. Requests that meet
 =====================
@@ -499,6 +510,10 @@ gives the outcome, or states that the order is free.
 |                          | discarded. Frames decided after an activation see sequence 0 and   |
 |                          | clean step state, and so does the next frame when the activation   |
 |                          | and a decision of the communicator fall in one cycle.              |
++--------------------------+--------------------------------------------------------------------+
+| Revision B: ACTIVE write | Each cleared communicator stops when the scan passes it, so frames |
+| and a frame in flight    | decided before its bit clears are processed to their end. The      |
+|                          | write's activations take effect when it is answered.               |
 +--------------------------+--------------------------------------------------------------------+
 | ACTIVE write and a       | The poison wins, and the bit is cleared.                           |
 | poisoned frame of the    |                                                                    |

@@ -1422,7 +1422,7 @@ decision, and the first tick after the cycle in which the tracker takes a
 start or restart makes the age 1, so each tick counts toward exactly one
 step.
 
-The flag is set in two ways.
+The flag is set in three ways.
 
 * While a step waits. In each core cycle, the flag is set when the wait
   tracker's output shows a waiting segment whose age is above the limit, that
@@ -1430,35 +1430,59 @@ The flag is set in two ways.
   greater than ``LATE_LIMIT``. The flag reads set one cycle later.
 * When a wait ends by a decision. A host store, host replay, combine or
   replay of a waiting segment ends the wait of its step, as do the segment's
-  completion and the collective's completion. The flag is set when the age
-  of an ended wait, with the ticks up to and including the cycle in which
-  the tracker takes the change, is greater than ``LATE_LIMIT``. When several
-  segments stop at once, the oldest counts. The compare is made in the cycle
-  after the tracker takes the change, against the limit in effect in the
-  cycle that takes it, and registered, so the flag reads set from the third
-  cycle after the change is taken.
+  completion and the collective's completion. The tracker takes the change
+  two cycles after the decision.
+* When a wait ends by a failure or a stop. A failed collective ends the
+  waits of every segment of its communicator. Its active bit clears at the
+  end of the cycle in which the poisoning beat is issued, and the tracker
+  takes the end in the next cycle. A software stop ends them in the same
+  way, one communicator at a time, as an ``ACTIVE`` write clears its bits
+  (below).
 
-The compare is strict in both, so an age equal to the limit does not set the
-flag. Ages saturate at 255, above every limit. For the second compare the
-scan reads the decided communicator's segments in the cycle in which the
-tracker takes a change that restarts or stops a segment, and pauses for that
-cycle. A host store, host replay, combine or replay restarts its segment
-even where it starts the wait, a decision that makes a segment done stops
-it, and a completion stops or restarts every segment, so each of these
-pauses the scan. Only a park that starts a wait does not. Decisions that change a wait take a header slot and at least one
-payload slot each, so they come at most one every two cycles (8 lanes) or
-three (4 lanes), and one scan takes at most 128 or 96 cycles in revision B,
-against 64 in the base. The tracker's output shows the oldest waiter and the
-runner-up at once and finds any other change within one scan and the three
-cycles from a read to the kept pair. Every wait that grows
-longer than the limit therefore sets the flag, no later than one scan after
-its age passes the limit or, if a decision ends it first, when it ends. With
-a limit of 0, the flag is set once a waiting segment's age reaches one tick.
+For an ended wait, the flag is set when its age, with the ticks up to and
+including the cycle in which the tracker takes the end, is greater than
+``LATE_LIMIT``. When several segments stop at once, the oldest counts. The
+compare is made in the cycle after the tracker takes the end, against the
+limit in effect in the cycle that takes it, and registered, so the flag
+reads set from the third cycle after the end is taken.
 
-A failed collective and a communicator that software stops end their waits
-without the compare, because the failure is already reported by its error
-event and the stop by software itself. A wait that passed the limit less than
-one scan before such an end can therefore go unflagged.
+The compare is strict in all three, so an age equal to the limit does not
+set the flag. Ages saturate at 255, above every limit. For the compare of an
+ended wait the scan reads the ended communicator's segments in the cycle in
+which the tracker takes the end. For a decision that restarts or stops a
+segment and for a failure, this read replaces the scan's own read, so the
+scan pauses for that cycle. A host store, host replay, combine or replay
+restarts its segment even where it starts the wait, a decision that makes a
+segment done stops it, and a completion stops or restarts every segment, so
+each of these pauses the scan. Only a park that starts a wait does not.
+Decisions that change a wait take a header slot and at least one payload
+slot each, so they come at most one every two cycles (8 lanes) or three (4
+lanes). A failure falls in the cycle of its own header's pause when it is
+found at the frame's first payload beat, and pauses the scan one more cycle
+otherwise. A failed communicator takes no frames until software activates
+it again, so each failure lengthens a scan by at most one cycle, and one
+scan takes at most 128 or 96 cycles in revision B, one more for each failure
+in it, against 64 in the base. The tracker's output shows the oldest waiter
+and the runner-up at once and finds any other change within one scan and
+the three cycles from a read to the kept pair. Every wait that grows longer
+than the limit therefore sets the flag, no later than one scan after its age
+passes the limit or, if it ends first, when it ends. With a limit of 0, the
+flag is set once a waiting segment's age reaches one tick.
+
+An ``ACTIVE`` write stops its communicators in the order of the scan, so
+that the scan's own read finds each one's waits. The write waits until the
+scan next comes to the first communicator of the written half (0 or 32).
+From there, as the scan goes on through the half, each communicator whose
+bit the write gives as 0 has its bit cleared in the cycle before the scan
+reads it, and the tracker takes the end in the cycle of that read. The scan
+does not pause for a stop. Once the scan has read the half's last
+communicator, the whole write takes effect as in the base revision, which
+makes its activations, and it is answered. A write of ``ACTIVE_LO`` or
+``ACTIVE_HI`` therefore takes up to one and a half scans in the core
+domain, at most 144 cycles at 4 lanes and 192 at 8 lanes, and one more for
+each failure meanwhile, in addition to the bus crossing. A frame decided
+before its communicator's bit clears is processed to its end, as it is when
+decided before the write in the base revision.
 
 The flag is sticky. Software clears it by writing 1 to ``IRQ_STATUS`` bit 3.
 If the tracker's output is above the limit in that cycle, the set wins and
