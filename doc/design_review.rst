@@ -865,7 +865,9 @@ failures. The plan that mends them gives each segment a wait of its own in
 the base and lets revision B compare every wait that a decision ends. It was
 reviewed before the RTL change with the requirements and the plan alone, and
 W3 to W9 come from that review. W10 to W12 come from the layout runs of the
-change (run 42).
+change (run 42). W13 is a later failure of the same flag. W14 to W18 come
+from the review of its mend, and W19 from the revision's layout runs
+(run 44).
 
 .. list-table::
    :header-rows: 1
@@ -911,12 +913,13 @@ change (run 42).
        run of poisoned one-beat frames could change the tracker every cycle
        and hold revision B's scan still.
      - Medium
-     - A failure ends its waits through its cleared active bit, without a
-       change and without the compare, as a software stop does. Decisions
-       that change a wait come at most one every three cycles at 4 lanes,
-       so a scan of revision B takes at most 96 cycles. A poison and a
-       decision cannot fall in one cycle, since both come from the PC
-       register's one beat.
+     - A failure points the scan's read at its communicator without a
+       change. It pauses the scan for one cycle unless it falls in the
+       cycle of its own header's pause, and a frame that fails with a pause
+       of its own takes at least three cycles (8 lanes) or four (4 lanes),
+       so no scan of revision B takes more than 192 or 128 cycles
+       (specification, 13.3). A poison and a decision cannot fall in one
+       cycle, since both come from the PC register's one beat.
      - Specification, 13.3
    * - W5
      - A frame of the next collective stored early or parked was read as
@@ -990,3 +993,75 @@ change (run 42).
        found no path for a bound named through it and the timer crashed on
        one. The reset's crossing has an entry for shift of its own.
      - Run 42
+   * - W13
+     - Revision B, TICK_DIVIDER 0, LATE_LIMIT 11: a wait of a one-segment
+       communicator ended by an ACTIVE write that stopped it 22 cycles over
+       the limit, or by a failure of its second segment's host frame 30
+       cycles over, left LATE clear whenever the scan had not shown the
+       wait before it ended (6 to 15 of 40 stops and 11 to 17 of 40
+       failures). Failures and stops ended waits through the cleared active
+       bit, which nothing compared with the limit.
+     - High
+     - A failure points the scan's read at its communicator in the cycle
+       after the poisoning beat leaves PC and compares its waits. Every scan
+       read compares the waits that it finds, and an ACTIVE write takes
+       effect only once the scan has read its half. A wait that passes the
+       limit in the last 31 scan reads before the write's effect is still
+       not compared (W19).
+     - +test=late sections B0E and B0F
+   * - W14
+     - The plan said a failure is found when its beat is issued, which the
+       pipeline table gives as AR, two cycles after PC, so its pause and the
+       age of its waits could not be fixed from the documents.
+     - High
+     - The failure is taken from PC: the bit clears at the end of the
+       cycle in which the poisoning beat leaves PC, and the tracker takes
+       the end in the next cycle (specification, 13.3).
+     - +test=late section B10, failures at the limit and one tick over
+   * - W15
+     - At 4 lanes a failing one-beat frame with a cycle between its header
+       and its payload takes four cycles with two pauses, so a scan can take
+       128 cycles, not the 107 that the plan gave.
+     - Medium
+     - The bound is 128 cycles at 4 lanes and 192 at 8 lanes, and the
+       stamps' margin holds for 192 (specification, 13.3).
+     - Specification, 13.3
+   * - W16
+     - A fabric reset during a held ACTIVE write would let the bus side
+       take the next transfer while the write still read the request's
+       data, so the write could take effect with another transfer's data.
+     - High
+     - The write's half and data are held in core-domain registers from its
+       arrival, so a fabric reset leaves the write performed whole or, if
+       the core answer is cut, performed without an answer, as for any
+       access (interface, 5).
+     - +test=resets, fabric reset during transfers
+   * - W17
+     - An ACTIVE write of revision B is held for up to 146 core cycles, so
+       a collective that fails in that time and whose bit the write gives
+       as 1 is activated again by the write, where in the base revision the
+       window is the write's own cycle.
+     - Medium
+     - None in revision B, since a per-bit merge of the failure would not
+       fit its instances. The interface states the outcome (interface, 5),
+       and software that reads ACTIVE before it writes it has the same race
+       in every revision.
+     - Interface, 5
+   * - W18
+     - The ACTIVE write's latency was given from an event that no port
+       shows, and the plan gave no instance count for the change.
+     - Low
+     - The latency is stated as the time that ``ahb_hreadyout`` stays low
+       beyond other writes, and the revision's record gives the instance
+       count of each variant built.
+     - Run 44
+   * - W19
+     - A wait of a communicator that an ACTIVE write stops, which passes the
+       limit after the scan has read its communicator and before the write
+       takes effect, is ended without a compare.
+     - Medium
+     - None within revision B. A stop at each communicator's own read
+       needs a clear of one active bit per cycle, which took the revision
+       to 412 and 452 instances when built, against the 300 that
+       requirement 10 allows (run 44). The window is at most 31 scan reads.
+     - Listed open (``signoff/pending``)

@@ -456,18 +456,17 @@ IRQ_STATUS      3      LATE                A waiting step has waited longer than
 IRQ_ENABLE      3      LATE_ENABLE         Enable of IRQ_STATUS bit 3
 LATE_LIMIT      5:0    LIMIT               Read and write, 0 after a core reset. The flag is
                                            set while the wait tracker's output behind
-                                           WAIT_STATUS is VALID with AGE > LIMIT, and when a
-                                           wait with an age above LIMIT ends by a decision,
-                                           a failure or a stop
+                                           WAIT_STATUS is VALID with AGE > LIMIT, when a scan
+                                           read finds a waiting segment above LIMIT, and when a
+                                           decision or a failure ends a wait above it
 ==============  =====  ==================  ====================================================
 
-In revision B a write of ``ACTIVE_LO`` or ``ACTIVE_HI`` stops the
-communicators that it clears one at a time, in the order of the wait
-tracker's scan, and then takes effect as a whole and is answered, up to 144
-core cycles (4 lanes) or 192 (8 lanes) after it reaches the core domain and
-one more for each failure meanwhile (specification, section 13.3). A communicator whose bit it clears takes
-frames until its own bit clears, and the activations that it makes take
-effect at its end.
+In revision B a write of ``ACTIVE_LO`` or ``ACTIVE_HI`` takes effect as a
+whole, and is answered, only once the wait tracker's scan has read every
+communicator of its half, up to 146 core cycles (4 lanes) or 194 (8 lanes)
+after it reaches the core domain and one more for each failure meanwhile
+(specification, section 13.3), so ``ahb_hreadyout`` stays low that much
+longer than for other writes.
 
 5. Requests that meet
 =====================
@@ -511,9 +510,10 @@ gives the outcome, or states that the order is free.
 |                          | clean step state, and so does the next frame when the activation   |
 |                          | and a decision of the communicator fall in one cycle.              |
 +--------------------------+--------------------------------------------------------------------+
-| Revision B: ACTIVE write | Each cleared communicator stops when the scan passes it, so frames |
-| and a frame in flight    | decided before its bit clears are processed to their end. The      |
-|                          | write's activations take effect when it is answered.               |
+| Revision B: ACTIVE write | The write takes effect up to 146 core cycles (4 lanes) after it    |
+| and a frame in flight    | reaches the core domain. Frames decided before then see the old    |
+|                          | bits. A collective that fails meanwhile is activated again by the  |
+|                          | write if the write gives its bit as 1.                             |
 +--------------------------+--------------------------------------------------------------------+
 | ACTIVE write and a       | The poison wins, and the bit is cleared.                           |
 | poisoned frame of the    |                                                                    |

@@ -1422,67 +1422,70 @@ decision, and the first tick after the cycle in which the tracker takes a
 start or restart makes the age 1, so each tick counts toward exactly one
 step.
 
-The flag is set in three ways.
+The flag is set in four ways.
 
 * While a step waits. In each core cycle, the flag is set when the wait
   tracker's output shows a waiting segment whose age is above the limit, that
   is the output behind ``WAIT_STATUS`` with ``VALID`` set and ``AGE``
   greater than ``LATE_LIMIT``. The flag reads set one cycle later.
+* When the scan reads a waiting segment. Each scan read compares the age of
+  every waiting segment of an active communicator that it reads, with the
+  ticks up to and including the cycle of the read.
 * When a wait ends by a decision. A host store, host replay, combine or
   replay of a waiting segment ends the wait of its step, as do the segment's
   completion and the collective's completion. The tracker takes the change
   two cycles after the decision.
-* When a wait ends by a failure or a stop. A failed collective ends the
-  waits of every segment of its communicator. Its active bit clears at the
-  end of the cycle in which the poisoning beat is issued, and the tracker
-  takes the end in the next cycle. A software stop ends them in the same
-  way, one communicator at a time, as an ``ACTIVE`` write clears its bits
-  (below).
+* When a wait ends by a failure. A failed collective ends the waits of every
+  segment of its communicator. Its active bit clears at the end of the cycle
+  in which the poisoning beat leaves PC, and the tracker takes the end in
+  the next cycle.
 
 For an ended wait, the flag is set when its age, with the ticks up to and
 including the cycle in which the tracker takes the end, is greater than
-``LATE_LIMIT``. When several segments stop at once, the oldest counts. The
-compare is made in the cycle after the tracker takes the end, against the
-limit in effect in the cycle that takes it, and registered, so the flag
-reads set from the third cycle after the end is taken.
+``LATE_LIMIT``. When several segments stop at once, the oldest counts. For
+both ended waits and scan reads the compare is made in the cycle after the
+read, against the limit in effect in the cycle of the read, and registered,
+so the flag reads set from the third cycle after the read.
 
-The compare is strict in all three, so an age equal to the limit does not
-set the flag. Ages saturate at 255, above every limit. For the compare of an
+The compare is strict in all four, so an age equal to the limit does not set
+the flag. Ages saturate at 255, above every limit. For the compare of an
 ended wait the scan reads the ended communicator's segments in the cycle in
-which the tracker takes the end. For a decision that restarts or stops a
-segment and for a failure, this read replaces the scan's own read, so the
+which the tracker takes the end, in place of the scan's own read, so the
 scan pauses for that cycle. A host store, host replay, combine or replay
 restarts its segment even where it starts the wait, a decision that makes a
 segment done stops it, and a completion stops or restarts every segment, so
 each of these pauses the scan. Only a park that starts a wait does not.
 Decisions that change a wait take a header slot and at least one payload
 slot each, so they come at most one every two cycles (8 lanes) or three (4
-lanes). A failure falls in the cycle of its own header's pause when it is
-found at the frame's first payload beat, and pauses the scan one more cycle
-otherwise. A failed communicator takes no frames until software activates
-it again, so each failure lengthens a scan by at most one cycle, and one
-scan takes at most 128 or 96 cycles in revision B, one more for each failure
-in it, against 64 in the base. The tracker's output shows the oldest waiter
-and the runner-up at once and finds any other change within one scan and
-the three cycles from a read to the kept pair. Every wait that grows longer
-than the limit therefore sets the flag, no later than one scan after its age
-passes the limit or, if it ends first, when it ends. With a limit of 0, the
+lanes). A failure falls in the cycle of its own header's pause when its
+poisoning beat leaves PC in the cycle after the header, and pauses the scan
+one more cycle otherwise. One scan therefore takes at most 128 or 96 cycles
+in revision B, one more for each failure in it, against 64 in the base. A
+frame that fails with a pause of its own takes at least three cycles at 8
+lanes and four at 4 lanes, so no scan takes more than 192 or 128 cycles. The
+tracker's output shows the oldest waiter and the runner-up at once and finds
+any other change within one scan and the three cycles from a read to the
+kept pair. Every wait that grows longer than the limit therefore sets the
+flag, no later than one scan after its age passes the limit or, if a
+decision or a failure ends it first, when it ends. With a limit of 0, the
 flag is set once a waiting segment's age reaches one tick.
 
-An ``ACTIVE`` write stops its communicators in the order of the scan, so
-that the scan's own read finds each one's waits. The write waits until the
-scan next comes to the first communicator of the written half (0 or 32).
-From there, as the scan goes on through the half, each communicator whose
-bit the write gives as 0 has its bit cleared in the cycle before the scan
-reads it, and the tracker takes the end in the cycle of that read. The scan
-does not pause for a stop. Once the scan has read the half's last
-communicator, the whole write takes effect as in the base revision, which
-makes its activations, and it is answered. A write of ``ACTIVE_LO`` or
-``ACTIVE_HI`` therefore takes up to one and a half scans in the core
-domain, at most 144 cycles at 4 lanes and 192 at 8 lanes, and one more for
-each failure meanwhile, in addition to the bus crossing. A frame decided
-before its communicator's bit clears is processed to its end, as it is when
-decided before the write in the base revision.
+A software stop is an ``ACTIVE`` write that clears a communicator's bit.
+The write takes effect only once the scan has read every communicator of the
+written half (0 to 31 or 32 to 63) after the write reaches the core domain,
+so each wait that it ends has been compared at that read. The half and the
+data are held in the core domain from the write's arrival. The whole write
+takes effect, as in the base revision, in the cycle after the scan reads the
+half's last communicator, and it is answered in the cycle after that. That
+is up to 96 scan reads, at most 146 core cycles at 4 lanes and 194 at 8 lanes
+and one more for each failure meanwhile, in addition to the bus crossing.
+Until then the communicators that it stops take frames, and those that it
+activates do not. A wait that passes the limit between its communicator's
+read and the write's effect, at most 31 scan reads (47 cycles at 4 lanes and
+62 at 8), is not compared when the write ends it, so it sets the flag only
+if the tracker's output shows it above the limit first. A stop that ended
+each communicator's waits at its own read would need a clear of one active
+bit per cycle, whose 64 terms the ECO's 300 instances do not leave room for.
 
 The flag is sticky. Software clears it by writing 1 to ``IRQ_STATUS`` bit 3.
 If the tracker's output is above the limit in that cycle, the set wins and

@@ -24,9 +24,11 @@ gds   = "build/eco_b/flow/final.gds"
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_register_file.irq_status[3]*", "u_register_file.irq_enable[3]*", "u_register_file.late_limit*",
+except = ["u_register_file.irq_status[3]*", "u_register_file.irq_enable[3]*", "u_register_file.late_limit*", "u_register_file.walk_*",
           "u_schedule_unit.u_wait_tracker.scan_position*", "u_schedule_unit.u_wait_tracker.ended*",
-          "u_schedule_unit.u_wait_tracker.threshold*", "u_schedule_unit.u_wait_tracker.ticked*"]
+          "u_schedule_unit.u_wait_tracker.threshold*", "u_schedule_unit.u_wait_tracker.ticked*",
+          "u_schedule_unit.u_wait_tracker.failed*", "u_schedule_unit.u_wait_tracker.read_scanned*",
+          "u_schedule_unit.u_wait_tracker.sample_scanned*"]
 reason = "the change is logic only, so ports, pins, their order, the outline and the clock tree of the routed base stay; the new flops of the revision are the only new sinks, each on an existing leaf net of the core tree"
 
 # --------------------------------------------------------------------------

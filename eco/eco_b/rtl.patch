@@ -1,17 +1,19 @@
 diff --git a/rtl/register_file.sv b/rtl/register_file.sv
-index 59ab5fb..bffbb66 100644
+index 59ab5fb..a2832e6 100644
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
-@@ -48,6 +48,8 @@ module register_file
+@@ -48,6 +48,10 @@ module register_file
    input  logic                     wait_valid,
    input  logic [COMM_BITS-1:0]     wait_communicator,
    input  logic [7:0]               wait_age,
 +  input  logic                     wait_ended_late,
 +  output logic [5:0]               late_limit,
++  input  logic [COMM_BITS-1:0]     read_position,
++  input  logic                     read_scanned,
    output logic [3:0]               crossbar_matrix,
    output logic                     irq_level
  );
-@@ -117,6 +119,7 @@ module register_file
+@@ -117,6 +121,7 @@ module register_file
    logic write_irq_enable;
    logic write_active;
    logic write_tick_divider;
@@ -19,7 +21,7 @@ index 59ab5fb..bffbb66 100644
    logic write_xbar_matrix;
    logic write_ctx_data;
    logic write_ctx_cmd;
-@@ -130,6 +133,7 @@ module register_file
+@@ -130,6 +135,7 @@ module register_file
    assign write_irq_enable   = write_access & (word == WORD_IRQ_ENABLE);
    assign write_active       = write_access & ((word == WORD_ACTIVE_LO) | (word == WORD_ACTIVE_HI));
    assign write_tick_divider = write_access & (word == WORD_TICK_DIVIDER);
@@ -27,7 +29,7 @@ index 59ab5fb..bffbb66 100644
    assign write_xbar_matrix  = write_access & (word == WORD_XBAR_MATRIX);
    assign write_ctx_data     = write_access & ((word == WORD_CTX_DATA0) | (word == WORD_CTX_DATA1) | (word == WORD_CTX_DATA2));
    assign write_ctx_cmd      = write_access & (word == WORD_CTX_CMD);
-@@ -142,15 +146,19 @@ module register_file
+@@ -142,15 +148,19 @@ module register_file
    // Control registers
    // --------------------------------------------------------------------------
  
@@ -54,7 +56,7 @@ index 59ab5fb..bffbb66 100644
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -158,6 +166,7 @@ module register_file
+@@ -158,6 +168,7 @@ module register_file
        irq_status      <= '0;
        irq_enable      <= '0;
        tick_divider    <= '0;
@@ -62,7 +64,7 @@ index 59ab5fb..bffbb66 100644
        crossbar_matrix <= 4'b0011;
        irq_level       <= 1'b0;
      end else begin
-@@ -165,11 +174,14 @@ module register_file
+@@ -165,11 +176,14 @@ module register_file
          engine_enable <= request_wdata[0];
        end
        if (write_irq_enable) begin
@@ -78,7 +80,37 @@ index 59ab5fb..bffbb66 100644
        if (write_xbar_matrix) begin
          crossbar_matrix <= request_wdata[3:0];
        end
-@@ -447,8 +459,8 @@ module register_file
+@@ -189,11 +203,28 @@ module register_file
+   logic        active_high;
+   logic [31:0] active_value;
+ 
++  // A write takes effect once the wait tracker's scan has read every
++  // communicator of its half, so that the waits that it ends have been
++  // compared with the limit. It is answered in the next cycle.
++  logic walk_armed;
++  logic walk_on;
++  logic walk_begin;
++  logic walk_step;
++  logic walk_end;
++
++  assign walk_begin = walk_armed & read_scanned & (read_position == {active_high, 5'd0});
++  assign walk_step  = (walk_on | walk_begin) & read_scanned;
++  assign walk_end   = walk_step & (read_position[4:0] == 5'd31);
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
++      walk_armed   <= 1'b0;
++      walk_on      <= 1'b0;
+       active_write <= 1'b0;
+     end else begin
+-      active_write <= write_active;
++      walk_armed   <= write_active | (walk_armed & !walk_begin);
++      walk_on      <= (walk_on | walk_begin) & !walk_end;
++      active_write <= walk_end;
+     end
+   end
+ 
+@@ -447,8 +478,8 @@ module register_file
      case (word)
        WORD_ID:           read_data = ID_VALUE;
        WORD_CONTROL:      read_data = {31'd0, engine_enable};
@@ -89,7 +121,7 @@ index 59ab5fb..bffbb66 100644
        WORD_ACTIVE_LO:    read_data = active_vector[31:0];
        WORD_ACTIVE_HI:    read_data = active_vector[63:32];
        WORD_EVENT:        read_data = {event_valid, event_error, 8'd0, event_communicator, 8'd0, event_sequence};
-@@ -458,7 +470,7 @@ module register_file
+@@ -458,7 +489,7 @@ module register_file
        WORD_TIMESTAMP:    read_data = timestamp;
        WORD_TICK_DIVIDER: read_data = {16'd0, tick_divider};
        WORD_WAIT_STATUS:  read_data = {wait_valid, 9'd0, wait_communicator, 8'd0, wait_age};
@@ -98,70 +130,105 @@ index 59ab5fb..bffbb66 100644
        WORD_XBAR_MATRIX:  read_data = {28'd0, crossbar_matrix};
        WORD_CTX_DATA0:    read_data = context_data[0];
        WORD_CTX_DATA1:    read_data = context_data[1];
+@@ -474,10 +505,11 @@ module register_file
+     endcase
+   end
+ 
+-  // Commands answer when their result returns, everything else next cycle
++  // Commands answer when their result returns, ACTIVE writes once they
++  // take effect, everything else next cycle
+   logic immediate;
+ 
+-  assign immediate = request_valid & ~write_ctx_cmd & ~write_map_cmd;
++  assign immediate = request_valid & ~write_ctx_cmd & ~write_map_cmd & ~write_active;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -485,7 +517,7 @@ module register_file
+       response_rdata <= '0;
+       response_error <= 1'b0;
+     end else begin
+-      response_valid <= immediate | context_done | map_done;
++      response_valid <= immediate | context_done | map_done | active_write;
+       response_error <= immediate & ~mapped;
+       response_rdata <= (read_access & mapped) ? read_data : 32'd0;
+     end
 diff --git a/rtl/scan_engine.sv b/rtl/scan_engine.sv
-index ae8bfb4..51bda0a 100644
+index ae8bfb4..d05bb45 100644
 --- a/rtl/scan_engine.sv
 +++ b/rtl/scan_engine.sv
-@@ -188,6 +188,8 @@ module scan_engine
+@@ -188,6 +188,10 @@ module scan_engine
    logic                     wait_valid;
    logic [COMM_BITS-1:0]     wait_communicator;
    logic [7:0]               wait_age;
 +  logic                     wait_ended_late;
 +  logic [5:0]               late_limit;
++  logic [COMM_BITS-1:0]     read_position;
++  logic                     read_scanned;
    logic [3:0]               crossbar_matrix;
  
    register_file #(
-@@ -227,6 +229,8 @@ module scan_engine
+@@ -227,6 +231,10 @@ module scan_engine
      .wait_valid           (wait_valid),
      .wait_communicator    (wait_communicator),
      .wait_age             (wait_age),
 +    .wait_ended_late      (wait_ended_late),
 +    .late_limit           (late_limit),
++    .read_position        (read_position),
++    .read_scanned         (read_scanned),
      .crossbar_matrix      (crossbar_matrix),
      .irq_level            (irq_level)
    );
-@@ -353,7 +357,9 @@ module scan_engine
+@@ -353,7 +361,11 @@ module scan_engine
      .tick                 (tick),
      .wait_valid           (wait_valid),
      .wait_communicator    (wait_communicator),
 -    .wait_age             (wait_age)
 +    .wait_age             (wait_age),
 +    .wait_ended_late      (wait_ended_late),
-+    .late_limit           (late_limit)
++    .late_limit           (late_limit),
++    .read_position        (read_position),
++    .read_scanned         (read_scanned)
    );
  
    // --------------------------------------------------------------------------
 diff --git a/rtl/schedule_unit.sv b/rtl/schedule_unit.sv
-index 7ee36e8..d77b49a 100644
+index 7ee36e8..ddf98d4 100644
 --- a/rtl/schedule_unit.sv
 +++ b/rtl/schedule_unit.sv
-@@ -51,7 +51,9 @@ module schedule_unit
+@@ -51,7 +51,11 @@ module schedule_unit
    input  logic                     tick,
    output logic                     wait_valid,
    output logic [COMM_BITS-1:0]     wait_communicator,
 -  output logic [7:0]               wait_age
 +  output logic [7:0]               wait_age,
 +  output logic                     wait_ended_late,
-+  input  logic [5:0]               late_limit
++  input  logic [5:0]               late_limit,
++  output logic [COMM_BITS-1:0]     read_position,
++  output logic                     read_scanned
  );
  
    localparam int ITEM_BITS   = 18;
-@@ -843,7 +845,9 @@ module schedule_unit
+@@ -843,7 +847,13 @@ module schedule_unit
      .active             (active),
      .wait_valid         (wait_valid),
      .wait_communicator  (wait_communicator),
 -    .wait_age           (wait_age)
 +    .wait_age           (wait_age),
 +    .late_limit         (late_limit),
-+    .ended_late         (wait_ended_late)
++    .ended_late         (wait_ended_late),
++    .fail               (poison),
++    .fail_communicator  (frame_communicator),
++    .read_position      (read_position),
++    .read_scanned       (read_scanned)
    );
  
  endmodule
 diff --git a/rtl/wait_tracker.sv b/rtl/wait_tracker.sv
-index 93faf3e..1f862b5 100644
+index 93faf3e..29d300f 100644
 --- a/rtl/wait_tracker.sv
 +++ b/rtl/wait_tracker.sv
-@@ -18,7 +18,10 @@ module wait_tracker
+@@ -18,7 +18,15 @@ module wait_tracker
  
    output logic                     wait_valid,
    output logic [COMM_BITS-1:0]     wait_communicator,
@@ -169,11 +236,16 @@ index 93faf3e..1f862b5 100644
 +  output logic [7:0]               wait_age,
 +
 +  input  logic [5:0]               late_limit,
-+  output logic                     ended_late
++  output logic                     ended_late,
++
++  input  logic                     fail,
++  input  logic [COMM_BITS-1:0]     fail_communicator,
++  output logic [COMM_BITS-1:0]     read_position,
++  output logic                     read_scanned
  );
  
    localparam int SEGMENTS   = 4;
-@@ -155,21 +158,34 @@ module wait_tracker
+@@ -155,21 +163,43 @@ module wait_tracker
  
    // The read address is a register of its own. The scan reads the four
    // segments of one communicator per cycle, picks the oldest in the next
@@ -182,7 +254,10 @@ index 93faf3e..1f862b5 100644
 +  // restarts or stops segments points the read at its communicator in the
 +  // cycle that takes it, so that the sample holds the stamps from before
 +  // the change, and the scan waits at its saved position for that cycle.
++  // A failure points the read at its communicator in the same way, in the
++  // cycle after the poisoning beat, while its waiting flags still stand.
 +  logic                  read_change;
++  logic                  sample_scanned;
 +  logic [COMM_BITS-1:0]  scan_position;
    logic [COMM_BITS-1:0]  read_index;
    logic [COMM_BITS-1:0]  sample_index;
@@ -195,6 +270,8 @@ index 93faf3e..1f862b5 100644
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        read_index       <= '0;
++      read_scanned     <= 1'b0;
++      sample_scanned   <= 1'b0;
 +      scan_position    <= COMM_BITS'(1);
        sample_index     <= '0;
        sample_saturated <= '0;
@@ -203,14 +280,18 @@ index 93faf3e..1f862b5 100644
 -      read_index       <= read_index + COMM_BITS'(1);
 +      if (read_change) begin
 +        read_index <= touch_communicator;
++      end else if (fail) begin
++        read_index <= fail_communicator;
 +      end else begin
 +        read_index    <= scan_position;
 +        scan_position <= scan_position + COMM_BITS'(1);
 +      end
++      read_scanned     <= !read_change & !fail;
++      sample_scanned   <= read_scanned;
        sample_index     <= read_index;
        sample_saturated <= saturated[read_index];
        sample_waiting   <= waiting[read_index];
-@@ -254,6 +270,48 @@ module wait_tracker
+@@ -254,6 +284,57 @@ module wait_tracker
      end
    end
  
@@ -219,8 +300,11 @@ index 93faf3e..1f862b5 100644
 +  // --------------------------------------------------------------------------
 +
 +  // The sample after a change's own read holds the stamps of the waits that
-+  // it ends, and their ages count the ticks up to the change. A segment
-+  // that was not waiting has no age to compare.
++  // it ends, and their ages count the ticks up to the change. A failure ends
++  // every segment of the communicator read. A segment that was not waiting
++  // has no age to compare. Every wait that a scan read finds standing is
++  // compared as well, which is how the waits of a communicator that an
++  // ACTIVE write stops are seen before the write takes effect.
 +  //
 +  // The compare starts from registers alone, away from the scan's age
 +  // arithmetic and the tick's long path: a threshold registered a cycle
@@ -230,26 +314,32 @@ index 93faf3e..1f862b5 100644
 +  // every 131 cycles, so without the tick the difference falls below 448
 +  // exactly when the age is above the limit. With the tick a difference of
 +  // 511, an age of the limit before it, is above the limit too.
++  logic                  failed;
++  logic                  sample_live;
 +  logic [SEGMENTS-1:0]   ended;
 +  logic [SEGMENTS-1:0]   ended_over;
 +  logic [STAMP_BITS-1:0] threshold;
 +  logic                  ticked;
 +  logic [STAMP_BITS-1:0] behind [SEGMENTS];
 +
++  assign sample_live = sample_scanned & active[sample_index];
++
 +  for (genvar s = 0; s < SEGMENTS; s++) begin : gen_ended
 +    assign behind[s]     = threshold - sample_start[s];
-+    assign ended_over[s] = ended[s] & sample_waiting[s]
++    assign ended_over[s] = (ended[s] | sample_live) & sample_waiting[s]
 +                         & (sample_saturated[s] | !(&behind[s][8:6]) | (ticked & (&behind[s])));
 +  end
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
++      failed     <= 1'b0;
 +      ended      <= '0;
 +      ended_late <= 1'b0;
 +      threshold  <= '0;
 +      ticked     <= 1'b0;
 +    end else begin
-+      ended      <= change_restart | change_stop;
++      failed     <= fail;
++      ended      <= change_restart | change_stop | {SEGMENTS{failed}};
 +      ended_late <= |ended_over;
 +      threshold  <= now - STAMP_BITS'(late_limit) - STAMP_BITS'(1);
 +      ticked     <= tick;
@@ -259,3 +349,12 @@ index 93faf3e..1f862b5 100644
    // --------------------------------------------------------------------------
    // Oldest waiter scan
    // --------------------------------------------------------------------------
+@@ -418,6 +499,8 @@ module wait_tracker
+     end
+   end
+ 
++  assign read_position = read_index;
++
+   // Status fields registered together
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
