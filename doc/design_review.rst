@@ -1035,7 +1035,7 @@ from the review of its mend, and W19 from the revision's layout runs
        arrival, so a fabric reset leaves the write performed whole or, if
        the core answer is cut, performed without an answer, as for any
        access (interface, 5).
-     - +test=resets, fabric reset during transfers
+     - +test=late section B11, four fabric resets that cut a held write
    * - W17
      - An ACTIVE write of revision B is held for up to 146 core cycles, so
        a collective that fails in that time and whose bit the write gives
@@ -1054,7 +1054,7 @@ from the review of its mend, and W19 from the revision's layout runs
      - The latency is stated as the time that ``ahb_hreadyout`` stays low
        beyond other writes, and the revision's record gives the instance
        count of each variant built.
-     - Run 44
+     - +test=late section B11, answers against the bound; run 44
    * - W19
      - A wait of a communicator that an ACTIVE write stops, which passes the
        limit after the scan has read its communicator and before the write
