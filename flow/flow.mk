@@ -75,8 +75,9 @@ $(eval $(call layout_stage,spares,$(FLOW_BUILD)/global_place.odb,))
 $(eval $(call layout_stage,scan_stitch,$(FLOW_BUILD)/spares.odb,))
 $(eval $(call layout_stage,detail_place,$(FLOW_BUILD)/scan_stitch.odb,$(FUNC_SDC)))
 
-# Netlist of a saved stage, for equivalence
-$(FLOW_BUILD)/%.v: $(FLOW_BUILD)/%.odb flow/export.tcl
+# Netlist of the placed stage, for equivalence. The final netlist comes
+# from the final stage alone, so this rule names its stage.
+$(FLOW_BUILD)/detail_place.v: $(FLOW_BUILD)/%.v: $(FLOW_BUILD)/%.odb flow/export.tcl
 	IN_DB=$< OUT_NETLIST=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYOUT) flow/export.tcl > $(FLOW_BUILD)/$*_export.log 2>&1 || { tail -20 $(FLOW_BUILD)/$*_export.log; exit 1; }
 
