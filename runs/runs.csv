@@ -86,3 +86,17 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 43b_release_1_5_eco_a_record,metal-only ECO final (sign-off),21.7,0,1.9,,0,12255
 43c_release_1_5_eco_b_record,ECO final (sign-off),25.4,0,2.3,,0,12286
 43d_release_1_5_grade_1ghz_record,final (sign-off),36.3,0,3.7,,0,12403
+44a_revision_b_stop_clear_through_poison,ECO (stage),36.2,0,,,,
+44b_revision_b_stop_select_from_pc,ECO (stage),-151.2,,,,,
+44c_revision_b_stop_per_bit_mask,ECO (stage),40.1,0,,,,
+44d_revision_b_failures_only,ECO (stage),34.5,0,,,,
+44e_revision_b_scan_read_held_write,ECO (stage),38.3,0,,,,
+45a_area_directed_synthesis,synthesis,,,,,,9740
+45b_clock_gated_stamps,synthesis,,,,,,9466
+45c_seven_entry_fifos_4_lanes,synthesis,,,,,,9249
+45d_three_attempts_together,synthesis,,,,,,8858
+45e_with_six_entry_fifos,synthesis,,,,,,8651
+46a_release_1_5_base_revision_b_record,final (sign-off),62.7,0,1.5,,0,12255
+46b_release_1_5_eco_a_revision_b_record,metal-only ECO final (sign-off),21.7,0,1.9,,0,12255
+46c_release_1_5_eco_b_revision_b_record,ECO final (sign-off),38.8,0,1.5,,0,12291
+46d_release_1_5_grade_1ghz_revision_b_record,final (sign-off),36.3,0,3.7,,0,12403

@@ -62,22 +62,22 @@ scan_engine_eco_a,timed_endpoints,97603
 scan_engine_eco_a,wire_length_um,852633
 scan_engine_eco_b,array_mbps_at_8_lanes,230550
 scan_engine_eco_b,bench_array_mbps,115275
-scan_engine_eco_b,bench_cycles,16367
+scan_engine_eco_b,bench_cycles,17213
 scan_engine_eco_b,bench_lanes,4
 scan_engine_eco_b,bench_network_mbps_doubling,63734
 scan_engine_eco_b,bench_network_mbps_sequential,53938
 scan_engine_eco_b,bench_payload_mbps,106882
-scan_engine_eco_b,cell_area_um2,12285.7
+scan_engine_eco_b,cell_area_um2,12291
 scan_engine_eco_b,core_area_um2,37378.9
 scan_engine_eco_b,die_area_um2,39104
-scan_engine_eco_b,eco_instances,212
-scan_engine_eco_b,excepted_endpoints,56664
+scan_engine_eco_b,eco_instances,263
+scan_engine_eco_b,excepted_endpoints,56679
 scan_engine_eco_b,exceptions,17
-scan_engine_eco_b,hold_slack_ns,0.002273
+scan_engine_eco_b,hold_slack_ns,0.001525
 scan_engine_eco_b,max_delays_ns,6.111
 scan_engine_eco_b,period_ns,1.111
-scan_engine_eco_b,power_mw,85.7842
-scan_engine_eco_b,setup_slack_ns,0.025416
-scan_engine_eco_b,synth_cells,63103
-scan_engine_eco_b,timed_endpoints,97744
-scan_engine_eco_b,wire_length_um,858724
+scan_engine_eco_b,power_mw,85.2118
+scan_engine_eco_b,setup_slack_ns,0.03883
+scan_engine_eco_b,synth_cells,62733
+scan_engine_eco_b,timed_endpoints,97769
+scan_engine_eco_b,wire_length_um,860898
