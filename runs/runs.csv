@@ -100,3 +100,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 46b_release_1_5_eco_a_revision_b_record,metal-only ECO final (sign-off),21.7,0,1.9,,0,12255
 46c_release_1_5_eco_b_revision_b_record,ECO final (sign-off),38.8,0,1.5,,0,12291
 46d_release_1_5_grade_1ghz_revision_b_record,final (sign-off),36.3,0,3.7,,0,12403
+47a_release_1_5_base_empty_folder,final (sign-off),62.7,0,1.5,,0,12255
+47b_release_1_5_eco_a_empty_folder,metal-only ECO final (sign-off),21.7,0,1.9,,0,12255
+47c_release_1_5_eco_b_empty_folder,ECO final (sign-off),38.8,0,1.5,,0,12291
+47d_release_1_5_grade_1ghz_empty_folder,final (sign-off),36.3,0,3.7,,0,12403
