@@ -66,7 +66,17 @@ Largest difference              Base          Revision A    Revision B    Grade
 Hand-off against sign-off       0.6 ps        1.9 ps        0.5 ps        1.1 ps
 ==============================  ============  ============  ============  ============
 
-3. Not run
+3. Continuous integration
+-------------------------
+
+``.ci/run`` passed at commit 7b18d3b, which follows adee906 with documents
+alone, from a clean checkout with an empty home folder and an empty build
+folder, in 16 minutes on eight cores with nothing else running. The
+function checks with mutants took 400 s, placement and its checks 82 s,
+the equivalence proof 38 s, the early sign-off 427 s and the floorplan
+check 14 s, which reports the starting utilization as its one open item.
+
+4. Not run
 ----------
 
 No ``--release`` run was made, since the starting utilization keeps release
