@@ -1037,10 +1037,11 @@ from the review of its mend, and W19 from the revision's layout runs
        access (interface, 5).
      - +test=late section B11, four fabric resets that cut a held write
    * - W17
-     - An ACTIVE write of revision B is held for up to 146 core cycles, so
-       a collective that fails in that time and whose bit the write gives
-       as 1 is activated again by the write, where in the base revision the
-       window is the write's own cycle.
+     - An ACTIVE write of revision B is held until the wait tracker's scan
+       has read its half (interface, 4.5), so a collective that fails in that
+       time and whose bit the write gives as 1 is activated again by the
+       write, where in the base revision the window is the write's own
+       cycle.
      - Medium
      - None in revision B, since a per-bit merge of the failure would not
        fit its instances. The interface states the outcome (interface, 5),

@@ -184,9 +184,8 @@ Every pin, its position and the port budgets are the same in all three
 revisions. The driver software must check for revision B, as the
 specification describes, before it uses ``LATE_LIMIT``. In revision B an
 ``ACTIVE`` write is answered only once the wait tracker's scan has read its
-half, up to 146 core cycles later than in the base (interface, section
-4.5), so a collective that fails meanwhile is activated again by a write
-that gives its bit as 1. Software that stops communicators while others may
+half (interface, section 4.5), so a collective that fails meanwhile is
+activated again by a write that gives its bit as 1. Software that stops communicators while others may
 fail reads ``EVENT`` after the write.
 
 From release 1.4 the base carries 45 clusters of spare cells

@@ -510,10 +510,10 @@ gives the outcome, or states that the order is free.
 |                          | clean step state, and so does the next frame when the activation   |
 |                          | and a decision of the communicator fall in one cycle.              |
 +--------------------------+--------------------------------------------------------------------+
-| Revision B: ACTIVE write | The write takes effect up to 146 core cycles (4 lanes) after it    |
-| and a frame in flight    | reaches the core domain. Frames decided before then see the old    |
-|                          | bits. A collective that fails meanwhile is activated again by the  |
-|                          | write if the write gives its bit as 1.                             |
+| Revision B: ACTIVE write | The write takes effect at the time given in section 4.5. Frames    |
+| and a frame in flight    | decided before then see the old bits. A collective that fails      |
+|                          | meanwhile is activated again by the write if the write gives its   |
+|                          | bit as 1.                                                          |
 +--------------------------+--------------------------------------------------------------------+
 | ACTIVE write and a       | The poison wins, and the bit is cleared.                           |
 | poisoned frame of the    |                                                                    |
