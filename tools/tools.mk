@@ -45,3 +45,16 @@ EQUIVALENCE = $(PINNED) bash tools/equivalence.sh
 SIMULATE_SCAN_SHIFT = $(SIMULATE) --timescale 1ns/1ps -nospecify --top scan_shift_tb -f
 SIMULATE_CONTROL    = $(SIMULATE) --timescale 1ns/1ps --top control_outputs_tb -f
 SIMULATE_COUNTERS   = $(SIMULATE) --timescale 1ns/1ps --top counters_tb -f
+
+# Unit testbenches, in four states like the checks above, each drawing
+# from UNIT_SEED. Each command takes its file list last, and a bench that
+# runs at both lane counts takes the count as make's first call argument.
+# The bench of the arbiter, parser and schedule unit is the control path,
+# since SIMULATE_CONTROL runs the check of the control outputs.
+SIMULATE_UNIT            = $(SIMULATE) --timescale 1ns/1ps --seed $(UNIT_SEED)
+SIMULATE_AHB_BRIDGE      = $(SIMULATE_UNIT) --top ahb_bridge_tb -f
+SIMULATE_CONTROL_PATH    = $(SIMULATE_UNIT) --top control_tb -f
+SIMULATE_PORT            = $(SIMULATE_UNIT) --top port_tb -f
+SIMULATE_SEND_UNIT       = $(SIMULATE_UNIT) --top send_unit_tb -GLANES=$(1) -f
+SIMULATE_REDUCTION_ARRAY = $(SIMULATE_UNIT) --top reduction_array_tb -GLANES=$(1) +vectors=$(2) -f
+SIMULATE_PSUM_STORE      = $(SIMULATE_UNIT) --top psum_store_tb -GLANES=$(1) -f
