@@ -15,7 +15,7 @@ all: test
 test: ci
 
 help:
-	@echo "targets: test model synth floorplan place equivalence unit ci own-checks eco eco-layers-REVISION signoff handoff handoff-REVISION handoff-compare measure measure-parasitics clean"
+	@echo "targets: test model synth floorplan place equivalence unit unit-BENCH ci own-checks eco eco-layers-REVISION signoff handoff handoff-REVISION handoff-compare measure measure-parasitics clean"
 
 # ----------------------------------------------------------------------------
 # Tool commands and flow stages
@@ -42,15 +42,57 @@ equivalence: $(FLOW_BUILD)/detail_place.v
 # ----------------------------------------------------------------------------
 
 # The saturating counters are preset by force, which the top-level testbench
-# cannot do, so their upper carries are tested here
-UNIT_BUILD := $(BUILD)/unit
+# cannot do, so their upper carries are tested here. Every bench runs with a
+# log of its own and a time limit, and the target fails when one fails, hangs
+# or cannot run.
+UNIT_BUILD   := $(BUILD)/unit
+UNIT_SEED    ?= 1
+UNIT_SECONDS ?= 120
+LANE_CYCLES  ?= 20000
 
-unit:
+UNIT_BENCHES := counters ahb_bridge control port send_unit_8 send_unit_4 \
+                reduction_array_8 reduction_array_4 psum_store_8 psum_store_4
+
+UNIT_LIMIT = timeout --kill-after=10 $(UNIT_SECONDS)
+
+# The lanes run against vectors from the exact reference model
+lane_vectors = $(PYTHON) tests/unit/lane_reference.py --cycles $(LANE_CYCLES) --seed $(UNIT_SEED) $(UNIT_BUILD)/lane_vectors_$(1).txt
+
+UNIT_COMMAND_counters          = $(UNIT_LIMIT) $(SIMULATE_COUNTERS) tests/unit/counters.f
+UNIT_COMMAND_ahb_bridge        = $(UNIT_LIMIT) $(SIMULATE_AHB_BRIDGE) tests/unit/ahb_bridge.f
+UNIT_COMMAND_control           = $(UNIT_LIMIT) $(SIMULATE_CONTROL_PATH) tests/unit/control.f
+UNIT_COMMAND_port              = $(UNIT_LIMIT) $(SIMULATE_PORT) tests/unit/port.f
+UNIT_COMMAND_send_unit_8       = $(UNIT_LIMIT) $(call SIMULATE_SEND_UNIT,8) tests/unit/send_unit.f
+UNIT_COMMAND_send_unit_4       = $(UNIT_LIMIT) $(call SIMULATE_SEND_UNIT,4) tests/unit/send_unit.f
+UNIT_COMMAND_reduction_array_8 = $(call lane_vectors,8) && \
+  $(UNIT_LIMIT) $(call SIMULATE_REDUCTION_ARRAY,8,$(UNIT_BUILD)/lane_vectors_8.txt) tests/unit/reduction_array.f
+UNIT_COMMAND_reduction_array_4 = $(call lane_vectors,4) && \
+  $(UNIT_LIMIT) $(call SIMULATE_REDUCTION_ARRAY,4,$(UNIT_BUILD)/lane_vectors_4.txt) tests/unit/reduction_array.f
+UNIT_COMMAND_psum_store_8      = $(UNIT_LIMIT) $(call SIMULATE_PSUM_STORE,8) tests/unit/psum_store.f
+UNIT_COMMAND_psum_store_4      = $(UNIT_LIMIT) $(call SIMULATE_PSUM_STORE,4) tests/unit/psum_store.f
+
+# A bench passes on exit 0 with its pass line and no error line in its log.
+# Each prints one line, and its target fails with the bench.
+UNIT_PASS = ^(TEST PASS|1 passed, 0 failed|([a-z_]+: )?PASS)$$
+
+unit-%:
 	@mkdir -p $(UNIT_BUILD)
-	@$(SIMULATE_COUNTERS) tests/unit/counters.f > $(UNIT_BUILD)/counters.log 2>&1; \
-	status=$$?; grep -E "^ERROR|TEST (PASS|FAIL)" $(UNIT_BUILD)/counters.log; \
-	if [ $$status -ne 0 ] || ! grep -q "^TEST PASS" $(UNIT_BUILD)/counters.log; then \
-	  echo "unit: counters failed, log in $(UNIT_BUILD)/counters.log"; exit 1; fi
+	@log=$(UNIT_BUILD)/$*.log; SECONDS=0; \
+	( $(or $(UNIT_COMMAND_$*),false) ) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -qE '$(UNIT_PASS)' $$log && ! grep -qE '^(ERROR|FATAL)' $$log; then \
+	  echo "unit: $* passed in $$SECONDS s, log in $$log"; \
+	else \
+	  if [ $$status -eq 124 ]; then result="timed out"; else result="failed with exit $$status"; fi; \
+	  echo "unit: $* $$result in $$SECONDS s, log in $$log"; exit 1; \
+	fi
+
+# Make's own error lines are dropped, since each bench prints its result
+unit:
+	@status=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  $(MAKE) --no-print-directory unit-$$bench 2> /dev/null || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
