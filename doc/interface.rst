@@ -578,9 +578,11 @@ three fabric cycles later.
 | host_in_tready   | asserted. Beats taken between the pin        |                            |
 |                  | assertion and the internal reset are lost.   |                            |
 +------------------+----------------------------------------------+----------------------------+
-| tx_tvalid,       | Low while the internal core reset is         | No effect                  |
-| host_out_tvalid  | asserted. A frame under way is cut without   |                            |
-|                  | tlast, and its remaining beats are lost.     |                            |
+| tx_tvalid,       | Low from the second cycle of the internal    | No effect                  |
+| host_out_tvalid  | core reset to its end. In its first cycle a  |                            |
+|                  | beat already offered can still be taken. A   |                            |
+|                  | frame under way is cut without tlast, and    |                            |
+|                  | its remaining beats are lost.                |                            |
 +------------------+----------------------------------------------+----------------------------+
 | Other tx and     | tlast and tuser are 0 from the second cycle  | No effect                  |
 | host_out outputs | of the internal reset, tdata is not defined, |                            |
