@@ -58,3 +58,8 @@ SIMULATE_PORT            = $(SIMULATE_UNIT) --top port_tb -f
 SIMULATE_SEND_UNIT       = $(SIMULATE_UNIT) --top send_unit_tb -GLANES=$(1) -f
 SIMULATE_REDUCTION_ARRAY = $(SIMULATE_UNIT) --top reduction_array_tb -GLANES=$(1) +vectors=$(2) -f
 SIMULATE_PSUM_STORE      = $(SIMULATE_UNIT) --top psum_store_tb -GLANES=$(1) -f
+
+# The top-level testbench for runs that sign-off does not make, in four
+# states like the checks above. The command takes a file list that ends
+# with the core clock's period, and then the run's plusargs.
+SIMULATE_BENCH = $(SIMULATE) --timescale 1ns/1ps --top scan_engine_tb -f
