@@ -15,7 +15,7 @@ all: test
 test: ci
 
 help:
-	@echo "targets: test model synth floorplan place equivalence unit unit-BENCH ci own-checks eco eco-layers-REVISION signoff handoff handoff-REVISION handoff-compare measure measure-parasitics clean"
+	@echo "targets: test model synth floorplan place equivalence unit unit-BENCH bench-misses ci own-checks eco eco-layers-REVISION signoff handoff handoff-REVISION handoff-compare measure measure-parasitics clean"
 
 # ----------------------------------------------------------------------------
 # Tool commands and flow stages
@@ -91,6 +91,51 @@ unit:
 	@status=0; \
 	for bench in $(UNIT_BENCHES); do \
 	  $(MAKE) --no-print-directory unit-$$bench 2> /dev/null || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Known misses of the top-level testbench
+# ----------------------------------------------------------------------------
+
+# These runs fail on the RTL as it stands and stay out of design.json, so
+# that sign-off and CI keep passing. Each prints one line, and the target
+# fails while a run fails, hangs or cannot start, as unit does.
+MISS_BUILD   := $(BUILD)/bench_misses
+MISS_SECONDS ?= 120
+BENCH_MISSES := resets_stalled_outputs
+
+# tlast and tuser of the beat in the skid register reach the port in the
+# second cycle of a core reset that cuts a stalled output stage
+MISS_PLUSARGS_resets_stalled_outputs = +test=resets +seed=1 +cut_stalled_outputs
+
+# The testbench's sources and the core clock's period, as sign-off takes them
+$(MISS_BUILD)/bench.f: design.json
+	@mkdir -p $(@D)
+	@$(PYTHON) -c 'import json; design = json.load(open("$<")); \
+	  print("\n".join(design["files"] + design["bench"]["files"])); \
+	  print("+period_ns=%g" % design["clocks"][0]["period_ns"])' > $@
+
+.PHONY: bench-misses
+
+bench-miss-%: $(MISS_BUILD)/bench.f
+	@log=$(MISS_BUILD)/$*.log; SECONDS=0; \
+	( $(if $(MISS_PLUSARGS_$*),timeout --kill-after=10 $(MISS_SECONDS) $(SIMULATE_BENCH) $< $(MISS_PLUSARGS_$*),echo "no plusargs for $*"; false) ) \
+	  > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -qE '^(ERROR|FATAL)|BENCH FAIL' $$log; then \
+	  echo "bench-misses: $* passed in $$SECONDS s, log in $$log"; \
+	else \
+	  if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then result="timed out"; else result="failed with exit $$status"; fi; \
+	  errors=$$(grep -cE '^ERROR +[0-9]' $$log); \
+	  first=$$(grep -m1 -E '^ERROR +[0-9]' $$log | sed -E 's/^ERROR +[0-9]+ cycle ([0-9]+): /the first in cycle \1: /'); \
+	  echo "bench-misses: $* $$result in $$SECONDS s, $$errors errors, $${first:-last line: $$(tail -n 1 $$log)}, log in $$log"; \
+	  exit 1; \
+	fi
+
+bench-misses:
+	@status=0; \
+	for miss in $(BENCH_MISSES); do \
+	  $(MAKE) --no-print-directory bench-miss-$$miss 2> /dev/null || status=1; \
 	done; \
 	exit $$status
 
