@@ -105,3 +105,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 47c_release_1_5_eco_b_empty_folder,ECO final (sign-off),38.8,0,1.5,,0,12291
 47d_release_1_5_grade_1ghz_empty_folder,final (sign-off),36.3,0,3.7,,0,12403
 48_unit_testbenches,unit testbenches,,,,,,
+49_ports_through_reset,testbench,,,,,,
