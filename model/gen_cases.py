@@ -648,7 +648,45 @@ def run_operations(seed):
             take_all(run, following.host_in[1:], timed=False)
         run.check_event(any_order=True)
         run.check_drops()
+
+    # The section below draws from a generator of its own
+    order_pairs(run)
     return run
+
+
+def order_pairs(run):
+    # Integer minimum of word pairs that are equal but for one bit, or for
+    # two bits that order them opposite ways, so the carry of the signed
+    # compare comes from every group of the adder tree in turn. Each pair
+    # fills one beat, so every lane sees it at both lane counts, and in both
+    # orders of its operands.
+    run.mark(0x2ED)
+    random = random_module.Random(0x2ED)
+    pairs = []
+    for high in range(32):
+        pairs.append((1 << high, 0))
+        for low in range(high):
+            pairs.append((1 << high, 1 << low))
+    beats = []
+    for first_bit, second_bit in pairs:
+        base = random.getrandbits(32) & ~(first_bit | second_bit) | second_bit
+        for flipped in (False, True):
+            words = [base, base ^ first_bit ^ second_bit]
+            if flipped:
+                words.reverse()
+            beats.append(([words[0]] * 8, [words[1]] * 8))
+    comm = Communicator(6, 2, 1, SEQUENTIAL, INT32, MIN, 0, beats_log2=4)
+    for batch in batches(run, [comm]):
+        for sequence, start in enumerate(range(0, len(beats), comm.beats)):
+            chunk = beats[start:start + comm.beats]
+            while len(chunk) < comm.beats:
+                chunk.append(beats[len(chunk)])
+            partner = [list(beat[0]) for beat in chunk]
+            own = [list(beat[1]) for beat in chunk]
+            item = Collective(comm, sequence & 0xFF, [[partner, own]], run.engine.rank_map)
+            take_all(run, natural_order(item), timed=False)
+        run.check_event()
+        run.check_drops()
 
 
 def held_input(run, frame, held, **gates):
@@ -1004,6 +1042,9 @@ def run_hazards(seed):
             run.wait_idle()
         run.check_event(any_order=True)
         run.check_drops()
+
+    # The section below draws from a generator of its own
+    stale_starts(run)
     return run
 
 # ----------------------------------------------------------------------------
@@ -1191,6 +1232,12 @@ def run_ordering(seed):
         take_all(run, [by_step[0][0]] + by_step[0][2:], timed=False)
         run.check_event()
         run.check_drops()
+
+    # The sections below draw from generators of their own
+    segment_waits(run)
+    segment_order(run)
+    restart_order(run)
+    restart_reads(run)
     return run
 
 # ----------------------------------------------------------------------------
@@ -2199,7 +2246,26 @@ def run_registers(seed):
 
     # The section below keeps a generator of its own as well
     scan_visit(run)
+
+    # So does the section below
+    context_words(run)
     return run
+
+
+def context_words(run):
+    # Every bit of an entry's static part reads back as it was written, on
+    # entries of communicators that are not active
+    run.mark(0x71E)
+    random = random_module.Random(0x71E)
+    patterns = [[MASK] * 3, [0xA5A5A5A5] * 3, [0x5A5A5A5A] * 3,
+                [random.getrandbits(32) for _ in range(3)]]
+    for index, words in zip((60, 61, 62, 63), patterns):
+        for offset, word in enumerate(words):
+            run.write(CTX_DATA0 + 4 * offset, word)
+        run.write(CTX_CMD, index | 1 << 8)
+        run.write(CTX_CMD, index)
+        for offset, word in enumerate(words):
+            run.read(CTX_READ0 + 4 * offset, word)
 
 
 def wait_ages(run):
@@ -2406,6 +2472,257 @@ def scan_visit(run):
             take_all(run, item.rx + first.rx, timed=False)
             run.read(WAIT_STATUS, 0, 1 << 31)
         run.check_event()
+    run.write(TICK_DIVIDER, 0)
+
+
+def hold_ticks(run):
+    """Ticks stop, after one at once, until the divider is written again."""
+    run.write(TICK_DIVIDER, 0)
+    run.write(TICK_DIVIDER, 0xFFFF)
+
+
+def run_ticks(run, cycles):
+    """A tick in every cycle for about the given number of cycles."""
+    run.write(TICK_DIVIDER, 0)
+    run.wait(cycles)
+    run.write(TICK_DIVIDER, 0xFFFF)
+
+
+def set_one(run, index, active):
+    """Starts or stops one communicator with a write of its half of the active vector."""
+    if active:
+        run.engine.activate(index)
+    else:
+        run.engine.deactivate(index)
+    vector = sum(1 << i for i in range(64) if run.engine.active[i])
+    if index < 32:
+        run.write(ACTIVE_LO, vector & MASK)
+    else:
+        run.write(ACTIVE_HI, vector >> 32)
+
+
+# Ticks of the first wave before the second starts, and of the second wave
+# before and after the third. The first wave passes 512 ticks by about 90,
+# so every communicator is visited after its 9-bit stamp difference has
+# wrapped, and the second wave stays below 255.
+FIRST_WAVE_TICKS  = 360
+SECOND_WAVE_TICKS = 100
+THIRD_WAVE_TICKS  = 100
+
+# Cycles for the scan to find a new waiter or the next runner-up, above
+# the 67 that the interface allows. Between two stops the read and the next
+# write add at least 30 cycles to the wait after the first.
+RUNNER_CYCLES = 70
+STOP_CYCLES   = 40
+
+
+def segment_waits(run):
+    # Every segment of every communicator waits alone in its communicator in
+    # a first or second wave of four communicators, each wave with one tick
+    # count. The first wave must show age 0 after its start and 255 after
+    # more than 512 ticks. The second wave starts
+    # 360 ticks later on the same segment numbers and must not move the first
+    # wave's ages. In a third wave, 100 ticks after the second, each first-wave
+    # communicator starts a second segment, on the numbers of the second wave,
+    # which must keep their ages of 200 ticks. Ticks are held while the waves
+    # start and while the communicators are stopped one at a time, so
+    # WAIT_STATUS must give the first wave at 255 and then the second, each
+    # in communicator order. Before the rounds of a batch all its segments
+    # wait past 255 and stop, so every saturation flag is set when its
+    # segment starts again.
+    run.mark(0x409)
+    random = random_module.Random(0x409)
+    comms = [Communicator(index, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0, segments_log2=2)
+             for index in range(64)]
+    for batch in batches(run, comms):
+        indices = [comm.index for comm in batch]
+        hold_ticks(run)
+        for comm in batch:
+            for frame in collective(run, comm, 0, random=random).host_in:
+                run.take(frame, timed=False)
+        run.wait_idle()
+        run_ticks(run, 600)
+        run.read(WAIT_STATUS, 1 << 31 | batch[0].index << 16 | 255, 0x803F00FF)
+        run.set_active(indices, False)
+        run.read(WAIT_STATUS, 0, 1 << 31)
+        lower, upper = batch[:len(batch) // 2], batch[len(batch) // 2:]
+        for upper_first in (True, False):
+            for shift in range(4):
+                first, second = (upper, lower) if upper_first else (lower, upper)
+                hold_ticks(run)
+                run.set_active(indices)
+                items = {comm.index: collective(run, comm, 0, random=random) for comm in batch}
+
+                # First wave
+                for comm in first:
+                    run.take(items[comm.index].host_in[(comm.index + shift) % 4], timed=False)
+                run.wait_idle(8)
+                run.wait(RUNNER_CYCLES)
+                run.read(WAIT_STATUS, 1 << 31 | first[0].index << 16, 0x803F00FF)
+
+                # Second wave
+                run_ticks(run, FIRST_WAVE_TICKS)
+                for comm in second:
+                    run.take(items[comm.index].host_in[(comm.index + shift) % 4], timed=False)
+                run.wait_idle(8)
+                run.wait(RUNNER_CYCLES)
+                run.read(WAIT_STATUS, 1 << 31 | first[0].index << 16 | 255, 0x803F00FF)
+
+                # Third wave
+                run_ticks(run, SECOND_WAVE_TICKS)
+                for comm in first:
+                    run.take(items[comm.index].host_in[(comm.index + shift + 2) % 4],
+                             timed=False)
+                run.wait_idle(8)
+                run_ticks(run, THIRD_WAVE_TICKS)
+
+                # Stops in the order shown
+                for comm in first + second:
+                    base = 1 << 31 | comm.index << 16
+                    if comm in first:
+                        run.read(WAIT_STATUS, base | 255, 0x803F00FF)
+                    else:
+                        run.read_range(WAIT_STATUS, base | SECOND_WAVE_TICKS + THIRD_WAVE_TICKS,
+                                       base | 254)
+                    set_one(run, comm.index, False)
+                    run.wait(STOP_CYCLES)
+                run.read(WAIT_STATUS, 0, 1 << 31)
+    run.write(TICK_DIVIDER, 0)
+
+
+def segment_order(run):
+    # For each ordered pair of segments of one communicator, the first waits
+    # 100 ticks before the second starts, with ticks held from then on.
+    # WAIT_STATUS must give the first segment's age, not 0.
+    run.mark(0x40A)
+    random = random_module.Random(0x40A)
+    comm = Communicator(22, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0, segments_log2=2)
+    for batch in batches(run, [comm]):
+        for older in range(4):
+            for younger in range(4):
+                if older == younger:
+                    continue
+                hold_ticks(run)
+                run.set_active([comm.index])
+                item = collective(run, comm, 0, random=random)
+                take_all(run, [item.host_in[older]], timed=False)
+                run_ticks(run, 100)
+                take_all(run, [item.host_in[younger]], timed=False)
+                run.wait(150)
+                base = 1 << 31 | comm.index << 16
+                run.read_range(WAIT_STATUS, base | 100, base | 254)
+                run.set_active([comm.index], False)
+                run.read(WAIT_STATUS, 0, 1 << 31)
+    run.write(TICK_DIVIDER, 0)
+
+
+def restart_order(run):
+    # The oldest waiter restarts with a combine while ticks are held, so the
+    # runner-up, 50 ticks old, must be shown from then on. The rounds swap
+    # which of the two communicators has the lower number.
+    run.mark(0x40B)
+    random = random_module.Random(0x40B)
+    pair = [Communicator(index, 8, 7, DOUBLING, INT32, SUM, 0, beats_log2=0)
+            for index in (52, 53)]
+    for batch in batches(run, pair):
+        for round_number in range(4):
+            oldest, runner = batch if round_number % 2 == 0 else batch[::-1]
+            items = [collective(run, comm, round_number, random=random)
+                     for comm in (oldest, runner)]
+            steps = [segment_frames(item, 0) for item in items]
+            hold_ticks(run)
+            take_all(run, items[0].host_in, timed=False)
+            run_ticks(run, 100)
+            take_all(run, items[1].host_in, timed=False)
+            run_ticks(run, 50)
+            run.read_range(WAIT_STATUS, 1 << 31 | oldest.index << 16 | 140,
+                           1 << 31 | oldest.index << 16 | 254)
+            take_all(run, steps[0][:1], timed=False)
+            run.wait(150)
+            run.read_range(WAIT_STATUS, 1 << 31 | runner.index << 16 | 50,
+                           1 << 31 | runner.index << 16 | 139)
+            take_all(run, steps[0][1:] + steps[1], timed=False)
+            run.read(WAIT_STATUS, 0, 1 << 31)
+        run.check_event(any_order=True)
+    run.write(TICK_DIVIDER, 0)
+
+
+def restart_reads(run):
+    # The runner-up restarts with a combine while ticks are held, and
+    # WAIT_STATUS is read three times from 0 to 5 cycles after the frame's
+    # release, so the reads pass every cycle around the restart. The older
+    # waiter, which has the higher number, must stay shown. The bus is left
+    # idle for 30 to 33 cycles before the release, so the first read is not
+    # held up by the one before it and starts at each phase of the fabric
+    # clock.
+    run.mark(0x40C)
+    random = random_module.Random(0x40C)
+    low, high = [Communicator(index, 8, 7, DOUBLING, INT32, SUM, 0, beats_log2=0)
+                 for index in (54, 55)]
+    sequence = 0
+    for batch in batches(run, [low, high]):
+        for lead, delay in [(lead, delay) for lead in range(4) for delay in range(6)]:
+            items = [collective(run, comm, sequence, random=random) for comm in (low, high)]
+            steps = [segment_frames(item, 0) for item in items]
+            sequence += 1
+            hold_ticks(run)
+            take_all(run, items[1].host_in, timed=False)
+            run_ticks(run, 100)
+            take_all(run, items[0].host_in, timed=False)
+            run_ticks(run, 50)
+            run.wait(RUNNER_CYCLES)
+            run.read(WAIT_STATUS, 1 << 31 | high.index << 16, 0x803F0000)
+            run.wait(30 + lead)
+            run.take(steps[0][0], timed=False)
+            run.release()
+            run.wait(delay)
+            for _ in range(3):
+                run.read(WAIT_STATUS, 1 << 31 | high.index << 16, 0x803F0000)
+            run.wait_idle()
+            take_all(run, steps[0][1:] + steps[1], timed=False)
+            run.read(WAIT_STATUS, 0, 1 << 31)
+        run.check_event(any_order=True)
+    run.write(TICK_DIVIDER, 0)
+
+
+# Scan positions from a host frame's release to the cycle in which the
+# tracker takes its change
+CHANGE_SCAN_OFFSET = TOUCH_SCAN_OFFSET + 1
+
+
+def stale_starts(run):
+    # A segment whose saturation flag is set from an earlier wait starts
+    # again in the cycle in which the scan reads its communicator, so the
+    # visit that follows holds a sample from before the start. The start
+    # must clear the flag, so the communicator's four new waits, all started
+    # with ticks held, show age 0. The cycle follows from the scan order and
+    # the touch offset, as in registers section 71D.
+    run.mark(0x30C)
+    random = random_module.Random(0x30C)
+    comms = [Communicator(index, 2, 1, SEQUENTIAL, INT32, SUM, 0, beats_log2=0, segments_log2=2)
+             for index in range(64)]
+    for batch in batches(run, comms):
+        indices = [comm.index for comm in batch]
+        hold_ticks(run)
+        for comm in batch:
+            for frame in collective(run, comm, 0, random=random).host_in:
+                run.take(frame, timed=False)
+        run.wait_idle()
+        run_ticks(run, 600)
+        run.read(WAIT_STATUS, 1 << 31 | batch[0].index << 16 | 255, 0x803F00FF)
+        run.set_active(indices, False)
+        for comm in batch:
+            set_one(run, comm.index, True)
+            item = collective(run, comm, 0, random=random)
+            for frame in item.host_in:
+                position = (comm.index - CHANGE_SCAN_OFFSET) % 64
+                run.command(OP_WAIT, 1, 0, position, 0)
+                run.take(frame, timed=False)
+                run.release()
+            run.wait_idle()
+            run.wait(RUNNER_CYCLES)
+            run.read(WAIT_STATUS, 1 << 31 | comm.index << 16, 0x803F00FF)
+            set_one(run, comm.index, False)
     run.write(TICK_DIVIDER, 0)
 
 # ----------------------------------------------------------------------------
