@@ -1727,6 +1727,11 @@ or not. These implementation checks are listed below with the run section
 | cycle in which ``ahb_hreadyout`` and | register)              | completes a read. A bridge that drives hrdata from |
 | ``ahb_hresp`` are both low           |                        | a multiplexer of its response is as correct.       |
 +--------------------------------------+------------------------+----------------------------------------------------+
+| ``tx_tvalid`` and                    | Every core reset of    | The interface fixes cycle 4 only when the internal |
+| ``host_out_tvalid`` are low from     | every run (reset       | reset follows the pin by three cycles. With four,  |
+| cycle 4 after ``core_rst_n`` falls   | ports)                 | cycle 4 is its first cycle, in which a beat        |
+|                                      |                        | already offered can still be taken.                |
++--------------------------------------+------------------------+----------------------------------------------------+
 
 A failure of one of these checks after an RTL change needs the RTL's own
 reason, found in the changed structure, and new expected values derived

@@ -106,3 +106,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 47d_release_1_5_grade_1ghz_empty_folder,final (sign-off),36.3,0,3.7,,0,12403
 48_unit_testbenches,unit testbenches,,,,,,
 49_ports_through_reset,testbench,,,,,,
+50_survivors_seeds_21_to_30,testbench,,,,,,
