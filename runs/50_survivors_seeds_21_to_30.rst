@@ -268,6 +268,11 @@ The survivors of the default draw are the same in all four: all/16 and
 control/90 (clock-gate enables of the lanes, A1) and control/97 (the write
 buffer's insert position, A2).
 
+``.ci/run`` passed at commit b85f875 with eight cores and an empty home
+folder in 915 s: 378 s in the function checks, 29 s in the unit
+testbenches, 101 s in placement, 41 s in the equivalence proof, 359 s in
+the early sign-off and 7 s in the floorplan check.
+
 7. Not checked
 --------------
 
